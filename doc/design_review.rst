@@ -1,0 +1,129 @@
+======================
+clos_sch design review
+======================
+
+The plan was reviewed against the requirements before design work began, from three sides: ordinary operation, limits,
+errors and mode changes, and the budgets. Each finding was shown with a concrete failing case, and the plan was then
+fixed. Rows R1 to R11 come from that review. Rows C1 to C5 were found when the cycle-level rules of the specification
+were worked through in the same way. A test named in the last column is a run of the top-level testbench. Other
+entries name a flow stage or the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 9 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The write came one edge after the write-data register, so event n + 2 read a word on the edge where event n
+       wrote it. An arrival to word 21 (3 to 4), an unrelated event and then a decrement of word 21 stored 2 in place
+       of 3, stranding a cell.
+     - serious
+     - The modify logic drives the SRAM write pins, so a word is written at the edge ending its modify cycle, and a
+       bypass from the word just written covers the next read. The SRAM model returns the old word on a same-edge read
+       and write.
+     - hazard, workload (every counter compared with the model)
+   * - R2
+     - A core reset held for 100 cycles put about 102 zero words on pt_out while the ingress neighbour kept sending,
+       since pt_in has no ready.
+     - serious
+     - The pass-through stages have no reset and keep forwarding through a core reset.
+     - core_reset
+   * - R3
+     - The latency sum stopped early. Grants waited for the next cell-time boundary (36 edges), and the last of eight
+       notices of one IM arriving together took up to 43 edges against the limit of 37.
+     - minor
+     - Grants leave straight from the phase-14 registers, and V is loaded again at phases 4 and 8. The worst cases are
+       now 25 and 32 edges.
+     - latency
+   * - R4
+     - The cell limit of 100,000 lets synthesis reach 150,000 cells, three times the planned 50,000.
+     - serious (as raised)
+     - Not changed. The 50,000 is an estimate and synthesis settings alone move a count by half, so the locked figure
+       is a ceiling at twice the estimate. CLASSES brings the size to the estimate at the first synthesis.
+     - synthesis (cell count recorded in runs/ with its settings)
+   * - R5
+     - With the pass-through in the northern half, the pocket beside slice 0's SRAM had to hold the RMW logic, the SRAM
+       hold buffers and about 265 stage-1 flops (57% full before growth). The east pocket also had the ring node.
+     - serious
+     - The pass-through pins and both stage columns lie below the SRAM band, and the ring node sits south of slice 7's
+       SRAM with only its pins at the north end of the east edge.
+     - floorplan check (bin density beside each macro after global placement), global-route congestion map
+   * - R6
+     - The eight SRAMs put 16 mW into the top 28 um. Scaled from the kit's 2.7% at 1.6 W/mm2 with one feed point per
+       50 um bump, the band reaches 3 to 4.6% before logic current, against a limit of 3%.
+     - serious
+     - M8 and M9 straps are densest over the SRAM band, each bump is modelled as several feed points under its pad, and
+       the integration notes state where the bumps must fall.
+     - power grid stage (grid analysis at the floorplan with 2 mW per SRAM), sign-off IR check
+   * - R7
+     - A core reset during a ring read of a counter either tore the value (the holding register cleared just before
+       the ring sampled it) or hung the read for the whole reset and then returned a value from after the reset.
+     - serious
+     - The core-side holding register and acknowledge are outside the core reset, the holding register loads only on a
+       new request, the ring side ends an outstanding access with the error flag when it sees the core reset, and a
+       core reset lasts at least three ring cycles.
+     - core_reset (reset start swept over 50 offsets 0.4 ns apart across one read)
+   * - R8
+     - Port 9 and LO(3, 5) were fenced and the ring was reset alone. The reset values (all enabled) reached the core,
+       and LO(3, 5) carried cells again at the next snapshot.
+     - serious
+     - The enables are held in both domains, and a reset of one domain alone reloads its copy from the other before
+       that domain accepts a transfer.
+     - core_reset, ring_reset
+   * - R9
+     - Flush with the north core edge in R0 or MY, the SRAM's M4 pins fall 2 to 22 nm off the M4 tracks for every core
+       height.
+     - minor
+     - MX for slice 2m and R180 for slice 2m + 1, with the core height chosen so that the pins land on tracks.
+     - floorplan check (orientation and pin alignment), first detailed route (access to all 208 signal pins)
+   * - R10
+     - The area estimate assumed plain flops. As scan flops they put the core at 47% near 175 x 117 um, not
+       162 x 108 um.
+     - minor
+     - The estimate is corrected in the specification, and the first synthesis with scan flops sets the core.
+     - synthesis (utilization from the scan-inserted netlist before the floorplan is fixed)
+   * - R11
+     - The IM grant and accept pointers moved only on accepts that the CM also granted. In a behavioural model, full
+       backlog from reset settled at 13 grants per cell time, because the IMs kept naming OM 0 on link 0 in step.
+       The locked figures would still have passed.
+     - serious
+     - Grant and accept pointers move on every first-iteration accept, and the pointer reset values and the OM choice
+       are chosen on the cycle-level model over a stated set of loads. A throughput goal of 62 grants per cell time
+       under full backlog was added to the limits.
+     - backlog, pointer study on the reference model
+   * - C1
+     - A backlogged port can starve, because its link's grant pointer moves on even when the CM refuses it. With only
+       LO(0, 0) free and ports 0 and 1 of IM 0 and port 0 of IM 1 backlogged for OM 0, the turns of port 1 at LI(0, 0)
+       can fall, cell time after cell time, exactly when LO(0, 0) goes to IM 1.
+     - serious
+     - Starvation guard. After STARVE_LIMIT refused cell times, a port's accept pointer and its link's grant pointer
+       move only on a CM grant.
+     - pointer study case (a) with the guard on and off, and every exact-comparison run
+   * - C2
+     - A port that is matched only in later iterations never moves its OM pointer, so its queues for other OMs starve.
+     - serious
+     - The OM pointer also moves when a later iteration matches the port to the OM that its first-iteration accept
+       named.
+     - pointer study case (b) with the rule on and off, and every exact-comparison run
+   * - C3
+     - A reset asserting asynchronously into flops with synchronous resets can catch an enable transfer mid-update and
+       corrupt the enables.
+     - serious
+     - reset_sync asserts and releases the reset synchronously, two plain flops on the domain clock.
+     - core_reset, ring_reset, sign-off crossings check
+   * - C4
+     - A ring reset soon after a core reset left no valid copy of the enables and could hang both domains.
+     - serious
+     - Each copy is kept through its own domain's reset and cleared only while both resets are asserted. The ring copy
+       is the master and is sent again after either reset.
+     - ring_reset (each reset during the other's refresh)
+   * - C5
+     - The ring port cannot refuse a write that arrives during the reload of the enables, and the outcome was
+       undefined.
+     - serious
+     - Such a write gets the error flag and has no effect, and the node buffers two responses.
+     - ring_reset (write in the first ring cycle after the reset, read back), ring

@@ -1,0 +1,153 @@
+==========================
+clos_sch integration notes
+==========================
+
+clos_sch is a hard block with one copy per fabric plane. Its outline is a rectangle 3:2 wide with a 2.16 um margin
+around the core, and it has pins on all four edges. Signals use M1 to M7 inside the block and at its pins, and the
+supplies use M8 and M9. The block holds eight SRAM macros flush with its north core edge. The chip sees the ports and
+registers described in the interface specification. These notes give what the chip must provide and what it can rely
+on.
+
+
+Hand-off views
+==============
+
+The block is delivered as GDS, a LEF abstract, Liberty timing models at the SS, TT and FF corners, the final netlist,
+SPEF, the SDC of each mode (func and shift) and the pin order table. make builds them from a clean checkout, and the
+README lists the targets against the measured results.
+
+The die and core sizes follow the first synthesis at 47% starting utilization. The floorplan run records them in
+runs/, and the estimate in the specification (about 185 x 123 um of core) is only a guide until then.
+
+
+Pins
+====
+
+======  ====  ============  ===========================================================================================
+edge    pins  layers        contents, in order
+======  ====  ============  ===========================================================================================
+north   769   M5, M7        slices 0 to 7 from west to east. Each slice carries ports 8k to 8k + 7, and per port its
+                            notice pins and then its grant pins. notice_ready lies in slice 3
+south   613   M5, M7        slices 0 to 3, a middle span, then slices 4 to 7. Each slice carries cfg_im of IM k,
+                            cfg_cm and bp_link of CM k, entry by entry. The middle span holds core_clk, core_rst_n,
+                            cfg_strobe, scan_en, test_mode, scan_in and scan_out
+west    512   M4, M6        pt_in from bit 511 at the north to bit 0 at the south, below the SRAM band
+east    580   M4, M6        the ring pins (ring_clk, ring_rst_n, ring_in_*, ring_out_*) at the north end, then pt_out
+                            with bit b on the same row as pt_in[b]
+======  ====  ============  ===========================================================================================
+
+North and south edges run from west to east and west and east edges from north to south, and consecutive pins
+alternate between the two layers of their edge. The pin order table (flow/clos_sch/pin_order.tsv) lists every pin with
+its edge, layer and span. It is written once, the pin placement reads it, and it is published to both neighbours as
+it stands. Because bit b of the pass-through sits on the same row at both edges, the west and east neighbours can
+route it straight through the block's row.
+
+
+Clocks
+======
+
+=========  ======================  ===========================================================================
+clock      period                  rules
+=========  ======================  ===========================================================================
+core_clk   1.111 ns (900 MHz)      enters at the south middle. Times the notice, grant, configuration,
+                                   backpressure and pass-through ports
+ring_clk   10 ns (100 MHz)         enters at the north end of the east edge. Times the ring ports and
+                                   scan chain 15
+=========  ======================  ===========================================================================
+
+The two clocks need no phase or frequency relation. Each path between them inside the block goes through a
+two-flop synchronizer or a held word, and the SDC bounds those paths without timing them as synchronous. No divided
+or generated clock crosses the boundary. Each port is timed to the clock as it enters the block.
+
+In shift mode both clocks run at 10 ns with scan_en and test_mode at 1. No chain crosses between the clock
+domains (chains 0 to 14 on core_clk, chain 15 on ring_clk), and the two shift clocks need no relation either. In
+functional mode scan_en and test_mode must be tied to 0.
+
+
+Resets
+======
+
+core_rst_n and ring_rst_n are active low and may be asserted and released at any time, without relation to either
+clock. Each is synchronized inside the block by two flops on its own clock, and all flops behind it have synchronous
+resets. The chip must observe these rules:
+
+- The clock of a domain must run while its reset is asserted, because the reset acts only on clock edges.
+- core_rst_n must stay low for at least three ring_clk cycles (30 ns), so that the ring side sees the core reset and can
+  end an outstanding counter read with the error flag.
+- ring_rst_n must also stay low for at least three ring_clk cycles, so that its synchronizer cannot miss it.
+- To return the enables to all enabled, as at power-up, both resets must be low together for at least four ring_clk
+  cycles (40 ns). Each domain sees the other's reset through two synchronizers in series, which takes up to three
+  ring cycles and three core cycles.
+- Either reset may be pulsed alone at any time in traffic. A core reset alone keeps the enables and the pass-through
+  running, and a ring reset alone keeps scheduling. No order between the two resets is required.
+- After a core reset is released, notice_ready stays 0 for at least 64 cycles (the counter sweep) and until the enables
+  have been sent to the core again. The sender of notices must watch notice_ready, because notices are ignored while it
+  is 0.
+- In test_mode the raw pins drive the internal resets directly, for scan test.
+
+Responses to ring requests that were not yet sent when a ring reset is asserted are lost. The ring master must not
+wait for them.
+
+
+Port budgets
+============
+
+The limits give the delay outside the block relative to the clock at the block's port registers, whose arrival the
+clock tree keeps within 30 ps of the mean. The block's share is what is left of the period after that delay and the
+33 ps setup uncertainty, before the 5% derates. The Liberty model carries the block's clock insertion delay.
+
+=====================================  =========  =========  ===================  ================================
+ports                                  clock      outside    inside (period -     edge
+                                                             outside - 33 ps)
+=====================================  =========  =========  ===================  ================================
+notice_valid, notice_om, notice_class  core_clk   555 ps     523 ps               north
+notice_ready, grant_*                  core_clk   555 ps     523 ps               north
+bp_link                                core_clk   445 ps     633 ps               south
+cfg_*                                  core_clk   445 ps     633 ps               south
+pt_in, pt_out                          core_clk   610 ps     468 ps               west, east
+ring_in_*, ring_out_*                  ring_clk   4 ns       5.967 ns             east
+scan_in[14:0], scan_out[14:0]          core_clk   555 ps     523 ps               south (func mode, idle)
+scan_in[15], scan_out[15]              ring_clk   4 ns       5.967 ns             south (func mode, idle)
+all ports in shift mode                both       4 ns       5.967 ns
+=====================================  =========  =========  ===================  ================================
+
+Inputs are driven by a BUFx4_ASAP7_75t_R and each output drives 5 fF. Hold is checked with no outside delay. The
+pass-through has the smallest share, so its stage-1 flops sit at the west edge and its stage-2 flops at the east edge,
+next to their pins, and the path between the stages has a full cycle to cross the core.
+
+
+Power
+=====
+
+The supplies are VDD and VSS on the M8 and M9 mesh, with the block's supply pins on M9. The eight SRAMs draw 2 mW each
+for the analysis, most of it in the north 28 um of the core, where the mesh is densest. The block's power at the
+signed-off period is recorded in runs/ once the workload run gives its activity.
+
+The block's static drop limit is 3% of the supply per rail at the typical corner. Drops of a hierarchy add, so the
+chip's own grid, bumps and package must be budgeted on top of the block's 3%, and the block's figure holds only for
+the feed that the analysis assumed:
+
+- VDD and VSS bumps lie over the whole block on a 50 um pitch in both directions.
+- Each bump is modelled as several feed points on the block's M9 straps of its rail under the bump's pad, not as one
+  point.
+- The bump rows must include one over the SRAM band, within the north 28 um of the core, with bumps of both rails.
+
+If the chip's bump map over the block is sparser than this, or leaves out the row over the SRAM band, the block's IR
+analysis must be rerun with the chip's own bump positions. The exact feed points of the sign-off analysis are listed
+below.
+
+Feed points used in the IR analysis
+-----------------------------------
+
+This table is filled from the sign-off configuration once the die size is fixed. It gives the layer and the x and y
+of each feed point of each rail, grouped by bump.
+
+
+Kit update ECO
+==============
+
+After the block signs off, the kit update bans SLVT flip-flops and the smallest XOR2, XNOR2, majority and full-adder
+cells, and raises wire capacitance on M2 to M5 by 10%. The block is then closed again by an ECO on its routed database,
+with the same limits. The ECO leaves no banned instance and changes at most 5% of the instances. It moves no macro and
+no pin and keeps the outline, so the LEF abstract, the pin order table and the chip's routes to the block stay valid.
+The timing models and the netlist do change, and the chip must be timed again with the ECO's Liberty and SPEF.

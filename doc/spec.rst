@@ -1,0 +1,546 @@
+======================
+clos_sch specification
+======================
+
+clos_sch is the scheduler of one fabric plane of the Rosehip switch. The switch stripes 64 ports of 800G over eight
+planes, and each plane is a memory-space-memory Clos network with eight input modules (IM), eight central modules (CM)
+and eight output modules (OM) of eight ports each. Each plane has a copy of this block. Once per cell time of 16 core
+cycles the block matches the 64 input ports to the 64 central links and emits the crossbar configuration of the plane
+and one grant per matched port. It is built in ASAP7 and runs at 900 MHz on core_clk, with a register ring on its own
+100 MHz ring_clk.
+
+We use the index names of An Asynchronous Routing Algorithm for Clos Networks (section 2): IM i, port h of an IM,
+CM r, OM j, the link LI(i, r) from IM i to CM r and the link LO(r, j) from CM r to OM j. A port has the block-wide
+number p = 8i + h, and LO(r, j) has the index 8r + j. In a bus with w bits per entry, entry k is bits w*k + w - 1
+down to w*k (so grant_om of port 10 is grant_om[32:30]).
+
+The package clos_pkg holds the parameters that the modules share: CLASSES (2 to 4, default 4), COUNT_BITS = 14,
+STARVE_LIMIT and the four pointer reset functions. The ports and registers that the rest of the chip sees are given
+in the interface specification, and the chip-level rules in the integration notes.
+
+
+Units
+=====
+
+We implement the block flat, in one level, and keep the module hierarchy through synthesis so that the floorplan can
+find the cells of each slice by instance path. The cell counts below are first estimates for CLASSES = 4. The first
+synthesis counts them (the count is recorded in runs/), and CLASSES is then set within its range to come nearest the
+planned 50,000 cells.
+
+===================  ======  ===============================================================  ===================
+module               copies  contents                                                         cells (estimate)
+===================  ======  ===============================================================  ===================
+``notice_intake``    8       notice buffers, event arbiter, RMW pipeline with bypass,         3,000 each
+                             counter SRAM, nonempty and plural bitmaps, pending decrements
+``im_dispatcher``    8       V snapshot, requests with OM choice, 8 grant and 8 accept        3,000 each
+                             arbiters, pointers, starvation counters, match state
+``cm_stage``         8       8 LO arbiters with pointers, central-link state, grants back     1,000 each
+``config_builder``   1       grant and crossbar-select output registers, grant counter        3,000
+``pass_pipe``        1       two 512-bit register stages                                      1,100
+``ring_node``        1       ring port on ring_clk, enables, crossings to the core            2,000
+``cell_timer``       1       phase counter, phase strobes, notice_ready                       200
+===================  ======  ===============================================================  ===================
+
+The leaf modules are ``rr_arbiter`` (first request at or after a pointer), ``counter_ram`` (wraps the SRAM
+``fakeregfile_64x64``), ``clock_gate`` (wraps ICGx1_ASAP7_75t_L), ``sync_cell`` (two-flop synchronizer) and
+``reset_sync``. The sum is about 62,000 cells.
+
+
+Notice intake and occupancy counters
+====================================
+
+Counters
+--------
+
+Each IM keeps one occupancy counter per (port h, OM j, class c) in its own 64x64 two-port SRAM. Word 8h + j holds the
+four 14-bit counters of that pair, class c in bits 14c + 13 down to 14c, and bits 63 to 56 are written as zero. A
+counter saturates at 16383. The intake also holds two bitmaps in flops, ``nonempty`` (count >= 1) and ``plural``
+(count >= 2), with one bit per counter.
+
+Notice buffer
+-------------
+
+Each port has a two-entry FIFO of (OM, class). A notice is offered to its port's FIFO at edge E when notice_valid[p]
+is 1 and notice_ready was 1 in the cycle before that edge. It is written if the FIFO holds fewer than two entries
+after the pop at edge E, if there is one. Otherwise it is dropped and the IM's drop counter counts it. A notice whose
+class is CLASSES or more is dropped and counted in the same way.
+
+Event selection
+---------------
+
+Each IM does exactly one read-modify-write per cycle. In cycle E the arbiter picks one event, in this order:
+
+1. a ring read of one of its counters, if one is waiting (a READ, which changes nothing),
+2. else a pending decrement that has not been issued yet, lowest port number first,
+3. else an arrival from the first port at or after the arrival pointer whose FIFO is not empty. That FIFO's head pops
+   at edge E + 1 and the arrival pointer moves to one past the port.
+
+Nothing is picked while the clear sweep runs.
+
+RMW pipeline
+------------
+
+An event takes three edges from selection to write-back:
+
+=============  ==============================================================================================
+when           what happens
+=============  ==============================================================================================
+cycle E        the arbiter picks the event
+edge E + 1     stage S1 holds the event (kind, port, OM, class), and its word address 8h + j drives raddr_in
+edge E + 2     the SRAM samples the read address, and S1 moves to S2
+cycle E + 2    modify: rdata_out or the bypass word, one field updated, result on the SRAM write pins
+edge E + 3     the SRAM writes the word, both bitmap bits of the field are updated from the new count, and a
+               decrement clears its port's pending decrement
+=============  ==============================================================================================
+
+The modify step adds 1 for an arrival and subtracts 1 for a decrement. An arrival to a counter at 16383 leaves it at
+16383 and counts a saturation event. A decrement of a counter at 0 leaves it at 0 and also counts a saturation event,
+though it is not expected. A READ writes nothing. The modify logic drives waddr_in, wdata_in, wmask_in (all ones)
+and wen_in directly, with no register in between.
+
+The two SRAM ports do not forward, and a read on the edge of a write to the same word returns the old word. Events on
+one word in consecutive cycles therefore need a bypass. For example, an arrival to word 21 is picked in cycle 100 and
+takes the count from 3 to 4 at edge 103. A decrement of the same word picked in cycle 101 reads at that same edge 103
+and gets the old 3 from the SRAM. Register ``last_written`` (valid, address, word), loaded at every write edge, holds
+the 4, and the modify logic uses it in place of rdata_out when its address matches. The decrement then stores 3.
+Events two or more cycles apart read the new word from the SRAM and need no bypass. The behavioural SRAM model returns
+the old word on a same-edge read and write, or the testbench could not see this hazard.
+
+Clear sweep
+-----------
+
+After a core reset the intake writes zero to words 0 to 63, one per cycle, which takes 64 cycles. The bitmaps are
+cleared by the reset itself.
+
+Pending decrements and the effective bitmap
+-------------------------------------------
+
+The match reads the bitmaps while the decrements of the previous match are still on their way to the SRAM. Each port
+therefore holds one pending decrement (valid, OM, class). It is set at the edge ending phase 13 for each matched port
+and cleared at its write-back edge. Wherever the match reads the bitmaps, a counter with a pending decrement counts as
+nonempty only if its plural bit is set::
+
+   eff_nonempty(h, j, c) = nonempty(h, j, c) and not (pending(h) and pend_om = j and pend_class = c and not
+   plural(h, j, c))
+
+For example, port 3 is granted the only cell of (OM 5, class 1). Until the decrement is written, the counter still
+reads 1 but its plural bit is 0, and the port does not ask for OM 5 again on the strength of that cell. Had it held
+two cells, the plural bit would keep the second one visible.
+
+V_raw(h, j) is the OR over c of eff_nonempty(h, j, c). The class of a matched port h with OM j is the smallest c with
+eff_nonempty(h, j, c), which is strict priority with class 0 highest.
+
+
+Match
+=====
+
+The match is a three-iteration request-grant-accept between the ports and the links LI(i, r) inside each IM, followed
+in each iteration by a round-robin choice in each CM among the IMs that ask for one LO(r, j). It follows concurrent
+round-robin dispatching (An Asynchronous Routing Algorithm for Clos Networks, section 3.2) inside the IMs. As in the
+asynchronous dispatching of the same paper (section 3.3), the CMs feed their link state back to the IMs, so that a
+request that loses in a CM can try a free link in the next iteration. The crossbar setting is internally conflict-free
+in the sense of Parallel Routing Algorithms in Benes-Clos Networks (section 3.4), in which no LI and no LO carries two
+cells.
+
+Phase timetable
+---------------
+
+``cell_timer`` counts the phase from 0 to 15 and wraps. Phase 0 is the first cycle after the core reset is released
+(the first cycle whose synchronized reset is low). "The edge ending phase k" is the edge at the end of the cycle in
+which phase = k. Each step below is registered at the edge ending its phase.
+
+=====  ============  =============================================================================================
+phase  step          registered at the edge ending the phase
+=====  ============  =============================================================================================
+0      load          A(r, j), the match state cleared, V for iteration 0
+1      REQ 0         requests of unmatched ports to unmatched links
+2      GNT 0         one grant per link LI(i, r)
+3      ACC 0         one accept per port, sent to the CM as (valid, j)
+4      CEN 0         one IM per LO(r, j), the match recorded, grant, accept and CM pointers, V for iteration 1
+5-8    iteration 1   REQ 1, GNT 1, ACC 1 and CEN 1, with V for iteration 2 at the edge ending phase 8
+9-12   iteration 2   REQ 2, GNT 2, ACC 2 and CEN 2, with the starvation counters at the edge ending phase 12
+13     class         class of each matched port chosen, pending decrements set
+14     output        grant and crossbar-select registers loaded
+15     (visible)     grant_valid and cfg_strobe are 1 in this cycle, and bp_link sampled here is used at the next load
+=====  ============  =============================================================================================
+
+Loads
+-----
+
+bp_link is registered at every edge as bp_q. At the edge ending phase 0 each CM loads A(r, j) = not bp_q[8r + j] and
+link_en[8r + j] and global_en, where bp_q holds the bp_link sampled at the edge ending phase 15. The match state of
+ports and links is cleared at the same edge. At the edges ending phases 0, 4 and 8 each IM loads V(h, j) = V_raw(h, j)
+and port_en[8i + h] and global_en, so that work which arrives during a match can join its later iterations through
+ports that are still unmatched.
+
+Iteration
+---------
+
+Iteration n (n = 0, 1, 2) has the base phase b = 1 + 4n.
+
+=========  =====  ===================================================================================================
+step       phase  rule
+=========  =====  ===================================================================================================
+REQ        b      every unmatched port h requests every unmatched link r for which some j has V(h, j) and A(r, j),
+                  and names j(h, r), the first such j at or after the port's OM pointer (wrapping)
+GNT        b + 1  the arbiter of LI(i, r) grants the first requesting port at or after its grant pointer
+ACC        b + 2  port h accepts the first granting link at or after its accept pointer and sends (valid, j) to CM r
+CEN        b + 3  the arbiter of LO(r, j) picks the first requesting IM at or after its pointer, only if A(r, j) = 1.
+                  At the edge ending b + 3, A(r, j) is cleared for every granted LO, and the IM marks port h and link
+                  r matched and records (h, r, j)
+=========  =====  ===================================================================================================
+
+A request that the CM refuses leaves its port and link unmatched, and the next iteration sees the cleared A. An
+iteration takes four registered cycles from request to updated central-link state. The signals between the IMs and the
+CMs (requests at ACC, grants and A at CEN) are registered at both ends.
+
+Pointers
+--------
+
+All pointers are flops. The grant, accept and CM pointers move only in the first iteration, and the OM pointer as the
+table says. "One past x" means (x + 1) mod 8.
+
+================================  ======================  ===================================================================
+pointer                           updated at              rule
+================================  ======================  ===================================================================
+grant pointer of LI(i, r)         edge ending phase 4     to one past h on every first-iteration accept (h, r), whether or not
+                                                          the CM grants it. If port h is starving, only if the CM grants it
+accept pointer of port h          edge ending phase 4     to one past r, under the same condition
+OM pointer of port h              edge ending phase 4, 8  to one past j when port h is matched to OM j at that edge and its
+                                  or 12                   first-iteration accept named the same j
+CM pointer of LO(r, j)            edge ending phase 4     to one past the granted IM, on a first-iteration CM grant
+================================  ======================  ===================================================================
+
+We move the grant and accept pointers even when the CM refuses the accept. Moving them only on a CM grant, as
+concurrent round-robin dispatching does, keeps the eight dispatchers in step under full backlog, far below 64 grants
+per cell time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in
+iterations 1 and 2 still moves on to its other OMs.
+
+Starvation guard
+----------------
+
+Each port has a saturating counter of cell times in which its first-iteration accept was refused by the CM and the
+port ended the cell time unmatched. At the edge ending phase 12 it counts up in such a cell time, clears if the port
+is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. A starving port's
+accept pointer and its link's grant pointer then move only on a CM grant, so the port keeps its claim on the link
+until the CM serves it.
+
+Pointer reset values
+--------------------
+
+The reset value of each pointer is a function of its indices in clos_pkg (``grant_ptr_reset(i, r)``,
+``accept_ptr_reset(i, h)``, ``om_ptr_reset(i, h)``, ``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there.
+They are chosen on the reference model over the loads of the pointer study below.
+
+.. list-table:: Pointer reset values and starvation limit (filled from clos_pkg when the study has chosen them)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - grant_ptr_reset(i, r)
+     - (to be filled)
+   * - accept_ptr_reset(i, h)
+     - (to be filled)
+   * - om_ptr_reset(i, h)
+     - (to be filled)
+   * - cm_ptr_reset(r, j)
+     - (to be filled)
+   * - STARVE_LIMIT
+     - (to be filled)
+
+Class select and outputs
+------------------------
+
+At the edge ending phase 13 the intake chooses the class of each matched port (strict priority, as above) and sets
+its pending decrement. ``config_builder`` loads the grant and crossbar-select registers at the edge ending phase 14,
+and they leave the block straight from those registers. The output timing is given in the interface specification.
+
+
+Pass-through
+============
+
+The 512-bit bus from the ingress neighbour (west) to the egress neighbour (east) passes through two register stages
+that the block owns and places. pt_out in cycle t equals pt_in in cycle t - 2. The stages have no reset and no enable.
+A core reset does not stop them, because the ingress neighbour cannot be held off (pt_in has no ready) and the egress
+neighbour keeps running.
+
+
+Register ring
+=============
+
+``ring_node`` connects the block to the chip's register ring on ring_clk. It holds the master copy of the enables
+(global, 64 port enables, 64 link enables) and answers reads of them itself. Enable writes go to the core copy, and
+reads of the event and occupancy counters go to the core, through a request and acknowledge handshake. Each control
+bit crosses in a two-flop ``sync_cell``, and data cross as held words sampled under a synchronized control. The
+core-side holding register for read data and its acknowledge are outside the core reset, and the holding register
+loads only on a new request. The register map, the word formats and the error rules are in the interface
+specification.
+
+
+Clocks and modes
+================
+
+=========  ======================  ==================================================================================
+clock      period                  domain
+=========  ======================  ==================================================================================
+core_clk   1.111 ns (900 MHz)      everything but the ring side of ``ring_node``
+ring_clk   10 ns (100 MHz)         ring side of ``ring_node``, asynchronous to core_clk
+=========  ======================  ==================================================================================
+
+The sign-off modes are func and shift. In shift both clocks run at 10 ns, scan_en and test_mode are 1, and the reset
+synchronizers pass the raw pins. In func both are held at 0. Registers with a common enable are clock-gated through
+``clock_gate``, whose test enable is scan_en.
+
+
+Resets
+======
+
+Each domain has an active-low reset pin, core_rst_n and ring_rst_n. A ``reset_sync`` per domain samples its pin with
+two plain flops on the domain clock, and the inverted output of the second flop is the domain's synchronous reset.
+Both assertion and release are synchronous, because the flops behind it have synchronous resets and an asynchronous
+assertion could catch them mid-update. No flop in the design has an asynchronous reset (ASAP7 scan flops have none).
+In test_mode the synchronizers pass the raw pin.
+
+The enables are held in both domains. Each copy is kept through a reset of its own domain alone. Each domain sees the
+other's reset through a two-flop synchronizer, and a copy returns to its reset value (everything enabled) only while
+both resets are asserted. The ring copy is the master. After either reset alone ends, the ring node sends its whole
+enable set to the core again (a refresh), which also mends a transfer that the reset cut.
+
+============================  ==========================================================================================
+reset                         effect
+============================  ==========================================================================================
+core reset alone              clears the phase, the pointers, the match state, the notice buffers, the pending
+                              decrements, the bitmaps, the starvation and event counters and the output valids, then
+                              sweeps the counter SRAMs (64 cycles). The pass-through keeps forwarding. The core copy of
+                              the enables is kept, and a refresh follows. The ring side ends an outstanding core access
+                              with the error flag.
+ring reset alone              clears the ring-side control and its response buffer. The ring copy of the enables is
+                              kept. The core keeps scheduling, and a refresh follows.
+both resets                   as above, and both copies of the enables return to all enabled
+============================  ==========================================================================================
+
+notice_ready rises only when the sweep has finished and the core copy of the enables has been refreshed after the core
+reset. It rises into a phase-0 cycle, and the first notice lands at a cell-time boundary. The shortest resets that the
+chip may apply, alone and together, are given in the integration notes.
+
+
+Sizes and margins
+=================
+
+Latency
+-------
+
+Latency is counted in core edges, from the edge that samples a notice (T) to the edge that launches its grant. With no
+other traffic the notice is picked in cycle T, and its bitmap bit is set at edge T + 3. The worst case just misses the
+V load at the edge ending phase 8 and waits 8 edges for the load at the edge ending phase 0. The grant register is
+loaded 14 edges after that, at the edge ending phase 14. The worst uncontended latency is therefore
+3 + 8 + 14 = 25 edges. The best case sets the bitmap at the edge ending phase 7, joins iteration 2 one edge later and
+leaves 6 edges after that, 10 edges in all.
+
+When all eight ports of one IM send a notice in the same cycle, the notices take turns in the RMW pipeline, and the
+last one sets its bitmap 7 cycles after the first. Its worst case is 32 edges. The requirement is at most 37, which
+leaves 12 edges of margin for one notice and 5 for a full IM.
+
+Throughput
+----------
+
+One match of up to 64 grants completes every cell time, with three iterations in phases 1 to 12. Each iteration takes
+four cycles from request to updated central-link state, which is the requirement's bound.
+
+SRAM bandwidth
+--------------
+
+Per cell time an IM sees at most 8 arrivals (one per port) and 8 decrements (one per matched port). These 16 events
+use all 16 RMW slots of the cell time. The arbiter must not idle while work waits. A ring read of an occupancy counter
+takes one slot, and the notice FIFOs absorb that with one spare entry per port, about 8 events per IM. Under a
+sustained full load the lag that a read leaves lasts until a lighter cell time, so polling occupancy counters at full
+load can end in (counted) drops.
+
+The 8 decrements of a match are picked in the cycles of phases 14, 15 and 0 to 5 and are written by the edge ending
+phase 7 of the next cell time. The next class select at phase 13 therefore finds all pending decrements free, with
+6 cycles of margin, less one for each ring read that falls in between. This is why one pending decrement per port is
+enough.
+
+Modify cycle
+------------
+
+The SRAM's clock-to-output is 218 ps in its Liberty view, 240 ps with the 10% derate that we apply to this
+typical-only model, and its setup is 50 ps. Of the 1,111 ps period, after 33 ps of setup uncertainty, about 790 ps are
+left for the bypass multiplexer, the 14-bit increment or decrement of one field and the wires to the write pins and
+the bitmap flops, before the 5% derate on the logic. The field select and the bypass compare can be computed a cycle
+early from S1. The slack of this path and of the whole design after each flow stage is recorded in runs/.
+
+Registers and area (estimate)
+-----------------------------
+
+The register count follows from the rules above. The figures are estimates for CLASSES = 4.
+
+=========================================================================  =========
+group                                                                      registers
+=========================================================================  =========
+nonempty and plural bitmaps (8 IMs x 64 words x 4 classes x 2)             4,096
+pass-through (2 x 512)                                                     1,024
+notice FIFOs and arrival pointers (64 ports x 2 entries x 5 bits, fill)    790
+pending decrements (64 x 6)                                                384
+RMW stages and bypass word (8 x about 85)                                  680
+V snapshots (8 x 64)                                                       512
+pointers (4 kinds x 64 x 3 bits)                                           768
+starvation counters (64 x about 3 bits)                                    190
+dispatcher step registers and A copies (8 x about 320)                     2,560
+CM stages (8 x about 80)                                                   640
+grant and crossbar-select outputs, chosen classes                          1,030
+ring node, enable copies, event counters                                   800
+bp register, phase counter, synchronizers                                  90
+total                                                                      13,600
+=========================================================================  =========
+
+As scan flops (SDFHx1, 0.3645 um2) they take about 4,960 um2. The other 48,400 of the 62,000 cells at about 0.08 um2
+each add 3,870 um2, for about 8,830 um2 of cells. The eight SRAMs are 8.36 x 28 um each, 1,873 um2 in all. At the
+starting utilization of 47% the core is (8,830 + 1,873) / 0.47 = 22,800 um2, about 185 x 123 um at 3:2. Each of the
+eight slices is then about 23 um wide. With CLASSES = 2 the bitmaps lose 2,048 registers and the core about
+1,600 um2. The first synthesis with scan flops sets the real size, and the floorplan takes it from the synthesized
+netlist.
+
+Pins
+----
+
+========  ====  =====================================================================================================
+edge      pins  ports
+========  ====  =====================================================================================================
+north     769   notice_valid, notice_om, notice_class, notice_ready, grant_valid, grant_om, grant_class
+south     613   cfg_strobe, cfg_im_valid, cfg_im_port, cfg_cm_valid, cfg_cm_im, bp_link, core_clk, core_rst_n,
+                scan_en, test_mode, scan_in, scan_out
+west      512   pt_in
+east      580   pt_out, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, ring_clk, ring_rst_n
+total     2474
+========  ====  =====================================================================================================
+
+Each slice carries 96 north pins (8 ports x 12 bits), about one per 240 nm of a 23 um slice, against the 48 nm pitch
+of M5. The 512 pass-through pins on each side share M4 and M6 in the 95 um below the SRAM band, about one per 370 nm
+on each layer.
+
+Scan
+----
+
+With 13,600 registers in 16 chains (15 on core_clk, one on ring_clk) a core chain holds about 870 flops, and one load
+takes about 8.7 us at the 100 MHz shift clock (estimate).
+
+
+Floorplan
+=========
+
+The block is a 3:2 rectangle, and we cut its core into eight vertical slices, numbered 0 to 7 from west to east. Slice
+k contains everything that belongs to IM k and to CM k. IM k takes the north part of the slice, with the input and
+grant registers of ports 8k to 8k + 7 right below their pins, then the intake, the SRAM, the bitmaps and the
+dispatcher. CM k takes the south part, with its configuration registers just above the cfg and bp_link pins of the
+same slice. Most wires therefore stay inside their slice and run north and south.
+
+Each SRAM has its pins on one long side, on M4. The eight macros touch the north core edge and stand in four
+back-to-back pairs, one pair on each boundary between slice 2m and slice 2m + 1. The macro of slice 2m is placed MX,
+with its pins facing west into slice 2m, and the macro of slice 2m + 1 is placed R180, with its pins facing east into
+slice 2m + 1. This leaves no thin channel between two macros, and each macro looks at its own intake logic. The strip
+between the pin edge and the next macro pair holds the port registers and the RMW logic of the slice, and keeps some
+room free for the hold buffers on the SRAM inputs (the macro asks for 50 ps of hold).
+
+The pin positions set the core height. In both MX and R180 the pin centres lie 0.108 + 0.096n um below the core's top
+edge, and the M4 tracks lie at 0.012 + 0.048m um from the die origin. The pins land on tracks when the core top is at
+0.024 um modulo 0.048 um. A row is 0.270 um high, which is 0.030 modulo 0.048, so one row count in any eight
+consecutive ones puts the top on that residue, provided the core origin is on the 6 nm grid. Placed R0 or MY, the
+macro would need the top at 0.016 um modulo 0.048 um, which is off the 6 nm grid, and its pins would miss the tracks
+by 2 to 22 nm whatever the height.
+
+The pass-through runs across the core below the SRAM band. Stage 1 is a column of flops along the west core edge and
+stage 2 a column along the east edge, and bit b uses the same row at both edges. The ring node is placed below slice
+7's SRAM, and only its pins go to the north end of the east edge, above the pass-through pins. The exchange between
+the IMs and the CMs needs 104 wires per IM (32 request wires, 8 grant wires and the 64 A bits), 832 in all. They run
+east and west in a band between the dispatchers and the CM stages, south of the pass-through, and at most span the
+core width. The congestion map of the first global route tells us whether that band is wide enough.
+
+
+Power, clock tree and scan
+==========================
+
+M1 to M7 carry signals and M8 and M9 the supplies. Followpin rails on M1 and M2 connect to straps on M5 and M6, which
+connect through via stacks to a mesh on M8 and M9. The M5 straps also cross the SRAMs' M4 supply stripes and feed
+them. The SRAMs draw 16 mW together (2 mW each for the analysis) in the top 28 um of the core, about 3.1 W/mm2 over a
+185 um width, and the M8 and M9 straps are placed more densely over that band. The static drop limit is 3% per rail
+at the typical corner, which is 21 mV of 0.7 V. The analysis feeds each rail under the chip's bumps, which are on a
+50 um pitch, with several feed points under each pad. The integration notes give the bump positions that the block
+needs.
+
+The core_clk tree starts at the south middle of the core and uses LVT buffers. The SRAM clock pins are balanced with
+the intake registers, and the port registers are kept within 30 ps of the mean clock arrival. ring_clk has a small
+local tree in the north-east corner.
+
+There are 16 scan chains. Chains 0 to 14 are on core_clk and are stitched by location, and chain 15 holds the ring_clk
+flops. No chain mixes the two domains, and no chain ends on the first stage of a synchronizer. A scan-shift simulation
+flushes each chain.
+
+
+Kit update ECO
+==============
+
+Once the design has signed off, a script derives the updated kit from the installed one. The update bans the SLVT
+flip-flops (scan or not) and, in every Vt, the smallest XOR2, XNOR2, majority and full-adder cells. It also adds 10%
+to the M2 to M5 wire capacitance, both in the RC estimates of the flow and in the extraction rules. The ECO starts
+from the routed database of the frozen design. It replaces or remaps each banned instance, repairs timing and reroutes
+the changed nets, touching at most 5% of the instances. Macros and pins stay where they are.
+
+We prepare for this from the first synthesis on. Flops and clock buffers are LVT, SLVT is kept to the data path and to
+25% of the cells at most, and adders are mapped without the full-adder cell. The synthesis report counts the cells
+that the update will ban.
+
+
+Verification
+============
+
+A cycle-level reference model in Python (model/) implements the intake, the match and the outputs exactly as above and
+writes the vectors of the deterministic bench runs to tests/cases/. The self-checking testbench drives the top from
+those vectors and compares all grants and crossbar selects of each cell time and the listed counters. The register
+ring and the resets are outside the model, and the bench checks them as properties of the interface specification.
+
+=============  ====================================================================================================
+bench run      checks
+=============  ====================================================================================================
+workload       saturating random traffic with light backpressure (exact), match interval and peak grants
+latency        single notices over all 16 phases and eight ports of one IM together, worst uncontended latency
+backlog        full backlog, then one notice per port per cell time, grants per cell time over the last 64
+permutation    fixed permutations held until a cell time gives 64 grants
+priority_bp    strict class priority, bp_link changing in the middle of a match
+saturation     a counter driven to 16383, third notices dropped, drop and saturation counters
+hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
+ring           each register of the map, error responses, one response per request
+core_reset     core reset alone in mid-traffic, the pass-through, a ring read cut by the reset, fenced enables kept
+ring_reset     ring reset alone in mid-traffic, fenced enables kept, resets close after one another
+enables        port, link and global enables changed in the middle of matches
+=============  ====================================================================================================
+
+The limits hold ``match_interval_cycles`` to 16, ``peak_grants`` to at least 64, ``uncontended_latency_cycles`` to at
+most 37 and ``backlog_grants_per_cell_time`` to at least 62. The measured figures are recorded in runs/ and in the
+README once the runs exist.
+
+
+Pointer study
+=============
+
+The pointer reset values and STARVE_LIMIT are chosen on the reference model over these loads: full backlog from reset,
+a rotating load (port p to OM (p + t) mod 8 at cell time t), uniform random load at 90% and 100%, and at least four
+fixed permutations, among them every IM sending port h to OM h. Two further cases check starvation: a single free link
+LO(0, 0) shared by three backlogged ports, and a port served only in later iterations that also holds a cell for a
+second OM. Each rule is also run switched off, to show its effect.
+
+Study results
+-------------
+
+This section is filled from the model study: grants per cell time and backlog growth for each load, the longest wait
+of a backlogged cell in each starvation case, and the loads that remain weak, which are the known limits of the
+scheme.
+
+
+References
+==========
+
+- W. Song and D. Edwards, An Asynchronous Routing Algorithm for Clos Networks. Section 2 (terminology), section 3.2
+  (concurrent round-robin dispatching) and section 3.3 (asynchronous dispatching with state feedback from the CMs).
+- S. Liew, Parallel Routing Algorithms in Benes-Clos Networks. Section 3.4 (routing constraints of a three-stage Clos
+  network).
