@@ -1,0 +1,316 @@
+// Input-module dispatcher: request, grant and accept between the eight ports and the eight links of one IM.
+// Each iteration runs REQ, GNT and ACC here in three registered cycles, and the accepted pair goes to its CM with
+// the OM that the port names. We pick that OM in the ACC cycle, for the one port each link offers to, because V,
+// A and the OM pointers of unmatched ports do not change inside an iteration. The CM grant arrives registered and
+// is folded into the match state one edge after the CEN edge, before any GNT or pointer reads it.
+module im_dispatcher #(
+  parameter int IM = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic [15:0] phase_strobe,
+  input  logic [63:0] v_raw,
+  input  logic [7:0]  port_en,
+  input  logic        global_en,
+  input  logic [63:0] lo_free,
+  output logic [7:0]  request_valid,
+  output logic [23:0] request_om,
+  input  logic [7:0]  central_grant,
+  output logic [7:0]  match_valid,
+  output logic [23:0] match_om,
+  output logic [7:0]  link_valid,
+  output logic [23:0] link_port
+);
+  import clos_pkg::*;
+
+  logic snapshot_load;
+  logic accept_load;
+  logic fold_edge;
+  logic match_load;
+  logic first_load;
+  logic om_load;
+  logic starve_load;
+
+  assign snapshot_load = phase_strobe[0] | phase_strobe[4] | phase_strobe[8];
+  assign accept_load = phase_strobe[3] | phase_strobe[7] | phase_strobe[11];
+  assign fold_edge = phase_strobe[5] | phase_strobe[9] | phase_strobe[13];
+  assign match_load = phase_strobe[0] | fold_edge;
+  assign first_load = rst | phase_strobe[5];
+  assign om_load = rst | fold_edge;
+  assign starve_load = rst | phase_strobe[13];
+
+  logic [7:0]  port_matched;
+  logic [7:0]  link_matched;
+  logic [23:0] grant_ptr;
+  logic [23:0] accept_ptr;
+  logic [23:0] om_ptr;
+
+  // V snapshot
+  logic        snapshot_clk;
+  logic [63:0] v_q;
+
+  clock_gate u_snapshot_gate (
+    .clk        (clk),
+    .enable     (snapshot_load),
+    .test_enable(scan_en),
+    .gclk       (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int h = 0; h < 8; h++)
+      v_q[8*h +: 8] <= v_raw[8*h +: 8] & {8{port_en[h] & global_en}};
+  end
+
+  // REQ
+  // Matched ports and links are masked in GNT instead, so the request needs only V and A.
+  logic [63:0] request_q;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++)
+      for (int h = 0; h < 8; h++)
+        request_q[8*r + h] <= |(v_q[8*h +: 8] & lo_free[8*r +: 8]);
+  end
+
+  // GNT
+  logic [63:0] offer;
+  logic [63:0] offer_q;
+
+  for (genvar r = 0; r < 8; r++) begin : g_link
+    logic [7:0] candidates;
+
+    assign candidates = request_q[8*r +: 8] & ~port_matched & {8{~link_matched[r]}};
+
+    rr_arbiter u_grant (
+      .request(candidates),
+      .pointer(grant_ptr[3*r +: 3]),
+      .grant  (offer[8*r +: 8])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    offer_q <= offer;
+  end
+
+  // ACC
+  logic [63:0] accept_onehot;
+
+  for (genvar h = 0; h < 8; h++) begin : g_port
+    logic [7:0] offers;
+
+    for (genvar r = 0; r < 8; r++) begin : g_offer
+      assign offers[r] = offer_q[8*r + h];
+    end
+
+    rr_arbiter u_accept (
+      .request(offers),
+      .pointer(accept_ptr[3*h +: 3]),
+      .grant  (accept_onehot[8*h +: 8])
+    );
+  end
+
+  // OM named by each offered pair
+  logic [63:0] om_onehot;
+
+  for (genvar r = 0; r < 8; r++) begin : g_om
+    logic [7:0] wanted;
+    logic [2:0] pointer;
+
+    always_comb begin
+      wanted = '0;
+      pointer = '0;
+      for (int h = 0; h < 8; h++) begin
+        wanted = wanted | (v_q[8*h +: 8] & {8{offer_q[8*r + h]}});
+        pointer = pointer | (om_ptr[3*h +: 3] & {3{offer_q[8*r + h]}});
+      end
+    end
+
+    rr_arbiter u_pick (
+      .request(wanted & lo_free[8*r +: 8]),
+      .pointer(pointer),
+      .grant  (om_onehot[8*r +: 8])
+    );
+  end
+
+  // accepted pairs
+  // The port and OM fields hold while a link or port is idle, so they keep the match record.
+  logic        accept_clk;
+  logic [7:0]  accept_link_valid;
+  logic [23:0] accept_link_port;
+  logic [23:0] accept_link_om;
+  logic [7:0]  accept_port_valid;
+  logic [23:0] accept_port_link;
+  logic [7:0]  link_accepted;
+  logic [7:0]  port_accepted;
+
+  always_comb begin
+    link_accepted = '0;
+    for (int h = 0; h < 8; h++) begin
+      link_accepted = link_accepted | accept_onehot[8*h +: 8];
+      port_accepted[h] = |accept_onehot[8*h +: 8];
+    end
+  end
+
+  clock_gate u_accept_gate (
+    .clk        (clk),
+    .enable     (accept_load),
+    .test_enable(scan_en),
+    .gclk       (accept_clk)
+  );
+
+  always_ff @(posedge accept_clk) begin
+    accept_link_valid <= link_accepted;
+    accept_port_valid <= port_accepted;
+    for (int r = 0; r < 8; r++) begin
+      if (link_accepted[r]) begin
+        accept_link_port[3*r +: 3] <= onehot_index(offer_q[8*r +: 8]);
+        accept_link_om[3*r +: 3] <= onehot_index(om_onehot[8*r +: 8]);
+      end
+    end
+    for (int h = 0; h < 8; h++) begin
+      if (port_accepted[h])
+        accept_port_link[3*h +: 3] <= onehot_index(accept_onehot[8*h +: 8]);
+    end
+  end
+
+  assign request_valid = accept_link_valid;
+  assign request_om = accept_link_om;
+
+  // CM grant of each accepted pair
+  logic [7:0]  port_granted;
+  logic [7:0]  link_granted;
+  logic [23:0] accept_port_om;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      port_granted[h] = accept_port_valid[h] & central_grant[accept_port_link[3*h +: 3]];
+      accept_port_om[3*h +: 3] = accept_link_om[3*accept_port_link[3*h +: 3] +: 3];
+    end
+  end
+
+  assign link_granted = accept_link_valid & central_grant;
+
+  // match state
+  logic match_clk;
+
+  clock_gate u_match_gate (
+    .clk        (clk),
+    .enable     (match_load),
+    .test_enable(scan_en),
+    .gclk       (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    if (phase_strobe[0]) begin
+      port_matched <= '0;
+      link_matched <= '0;
+    end else begin
+      port_matched <= port_matched | port_granted;
+      link_matched <= link_matched | link_granted;
+    end
+  end
+
+  // The last grant is folded only at the end of phase 13, where the intake already needs it.
+  assign match_valid = port_matched | port_granted;
+  assign match_om = accept_port_om;
+  assign link_valid = link_matched;
+  assign link_port = accept_link_port;
+
+  // starvation guard
+  logic [STARVE_BITS*8-1:0] starve_count;
+  logic [7:0]               starving;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++)
+      starving[h] = starve_count[STARVE_BITS*h +: STARVE_BITS] >= STARVE_BITS'(STARVE_LIMIT);
+  end
+
+  // first-iteration accepts and the grant and accept pointers
+  // A starving port moves these pointers only when its CM grants, so it keeps its place until served.
+  logic        first_clk;
+  logic [7:0]  first_valid;
+  logic [23:0] first_om;
+  logic [7:0]  port_moves;
+  logic [7:0]  link_moves;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++)
+      port_moves[h] = accept_port_valid[h] & (~starving[h] | port_granted[h]);
+    for (int r = 0; r < 8; r++)
+      link_moves[r] = accept_link_valid[r] & (~starving[accept_link_port[3*r +: 3]] | link_granted[r]);
+  end
+
+  clock_gate u_first_gate (
+    .clk        (clk),
+    .enable     (first_load),
+    .test_enable(scan_en),
+    .gclk       (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_valid <= accept_port_valid;
+    first_om <= accept_port_om;
+  end
+
+  always_ff @(posedge first_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst) begin
+        grant_ptr[3*k +: 3] <= grant_ptr_reset(IM, k);
+        accept_ptr[3*k +: 3] <= accept_ptr_reset(IM, k);
+      end else begin
+        if (link_moves[k])
+          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + 3'd1;
+        if (port_moves[k])
+          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + 3'd1;
+      end
+    end
+  end
+
+  // OM pointers
+  // In phase 5 the grant is the first iteration's own, so its OM always matches the first accept.
+  logic       om_clk;
+  logic [7:0] first_named;
+  logic [7:0] om_moves;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      first_named[h] = first_valid[h] & (accept_port_om[3*h +: 3] == first_om[3*h +: 3]);
+      om_moves[h] = port_granted[h] & (phase_strobe[5] | first_named[h]);
+    end
+  end
+
+  clock_gate u_om_gate (
+    .clk        (clk),
+    .enable     (om_load),
+    .test_enable(scan_en),
+    .gclk       (om_clk)
+  );
+
+  always_ff @(posedge om_clk) begin
+    for (int h = 0; h < 8; h++) begin
+      if (rst)
+        om_ptr[3*h +: 3] <= om_ptr_reset(IM, h);
+      else if (om_moves[h])
+        om_ptr[3*h +: 3] <= accept_port_om[3*h +: 3] + 3'd1;
+    end
+  end
+
+  // starvation counters, at the end of the match
+  logic starve_clk;
+
+  clock_gate u_starve_gate (
+    .clk        (clk),
+    .enable     (starve_load),
+    .test_enable(scan_en),
+    .gclk       (starve_clk)
+  );
+
+  always_ff @(posedge starve_clk) begin
+    for (int h = 0; h < 8; h++) begin
+      if (rst || match_valid[h])
+        starve_count[STARVE_BITS*h +: STARVE_BITS] <= '0;
+      else if (first_valid[h] && !starving[h])
+        starve_count[STARVE_BITS*h +: STARVE_BITS] <= starve_count[STARVE_BITS*h +: STARVE_BITS] + 1'b1;
+    end
+  end
+endmodule

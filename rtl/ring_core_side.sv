@@ -1,0 +1,175 @@
+// Core side of the register ring node (core_clk)
+//
+// A change of the enables request toggle loads the whole master copy into the core copy of the enables in one step.
+// A change of the access request toggle puts the held request on the core register bus, and the responder's data is
+// kept in the answer register. Every request is answered by copying its toggle back. During a core reset a request
+// is answered at once with the error flag and does nothing, so the ring side never waits through a reset.
+module ring_core_side (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        ring_rst,
+  input  logic        enables_request,
+  input  logic        master_global,
+  input  logic [63:0] master_ports,
+  input  logic [63:0] master_links,
+  input  logic        access_request,
+  input  logic        access_write,
+  input  logic [14:0] access_address,
+  input  logic [15:0] access_data,
+  output logic        enables_answer,
+  output logic        access_answer,
+  output logic        answer_error,
+  output logic [15:0] answer_data,
+  output logic        global_en,
+  output logic [63:0] port_en,
+  output logic [63:0] link_en,
+  output logic        enables_valid,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [14:0] reg_addr,
+  output logic [15:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [15:0] reg_rdata
+);
+
+  // Synchronizers from the ring side
+  logic ring_in_reset;
+  logic enables_requested;
+  logic access_requested;
+
+  sync_cell u_ring_reset_sync (
+    .clk(clk),
+    .d  (ring_rst),
+    .q  (ring_in_reset)
+  );
+
+  sync_cell u_enables_request_sync (
+    .clk(clk),
+    .d  (enables_request),
+    .q  (enables_requested)
+  );
+
+  sync_cell u_access_request_sync (
+    .clk(clk),
+    .d  (access_request),
+    .q  (access_requested)
+  );
+
+  // Request detection
+  logic both_reset;
+  logic access_busy;
+  logic enables_new;
+  logic access_new;
+  logic load_enables;
+  logic start_access;
+  logic skip_access;
+  logic finish_access;
+
+  assign both_reset = rst & ring_in_reset;
+  assign enables_new = enables_requested != enables_answer;
+  assign access_new = access_requested != access_answer;
+  assign load_enables = enables_new & ~rst;
+  assign start_access = access_new & ~access_busy & ~rst;
+  assign skip_access = access_new & rst;
+  assign finish_access = access_busy & reg_ack & ~rst;
+
+  // Answer toggles and answer register, outside the core reset
+  logic answer_clock;
+
+  always_ff @(posedge clk) begin
+    if (both_reset) begin
+      enables_answer <= 1'b0;
+    end else if (enables_new) begin
+      enables_answer <= enables_requested;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (both_reset) begin
+      access_answer <= 1'b0;
+    end else if (skip_access | finish_access) begin
+      access_answer <= access_requested;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enables_new | skip_access | finish_access) begin
+      answer_error <= rst;
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk        (clk),
+    .enable     (finish_access),
+    .test_enable(scan_en),
+    .gclk       (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    answer_data <= reg_rdata;
+  end
+
+  // Register bus access
+  logic bus_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_busy <= 1'b0;
+      reg_req <= 1'b0;
+    end else begin
+      reg_req <= start_access;
+      if (start_access) begin
+        access_busy <= 1'b1;
+      end else if (reg_ack) begin
+        access_busy <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (start_access),
+    .test_enable(scan_en),
+    .gclk       (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    reg_write <= access_write;
+    reg_addr <= access_address;
+    reg_wdata <= access_data;
+  end
+
+  // Core copy of the enables
+  // All 129 bits move in one transfer under one toggle, so the core copy is never a mix of old and new words and
+  // needs no word counter. It is kept through a core reset alone.
+  logic copy_clock;
+
+  clock_gate u_copy_gate (
+    .clk        (clk),
+    .enable     (load_enables | both_reset),
+    .test_enable(scan_en),
+    .gclk       (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    if (both_reset) begin
+      global_en <= 1'b1;
+      port_en <= '1;
+      link_en <= '1;
+    end else begin
+      global_en <= master_global;
+      port_en <= master_ports;
+      link_en <= master_links;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enables_valid <= 1'b0;
+    end else if (load_enables) begin
+      enables_valid <= 1'b1;
+    end
+  end
+
+endmodule
