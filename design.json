@@ -14,21 +14,45 @@
     "rtl/cell_timer.sv",
     "rtl/config_builder.sv",
     "rtl/pass_pipe.sv",
+    "rtl/ring_port.sv",
+    "rtl/ring_core_side.sv",
     "rtl/ring_node.sv",
     "rtl/clos_sch.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "clos_sch_tb",
-    "files": ["tb/clos_sch_tb.sv"],
+    "files": [
+      "tb/clos_sch_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -46,12 +70,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/clos_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/clos_sch_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/clos_sch_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": [
-    "An Asynchronous Routing Algorithm for Clos Networks",
-    "Parallel Routing Algorithms in Benes-Clos Networks"
-  ]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Asynchronous Routing Algorithm for Clos Networks",
+      "Parallel Routing Algorithms in Benes-Clos Networks"
+    ]
+  }
 }

@@ -1,0 +1,67 @@
+# clos_sch build
+
+DESIGN := clos_sch
+BUILD := build/$(DESIGN)
+SYNTH_DIR := $(BUILD)/synth
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+export FLOW_HOME THREADS
+
+.PHONY: all synth sdc-check kit-report FORCE
+.DELETE_ON_ERROR:
+all: synth sdc-check kit-report
+
+# Each stage keeps a stamp that lists the hashes of its inputs and settings. The stamp is
+# rewritten only when that list changes, so a stage reruns on a change of content, not of date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Synthesis
+# The SRAM's behavioural model is for simulation only. Synthesis takes the macro from its Liberty.
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(filter-out rtl/sram/fakeregfile_64x64.sv,$(DESIGN_FILES))
+SYNTH_SCRIPTS := flow/synth/synth.tcl flow/lib/kit.tcl
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SYNTH_SCRIPTS),$(shell $(YOSYS) -V) $(FLOW_HOME))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" YOSYS_MAX_THREADS=$(THREADS) \
+		$(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c flow/synth/synth.tcl
+	@tail -n 3 $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# Constraints on the synthesized netlist, one session per mode
+MODES := func shift
+SDC_FILES := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+
+$(SYNTH_DIR)/sdc.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v $(SDC_FILES) flow/synth/sdc_check.tcl flow/lib/kit.tcl /opt/signoff/sdc.tcl,$(shell $(OPENROAD) -version))
+
+$(SYNTH_DIR)/sdc_check_%.rpt: $(SYNTH_DIR)/sdc.sha256
+	MODE=$* SYNTH_DIR=$(SYNTH_DIR) $(OPENROAD) -no_init -no_splash -exit \
+		-log $(SYNTH_DIR)/sdc_check_$*.log flow/synth/sdc_check.tcl > /dev/null \
+		|| { tail -n 20 $(SYNTH_DIR)/sdc_check_$*.log; exit 1; }
+	@cat $@
+
+sdc-check: $(foreach mode,$(MODES),$(SYNTH_DIR)/sdc_check_$(mode).rpt)
+
+# Cells that the kit update bans, and the SLVT share
+$(SYNTH_DIR)/kit.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v scripts/kit_cells.py,)
+
+$(SYNTH_DIR)/kit_cells.rpt: $(SYNTH_DIR)/kit.sha256
+	$(PYTHON) scripts/kit_cells.py $(SYNTH_DIR)/$(DESIGN).v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+kit-report: $(SYNTH_DIR)/kit_cells.rpt
+
+-include flow/pnr.mk
