@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report FORCE
+.PHONY: all synth sdc-check kit-report xcheck FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -63,5 +63,22 @@ $(SYNTH_DIR)/kit_cells.rpt: $(SYNTH_DIR)/kit.sha256
 	@cat $@
 
 kit-report: $(SYNTH_DIR)/kit_cells.rpt
+
+# Four-state reset check of the synthesized netlist, and its failure on a copy with one reset removed
+XCHECK_DIR := $(BUILD)/xcheck
+
+$(XCHECK_DIR)/xcheck.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v scripts/xcheck.py scripts/xcheck_tb.sv scripts/scan_flush.py rtl/sram/fakeregfile_64x64.sv tests/cases/xcheck_drop_reset.py,$(shell iverilog -V 2>&1 | head -n 1))
+
+$(XCHECK_DIR)/xcheck.rpt: $(XCHECK_DIR)/xcheck.sha256
+	$(PYTHON) scripts/xcheck.py --netlist $(SYNTH_DIR)/$(DESIGN).v --work $(XCHECK_DIR)/good > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) tests/cases/xcheck_drop_reset.py $(SYNTH_DIR)/$(DESIGN).v $(XCHECK_DIR)/bad/$(DESIGN).v >> $@.new
+	$(PYTHON) scripts/xcheck.py --netlist $(XCHECK_DIR)/bad/$(DESIGN).v --work $(XCHECK_DIR)/bad --expect-fail >> $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+xcheck: $(XCHECK_DIR)/xcheck.rpt
 
 -include flow/pnr.mk
