@@ -1,7 +1,8 @@
 // Sizes, limits and pointer reset values of the scheduler
 package clos_pkg;
 
-  parameter int CLASSES = 4;
+  // Two classes come nearest the planned cell count (see the specification's size table)
+  parameter int CLASSES = 2;
   parameter int COUNT_BITS = 14;
 
   // width that holds 0..value, at least one bit
@@ -14,7 +15,7 @@ package clos_pkg;
   endfunction
 
   // starvation guard
-  parameter int STARVE_LIMIT = 4;
+  parameter int STARVE_LIMIT = 1;
   parameter int STARVE_BITS = bits_for(STARVE_LIMIT);
 
   // one-hot to index
@@ -26,21 +27,23 @@ package clos_pkg;
     return index;
   endfunction
 
-  // pointer reset values
+  // Pointer reset values, chosen on the reference model over the loads of the pointer study.
+  // Distinct grant and accept pointers within an IM keep eight simultaneous notices inside the
+  // latency limit; the IM index is unused.
   function automatic logic [2:0] grant_ptr_reset(int i, int r);
-    return 3'((i + r) % 8);
+    return 3'(r);
   endfunction
 
   function automatic logic [2:0] accept_ptr_reset(int i, int h);
-    return 3'((i + h) % 8);
+    return 3'(h);
   endfunction
 
   function automatic logic [2:0] om_ptr_reset(int i, int h);
-    return 3'((i + h) % 8);
+    return 3'(h);
   endfunction
 
   function automatic logic [2:0] cm_ptr_reset(int r, int j);
-    return 3'((r + j) % 8);
+    return 3'd0;
   endfunction
 
 endpackage

@@ -1,0 +1,454 @@
+#!/usr/bin/env python3
+"""Exact-comparison vectors for the clos_sch testbench (tests/cases/NAME.{len,stim,expect,counters}.mem)."""
+
+import argparse
+import os
+import random
+import sys
+
+from clos_model import MODULES, PORTS, ClosSch, Stimulus
+
+ALL_LINKS = (1 << 64) - 1
+QUIET_CYCLES = 64
+RING_READ_CYCLES = 60
+ZERO_SAMPLES = 8
+
+
+def idle(cycles, bp=0):
+    for k in range(cycles):
+        yield Stimulus((), bp)
+
+
+def closing_cell():
+    """Last cell time: no notices, bp all ones on its last line so the cell after the vectors is empty."""
+    yield from idle(15)
+    yield Stimulus((), ALL_LINKS)
+
+
+def drain(cells):
+    yield from idle(16 * cells)
+
+
+# Cases
+
+def workload(model, rng, classes):
+    yield from idle(16)
+
+    bp = 0
+    for cell in range(180):
+        phase_of = [rng.randrange(16) for p in range(64)]
+        for phase in range(16):
+            if rng.random() < 0.06:
+                if bin(bp).count("1") >= 4:
+                    bits = [b for b in range(64) if bp >> b & 1]
+                    bp &= ~(1 << rng.choice(bits))
+                else:
+                    bp |= 1 << rng.randrange(64)
+            notices = [(p, rng.randrange(8), rng.randrange(classes)) for p in range(64) if phase_of[p] == phase]
+            yield Stimulus(notices, bp)
+
+    yield from drain(28)
+    yield from closing_cell()
+
+
+def latency(model, rng, classes):
+    yield from idle(16)
+    gap_cells = 4
+
+    # eight ports of one IM together
+    for phase in range(16):
+        i = phase % 8
+        notices = [(8 * i + h, (h + phase) % 8, (h + phase) % classes) for h in range(PORTS)]
+        yield from idle(phase)
+        yield Stimulus(notices, 0)
+        yield from idle(16 * gap_cells - phase - 1)
+
+    # single notices
+    for phase in range(16):
+        port = rng.randrange(64)
+        notice = (port, rng.randrange(8), rng.randrange(classes))
+        yield from idle(phase)
+        yield Stimulus([notice], 0)
+        yield from idle(16 * gap_cells - phase - 1)
+
+    yield from closing_cell()
+
+
+def backlog(model, rng, classes):
+    yield from idle(16, ALL_LINKS)
+
+    # load every (OM, class) of every port behind a closed fabric
+    fill = [[(j, c) for j in range(8) for c in range(classes)] for p in range(64)]
+    for queue in fill:
+        rng.shuffle(queue)
+    fill_lines = 8 * 8 * classes
+    for k in range(16 * ((fill_lines + 15) // 16)):
+        notices = []
+        h = k % 8
+        n = k // 8
+        if n < len(fill[0]):
+            for i in range(MODULES):
+                j, c = fill[8 * i + h][n]
+                notices.append((8 * i + h, j, c))
+        last = k == 16 * ((fill_lines + 15) // 16) - 1
+        yield Stimulus(notices, 0 if last else ALL_LINKS)
+
+    # one notice per port per cell time, refilling the OM that was granted
+    cells = 100
+    top_class = classes - 1
+    for cell in range(cells):
+        refill = []
+        for p in range(64):
+            grant = model.config.grant[p]
+            j = grant[0] if grant is not None else (p + cell) % 8
+            refill.append((p, j, top_class))
+        for phase in range(16):
+            notices = [notice for notice in refill if 6 + notice[0] % 8 == phase]
+            last = cell == cells - 1 and phase == 15
+            yield Stimulus(notices, ALL_LINKS if last else 0)
+
+
+def permutation(model, rng, classes):
+    yield from idle(16)
+
+    shuffled = list(range(64))
+    rng.shuffle(shuffled)
+    patterns = [
+        lambda i, h: h,
+        lambda i, h: i,
+        lambda i, h: (h + 3 * i) % 8,
+        lambda i, h: shuffled[8 * i + h] // 8,
+    ]
+    for om_of in patterns:
+        full = 0
+        for cell in range(24):
+            for phase in range(16):
+                notices = []
+                for p in range(64):
+                    if phase == (p % 8) * 2:
+                        notices.append((p, om_of(p // 8, p % 8), rng.randrange(classes)))
+                yield Stimulus(notices, 0)
+            if model.cell_grants and model.cell_grants[-1] == 64:
+                full += 1
+                if full == 4:
+                    break
+        yield from drain(6)
+
+    yield from closing_cell()
+
+
+def priority_bp(model, rng, classes):
+    yield from idle(16, ALL_LINKS)
+
+    # several classes of one (port, OM), loaded lowest priority first behind a closed fabric
+    loaded = []
+    for p in range(0, 64, 5):
+        j = rng.randrange(8)
+        for c in reversed(range(classes)):
+            loaded.append((p, j, c))
+    spread = 16 * ((len(loaded) + 15) // 16)
+    for k in range(spread):
+        notices = [loaded[k]] if k < len(loaded) else []
+        last = k == spread - 1
+        yield Stimulus(notices, 0 if last else ALL_LINKS)
+
+    # a class 0 cell joins while a lower class is queued
+    for cell in range(2 * classes + 2):
+        for phase in range(16):
+            notices = []
+            if cell == 1 and phase == 3:
+                notices = [(p, j, 0) for p, j, c in loaded[::classes][:4]]
+            yield Stimulus(notices, 0)
+
+    # bp_link garbage during the match, a chosen mask on the phase-15 line
+    for cell in range(30):
+        chosen = 0
+        for k in range(rng.randrange(24)):
+            chosen |= 1 << rng.randrange(64)
+        for phase in range(16):
+            notices = []
+            for p in range(64):
+                if phase == (p * 5) % 16 and rng.random() < 0.75:
+                    notices.append((p, rng.randrange(8), rng.randrange(classes)))
+            bp = chosen if phase == 15 else rng.getrandbits(64)
+            yield Stimulus(notices, bp)
+
+    yield from drain(12)
+    yield from closing_cell()
+
+
+def saturation(model, rng, classes):
+    yield from idle(16, ALL_LINKS)
+
+    # 16,390 notices on one counter; its IM is otherwise idle
+    port, om, cls = 8 * 3 + 5, 2, 1 % classes
+    total = 16383 + 7
+    lines = 16 * ((total + 15) // 16)
+    for k in range(lines):
+        notices = [(port, om, cls)] if k < total else []
+        yield Stimulus(notices, ALL_LINKS)
+
+    # third notice into a two-entry buffer while the other ports of its IM hold the RMW port
+    for i in (1, 6):
+        victim = 8 * i + 7
+        for k in range(16):
+            notices = []
+            if k == 0:
+                notices = [(8 * i + h, (h + k) % 8, 0) for h in range(7)]
+            if k < 3:
+                notices.append((victim, k % 8, k % classes))
+            yield Stimulus(notices, ALL_LINKS)
+
+    # classes beyond CLASSES are dropped
+    bad = [(8 * i + (i % 8), i % 8, c) for i in range(MODULES) for c in range(classes, 4)]
+    for k in range(16 * ((len(bad) + 15) // 16)):
+        yield Stimulus([bad[k]] if k < len(bad) else [], ALL_LINKS)
+
+    yield from idle(15, ALL_LINKS)
+    yield Stimulus((), ALL_LINKS)
+
+
+def hazard(model, rng, classes):
+    yield from idle(16)
+
+    # directed, port 2 of IM 2 and OM 5: the port is granted its class 0 cell, and a class 1 cell for the
+    # same word is sampled so that its arrival meets the grant's decrement 1, 2 or 3 cycles before or after
+    # it, with events of port 3 between
+    p, j = 8 * 2 + 2, 5
+    for gap in (-1, -2, -3, 1, 2, 3):
+        window = [[] for k in range(48)]
+        window[0].append((p, j, 0))
+        window[13 + gap].append((p, j, 1 % classes))
+        for k in range(min(13 + gap, 13) + 1, max(13 + gap, 13)):
+            window[k].append((p + 1, k % 8, 0))
+        for notices in window:
+            yield Stimulus(notices, 0)
+
+    # two ports per IM, two OMs each: short bursts of two notices, about one notice per port and cell time
+    for cell in range(80):
+        bursts = [[] for p in range(64)]
+        for i in range(MODULES):
+            for h in (0, 4):
+                if rng.random() < 0.45:
+                    first = rng.randrange(13)
+                    bursts[8 * i + h] = [first, first + rng.randrange(1, 4)]
+        for phase in range(16):
+            notices = []
+            for p in range(64):
+                if phase in bursts[p]:
+                    i = p // 8
+                    notices.append((p, rng.choice((i % 8, (i + 3) % 8)), rng.randrange(classes)))
+            yield Stimulus(notices, 0)
+
+    yield from drain(8)
+    yield from closing_cell()
+
+
+# Checks that the vectors exercise what their case is for
+
+def check_latency(run):
+    lone = [wait for wait, together in run.latencies() if together == 1]
+    if max(lone) != 25:
+        raise AssertionError(f"latency: lone notices wait at most {max(lone)} edges, not 25")
+
+
+def check_saturation(run):
+    if max(intake.saturations for intake in run.model.intakes) != 7:
+        raise AssertionError("saturation: expected 7 saturation events")
+    if run.model.intakes[1].drops < 1 or run.model.intakes[6].drops < 1:
+        raise AssertionError("saturation: third notice not dropped")
+
+
+def check_hazard(run):
+    pairs = run.same_word_pairs()
+    for first in ("arrival", "decrement"):
+        for second in ("arrival", "decrement"):
+            for d in (1, 2, 3):
+                if first == second == "decrement":
+                    continue
+                if not pairs.get((first, second, d)):
+                    raise AssertionError(f"hazard: no {first} then {second} on one word {d} cycles apart")
+
+
+CASES = [
+    ("workload", workload, 101),
+    ("latency", latency, 102),
+    ("backlog", backlog, 103),
+    ("permutation", permutation, 104),
+    ("priority_bp", priority_bp, 105),
+    ("saturation", saturation, 106),
+    ("hazard", hazard, 107),
+]
+
+CHECKS = {"latency": check_latency, "saturation": check_saturation, "hazard": check_hazard}
+
+
+# Running a case on the model
+
+class CaseRun:
+    def __init__(self, name, builder, seed, classes):
+        self.name = name
+        self.classes = classes
+        self.model = ClosSch(classes)
+        for intake in self.model.intakes:
+            intake.trace = []
+        self.stim = []
+        self.expect = []
+        rng = random.Random(seed)
+        for stim in builder(self.model, rng, classes):
+            self.stim.append(stim)
+            self.model.edge(stim)
+            if self.model.cycle % 16 == 15:
+                self.expect.append(self.model.outputs())
+
+        if len(self.stim) % 16 or self.stim[-1].bp != ALL_LINKS:
+            raise AssertionError(f"{name}: vectors must end a cell time with bp_link all ones")
+        if any(stim.notices for stim in self.stim[:16]):
+            raise AssertionError(f"{name}: cell time 0 must be free of notices")
+
+        for k in range(QUIET_CYCLES):
+            self.model.edge(Stimulus((), ALL_LINKS))
+        if sum(self.model.cell_grants) != sum(self.grant_counts()):
+            raise AssertionError(f"{name}: grants after the last vector line")
+        for intake in self.model.intakes:
+            if intake.drops_in_one_cycle > 1:
+                raise AssertionError(f"{name}: IM {intake.im} drops two notices in one cycle")
+
+        self.counters = self.counter_list(random.Random(seed + 1000))
+
+    def same_word_pairs(self):
+        """Counts of events on one word d = 1, 2, 3 cycles apart with only other words' events between."""
+        pairs = {}
+        for intake in self.model.intakes:
+            trace = intake.trace
+            for k, event in enumerate(trace):
+                if event is None:
+                    continue
+                for d in (1, 2, 3):
+                    if k + d >= len(trace) or trace[k + d] is None or trace[k + d][1] != event[1]:
+                        continue
+                    between = trace[k + 1:k + d]
+                    if all(other is not None and other[1] != event[1] for other in between):
+                        key = (event[0], trace[k + d][0], d)
+                        pairs[key] = pairs.get(key, 0) + 1
+        return pairs
+
+    def grant_counts(self):
+        return [bin(line[0]).count("1") for line in self.expect]
+
+    def counter_list(self, rng):
+        listed = []
+        zeros = []
+        for i in range(MODULES):
+            for h in range(PORTS):
+                for j in range(MODULES):
+                    for c in range(self.classes):
+                        address = 0x4000 + (i << 8) + (h << 5) + (j << 2) + c
+                        value = self.model.counter(i, h, j, c)
+                        if value:
+                            listed.append((address, value))
+                        else:
+                            zeros.append(address)
+        listed += [(address, 0) for address in sorted(rng.sample(zeros, min(ZERO_SAMPLES, len(zeros))))]
+        for i, intake in enumerate(self.model.intakes):
+            listed.append((0x0010 + i, intake.drops))
+        for i, intake in enumerate(self.model.intakes):
+            listed.append((0x0018 + i, intake.saturations))
+        listed.append((0x0020, self.model.config.grants_issued))
+        return listed
+
+    # Figures as the testbench prints them
+
+    def latencies(self):
+        """Edges from the sampling edge of each notice to the edge that launches its grant."""
+        grants = [[] for p in range(64)]
+        for m, line in enumerate(self.expect):
+            for p in range(64):
+                if line[0] >> p & 1:
+                    grants[p].append(16 * m + 15)
+        waits = []
+        for k, stim in enumerate(self.stim):
+            for port, om, cls in stim.notices:
+                queue = grants[port]
+                while queue and queue[0] <= k + 1:
+                    queue.pop(0)
+                if queue:
+                    waits.append((queue.pop(0) - (k + 1), len(stim.notices)))
+        return waits
+
+    def figures(self):
+        counts = self.grant_counts()
+        tail = counts[-64:]
+        waits = [wait for wait, together in self.latencies()]
+        return {
+            "peak_grants": max(counts),
+            "backlog_grants_per_cell_time": sum(tail) / len(tail),
+            "uncontended_latency_cycles": max(waits) if waits and self.name == "latency" else None,
+            "stim_lines": len(self.stim),
+            "counter_lines": len(self.counters),
+            "core_cycles": len(self.stim) + QUIET_CYCLES + RING_READ_CYCLES * len(self.counters),
+        }
+
+    # Vector files
+
+    def write(self, out, command):
+        header = f"// {command}\n"
+        with open(os.path.join(out, f"{self.name}.len.mem"), "w") as f:
+            f.write(header)
+            f.write(f"{len(self.stim):08x}{len(self.expect):08x}{len(self.counters):08x}\n")
+        with open(os.path.join(out, f"{self.name}.stim.mem"), "w") as f:
+            f.write(header)
+            for stim in self.stim:
+                f.write(f"{stim_word(stim):0112x}\n")
+        with open(os.path.join(out, f"{self.name}.expect.mem"), "w") as f:
+            f.write(header)
+            for line in self.expect:
+                f.write(f"{expect_word(line):0240x}\n")
+        with open(os.path.join(out, f"{self.name}.counters.mem"), "w") as f:
+            f.write(header)
+            for address, value in self.counters:
+                f.write(f"{address:04x}{value:04x}\n")
+
+
+def stim_word(stim):
+    valid = om = cls = 0
+    for port, j, c in stim.notices:
+        valid |= 1 << port
+        om |= j << (3 * port)
+        cls |= c << (2 * port)
+    return (valid << 384) | (om << 192) | (cls << 64) | stim.bp
+
+
+def expect_word(line):
+    grant_valid, grant_om, grant_class, im_valid, im_port, cm_valid, cm_im = line
+    return ((grant_valid << 832) | (grant_om << 640) | (grant_class << 512) | (im_valid << 448)
+            | (im_port << 256) | (cm_valid << 192) | cm_im)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--classes", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+
+    command = f"python3 model/make_cases.py --out {args.out} --classes {args.classes}"
+    os.makedirs(args.out, exist_ok=True)
+    print(f"{'case':12} {'peak':>5} {'last64':>7} {'latency':>8} {'stim':>6} {'reads':>6} {'cycles':>7}")
+    for name, builder, seed in CASES:
+        if args.only and name not in args.only:
+            continue
+        run = CaseRun(name, builder, seed, args.classes)
+        if name in CHECKS:
+            CHECKS[name](run)
+        run.write(args.out, command)
+        fig = run.figures()
+        latency = fig["uncontended_latency_cycles"]
+        print(f"{name:12} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
+              f"{'-' if latency is None else latency:>8} {fig['stim_lines']:6d} {fig['counter_lines']:6d} "
+              f"{fig['core_cycles']:7d}")
+        sys.stdout.flush()
+
+
+if __name__ == "__main__":
+    main()

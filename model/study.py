@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+"""Pointer reset values, STARVE_LIMIT and the OM-pointer rule, tried on the model over a set of loads."""
+
+import argparse
+import itertools
+import multiprocessing
+import random
+import sys
+
+import clos_model
+from clos_model import MODULES, PORTS, ClosSch, Rules, Stimulus
+
+ALL_LINKS = (1 << 64) - 1
+
+
+# Loads: each gives, per cell time, the notices (port, om, class) and the bp_link mask
+
+class Load:
+    preload = 0
+    # (port, OM, class, count) held at the start
+    start_cells = ()
+    bp = 0
+    # (port, OM) pairs whose wait counts, None for every pair
+    watched = None
+
+    def __init__(self, seed=1):
+        self.rng = random.Random(seed)
+
+    def notices(self, cell):
+        return []
+
+
+class FullBacklog(Load):
+    preload = 64
+
+    def notices(self, cell):
+        return [(p, self.rng.randrange(8), self.rng.randrange(4)) for p in range(64)]
+
+
+class Rotating(Load):
+    def notices(self, cell):
+        return [(p, (p + cell) % 8, self.rng.randrange(4)) for p in range(64)]
+
+
+class Uniform(Load):
+    def __init__(self, rate, seed=1):
+        super().__init__(seed)
+        self.rate = rate
+
+    def notices(self, cell):
+        return [(p, self.rng.randrange(8), self.rng.randrange(4)) for p in range(64) if self.rng.random() < self.rate]
+
+
+class Permutation(Load):
+    def __init__(self, om_of, seed=1):
+        super().__init__(seed)
+        self.om_of = om_of
+
+    def notices(self, cell):
+        return [(p, self.om_of(p), self.rng.randrange(4)) for p in range(64)]
+
+
+class LoneCentralLink(Load):
+    """Case (a): only LO(0, 0) of OM 0 is open; IM 0 ports 0, 1 and IM 1 port 0 hold cells for OM 0."""
+    bp = sum(1 << (8 * r) for r in range(1, 8))
+    watched = [(0, 0), (1, 0), (8, 0)]
+    start_cells = [(p, 0, 0, 4) for p in (0, 1, 8)]
+
+    def notices(self, cell):
+        return [(p, 0, 0) for p, j in self.watched]
+
+
+class OtherOm(Load):
+    """Case (b): port 0 of IMs 0, 1, 2 keep cells for OM 0; IM 0 port 0 also holds one cell for OM 1."""
+    watched = [(0, 0), (8, 0), (16, 0), (0, 1)]
+    start_cells = [(0, 0, 0, 4), (8, 0, 0, 4), (16, 0, 0, 4), (0, 1, 0, 1)]
+
+    def notices(self, cell):
+        return [(p, 0, 0) for p in (0, 8, 16)]
+
+
+def permutation_loads():
+    loads = {
+        "port h to OM h": lambda p: p % 8,
+        "IM i to OM i": lambda p: p // 8,
+        "port h of IM i to OM (h + i)": lambda p: (p % 8 + p // 8) % 8,
+        "port h of IM i to OM (h + 3i)": lambda p: (p % 8 + 3 * (p // 8)) % 8,
+        "port h of IM i to OM (7 - h)": lambda p: 7 - p % 8,
+    }
+    for seed in (1, 2, 3):
+        order = list(range(64))
+        random.Random(seed).shuffle(order)
+        loads[f"random permutation {seed}"] = (lambda order: lambda p: order[p] // 8)(order)
+    return loads
+
+
+def load_table():
+    loads = {
+        "full backlog": lambda: FullBacklog(),
+        "rotating": lambda: Rotating(),
+        "uniform 90%": lambda: Uniform(0.9),
+        "uniform 100%": lambda: Uniform(1.0),
+    }
+    for name, om_of in permutation_loads().items():
+        loads[name] = (lambda om_of: lambda: Permutation(om_of))(om_of)
+    return loads
+
+
+STARVATION_LOADS = {
+    "(a) one open LO of OM 0": lambda: LoneCentralLink(),
+    "(b) OM 1 cell behind OM 0": lambda: OtherOm(),
+}
+
+
+# Running a load
+
+TIMINGS = {
+    "staggered": lambda p: (2 * (p % 8) + p // 8) % 16,
+    "scattered": lambda p: (7 * p + 3) % 16,
+}
+
+
+def run(load, rules, cells, window, timing="staggered"):
+    model = ClosSch(4, rules)
+    if load.preload:
+        model.preload(load.preload)
+    for p, j, c, count in load.start_cells:
+        model.intakes[p // 8].preload(p % 8, j, c, count)
+    phase_of = TIMINGS[timing]
+    waiting = {}
+    max_wait = 0
+    occupancy_start = None
+    for cell in range(cells):
+        if cell == cells - window:
+            occupancy_start = model.occupancy()
+        notices = load.notices(cell) if cell else []
+        for phase in range(16):
+            here = [(p, j, c) for p, j, c in notices if phase_of(p) == phase]
+            model.edge(Stimulus(here, load.bp))
+
+        # waits of backlogged (port, OM) pairs, in cell times
+        for p in range(64):
+            grant = model.config.grant[p]
+            intake = model.intakes[p // 8]
+            for j in range(MODULES):
+                if load.watched is not None and (p, j) not in load.watched:
+                    continue
+                if grant is not None and grant[0] == j:
+                    waiting[p, j] = 0
+                elif intake.nonempty[8 * (p % 8) + j]:
+                    waiting[p, j] = waiting.get((p, j), 0) + 1
+                    max_wait = max(max_wait, waiting[p, j])
+                else:
+                    waiting[p, j] = 0
+    grants = model.cell_grants
+    return {
+        "first": grants[0] if load.preload else grants[1],
+        "mean": sum(grants[-window:]) / window,
+        "min": min(grants[-window:]),
+        "bench": sum(grants[36:100]) / 64 if cells >= 100 else None,
+        "growth": model.occupancy() - occupancy_start,
+        "max_wait": max_wait,
+        "still_waiting": [key for key, value in waiting.items() if value >= window],
+    }
+
+
+def eight_together(rules, i):
+    """Worst edges from sampling to grant for eight notices of IM i arriving together after reset, over 16 phases."""
+    worst = 0
+    for phase in range(16):
+        model = ClosSch(4, rules)
+        arrival = 16 + phase
+        for cycle in range(16 * 8):
+            notices = [(8 * i + h, h, 0) for h in range(PORTS)] if cycle == arrival else []
+            model.edge(Stimulus(notices, 0))
+        granted = [m for m, count in enumerate(model.cell_grants) for k in range(count)]
+        if len(granted) < 8:
+            return None
+        worst = max(worst, 16 * max(granted) + 15 - (arrival + 1))
+    return worst
+
+
+# Candidate pointer reset functions
+
+GRANT = {
+    "0": lambda i, r: 0,
+    "r": lambda i, r: r,
+    "(i + r) % 8": lambda i, r: (i + r) % 8,
+    "(r - i) % 8": lambda i, r: (r - i) % 8,
+}
+ACCEPT = {
+    "0": lambda i, h: 0,
+    "h": lambda i, h: h,
+    "(h - i) % 8": lambda i, h: (h - i) % 8,
+    "(h + i) % 8": lambda i, h: (h + i) % 8,
+}
+OM = {
+    "0": lambda i, h: 0,
+    "h": lambda i, h: h,
+}
+CM = {
+    "0": lambda r, j: 0,
+    "j": lambda r, j: j,
+    "(r + j) % 8": lambda r, j: (r + j) % 8,
+    "(j - r) % 8": lambda r, j: (j - r) % 8,
+}
+
+
+def in_use():
+    """The reset functions of the model (and clos_pkg), named as in the tables above."""
+    found = []
+    for table, function, args in ((GRANT, clos_model.grant_ptr_reset, "ir"), (ACCEPT, clos_model.accept_ptr_reset, "ih"),
+                                  (OM, clos_model.om_ptr_reset, "ih"), (CM, clos_model.cm_ptr_reset, "rj")):
+        for name, candidate in table.items():
+            if all(candidate(x, y) == function(x, y) for x in range(8) for y in range(8)):
+                found.append(name)
+                break
+        else:
+            found.append("other")
+    return tuple(found)
+
+
+def make_rules(choice, starve_limit, om_rule=True):
+    grant, accept, om, cm = choice
+    return Rules(GRANT[grant], ACCEPT[accept], OM[om], CM[cm], starve_limit, om_rule)
+
+
+SCREEN_LOADS = [(name, timing) for name in permutation_loads() if not name.startswith("random")
+                for timing in TIMINGS] + [("rotating", "staggered")]
+
+
+def screen_job(args):
+    choice, limit, cells, window = args
+    rules = make_rules(choice, limit)
+    loads = load_table()
+    means = [run(loads[name](), rules, cells, window, timing)["mean"] for name, timing in SCREEN_LOADS]
+    backlog = run(FullBacklog(), rules, 100, 64)["bench"]
+    latency = eight_together(rules, 0)
+    return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
+
+
+def full_job(args):
+    load_name, limit, om_rule, cells, window = args
+    loads = dict(load_table(), **STARVATION_LOADS)
+    rules = Rules(starve_limit=limit, om_rule=om_rule)
+    return args, run(loads[load_name](), rules, cells, window)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="model/study.txt")
+    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--screen-cells", type=int, default=400)
+    parser.add_argument("--cells", type=int, default=1200)
+    args = parser.parse_args()
+    pool = multiprocessing.Pool(min(args.workers, 2))
+    lines = []
+
+    def say(text=""):
+        lines.append(text)
+        print(text)
+        sys.stdout.flush()
+
+    say("Generated by python3 model/study.py from the cycle-level model in model/clos_model.py; do not edit by hand.")
+    say()
+
+    # screening of the reset functions
+    limit = clos_model.STARVE_LIMIT
+    choices = list(itertools.product(GRANT, ACCEPT, OM, CM))
+    cells, window = args.screen_cells, args.screen_cells // 2
+    screen = {}
+    for (choice, *rest), result in pool.imap_unordered(screen_job, [(c, limit, cells, window) for c in choices]):
+        screen[choice] = result
+
+    def rank(choice):
+        res = screen[choice]
+        passed = res["latency"] is not None and res["latency"] <= 32 and res["backlog"] >= 62
+        return (passed, round(res["min"], 1), round(res["mean"], 2))
+
+    ranked = sorted(choices, key=rank, reverse=True)
+    say("Reset functions")
+    say()
+    say(f"All {len(choices)} combinations below were run with STARVE_LIMIT = {limit}. Each ran the deterministic")
+    say(f"permutations (two arrival timings each) and the rotating load for {cells} cell times from reset, measured over")
+    say(f"the last {window}. A set passes when eight notices of IM 0, arriving together just after reset in any phase, are")
+    say("all granted within 32 edges, and when full backlog from reset gives at least 62 grants per cell time over cell times 36 to 99")
+    say("(the window of the testbench's backlog run). Passing sets are ranked by the weakest load, then by the mean.")
+    say()
+    say(f"  {'grant LI(i, r)':14} {'accept h':12} {'OM h':5} {'CM LO(r, j)':12} {'pass':>4} {'latency':>7} "
+        f"{'backlog':>7} {'weakest':>7} {'mean':>6}")
+    shown = ranked[:16] + [choice for choice in ranked[16:] if choice[0] == "0"][:4] + ranked[-4:]
+    for choice in shown:
+        res = screen[choice]
+        latency = "-" if res["latency"] is None else str(res["latency"])
+        say(f"  {choice[0]:14} {choice[1]:12} {choice[2]:5} {choice[3]:12} {'yes' if rank(choice)[0] else 'no':>4} "
+            f"{latency:>7} {res['backlog']:7.2f} {res['min']:7.2f} {res['mean']:6.2f}")
+    say()
+    say(f"In use (clos_model and clos_pkg): grant {in_use()[0]}, accept {in_use()[1]}, OM {in_use()[2]}, "
+        f"CM {in_use()[3]}; best ranked: grant {ranked[0][0]}, accept {ranked[0][1]}, OM {ranked[0][2]}, "
+        f"CM {ranked[0][3]}.")
+    say()
+
+    # full runs with the functions in use
+    limits = [1, 2, 3, 4, 8, None]
+    loads = list(load_table()) + list(STARVATION_LOADS)
+    jobs = [(load, lim, True, args.cells, args.cells // 2) for lim in limits for load in loads]
+    jobs += [(load, limit, False, args.cells, args.cells // 2) for load in loads]
+    final = {}
+    for (load, lim, om_rule, *rest), result in pool.imap_unordered(full_job, jobs):
+        final[lim, om_rule, load] = result
+    window = args.cells // 2
+    say("STARVE_LIMIT and the OM-pointer rule")
+    say()
+    say(f"Each load ran {args.cells} cell times from reset with the reset functions in use. Columns: grants in the first")
+    say(f"cell time with work, mean and minimum grants per cell time over the last {window}, backlog growth over those")
+    say("cell times (cells), and the longest time a (port, OM) pair held cells without a grant, in cell times.")
+    say("Uniform and rotating loads and the permutations start empty and get one notice per port per cell time (at 90%")
+    say("each notice with probability 0.9); full backlog starts with 64 cells in every counter.")
+    say()
+    for lim in limits:
+        for om_rule in (True, False):
+            if (lim, om_rule, loads[0]) not in final:
+                continue
+            rule = "OM pointer as in the contract" if om_rule else "OM pointer only on a first-iteration CM grant"
+            say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
+            say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
+            for load in loads:
+                res = final[lim, om_rule, load]
+                say(f"  {load:34} {res['first']:5d} {res['mean']:6.2f} {res['min']:4d} {res['growth']:7d} "
+                    f"{res['max_wait']:9d}" + ("  never served" if res["still_waiting"] else ""))
+            say()
+
+    weak = [f"{load} ({final[limit, True, load]['mean']:.2f})" for load in load_table()
+            if final[limit, True, load]["growth"] > window / 10]
+    say(f"Loads whose backlog keeps growing with STARVE_LIMIT = {limit} (mean grants per cell time): " + ", ".join(weak) + ".")
+
+    with open(args.out, "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
