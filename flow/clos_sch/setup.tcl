@@ -1,0 +1,144 @@
+# clos_sch physical settings, read by every stage and by the floorplan check
+
+set design clos_sch
+set flow_dir [file normalize [file dirname [info script]]]
+set repo_dir [file normalize $flow_dir/../..]
+source $repo_dir/flow/lib/kit.tcl
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set build_dir [setting PNR_DIR $repo_dir/build/$design]
+set netlist [setting SYNTH_NETLIST $build_dir/synth/$design.v]
+set sdc_file [setting FUNC_SDC $repo_dir/constraints/${design}_func.sdc]
+set pin_order_file $flow_dir/pin_order.tsv
+set thread_count [setting THREADS 8]
+
+# Views
+set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} {string cat $kit_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}]
+set sram_master fakeregfile_64x64
+set sram_lef $kit_dir/lef/$sram_master.lef
+
+# Floorplan
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set start_utilization 0.47
+set die_aspect 1.5
+set core_margin 2.16
+set slice_count 8
+set sram_path {g_slice\[*\].u_intake.u_ram.u_sram}
+
+# The macro's M4 pins sit at 0.108 + 0.096n um from its edge and the M4 tracks at 0.012 + 0.048m um
+# from the die origin, so a macro mirrored about x and flush with the core top only lands its pins
+# on tracks when the core top is 0.024 um above a multiple of 0.048 um.
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+set sram_pin_offset 0.108
+
+# Keep-outs
+# Rows are cut this far from each macro's pin and south edges. Beyond the halo a strip along the
+# pin side and the rows under the macro are fenced off at placement and kept for the hold buffers
+# that the SRAM inputs will need.
+set sram_halo_x 1.08
+set sram_halo_y 1.08
+set hold_strip_width 3.24
+set hold_strip_depth 1.08
+set tap_distance 25
+
+# Pins
+# The pass-through band runs from just below the macro band down to a fraction of the height under it.
+set pass_gap 2.16
+set pass_floor 0.35
+set south_middle_width 8.0
+set ring_span 13.5
+
+# Fences
+set pass_column_density 0.55
+set ring_density 0.5
+set intake_density 0.6
+set slice_channel 2.16
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# Placement
+set place_density 0.62
+set cell_padding 1
+
+# Floorplan check
+# Bins of this size run down the pin side and along the south side of each macro.
+set side_bin_width 5.0
+set side_bin_height 7.0
+set side_bin_limit 0.80
+
+# Tcl-visible names never carry the netlist's escapes or hierarchy separators, so a path such as
+# g_slice[3].u_intake matches whether synthesis kept the unit as a module or flattened it.
+proc plain_name {inst} {
+    return [string map {\\ {} / .} [$inst getName]]
+}
+
+proc insts_under {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Area of a cell after scan insertion: a plain flop counts at the size of its scan twin
+proc scan_area {master} {
+    set name [$master getName]
+    if {[regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} twin_name]} {
+        set twin [[$master getLib] findMaster $twin_name]
+        if {$twin ne "NULL"} {
+            set master $twin
+        }
+    }
+    return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc read_libraries {corner} {
+    suppress_message STA 1212
+    suppress_message ORD 2011
+    foreach lib [kit_cell_libs $corner] {
+        read_liberty $lib
+    }
+    read_liberty [kit_sram_lib]
+}
+
+# Core outline and the bands derived from it, in um
+proc read_outline {} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set ::core_lx [expr {[$core xMin] / $dbu}]
+    set ::core_ly [expr {[$core yMin] / $dbu}]
+    set ::core_ux [expr {[$core xMax] / $dbu}]
+    set ::core_uy [expr {[$core yMax] / $dbu}]
+    set ::die_ux [expr {[$die xMax] / $dbu}]
+    set ::die_uy [expr {[$die yMax] / $dbu}]
+    set ::slice_width [expr {($::core_ux - $::core_lx) / $::slice_count}]
+    set master [[ord::get_db] findMaster $::sram_master]
+    set ::sram_width [expr {[$master getWidth] / $dbu}]
+    set ::sram_height [expr {[$master getHeight] / $dbu}]
+    set ::sram_band_bottom [expr {$::core_uy - $::sram_height - $::sram_halo_y}]
+    set ::pass_top [expr {$::sram_band_bottom - $::pass_gap}]
+    set ::pass_bottom [expr {$::core_ly + $::pass_floor * ($::sram_band_bottom - $::core_ly)}]
+}
+
+# Boundary between slices 2m and 2m+1, where macro pair m stands, on the site grid
+proc pair_boundary {pair} {
+    set sites [expr {round((2 * $pair + 1) * $::slice_width / $::site_width)}]
+    return [expr {$::core_lx + $sites * $::site_width}]
+}
