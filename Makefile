@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report xcheck FORCE
+.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -80,5 +80,32 @@ $(XCHECK_DIR)/xcheck.rpt: $(XCHECK_DIR)/xcheck.sha256
 	@cat $@
 
 xcheck: $(XCHECK_DIR)/xcheck.rpt
+
+# Scan flush of the stitched, placed netlist, and its failure with one scan input cut
+SCAN_DIR := $(BUILD)/scan_flush
+
+$(SCAN_DIR)/scan_flush.rpt: $(BUILD)/3_place.odb scripts/scan_flush.py scripts/scan_flush_tb.sv tests/cases/scan_cut_si.py
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) scripts/scan_flush.py --odb $(BUILD)/3_place.odb --chains $(BUILD)/scan_chains.rpt --work $(SCAN_DIR) > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) tests/cases/scan_cut_si.py $(SCAN_DIR)/scan_netlist.v $(BUILD)/scan_chains.tsv 7 $(SCAN_DIR)/cut/scan_cut.v >> $@.new
+	$(PYTHON) scripts/scan_flush.py --netlist $(SCAN_DIR)/cut/scan_cut.v --chains $(BUILD)/scan_chains.rpt \
+		--work $(SCAN_DIR)/cut --expect-broken 7 >> $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+scan-flush: $(SCAN_DIR)/scan_flush.rpt
+
+# Sign-off command, by group
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+function-check:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+early-check: $(BUILD)/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/3_place.odb
+
+# What CI runs on every landing
+ci: function-check synth kit-report sdc-check xcheck place floorplan-check scan-flush early-check
 
 -include flow/pnr.mk

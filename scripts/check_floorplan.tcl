@@ -336,6 +336,62 @@ if {$lowest < 1 || $highest != [[$tech findLayer M7] getRoutingLevel]} {
 }
 verdict "routing on [join $signal_layers -], clock [join $clock_layers -], supplies [join $supply_layers -]" $problems
 
+# Supplies
+# Every supply pin of every instance, macros and taps included, sits on the net of its kind.
+set problems {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] not on $want"
+        }
+    }
+}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getSWires]] == 0} {
+        lappend problems "$name has no grid"
+    }
+}
+verdict "supply pins on VDD and VSS" $problems
+
+# Scan chains
+# Fifteen chains on core_clk and one on ring_clk hold every scan flop, and none ends on the
+# first stage of a synchronizer.
+set problems {}
+set chain_report [setting SCAN_CHAINS $build_dir/scan_chains.rpt]
+set flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr flops
+    }
+}
+set core_chains 0
+set ring_chains 0
+set chained 0
+set stream [open $chain_report]
+gets $stream header
+while {[gets $stream line] >= 0} {
+    lassign [split $line \t] chain clock length wire first last
+    incr chained $length
+    if {$clock eq "core_clk"} {incr core_chains}
+    if {$clock eq "ring_clk"} {incr ring_chains}
+    if {[string match *first_stage* $last]} {
+        lappend problems "chain $chain ends on $last"
+    }
+}
+close $stream
+if {$core_chains != 15 || $ring_chains != 1} {
+    lappend problems "$core_chains core_clk and $ring_chains ring_clk chains"
+}
+if {$chained != $flops} {
+    lappend problems "$chained flops on chains, $flops scan flops placed"
+}
+verdict "scan chains: $core_chains on core_clk, $ring_chains on ring_clk, $chained flops" $problems
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
     exit 1

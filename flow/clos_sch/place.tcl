@@ -228,6 +228,9 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/3_place_paths.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $build_dir/3_place_paths.rpt
 
+# Buffers from the repairs need their supplies
+global_connect
+
 write_db $build_dir/3_place.odb
 
 # Picture
