@@ -24,8 +24,8 @@ Units
 
 We implement the block flat, in one level, and keep the module hierarchy through synthesis so that the floorplan can
 find the cells of each slice by instance path. The cell counts below are first estimates for CLASSES = 4. The first
-synthesis counts them (the count is recorded in runs/), and CLASSES is then set within its range to come nearest the
-planned 50,000 cells.
+synthesis counted them, and CLASSES was then set within its range to come nearest the planned 50,000 cells (see
+Registers and area below).
 
 ===================  ======  ===============================================================  ===================
 module               copies  contents                                                         cells (estimate)
@@ -232,21 +232,21 @@ The reset value of each pointer is a function of its indices in clos_pkg (``gran
 ``accept_ptr_reset(i, h)``, ``om_ptr_reset(i, h)``, ``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there.
 They are chosen on the reference model over the loads of the pointer study below.
 
-.. list-table:: Pointer reset values and starvation limit (filled from clos_pkg when the study has chosen them)
+.. list-table:: Pointer reset values and starvation limit
    :header-rows: 1
 
    * - item
      - value
    * - grant_ptr_reset(i, r)
-     - (to be filled)
+     - r
    * - accept_ptr_reset(i, h)
-     - (to be filled)
+     - h
    * - om_ptr_reset(i, h)
-     - (to be filled)
+     - h
    * - cm_ptr_reset(r, j)
-     - (to be filled)
+     - 0
    * - STARVE_LIMIT
-     - (to be filled)
+     - 1
 
 Class select and outputs
 ------------------------
@@ -401,6 +401,12 @@ eight slices is then about 23 um wide. With CLASSES = 2 the bitmaps lose 2,048 r
 1,600 um2. The first synthesis with scan flops sets the real size, and the floorplan takes it from the synthesized
 netlist.
 
+The first synthesis (runs/001) counted 78,413 cells and 13,244 flops with CLASSES = 4, and 67,961 cells and 10,636
+flops with CLASSES = 2, which comes nearest the planned 50,000 and is the value in clos_pkg. The count stays 36% above
+the plan, mostly in the dispatchers (about 3,900 cells each against 3,000) and in inverters on the outputs of the
+QN-only flops. The floorplan sized from that netlist has a core of 191.70 x 126.36 um in a die of 196.02 x 130.68 um,
+at 46.88% (runs/002).
+
 Pins
 ----
 
@@ -422,8 +428,8 @@ on each layer.
 Scan
 ----
 
-With 13,600 registers in 16 chains (15 on core_clk, one on ring_clk) a core chain holds about 870 flops, and one load
-takes about 8.7 us at the 100 MHz shift clock (estimate).
+The 10,636 flops of the two-class netlist form 16 chains: 15 on core_clk of 688 or 689 flops and one of 307 on
+ring_clk. One load takes about 6.9 us at the 100 MHz shift clock.
 
 
 Floorplan
@@ -532,9 +538,46 @@ second OM. Each rule is also run switched off, to show its effect.
 Study results
 -------------
 
-This section is filled from the model study: grants per cell time and backlog growth for each load, the longest wait
-of a backlogged cell in each starvation case, and the loads that remain weak, which are the known limits of the
-scheme.
+The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
+and was measured over the last 600. We first screened 128 sets of reset functions with STARVE_LIMIT = 1. A set had to
+grant eight notices of one IM arriving together within 32 edges and give at least 62 grants per cell time under full
+backlog. Sets with all IM pointers at zero score best on the permutations but take 61 edges for eight notices of one IM,
+because their grant pointers all name the same port, so they fail the latency limit. Among the passing sets the one in
+the table above ranked first by its weakest load.
+
+With those reset values and STARVE_LIMIT = 1:
+
+==================================  ============  ===================  ===========================
+load                                mean grants   backlog growth (1)   longest wait, cell times
+==================================  ============  ===================  ===========================
+full backlog                        64.00         0                    13
+rotating                            62.70         779                  21
+uniform 90%                         57.60         -7                   18
+uniform 100%                        62.01         1197                 20
+port h to OM h in every IM          64.00         0                    4
+IM i to OM i                        64.00         0                    1
+port h of IM i to OM (h + i)        64.00         0                    4
+port h of IM i to OM (h + 3i)       64.00         0                    4
+port h of IM i to OM (7 - h)        64.00         0                    4
+three random permutations           54.1 to 54.4  about 5,900          5
+case (a), one open LO of OM 0       1.00          1200                 5
+case (b), OM 1 cell behind OM 0     3.00          0                    1
+==================================  ============  ===================  ===========================
+
+(1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
+time, so its mean is the offered load.
+
+A larger STARVE_LIMIT lowers some permutations (port h to OM h drops to 56 at a limit of 2, and the (h + 3i) load to 53
+at limits of 3 and more), while full backlog stays at 64 for every limit. With the guard switched off, port 1 of case
+(a) is never served. Case (b) did not starve in the model with the OM-pointer rule on or off, for any of the 256 reset
+sets tried, so the rule is kept as the plan's second review asked but its benefit is not shown.
+
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (about 54,
+with the backlog growing about 10 cells per cell time), uniform load at 100% (62, growing about 2 cells per cell time)
+and the rotating load (62.7). Eight notices of one IM arriving together are granted within 32 edges only while that
+IM's grant pointers are distinct, as they are after reset. After arbitrary traffic the last of the eight can wait up to
+three cell times (about 61 edges), which is outside the uncontended latency limit; the latency bench run therefore
+measures the eight-port groups from reset.
 
 
 References
