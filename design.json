@@ -62,6 +62,7 @@
       "+test=priority_bp",
       "+test=saturation",
       "+test=hazard",
+      "+test=starvation",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",

@@ -102,13 +102,15 @@ entries name a flow stage or the reference model.
      - serious
      - Starvation guard. After STARVE_LIMIT refused cell times, a port's accept pointer and its link's grant pointer
        move only on a CM grant.
-     - pointer study case (a) with the guard on and off, and every exact-comparison run
+     - starvation (case (a), exact comparison; the model fails the vectors' own wait bound of 8 cell times with the
+       guard off), pointer study case (a)
    * - C2
      - A port that is matched only in later iterations never moves its OM pointer, so its queues for other OMs starve.
      - serious
      - The OM pointer also moves when a later iteration matches the port to the OM that its first-iteration accept
-       named.
-     - pointer study case (b) with the rule on and off, and every exact-comparison run
+       named. The reference model did not reproduce the starvation from any of 256 sets of reset values, so the
+       rule is kept without a case that shows its benefit.
+     - starvation (case (b), exact comparison), pointer study case (b) with the rule on and off
    * - C3
      - A reset asserting asynchronously into flops with synchronous resets can catch an enable transfer mid-update and
        corrupt the enables.

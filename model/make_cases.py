@@ -12,6 +12,7 @@ ALL_LINKS = (1 << 64) - 1
 QUIET_CYCLES = 64
 RING_READ_CYCLES = 60
 ZERO_SAMPLES = 8
+STARVE_WAIT_MAX = 8
 
 
 def idle(cycles, bp=0):
@@ -244,6 +245,57 @@ def hazard(model, rng, classes):
     yield from closing_cell()
 
 
+# Starvation case layout
+LONE_LINK_BP = sum(1 << (8 * r) for r in range(1, MODULES))
+LONE_LINK_PORTS = (0, 1, 8)
+LONE_LINK_CELLS = range(2, 42)
+OTHER_OM_PORTS = (0, 8, 16)
+OTHER_OM_CELLS = range(48, 60)
+
+
+def starvation(model, rng, classes):
+    yield from idle(16, ALL_LINKS)
+
+    # (a) LO(0, 0) is the only open central link of OM 0. Two cells per port are loaded while the fabric is
+    # closed, and a port gets one new cell in the cell time after each grant, so it never runs dry.
+    for phase in range(16):
+        notices = [(p, 0, 0) for p in LONE_LINK_PORTS if phase < 2]
+        yield Stimulus(notices, LONE_LINK_BP)
+    for cell in LONE_LINK_CELLS:
+        refill = [p for p in LONE_LINK_PORTS if model.config.grant[p] is not None]
+        for phase in range(16):
+            notices = [(p, 0, cell % classes) for p in refill if phase == 2 + p % 8]
+            yield Stimulus(notices, LONE_LINK_BP)
+
+    # drain, then turn the OM pointer of IM 0 port 0 back to OM 0 ahead of (b)
+    yield from drain(2)
+
+    # The OM 7 cell arrives after the phase-8 snapshot, so it is matched in the first iteration of the next
+    # cell time. A match in a later iteration would leave the OM pointer where it is.
+    yield from idle(10)
+    yield Stimulus([(0, 7, 0)], 0)
+    yield from idle(21)
+
+    # fabric closed while (b) loads
+    yield from idle(16, ALL_LINKS)
+    if model.cycle != 16 * (OTHER_OM_CELLS[0] - 1) or model.dispatchers[0].om_ptr[0] != 0:
+        raise AssertionError("starvation: part (b) does not start as laid out")
+
+    # (b) port 0 of IMs 0, 1 and 2 hold cells for OM 0, and IM 0 port 0 one cell for OM 1 behind them
+    for phase in range(16):
+        notices = [(p, 0, 0) for p in OTHER_OM_PORTS if phase < 3]
+        if phase == 3:
+            notices.append((0, 1, 1 % classes))
+        yield Stimulus(notices, 0)
+    for cell in OTHER_OM_CELLS:
+        for phase in range(16):
+            notices = [(p, 0, cell % classes) for p in OTHER_OM_PORTS if phase == 5 + p // 8]
+            yield Stimulus(notices, 0)
+
+    yield from drain(6)
+    yield from closing_cell()
+
+
 # Checks that the vectors exercise what their case is for
 
 def check_latency(run):
@@ -270,6 +322,27 @@ def check_hazard(run):
                     raise AssertionError(f"hazard: no {first} then {second} on one word {d} cycles apart")
 
 
+def check_starvation(run):
+    counts = run.grant_counts()
+    for m in LONE_LINK_CELLS:
+        if counts[m] != 1:
+            raise AssertionError(f"starvation: {counts[m]} grants in cell time {m} of part (a), not 1")
+        for p in LONE_LINK_PORTS:
+            if not run.held[m][p] & 1:
+                raise AssertionError(f"starvation: port {p} ran dry for OM 0 in cell time {m}")
+    for m in OTHER_OM_CELLS:
+        for p in OTHER_OM_PORTS:
+            if not run.held[m][p] & 1:
+                raise AssertionError(f"starvation: port {p} ran dry for OM 0 in cell time {m}")
+    if not any(run.expect[m][0] & 1 and run.expect[m][1] & 7 == 1 for m in OTHER_OM_CELLS):
+        raise AssertionError("starvation: the OM 1 cell of IM 0 port 0 is not granted in part (b)")
+    if any(intake.drops for intake in run.model.intakes):
+        raise AssertionError("starvation: notices dropped")
+    longest = run.longest_wait()
+    if longest > STARVE_WAIT_MAX:
+        raise AssertionError(f"starvation: a backlogged (port, OM) pair waits {longest} cell times")
+
+
 CASES = [
     ("workload", workload, 101),
     ("latency", latency, 102),
@@ -278,9 +351,11 @@ CASES = [
     ("priority_bp", priority_bp, 105),
     ("saturation", saturation, 106),
     ("hazard", hazard, 107),
+    ("starvation", starvation, 108),
 ]
 
-CHECKS = {"latency": check_latency, "saturation": check_saturation, "hazard": check_hazard}
+CHECKS = {"latency": check_latency, "saturation": check_saturation, "hazard": check_hazard,
+          "starvation": check_starvation}
 
 
 # Running a case on the model
@@ -294,12 +369,14 @@ class CaseRun:
             intake.trace = []
         self.stim = []
         self.expect = []
+        self.held = []
         rng = random.Random(seed)
         for stim in builder(self.model, rng, classes):
             self.stim.append(stim)
             self.model.edge(stim)
             if self.model.cycle % 16 == 15:
                 self.expect.append(self.model.outputs())
+                self.held.append(self.held_oms())
 
         if len(self.stim) % 16 or self.stim[-1].bp != ALL_LINKS:
             raise AssertionError(f"{name}: vectors must end a cell time with bp_link all ones")
@@ -332,6 +409,33 @@ class CaseRun:
                         key = (event[0], trace[k + d][0], d)
                         pairs[key] = pairs.get(key, 0) + 1
         return pairs
+
+    def held_oms(self):
+        """Per port, the OMs it holds cells for beyond any being granted (bit j)."""
+        held = []
+        for intake in self.model.intakes:
+            for h in range(PORTS):
+                held.append(sum(1 << j for j in range(MODULES) if intake.eff_classes(h, j)))
+        return held
+
+    def waits(self):
+        """Per cell time and (port, OM) pair, the cell times the pair has held cells without a grant."""
+        waiting = {}
+        per_cell = []
+        for line, held in zip(self.expect, self.held):
+            grant_valid, grant_om = line[0], line[1]
+            for p in range(64):
+                granted = grant_om >> (3 * p) & 7 if grant_valid >> p & 1 else None
+                for j in range(MODULES):
+                    if j == granted or not held[p] >> j & 1:
+                        waiting.pop((p, j), None)
+                    else:
+                        waiting[p, j] = waiting.get((p, j), 0) + 1
+            per_cell.append(dict(waiting))
+        return per_cell
+
+    def longest_wait(self):
+        return max((max(waiting.values(), default=0) for waiting in self.waits()), default=0)
 
     def grant_counts(self):
         return [bin(line[0]).count("1") for line in self.expect]
@@ -384,6 +488,7 @@ class CaseRun:
             "peak_grants": max(counts),
             "backlog_grants_per_cell_time": sum(tail) / len(tail),
             "uncontended_latency_cycles": max(waits) if waits and self.name == "latency" else None,
+            "longest_wait_cells": self.longest_wait() if self.name == "starvation" else None,
             "stim_lines": len(self.stim),
             "counter_lines": len(self.counters),
             "core_cycles": len(self.stim) + QUIET_CYCLES + RING_READ_CYCLES * len(self.counters),
@@ -434,7 +539,7 @@ def main():
 
     command = f"python3 model/make_cases.py --out {args.out} --classes {args.classes}"
     os.makedirs(args.out, exist_ok=True)
-    print(f"{'case':12} {'peak':>5} {'last64':>7} {'latency':>8} {'stim':>6} {'reads':>6} {'cycles':>7}")
+    print(f"{'case':12} {'peak':>5} {'last64':>7} {'latency':>8} {'wait':>5} {'stim':>6} {'reads':>6} {'cycles':>7}")
     for name, builder, seed in CASES:
         if args.only and name not in args.only:
             continue
@@ -444,8 +549,10 @@ def main():
         run.write(args.out, command)
         fig = run.figures()
         latency = fig["uncontended_latency_cycles"]
+        wait = fig["longest_wait_cells"]
         print(f"{name:12} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
-              f"{'-' if latency is None else latency:>8} {fig['stim_lines']:6d} {fig['counter_lines']:6d} "
+              f"{'-' if latency is None else latency:>8} {'-' if wait is None else wait:>5} "
+              f"{fig['stim_lines']:6d} {fig['counter_lines']:6d} "
               f"{fig['core_cycles']:7d}")
         sys.stdout.flush()
 
