@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check ci FORCE
+.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check floorplan-check-bad ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -96,6 +96,16 @@ $(SCAN_DIR)/scan_flush.rpt: $(BUILD)/3_place.odb scripts/scan_flush.py scripts/s
 
 scan-flush: $(SCAN_DIR)/scan_flush.rpt
 
+# The floorplan check must fail on a copy of the placed database with one SRAM turned
+floorplan-check-bad: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/bad
+	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/3_place.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/turn_macro.tcl > $(BUILD)/bad/turn_macro.log
+	@if PLACED_DB=$(BUILD)/bad/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/bad/floorplan_check.rpt 2>&1; then \
+		echo "floorplan check passed a database with a turned SRAM"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/bad/floorplan_check.rpt
+
 # Sign-off command, by group
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
@@ -106,6 +116,6 @@ early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
 
 # What CI runs on every landing
-ci: function-check synth kit-report sdc-check xcheck place floorplan-check scan-flush early-check
+ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check
 
 -include flow/pnr.mk
