@@ -33,7 +33,7 @@ STARVE_LIMIT = 1
 
 
 class Rules:
-    """Pointer reset functions and rule switches; the defaults are the contract's."""
+    """Pointer reset functions and rule switches; the defaults are the specification's."""
 
     def __init__(self, grant_reset=grant_ptr_reset, accept_reset=accept_ptr_reset, om_reset=om_ptr_reset,
                  cm_reset=cm_ptr_reset, starve_limit=STARVE_LIMIT, om_rule=True):

@@ -321,7 +321,7 @@ def main():
         for om_rule in (True, False):
             if (lim, om_rule, loads[0]) not in final:
                 continue
-            rule = "OM pointer as in the contract" if om_rule else "OM pointer only on a first-iteration CM grant"
+            rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
             say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
             say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
             for load in loads:
