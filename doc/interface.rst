@@ -217,6 +217,8 @@ a clear of an event counter and an event in one cycle  the order is free, and th
 bp_link changed during a cell time                     only the value in the phase-15 cycle counts
 an enable write while a match runs                     takes effect from the next match (see Backpressure and enables)
 a ring request during a ring reset                     ignored, with no response. Responses not yet sent are lost
+                                                       A counter clear sent in the last ring cycles before the reset, whose
+                                                       response is lost, may or may not take effect
 a counter read or enable write during a core reset     error flag, no effect. Enable reads are answered
 a ring request during a refresh                        error flag for counter reads and enable writes, enable reads answered
 a request while a core access is outstanding           error flag, no effect, for counter reads and enable writes
@@ -224,6 +226,8 @@ a core reset during a counter read                     the response carries the 
                                                        (the order is free), not a later value, and is always sent
 a ring reset during the refresh after a core reset,    the enables stay as they were. A refresh follows the later reset, and
 or a core reset during the refresh after a ring reset  neither side hangs
+resets of both domains that overlap by a few ns        no access is replayed and neither side hangs. The enables are either kept
+                                                       in both copies or returned to all enabled in both, never mixed
 =====================================================  ===========================================================================
 
 

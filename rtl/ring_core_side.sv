@@ -2,8 +2,9 @@
 //
 // A change of the enables request toggle loads the whole master copy into the core copy of the enables in one step.
 // A change of the access request toggle puts the held request on the core register bus, and the responder's data is
-// kept in the answer register. Every request is answered by copying its toggle back. During a core reset a request
-// is answered at once with the error flag and does nothing, so the ring side never waits through a reset.
+// kept in the answer register. Every request is answered by copying its toggle back. During a core reset, and while
+// the ring is seen in reset, a request is answered at once with the error flag and does nothing, so neither side
+// waits through a reset.
 module ring_core_side (
   input  logic        clk,
   input  logic        rst,
@@ -56,7 +57,22 @@ module ring_core_side (
     .q  (access_requested)
   );
 
+  // Hold after the core reset
+  // A request that the ring side started just before it saw the core reset can land here a few cycles after the
+  // reset ends, and the ring side ends it with the error flag. We therefore keep answering without acting for eight
+  // cycles after the reset. The earliest refresh lands about twenty cycles after it, so it is never caught.
+  logic [3:0] release_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_count <= 4'd8;
+    end else if (release_count != '0) begin
+      release_count <= release_count - 4'd1;
+    end
+  end
+
   // Request detection
+  logic hold;
   logic both_reset;
   logic access_busy;
   logic enables_new;
@@ -66,36 +82,35 @@ module ring_core_side (
   logic skip_access;
   logic finish_access;
 
+  assign hold = rst | ring_in_reset | (release_count != '0);
   assign both_reset = rst & ring_in_reset;
   assign enables_new = enables_requested != enables_answer;
   assign access_new = access_requested != access_answer;
-  assign load_enables = enables_new & ~rst;
-  assign start_access = access_new & ~access_busy & ~rst;
-  assign skip_access = access_new & rst;
+  assign load_enables = enables_new & ~hold;
+  assign start_access = access_new & ~access_busy & ~hold;
+  assign skip_access = access_new & ~access_busy & hold;
   assign finish_access = access_busy & reg_ack & ~rst;
 
   // Answer toggles and answer register, outside the core reset
+  // While we see either reset or the hold after it, a request change is answered at once with the error flag and is
+  // not acted on. A ring reset puts the request toggles to 0, so this also brings the answers back in line with them,
+  // and no change left over from a reset is ever served after it. An access already on the bus is answered only when
+  // it ends, so that the ring side cannot start another in the meantime.
   logic answer_clock;
 
   always_ff @(posedge clk) begin
-    if (both_reset) begin
-      enables_answer <= 1'b0;
-    end else if (enables_new) begin
-      enables_answer <= enables_requested;
-    end
+    enables_answer <= enables_requested;
   end
 
   always_ff @(posedge clk) begin
-    if (both_reset) begin
-      access_answer <= 1'b0;
-    end else if (skip_access | finish_access) begin
+    if ((hold & ~access_busy) | finish_access) begin
       access_answer <= access_requested;
     end
   end
 
   always_ff @(posedge clk) begin
     if (enables_new | skip_access | finish_access) begin
-      answer_error <= rst;
+      answer_error <= hold;
     end
   end
 

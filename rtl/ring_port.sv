@@ -186,12 +186,13 @@ module ring_port (
   end
 
   // Request toggles
-  logic both_reset;
-
-  assign both_reset = ring_rst & core_in_reset;
-
+  // Every ring reset puts both toggles to 0, whatever the core reset does. The core side answers any change that it
+  // sees while it sees the ring in reset, without acting on it, and we start nothing until the answers match again.
+  // Do not tie this clear to both resets, because each domain sees that overlap at its own time and a core that kept
+  // its answers would take the mismatch as a new request. The cleared toggles reach the core at least one ring cycle
+  // before it sees the reset end, which the three-cycle minimum of the ring reset pulse guarantees.
   always_ff @(posedge ring_clk) begin
-    if (both_reset) begin
+    if (ring_rst) begin
       enables_request <= 1'b0;
     end else if (start_enables | start_refresh) begin
       enables_request <= ~enables_request;
@@ -199,7 +200,7 @@ module ring_port (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (both_reset) begin
+    if (ring_rst) begin
       access_request <= 1'b0;
     end else if (start_access) begin
       access_request <= ~access_request;
@@ -227,10 +228,12 @@ module ring_port (
   // Master copy of the enables
   // An enable write lands here when it starts, so that the enables channel only ever carries this copy. If the
   // write then ends with the error flag, the old word is put back to keep the rule that an error has no effect.
+  logic        both_reset;
   logic        master_clock;
   logic [3:0]  word_select;
   logic [15:0] word_value;
 
+  assign both_reset = ring_rst & core_in_reset;
   assign word_select = start_enables ? request_address[3:0] : access_address[3:0];
   assign word_value = start_enables ? request_wdata : undo_word;
 
