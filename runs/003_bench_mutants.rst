@@ -34,8 +34,17 @@ While testing the survivors the bench found a real fault. A core reset of 40 ns 
 its end (both within their minimum widths) leaves the ring side with cleared request toggles and the core side with
 its answer toggles kept. The core then replays the held request on its register bus; an enable write is answered by
 nobody, so every later counter read and enable write gets the error flag and ``notice_ready`` can stay low. The bench's
-``reset_overlap`` sequence steps the overlap from 1 to 24 ns and fails at 5 ns. It is not yet a listed run, since it
-would fail the bench check until the ring node is fixed; mutants 6 and 7 are to be looked at again after the fix.
+``reset_overlap`` sequence steps the overlap from 1 to 24 ns and fails at 5 ns on commit 387d25e.
+
+The fix (commit dd18517) clears both request toggles on every ring reset, and the core side answers a toggle change at
+once with the error flag, touching nothing, while it sees either reset and for 8 cycles after its own. The overlap
+sequence now runs at the end of the ring_reset run (twelve runs are the most the bench may have) and passes. A random
+reset stress bench outside the repository, which reads ring_node internals, ran 27,000 episodes of single and paired
+resets at random offsets with synchronizers that randomly add a cycle, and found no replayed access, hang, or mixed
+enable copy. The mutant run on that commit caught 27 of 30 and 19 of 20. Its survivors are 19, 7 and 101 as above, and
+4 (ring_core_side: load_enables inverted), new in the draw, which the stress bench catches through its enables_valid
+check but which the bench does not yet; a test that holds ring_rst_n low past the end of a core reset's sweep and checks
+that notice_ready stays 0 would catch it.
 
 Still not covered: the grant counter's saturation (about 1,024 full cell times) and the saturation-event counter
 staying at 0xFFFF (about 80,000 cycles), both too long for the 40 s budget; the same saturating logic is checked on the
