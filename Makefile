@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check floorplan-check-bad ci FORCE
+.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check floorplan-check-bad signoff ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -114,6 +114,10 @@ function-check:
 
 early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
+
+# The whole sign-off: every stage to GDS, our own checks, then the sign-off command
+signoff: gds kit-report xcheck scan-flush floorplan-check floorplan-check-bad
+	$(SIGNOFF)
 
 # What CI runs on every landing
 ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check

@@ -130,7 +130,7 @@ the feed that the analysis assumed:
 - VDD and VSS bumps lie over the whole block on a 50 um pitch in both directions.
 - Each bump is modelled as several feed points on the block's M9 straps of its rail under the bump's pad, not as one
   point.
-- The bump rows must include one over the SRAM band, within the north 28 um of the core, with bumps of both rails.
+- The bump rows must include one over the SRAM band, within the north 28 um of the core.
 
 If the chip's bump map over the block is sparser than this, or leaves out the row over the SRAM band, the block's IR
 analysis must be rerun with the chip's own bump positions. The exact feed points of the sign-off analysis are listed
@@ -139,8 +139,21 @@ below.
 Feed points used in the IR analysis
 -----------------------------------
 
-This table is filled from the sign-off configuration once the die size is fixed. It gives the layer and the x and y
-of each feed point of each rail, grouped by bump.
+The sign-off configuration (``[power]`` in signoff/clos_sch.toml) feeds each rail on its M9 straps under the bumps
+below, in die coordinates. Bumps of one rail are 50 um apart, and the two rails are offset by 25 um in x and y, so the
+bump pitch over the block is about 35 um. Each bump has a 16 um pad, and every M9 strap of its rail under the pad gets
+three feed points 6 um apart in y.
+
+====  ========================  ==============  ==========================================
+rail  bump centres x (um)       y (um)          M9 straps fed (x, um)
+====  ========================  ==============  ==========================================
+VDD   48, 98, 148               16, 66, 116     49.36, 92.56, 103.36, 146.56
+VSS   23, 73, 123, 173          41, 91          25.08, 68.28, 79.08, 122.28, 176.28
+====  ========================  ==============  ==========================================
+
+The VDD row at y = 116 um lies over the SRAM band. The nearest VSS row is at y = 91 um, 10 um south of the band. These
+are the positions that the block's analysis assumes. The static drop at them has not been computed yet, because the
+first sign-off run has not reached the ir check.
 
 
 Kit update ECO

@@ -1,6 +1,6 @@
 # clos_sch floorplan and placement
 
-.PHONY: floorplan place floorplan-check congestion
+.PHONY: floorplan place floorplan-check congestion cts grt route finish gds
 
 PNR_SETUP := flow/clos_sch/setup.tcl flow/lib/kit.tcl
 FLOORPLAN_FILES := flow/clos_sch/floorplan.tcl flow/clos_sch/scan_swap.tcl flow/clos_sch/pdn.tcl flow/clos_sch/pins.tcl \
@@ -46,3 +46,69 @@ $(BUILD)/3_congestion.rpt: $(BUILD)/3_place.odb flow/clos_sch/congestion.tcl
 	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/3_congestion.log | tee -a $@
 
 congestion: $(BUILD)/3_congestion.rpt
+
+# Clock trees, post-tree repair at SS and FF
+BACKEND_SETUP := $(PNR_SETUP) flow/clos_sch/corners.tcl
+
+$(BUILD)/4_cts.sha256: $(BUILD)/3_place.odb FORCE
+	$(call stamp,$(BUILD)/3_place.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/cts.tcl $(BACKEND_SETUP),)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
+	$(call openroad_stage,4_cts,flow/clos_sch/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# Global route and repair
+$(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.sha256 flow/clos_sch/global_route.tcl $(BACKEND_SETUP),)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
+	$(call openroad_stage,5_1_grt,flow/clos_sch/global_route.tcl)
+
+grt: $(BUILD)/5_1_grt.odb
+
+# Detailed route
+$(BUILD)/5_route.sha256: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.sha256 flow/clos_sch/route.tcl $(PNR_SETUP),)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
+	$(call openroad_stage,5_route,flow/clos_sch/route.tcl)
+
+route: $(BUILD)/5_route.odb
+
+# Fill, final database, netlist, DEF and SPEF
+$(BUILD)/6_final.sha256: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
+	$(call openroad_stage,6_final,flow/clos_sch/finish.tcl)
+
+finish: $(BUILD)/6_final.odb
+
+# GDS
+# KLayout reads the DEF with the kit's LEFs and merges the cell layouts, which keeps every cell an
+# instance. The SRAM has no layout in the kit, so its cell is left empty. The LEF paths in the
+# technology file count from the DEF's real folder, so the DEF is named by its real path.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/6_final.def \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@.new \
+		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/6_gds.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -c '^\[WARNING\]' $(BUILD)/6_gds.log | sed 's/^/GDS warnings: /'
+
+# Layout picture for the README, reduced to a small palette
+runs/layout.png: $(BUILD)/6_final.odb
+	convert $(BUILD)/6_final_full.png -resize 800x -colors 64 $@
+	@ls -l $@
+
+gds: $(BUILD)/6_final.gds runs/layout.png

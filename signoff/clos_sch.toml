@@ -26,3 +26,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement"
+
+# Static drop at the typical corner, with the workload run's activity.
+# Each rail is fed under its bumps, on a 50 um pitch with 16 um pads, and every M9 strap of that rail
+# under a pad gets three points 6 um apart. The bumps must fall at these centres (die coordinates, um):
+#   VDD  x 48, 98, 148  at y 16, 66, 116
+#   VSS  x 23, 73, 123, 173  at y 41, 91
+[power]
+workload = "test=workload"
+sources.VDD = [
+    ["M9", 49.36, 10.0], ["M9", 49.36, 16.0], ["M9", 49.36, 22.0],
+    ["M9", 92.56, 10.0], ["M9", 92.56, 16.0], ["M9", 92.56, 22.0],
+    ["M9", 103.36, 10.0], ["M9", 103.36, 16.0], ["M9", 103.36, 22.0],
+    ["M9", 146.56, 10.0], ["M9", 146.56, 16.0], ["M9", 146.56, 22.0],
+    ["M9", 49.36, 60.0], ["M9", 49.36, 66.0], ["M9", 49.36, 72.0],
+    ["M9", 92.56, 60.0], ["M9", 92.56, 66.0], ["M9", 92.56, 72.0],
+    ["M9", 103.36, 60.0], ["M9", 103.36, 66.0], ["M9", 103.36, 72.0],
+    ["M9", 146.56, 60.0], ["M9", 146.56, 66.0], ["M9", 146.56, 72.0],
+    ["M9", 49.36, 110.0], ["M9", 49.36, 116.0], ["M9", 49.36, 122.0],
+    ["M9", 92.56, 110.0], ["M9", 92.56, 116.0], ["M9", 92.56, 122.0],
+    ["M9", 103.36, 110.0], ["M9", 103.36, 116.0], ["M9", 103.36, 122.0],
+    ["M9", 146.56, 110.0], ["M9", 146.56, 116.0], ["M9", 146.56, 122.0],
+]
+sources.VSS = [
+    ["M9", 25.08, 35.0], ["M9", 25.08, 41.0], ["M9", 25.08, 47.0],
+    ["M9", 68.28, 35.0], ["M9", 68.28, 41.0], ["M9", 68.28, 47.0],
+    ["M9", 79.08, 35.0], ["M9", 79.08, 41.0], ["M9", 79.08, 47.0],
+    ["M9", 122.28, 35.0], ["M9", 122.28, 41.0], ["M9", 122.28, 47.0],
+    ["M9", 176.28, 35.0], ["M9", 176.28, 41.0], ["M9", 176.28, 47.0],
+    ["M9", 25.08, 85.0], ["M9", 25.08, 91.0], ["M9", 25.08, 97.0],
+    ["M9", 68.28, 85.0], ["M9", 68.28, 91.0], ["M9", 68.28, 97.0],
+    ["M9", 79.08, 85.0], ["M9", 79.08, 91.0], ["M9", 79.08, 97.0],
+    ["M9", 122.28, 85.0], ["M9", 122.28, 91.0], ["M9", 122.28, 97.0],
+    ["M9", 176.28, 85.0], ["M9", 176.28, 91.0], ["M9", 176.28, 97.0],
+]

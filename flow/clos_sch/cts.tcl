@@ -1,0 +1,168 @@
+# clos_sch clock trees, post-tree repair at SS and FF, and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/corners.tcl
+set_thread_count $thread_count
+set stage_start [clock seconds]
+
+read_corner_libraries
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+set_stage_rc
+set_dont_use $kit_dont_use
+read_outline
+set block [ord::get_db_block]
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, clocked well before the intake
+# registers. Their clock pins are taken off here and hung on the intake register tree below.
+set sram_clock_pins {}
+foreach inst [insts_under $sram_path] {
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend sram_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+
+# Trees
+# Both trees start at their pins: core_clk at the south middle, ring_clk at the north end of the
+# east edge, whose registers all stand in the ring fence nearby. Buffers are LVT.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+
+# SRAM clock pins on the register tree
+# Each pin joins the leaf net of the nearest ungated intake register of its own slice, so the
+# macro is clocked with the registers that drive its address and write pins.
+proc nearest_leaf {slice x y} {
+    set best_net NULL
+    set best_distance 1e30
+    foreach inst [insts_under "g_slice\\\[$slice\\\].u_intake.*"] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_net $net
+        }
+    }
+    return $best_net
+}
+
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    regexp {g_slice\[(\d+)\]} [plain_name $inst] -> slice
+    lassign [$iterm getAvgXY] found x y
+    set net [nearest_leaf $slice $x $y]
+    if {$net eq "NULL"} {
+        error "no ungated intake register leaf found for [plain_name $inst]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $net
+    puts "[plain_name $inst]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
+legalize
+estimate_parasitics -placement
+read_built_sdc
+set before_repair [slack_line]
+puts "after the tree: $before_repair"
+
+# Repair
+# The hold margin covers the difference between these estimates and extracted wires at FF.
+set hold_margin 15
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+legalize
+estimate_parasitics -placement
+
+# Setup again
+# Legalizing about 11,000 hold buffers moves their neighbours too, so setup is repaired once more.
+puts "after hold repair: [slack_line]"
+repair_timing -setup -repair_tns 100
+legalize
+estimate_parasitics -placement
+set after_repair [slack_line]
+puts "after repair: $after_repair"
+write_db $build_dir/4_cts.odb
+
+# Clock report
+# Registers on port paths must stay within 30 ps of the mean arrival at every corner.
+# Registers are found within three cells of each port, forward from inputs and back from outputs.
+proc port_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^(notice_|bp_link|pt_|ring_in_|ring_out_|grant_|cfg_)} $name]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set pending [list [list [$bterm getNet] 0]]
+        while {$pending ne {}} {
+            lassign [lindex $pending end] net depth
+            set pending [lrange $pending 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {$forward != [$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match SDFH* [[$inst getMaster] getName]]} {
+                    dict set found [string map {\\ {}} [$inst getName]] 1
+                } elseif {$depth < 3 && ![[$inst getMaster] isBlock]} {
+                    foreach next [$inst getITerms] {
+                        if {[$next getNet] ne "NULL" && [$next isOutputSignal] == $forward && [$next getSigType] eq "SIGNAL"} {
+                            lappend pending [list [$next getNet] [expr {$depth + 1}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_regs [port_registers]
+
+set report [open $build_dir/4_cts.rpt w]
+puts $report "after the tree: $before_repair"
+puts $report "after repair:   $after_repair"
+foreach clock {core_clk ring_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+        set spread 0.0
+        set port_spread 0.0
+        set lowest 1e9
+        set highest -1e9
+        dict for {pin corners} $pins {
+            if {![dict exists $corners $corner]} continue
+            set latency [dict get $corners $corner]
+            set offset [expr {abs($latency - $mean)}]
+            set spread [expr {max($spread, $offset)}]
+            set lowest [expr {min($lowest, $latency)}]
+            set highest [expr {max($highest, $latency)}]
+            if {[dict exists $port_regs [get_full_name [$pin instance]]]} {
+                set port_spread [expr {max($port_spread, $offset)}]
+            }
+        }
+        puts $report [format "%s %s: mean latency %.1f ps, %.1f to %.1f ps, farthest register %.1f ps, farthest port register %.1f ps" \
+            $clock $corner [expr {$mean * 1e12}] [expr {$lowest * 1e12}] [expr {$highest * 1e12}] \
+            [expr {$spread * 1e12}] [expr {$port_spread * 1e12}]]
+    }
+}
+foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+    foreach port {rclk wclk} {
+        set pin [$cell find_pin $port]
+        dict for {corner latency} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk] {
+            puts $report [format "%s %s: latency %.1f ps" [get_full_name $pin] $corner [expr {$latency * 1e12}]]
+        }
+    }
+}
+puts $report [format "cell area %.1f um2" [cell_area]]
+puts $report [format "clock tree and repair %d s" [expr {[clock seconds] - $stage_start}]]
+close $report
+report_clock_skew -setup -corner SS -digits 1 > $build_dir/4_cts_paths.rpt
+report_clock_skew -hold -corner FF -digits 1 >> $build_dir/4_cts_paths.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -format end >> $build_dir/4_cts_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $build_dir/4_cts_paths.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $build_dir/4_cts_paths.rpt
