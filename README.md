@@ -10,14 +10,16 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
 ![placed clos_sch](runs/layout.png)
 
-The design is **not signed off**. It has been taken through placement; clock tree, routing, GDS
-and the whole sign-off run come next.
+The design is **not signed off**. It has been placed and its clock trees built; global routing of
+that database overflows in one corner and misses timing, so there is no routed database, GDS or
+whole sign-off run yet. The layout picture shows the placed design (runs/002).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.188 ns, TNS 0 | runs/002 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.188 ns, TNS 0; after the clock tree +0.005 ns; at global route -0.644 ns | runs/002, 003, 004 |
+| hold | at FF, 8 ps uncertainty | after the clock tree +0.006 ns with 11,082 hold buffers; at global route -0.022 ns | runs/003, 004 |
 | match interval | 16 cycles | 16 | bench workload, commit 37bb740 |
 | grants in one cell time | 64 | 64 | bench permutation, commit 37bb740 |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 37bb740 |
@@ -27,8 +29,8 @@ and the whole sign-off run come next.
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
 | starting utilization | 47% | 46.88% | runs/002 |
 | outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/002 |
-| static IR drop | at most 3% per rail | not run yet | |
-| hold at FF, port budgets, slew and capacitance | every mode and corner | not run yet | |
+| static IR drop | at most 3% per rail | not run yet; feed points set (doc/integration.rst) | |
+| port budgets, slew and capacitance | every mode and corner | not run yet (no routed database) | |
 | DRC, LVS, antennas | clean | not run yet | |
 
 The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,design,bench`.
@@ -36,12 +38,15 @@ The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,
 ## Status
 
 Closed: the specification and its review table, the reference model and its pointer study, the
-full-size RTL, the self-checking testbench (eleven runs, coverage 98.4% of lines and 95.8% of
-branches, mutants caught 26 of 30 and 18 of 20), synthesis, scan insertion with 16 chains and its
-flush simulation, the four-state reset check, the floorplan, pins, power grid and placement.
+full-size RTL, the self-checking testbench (twelve runs, coverage 99.6% of lines and 98.2% of
+branches, mutants caught 27 of 30 and 19 of 20, runs/bench_mutants.rst), synthesis, scan insertion
+with 16 chains and its flush simulation, the four-state reset check, the floorplan, pins, power
+grid, placement and the clock trees.
 
-Open: the clock trees, routing, GDS, the whole sign-off run and the kit-update ECO. Open items are
-listed in `signoff/pending`.
+Open: routing closure (the pass-through inputs' hold buffers and the pocket west of slice 0's
+SRAM, runs/004), detailed routing, GDS, the whole sign-off run and the kit-update ECO. The checks
+that a whole run will miss are listed in `signoff/pending`. Flat timing across levels does not
+apply: the block is one flat level.
 
 ## Layout of the repository
 
