@@ -41,10 +41,17 @@ once with the error flag, touching nothing, while it sees either reset and for 8
 sequence now runs at the end of the ring_reset run (twelve runs are the most the bench may have) and passes. A random
 reset stress bench outside the repository, which reads ring_node internals, ran 27,000 episodes of single and paired
 resets at random offsets with synchronizers that randomly add a cycle, and found no replayed access, hang, or mixed
-enable copy. The mutant run on that commit caught 27 of 30 and 19 of 20. Its survivors are 19, 7 and 101 as above, and
-4 (ring_core_side: load_enables inverted), new in the draw, which the stress bench catches through its enables_valid
-check but which the bench does not yet; a test that holds ring_rst_n low past the end of a core reset's sweep and checks
-that notice_ready stays 0 would catch it.
+enable copy. The mutant run on that commit caught 27 of 30 and 19 of 20, with 4 (ring_core_side: load_enables inverted) new in the
+draw. The ring_reset run then got two more steps: a core reset inside a long ring reset, after which notice_ready must
+stay 0 until the ring reset has ended and the refresh has run (the mutant raised it 139 cycles early), and counter reads
+cut by a ring reset of minimum length. The last run caught 28 of 30 and 19 of 20; the twelve runs take 22.9 s.
+
+Mutant 7 still survives. It matters only when a refresh is wanted while a transfer is in flight and the node is
+otherwise idle. Under the reset rules of the interface specification that state does not arise at 900 MHz: a ring reset
+clears both request toggles and lasts three ring cycles, long enough for every answer to come back, and after a core
+reset the refresh ends about 85 ns after the release, after the sweep. A probe outside the repository saw the state in
+none of 4,875 refresh starts at 1.111 ns (once at a 1.8 ns period), and even then only whether a request just after a
+reset gets the error flag would differ, which the specification leaves free.
 
 Still not covered: the grant counter's saturation (about 1,024 full cell times) and the saturation-event counter
 staying at 0xFFFF (about 80,000 cycles), both too long for the 40 s budget; the same saturating logic is checked on the
