@@ -39,7 +39,7 @@ The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,
 
 Closed: the specification and its review table, the reference model and its pointer study, the
 full-size RTL, the self-checking testbench (twelve runs, coverage 99.6% of lines and 98.2% of
-branches, mutants caught 27 of 30 and 19 of 20, runs/bench_mutants.rst), synthesis, scan insertion
+branches, mutants caught 28 of 30 and 19 of 20, runs/bench_mutants.rst), synthesis, scan insertion
 with 16 chains and its flush simulation, the four-state reset check, the floorplan, pins, power
 grid, placement and the clock trees.
 
