@@ -18,16 +18,16 @@ whole sign-off run yet. The layout picture shows the placed design (runs/002).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.188 ns, TNS 0; after the clock tree +0.005 ns; at global route -0.644 ns | runs/002, 003, 004 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.198 ns, TNS 0 (commit fb9f0bf); after the clock tree +0.005 ns; at global route -0.644 ns (commit 95c2f11) | runs/002, 003, 004 |
 | hold | at FF, 8 ps uncertainty | after the clock tree +0.006 ns with 11,082 hold buffers; at global route -0.022 ns | runs/003, 004 |
 | match interval | 16 cycles | 16 | bench workload, commit 37bb740 |
 | grants in one cell time | 64 | 64 | bench permutation, commit 37bb740 |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 37bb740 |
 | grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 37bb740 |
-| cells | planned 50,000, ceiling 100,000 | 67,961 (CLASSES = 2) | runs/001 |
+| cells | planned 50,000, ceiling 100,000 | 68,083 (CLASSES = 2, commit fb9f0bf) | runs/001 |
 | SLVT share | at most 25% of cells | 22.7% at synthesis | runs/001 |
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
-| starting utilization | 47% | 46.88% | runs/002 |
+| starting utilization | 47% | 46.97% (commit fb9f0bf) | runs/002 |
 | outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/002 |
 | static IR drop | at most 3% per rail | not run yet; feed points set (doc/integration.rst) | |
 | port budgets, slew and capacitance | every mode and corner | not run yet (no routed database) | |
