@@ -3,4 +3,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 002,95c2f11,placement,0.188,0,,0,,9725,cell area without macros; ideal clocks; global route overflow 0
 003,95c2f11,clock tree,0.0045,0,0.006,,,11311,SS setup and FF hold on placement estimates; 3052 clock buffers; 11082 hold buffers; port registers within 53.4 ps of the mean at SS
 004,95c2f11,global route,-0.644,-9.013,-0.022,172,,,before repair; overflow in the pocket west of slice 0's SRAM; pass-through input hold chains over the setup window
-005ci,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; ring node fix included; 68083 cells; start utilization 46.97%
+ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; ring node fix included; 68083 cells; start utilization 46.97%
