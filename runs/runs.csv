@@ -4,3 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 003,95c2f11,clock tree,0.0045,0,0.006,,,11311,SS setup and FF hold on placement estimates; 3052 clock buffers; 11082 hold buffers; port registers within 53.4 ps of the mean at SS
 004,95c2f11,global route,-0.644,-9.013,-0.022,172,,,before repair; overflow in the pocket west of slice 0's SRAM; pass-through input hold chains over the setup window
 ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; ring node fix included; 68083 cells; start utilization 46.97%
+005,0d3ff20,global route,-1.007,-40.918,-0.020,34,,,working tree on 0d3ff20; before repair; stopped in legalization (DPL-0017 in slice 0 intake); 6563 hold buffers; CTS setup +0.051 hold -0.005

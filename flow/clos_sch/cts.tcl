@@ -75,8 +75,9 @@ set before_repair [slack_line]
 puts "after the tree: $before_repair"
 
 # Repair
-# The hold margin covers the difference between these estimates and extracted wires at FF.
-set hold_margin 15
+# The SDC already carries 8 ps of hold uncertainty and 5% derates, so the margin here covers only
+# the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top.
+set hold_margin 5
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 legalize

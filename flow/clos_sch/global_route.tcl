@@ -12,17 +12,6 @@ read_built_sdc
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
-# Scan enable tree
-# repair_design leaves a net alone while case analysis holds it constant, which left scan_en
-# (11,341 pins once the chains are stitched) driven by its port alone. The case is lifted while
-# its tree is built, on placement estimates, since the repair of that one net on routed estimates
-# ran for over ten minutes without an end.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-legalize
-
 # Route
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 file delete $build_dir/5_1_grt_congestion.rpt

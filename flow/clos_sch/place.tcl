@@ -151,7 +151,8 @@ for {set k 0} {$k < $slice_count} {incr k} {
     set west [expr {$core_lx + $k * $slice_width + $slice_channel / 2}]
     set east [expr {$core_lx + ($k + 1) * $slice_width - $slice_channel / 2}]
     set intake [insts_under "g_slice\\\[$k\\\].u_intake.*"]
-    set needed [expr {[units_area $intake] / $intake_density}]
+    set density [expr {$k == 0 ? $pocket_density : $intake_density}]
+    set needed [expr {[units_area $intake] / $density}]
     set bottom [snap_row $sram_band_bottom]
     while {[boxes_area [column_boxes $west $east $bottom $core_uy $holes]] < $needed && $bottom > $core_ly} {
         set bottom [expr {$bottom - $row_height}]
@@ -187,6 +188,14 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Scan enable tree
+# repair_design leaves a net alone while case analysis holds it constant, which would leave scan_en
+# (over 10,000 pins once the chains are stitched) driven by its port alone. The case is lifted while its
+# tree is built, here on placement estimates, so that the tree is placed and legalized with the rest.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalization
 # Buffers from repair belong to no group, so each joins the fence that it was put in, or the

@@ -47,7 +47,9 @@ set sram_pin_offset 0.108
 # that the SRAM inputs will need.
 set sram_halo_x 1.08
 set sram_halo_y 1.08
-set hold_strip_width 3.24
+# Strips 80 sites wide keep the hold buffers of each SRAM's inputs inside the strip, out of the
+# crowded pocket beside slice 0's SRAM.
+set hold_strip_width 4.32
 set hold_strip_depth 1.08
 set tap_distance 25
 
@@ -59,9 +61,14 @@ set south_middle_width 8.0
 set ring_span 13.5
 
 # Fences
-set pass_column_density 0.55
+# The pass-through columns are filled to 45% only, which leaves room for the pass-through input hold
+# chains and output buffers beside their flops instead of 50 um away.
+set pass_column_density 0.45
 set ring_density 0.5
 set intake_density 0.6
+# Slice 0's intake shares its pocket with the north port registers and overflowed at global route,
+# so its fence is spread further down.
+set pocket_density 0.5
 set slice_channel 2.16
 
 # Routing
