@@ -11,15 +11,15 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 ![placed clos_sch](runs/layout.png)
 
 The design is **not signed off**. It has been placed and its clock trees built; global routing of
-that database overflows in one corner and misses timing, so there is no routed database, GDS or
+that database overflows in one corner and stops there, so there is no routed database, GDS or
 whole sign-off run yet. The layout picture shows the placed design (runs/002).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.198 ns, TNS 0 (commit fb9f0bf); after the clock tree +0.005 ns; at global route -0.644 ns (commit 95c2f11) | runs/002, 003, 004 |
-| hold | at FF, 8 ps uncertainty | after the clock tree +0.006 ns with 11,082 hold buffers; at global route -0.022 ns | runs/003, 004 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.198 ns, TNS 0 (commit fb9f0bf); after the clock tree +0.051 ns; global route stopped on a legalization error, and the round before read -0.644 ns | runs/002 to 005 |
+| hold | at FF, 8 ps uncertainty | after the clock tree -0.005 ns with 6,563 hold buffers | runs/005 |
 | match interval | 16 cycles | 16 | bench workload, commit 37bb740 |
 | grants in one cell time | 64 | 64 | bench permutation, commit 37bb740 |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 37bb740 |
@@ -43,8 +43,8 @@ branches, mutants caught 28 of 30 and 19 of 20, runs/bench_mutants.rst), synthes
 with 16 chains and its flush simulation, the four-state reset check, the floorplan, pins, power
 grid, placement and the clock trees.
 
-Open: routing closure (the pass-through inputs' hold buffers and the pocket west of slice 0's
-SRAM, runs/004), detailed routing, GDS, the whole sign-off run and the kit-update ECO. The checks
+Open: routing closure (the pocket west of slice 0's SRAM, where global route overflows and
+legalization fails, runs/004 and 005), detailed routing, GDS, the whole sign-off run and the kit-update ECO. The checks
 that a whole run will miss are listed in `signoff/pending`. Flat timing across levels does not
 apply: the block is one flat level.
 
