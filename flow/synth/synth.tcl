@@ -17,7 +17,7 @@ read_slang --top $top --keep-hierarchy --ignore-assertions -j $::env(THREADS) {*
 hierarchy -check -top $top
 
 # Units keep their own module, so that every cell name carries the instance path that the
-# floorplan groups by. Leaf helpers (arbiters, synchronizers, wrappers) fold into their unit.
+# floorplan groups by. Leaf modules (arbiters, synchronizers, wrappers) fold into their unit.
 set units {notice_intake im_dispatcher cm_stage config_builder pass_pipe ring_node cell_timer}
 foreach module [tee -q -s result.string select -list-mod *] {
     set base [lindex [split $module \$] 0]
