@@ -27,6 +27,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains stitched after placement"
 
+# Crossings between core_clk and ring_clk, and the asynchronous reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "the core reset pin is asserted asynchronously and enters through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage"]
+reason = "the ring reset pin is asserted asynchronously and enters through its own reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage", "u_ring_reset.second_stage"]
+reason = "each domain sees the other's reset through a two-flop sync_cell, which starts the enable refresh"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.access_answer", "u_ring.u_core.enables_answer", "u_ring.u_port.access_request", "u_ring.u_port.enables_request"]
+reason = "request and answer toggles of the enable and counter handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_port.master_ports", "u_ring.u_port.master_links", "u_ring.u_port.master_global"]
+reason = "the ring's enable copy is held until the core answers, and the core loads it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_port.access_write", "u_ring.u_port.access_data", "u_ring.u_port.access_address"]
+reason = "a ring access is held until the core answers, and the core loads it on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.answer_data", "u_ring.u_core.answer_error"]
+reason = "the core's answer register loads only on a new request and is held until the ring's next one, and the ring loads it on the synchronized answer toggle"
+
 # Static drop at the typical corner, with the workload run's activity.
 # Each rail is fed under its bumps, on a 50 um pitch with 16 um pads, and every M9 strap of that rail
 # under a pad gets three points 6 um apart. The bumps must fall at these centres (die coordinates, um):

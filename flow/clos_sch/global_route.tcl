@@ -36,6 +36,8 @@ proc reroute {} {
 estimate_parasitics -global_routing
 set before_repair [slack_line]
 puts "after global route: $before_repair"
+report_checks -path_delay max -corner SS -group_path_count 20 -format end > $build_dir/5_1_grt_routed.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $build_dir/5_1_grt_routed.rpt
 
 # Repair
 # Slew and capacitance first, then setup at SS and hold at FF. Each round is legalized and its
@@ -46,7 +48,9 @@ legalize
 reroute
 estimate_parasitics -global_routing
 
-set hold_margin 15
+# As after the tree, the SDC carries the hold uncertainty and derates, and the margin covers only
+# the few ps by which hold has read worse in flat timing at the top.
+set hold_margin 5
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

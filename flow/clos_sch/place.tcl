@@ -151,8 +151,7 @@ for {set k 0} {$k < $slice_count} {incr k} {
     set west [expr {$core_lx + $k * $slice_width + $slice_channel / 2}]
     set east [expr {$core_lx + ($k + 1) * $slice_width - $slice_channel / 2}]
     set intake [insts_under "g_slice\\\[$k\\\].u_intake.*"]
-    set density [expr {$k == 0 ? $pocket_density : $intake_density}]
-    set needed [expr {[units_area $intake] / $density}]
+    set needed [expr {[units_area $intake] / $intake_density}]
     set bottom [snap_row $sram_band_bottom]
     while {[boxes_area [column_boxes $west $east $bottom $core_uy $holes]] < $needed && $bottom > $core_ly} {
         set bottom [expr {$bottom - $row_height}]

@@ -66,9 +66,6 @@ set ring_span 13.5
 set pass_column_density 0.45
 set ring_density 0.5
 set intake_density 0.6
-# Slice 0's intake shares its pocket with the north port registers and overflowed at global route,
-# so its fence is spread further down.
-set pocket_density 0.5
 set slice_channel 2.16
 
 # Routing

@@ -1,0 +1,52 @@
+# clos_sch timing model of one corner, and the LEF abstract
+
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count $thread_count
+
+# One corner per session. With several corners loaded the fast model gets the slow corner's
+# clock-to-output, which hides hold misses at the chip level.
+set corner [setting CORNER ""]
+if {$corner ni {SS TT FF}} {
+    error "views: CORNER must be SS, TT or FF, not '$corner'"
+}
+set views_dir [setting VIEWS_DIR $build_dir/views]
+file mkdir $views_dir/model
+
+read_libraries $corner
+read_db $build_dir/6_final.odb
+
+# Parasitics
+# The kit has one set of extraction rules, so the same SPEF serves every corner.
+set spef_file $build_dir/6_final.spef
+if {[file exists $spef_file]} {
+    read_spef $spef_file
+} elseif {[setting REQUIRE_SPEF 1]} {
+    error "views: $spef_file is missing"
+} else {
+    puts "views: no $spef_file, the model has no wire parasitics"
+}
+
+# Constraints without the port driver
+# write_timing_model adds the input driving cell's delay (about 25 ps) to every arc from an input,
+# so the model is written from a copy of the func SDC with set_driving_cell taken out.
+set model_sdc $views_dir/model/${design}_func_$corner.sdc
+set original [open $sdc_file]
+set copy [open $model_sdc w]
+while {[gets $original line] >= 0} {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+        puts $copy $line
+    }
+}
+close $original
+close $copy
+set clock_tree_built 1
+read_sdc $model_sdc
+
+# Abstract
+# Every layer that the block uses is blocked over its whole area, so the chip routes only above M9
+# and reaches the block through its edge pins.
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+}
+
+write_timing_model -library_name $design -cell_name $design $views_dir/${design}_$corner.lib
