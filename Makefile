@@ -123,3 +123,4 @@ signoff: gds kit-report xcheck scan-flush floorplan-check floorplan-check-bad
 ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check
 
 -include flow/pnr.mk
+-include flow/views.mk

@@ -43,8 +43,8 @@ set clock_tree_built 1
 read_sdc $model_sdc
 
 # Abstract
-# Every layer that the block uses is blocked over its whole area, so the chip routes only above M9
-# and reaches the block through its edge pins.
+# Each layer that the block uses is blocked over the whole outline, so the chip reaches the block
+# only through its edge pins and the supply straps.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
