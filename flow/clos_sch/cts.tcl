@@ -37,15 +37,27 @@ clock_tree_synthesis \
 
 # SRAM clock pins on the register tree
 # Each pin joins the leaf net of the nearest ungated intake register of its own slice, so the
-# macro is clocked with the registers that drive its address and write pins.
+# macro is clocked with the registers that drive its address and write pins. A leaf buffer can
+# stand below a clock gate, so the whole way back to the clock port is searched for one.
+proc ungated {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    return 1
+}
+
 proc nearest_leaf {slice x y} {
     set best_net NULL
     set best_distance 1e30
     foreach inst [insts_under "g_slice\\\[$slice\\\].u_intake.*"] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm CLK] getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        if {[$net getFirstOutput] eq "NULL" || ![ungated $net]} continue
         set box [$inst getBBox]
         set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
         if {$distance < $best_distance} {
