@@ -276,6 +276,11 @@ core-side holding register for read data and its acknowledge are outside the cor
 loads only on a new request. The register map, the word formats and the error rules are in the interface
 specification.
 
+In the core, the ring node's side drives a register bus to the eight intakes and to ``config_builder``. The bus runs
+across the whole core width, so each receiver registers the request before it decodes the address, and the ring
+node registers the OR of the answers before it uses them. A counter access therefore takes two core cycles more
+than its decode alone, which is still a small part of one ring cycle.
+
 
 Clocks and modes
 ================

@@ -135,8 +135,33 @@ module config_builder (
     cell_grants <= cell_sum;
   end
 
-  assign register_hit = reg_req & (reg_addr == 15'h0020);
-  assign count_clear = register_hit & reg_write;
+  // The register bus comes across the die from the ring node, so it is registered before the decode.
+  logic        bus_req;
+  logic        bus_write;
+  logic [14:0] bus_addr;
+  logic        bus_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_req <= 1'b0;
+    else
+      bus_req <= reg_req;
+  end
+
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (reg_req),
+    .test_enable(scan_en),
+    .gclk       (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    bus_write <= reg_write;
+    bus_addr <= reg_addr;
+  end
+
+  assign register_hit = bus_req & (bus_addr == 15'h0020);
+  assign count_clear = register_hit & bus_write;
   assign grant_sum = {1'b0, grant_count} + 17'(cell_grants);
 
   // A clear drops the count so far but keeps the grants added in the same cycle.
@@ -151,14 +176,14 @@ module config_builder (
       grant_count <= grant_sum[15:0];
   end
 
-  // register bus, answered one cycle after the request
+  // register bus, answered one cycle after the registered request
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
       reg_ack <= register_hit;
-      reg_rdata <= grant_count & {16{register_hit & !reg_write}};
+      reg_rdata <= grant_count & {16{register_hit & !bus_write}};
     end
   end
 endmodule

@@ -80,14 +80,40 @@ module notice_intake #(
     return {limit, count ^ (toggle & {COUNT_BITS{~limit}})};
   endfunction
 
+  // Register bus input stage
+  // The bus comes across the die from the ring node, so it is registered here before the decode.
+  logic        bus_req;
+  logic        bus_write;
+  logic [14:0] bus_addr;
+  logic        bus_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bus_req <= 1'b0;
+    else
+      bus_req <= reg_req;
+  end
+
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (reg_req),
+    .test_enable(scan_en),
+    .gclk       (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    bus_write <= reg_write;
+    bus_addr <= reg_addr;
+  end
+
   // Register bus decode
   logic drop_access;
   logic saturation_access;
   logic occupancy_access;
 
-  assign drop_access = reg_req & (reg_addr == 15'(16 + IM));
-  assign saturation_access = reg_req & (reg_addr == 15'(24 + IM));
-  assign occupancy_access = reg_req & (reg_addr[14:8] == {4'b1000, 3'(IM)});
+  assign drop_access = bus_req & (bus_addr == 15'(16 + IM));
+  assign saturation_access = bus_req & (bus_addr == 15'(24 + IM));
+  assign occupancy_access = bus_req & (bus_addr[14:8] == {4'b1000, 3'(IM)});
 
   // Event selection signals
   logic       pick_read;
@@ -449,8 +475,8 @@ module notice_intake #(
   );
 
   always_ff @(posedge read_clk) begin
-    read_address <= reg_addr[7:2];
-    read_class <= reg_addr[1:0];
+    read_address <= bus_addr[7:2];
+    read_class <= bus_addr[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -486,8 +512,8 @@ module notice_intake #(
   logic        drop_clear;
   logic        saturation_clear;
 
-  assign drop_clear = rst | (drop_access & reg_write);
-  assign saturation_clear = rst | (saturation_access & reg_write);
+  assign drop_clear = rst | (drop_access & bus_write);
+  assign saturation_clear = rst | (saturation_access & bus_write);
 
   always_comb begin
     drop_total = '0;

@@ -71,6 +71,21 @@ module ring_core_side (
     end
   end
 
+  // Register bus answer stage
+  // Answers come back across the die from the intakes, so they are registered before any use.
+  logic        bus_ack;
+  logic [15:0] bus_rdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_ack <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack <= reg_ack;
+      bus_rdata <= reg_rdata;
+    end
+  end
+
   // Request detection
   logic hold;
   logic both_reset;
@@ -89,7 +104,7 @@ module ring_core_side (
   assign load_enables = enables_new & ~hold;
   assign start_access = access_new & ~access_busy & ~hold;
   assign skip_access = access_new & ~access_busy & hold;
-  assign finish_access = access_busy & reg_ack & ~rst;
+  assign finish_access = access_busy & bus_ack & ~rst;
 
   // Answer toggles and answer register, outside the core reset
   // While we see either reset or the hold after it, a request change is answered at once with the error flag and is
@@ -122,7 +137,7 @@ module ring_core_side (
   );
 
   always_ff @(posedge answer_clock) begin
-    answer_data <= reg_rdata;
+    answer_data <= bus_rdata;
   end
 
   // Register bus access
@@ -136,7 +151,7 @@ module ring_core_side (
       reg_req <= start_access;
       if (start_access) begin
         access_busy <= 1'b1;
-      end else if (reg_ack) begin
+      end else if (bus_ack) begin
         access_busy <= 1'b0;
       end
     end
