@@ -5,3 +5,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 004,95c2f11,global route,-0.644,-9.013,-0.022,172,,,before repair; overflow in the pocket west of slice 0's SRAM; pass-through input hold chains over the setup window
 ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; ring node fix included; 68083 cells; start utilization 46.97%
 005,0d3ff20,global route,-1.007,-40.918,-0.020,34,,,working tree on 0d3ff20; before repair; stopped in legalization (DPL-0017 in slice 0 intake); 6563 hold buffers; CTS setup +0.051 hold -0.005
+006,c7b40a4,global route,-0.1047,-0.227,-0.0145,0,,11124,after repair; SRAM clocks of slices 2 4 6 found on gated leaves by equiv and gatesim on the tree database; register bus path -104.7 ps led to an RTL change
