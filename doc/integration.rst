@@ -13,8 +13,16 @@ Hand-off views
 ==============
 
 The block is delivered as GDS, a LEF abstract, Liberty timing models at the SS, TT and FF corners, the final netlist,
-SPEF, the SDC of each mode (func and shift) and the pin order table. make builds them from a clean checkout, and the
-README lists the targets against the measured results.
+SPEF, the SDC of each mode (func and shift) and the pin order table. ``make views`` builds them from a clean checkout
+into build/clos_sch/views, and the README lists the targets against the measured results.
+
+Each Liberty model is written by OpenROAD's write_timing_model in a session that loads only that corner's libraries,
+because with several corners loaded the fast model picked up the slow clock-to-output and would hide hold misses at
+the chip. The model uses the extracted SPEF and the func constraints after the clock tree, without the port driving
+cell, so its arcs include neither a driver delay nor the on-chip-variation derates, and the chip applies both. The
+models describe functional mode only, so scan_en and test_mode must be tied to 0 when the chip is timed with them.
+The abstract blocks every metal layer over the whole outline, and the chip connects only at the edge pins and at the
+M9 supply pins.
 
 The die and core sizes follow the first synthesis at 47% starting utilization. The floorplan run records them in
 runs/, and the estimate in the specification (about 185 x 123 um of core) is only a guide until then.
