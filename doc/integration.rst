@@ -17,10 +17,10 @@ SPEF, the SDC of each mode (func and shift) and the pin order table. ``make view
 into build/clos_sch/views, and the README lists the targets against the measured results.
 
 Each Liberty model is written by OpenROAD's write_timing_model in a session that loads only that corner's libraries,
-because with several corners loaded the fast model picked up the slow clock-to-output and would hide hold misses at
-the chip. The model uses the extracted SPEF and the func constraints after the clock tree, without the port driving
-cell, so its arcs include neither a driver delay nor the on-chip-variation derates, and the chip applies both. The
-models describe functional mode only, so scan_en and test_mode must be tied to 0 when the chip is timed with them.
+because a session with several corners loaded can give the fast model the slow clock-to-output, which would hide hold
+misses at the chip. The model uses the extracted SPEF and the func constraints after the clock tree, without the port
+driving cell, so its arcs include neither a driver delay nor the on-chip-variation derates, and the chip applies both.
+The models describe functional mode only, so scan_en and test_mode must be tied to 0 when the chip is timed with them.
 The abstract blocks every metal layer over the whole outline, and the chip connects only at the edge pins and at the
 M9 supply pins.
 
