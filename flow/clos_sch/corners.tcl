@@ -111,9 +111,10 @@ proc legalize {} {
     lassign [join_fences] joined moved
     puts "legalize: $joined new cells joined fences, $moved found theirs full"
     set_placement_padding -global -right $::cell_padding
-    # The hold chains on pt_in pile up at the west edge, past the legalizer's default search of
-    # 27 um, so it may search farther.
-    if {[catch {detailed_placement -max_displacement {60 30}} message]} {
+    # Hold chains pile up beside the port registers, on pt_in at the west edge and on the notices
+    # in the pockets beside the SRAMs, so the legalizer may search far. With 30 um it left a clock
+    # gate in slice 7's pocket without a site (DPL-0017), and a search of 60 um placed it.
+    if {[catch {detailed_placement -max_displacement {150 60}} message]} {
         write_db $::build_dir/legalize_failed.odb
         error $message
     }
