@@ -586,6 +586,15 @@ three cell times (about 61 edges), which is outside the uncontended latency limi
 measures the eight-port groups from reset.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 78178fd, which registered the register bus at each end after the global-route timing of
+the first full layout run. Every change to rtl/ after it must give its reason in its commit message: a timing or
+sign-off report, a review finding or a failing test. The sign-off checks rtl and equiv compare the final netlist with
+this RTL and with its synthesized netlist.
+
+
 References
 ==========
 

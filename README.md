@@ -37,6 +37,9 @@ The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,
 
 ## Status
 
+The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
+report, a review finding or a failing test, in its commit message.
+
 Closed: the specification and its review table, the reference model and its pointer study, the
 full-size RTL, the self-checking testbench (twelve runs, coverage 99.6% of lines and 98.2% of
 branches, mutants caught 28 of 30 and 19 of 20, runs/bench_mutants.rst), synthesis, scan insertion
