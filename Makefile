@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report xcheck scan-flush function-check early-check floorplan-check-bad signoff ci FORCE
+.PHONY: all synth sdc-check kit-report xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -96,6 +96,16 @@ $(SCAN_DIR)/scan_flush.rpt: $(BUILD)/3_place.odb scripts/scan_flush.py scripts/s
 
 scan-flush: $(SCAN_DIR)/scan_flush.rpt
 
+# The same flush on the final netlist, with the clock trees and every repair buffer
+$(SCAN_DIR)/final/scan_flush.rpt: $(BUILD)/6_final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_flush.py --odb $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.rpt --work $(@D) > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+scan-flush-final: $(SCAN_DIR)/final/scan_flush.rpt
+
 # The floorplan check must fail on a copy of the placed database with one SRAM turned
 floorplan-check-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
@@ -116,7 +126,7 @@ early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
 
 # The whole sign-off: every stage to GDS, our own checks, then the sign-off command
-signoff: gds kit-report xcheck scan-flush floorplan-check floorplan-check-bad
+signoff: gds kit-report xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad
 	$(SIGNOFF)
 
 # What CI runs on every landing
