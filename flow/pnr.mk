@@ -1,6 +1,6 @@
 # clos_sch floorplan and placement
 
-.PHONY: floorplan place floorplan-check congestion cts grt route repair finish gds
+.PHONY: floorplan place floorplan-check congestion cts grt route finish gds
 
 PNR_SETUP := flow/clos_sch/setup.tcl flow/lib/kit.tcl
 FLOORPLAN_FILES := flow/clos_sch/floorplan.tcl flow/clos_sch/scan_swap.tcl flow/clos_sch/pdn.tcl flow/clos_sch/pins.tcl \
@@ -58,7 +58,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 
 cts: $(BUILD)/4_cts.odb
 
-# Global route and repair
+# Global route
 $(BUILD)/5_1_grt.sha256: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.sha256 flow/clos_sch/global_route.tcl $(BACKEND_SETUP),)
 
@@ -76,18 +76,9 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
 
 route: $(BUILD)/5_route.odb
 
-# Repair on extracted parasitics, and the detailed route of what it changed
-$(BUILD)/5_repair.sha256: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/route_repair.tcl $(BACKEND_SETUP),)
-
-$(BUILD)/5_repair.odb: $(BUILD)/5_repair.sha256
-	$(call openroad_stage,5_repair,flow/clos_sch/route_repair.tcl)
-
-repair: $(BUILD)/5_repair.odb
-
 # Fill, final database, netlist, DEF and SPEF
-$(BUILD)/6_final.sha256: $(BUILD)/5_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_repair.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
+$(BUILD)/6_final.sha256: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
 	$(call openroad_stage,6_final,flow/clos_sch/finish.tcl)

@@ -27,14 +27,11 @@ foreach inst [insts_under $sram_path] {
 
 # Trees
 # Both trees start at their pins: core_clk at the south middle, ring_clk at the north end of the
-# east edge, whose registers all stand in the ring fence nearby. Buffers are LVT. Most registers
-# sit behind a clock gate, so levels are balanced across the gates. Without that, arrivals spread
-# over 135 ps at SS, and a gated notice register in slice 7 came 48 ps after the mean at FF.
+# east edge, whose registers all stand in the ring fence nearby. Buffers are LVT.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets \
     -apply_ndr none
 
