@@ -10,8 +10,9 @@ read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
 
 # Fill
-# Plain fillers only, since decap cells placed over routed M1 can break its spacing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, since decap cells placed over routed M1 can break its spacing. Each gap takes
+# a filler of its neighbours' threshold voltage, so every flavour is offered.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 

@@ -10,8 +10,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route \
     -output_drc $build_dir/5_route_drc.rpt \
     -output_maze $build_dir/5_route_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] \
     -drc_report_iter_step 5 \
     -verbose 1
 

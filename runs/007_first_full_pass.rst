@@ -1,0 +1,57 @@
+First full pass to GDS
+======================
+
+Run on the frozen RTL (commit 78178fd) with the flow of commit bee08e4, every stage from synthesis, OpenROAD with 8
+threads (the global route with 6, whose result was the same as a run with 8 in every figure below).
+
+Synthesis and placement
+-----------------------
+
+The register bus stage added 170 flops. Synthesis gave 68,091 cells with 10,810 flops, and the floorplan kept the die
+at 196.02 x 130.68 um with a starting utilization of 47.12%. Placement and the floorplan check::
+
+    WNS 113.8 ps, TNS 0.0 ps at SS
+    cell area 9933.9 um2, utilization 48.74 % with the macros
+    12 passed, 0 failed
+
+Clock tree
+----------
+
+The first attempt stopped in the legalization after hold repair::
+
+    [ERROR DPL-0017] cannot place instance g_slice\[7\].u_intake/u_last_written_gate.u_icg.
+
+The fences were 69% full on average, but the 6,602 hold buffers had piled up beside the port registers in slice 7's
+pocket. With the legalizer allowed to search 150 x 60 um instead of 60 x 30 um, every cell was placed, the largest
+move being 41.5 um, and HPWL rose by 14%. The ``-balance_levels`` option that this attempt also carried is ignored by
+the tool (``CTS-0132``), so it was dropped again. The tree and its repair::
+
+    after the tree: setup WNS 48.6 ps TNS 0.0 ps (SS), hold WNS -49.9 ps TNS -51728.3 ps (FF)
+    after repair:   setup WNS 30.1 ps TNS 0.0 ps (SS), hold WNS -20.1 ps TNS -174.1 ps (FF)
+    core_clk SS: mean latency 345.7 ps, 295.7 to 408.7 ps, farthest register 63.0 ps, farthest port register 34.7 ps
+    core_clk FF: mean latency 201.3 ps, 172.0 to 233.2 ps, farthest register 31.9 ps, farthest port register 19.1 ps
+
+The long legalization moves undid part of the hold repair (-20.1 ps after it, against -7.9 ps in run 006). On this
+database, ``signoff run --only equiv,rtl,gatesim,crossings,structure`` (configuration copied with ``files.odb`` at the
+tree database) passed every item: the SRAM clock fix of run 006 holds, and all twelve bench runs pass on the tree
+netlist.
+
+Global route
+------------
+
+Global route needed all 30 extra rounds and left 16 overflowing edges, again in the pocket west of slice 0's SRAM
+(x 11 to 19 um, y 103 to 122 um)::
+
+    M3 1  M4 6  M5 1  M6 6  M7 2   total overflow 16
+    after global route: setup WNS -498.6 ps TNS -45921.4 ps (SS), hold WNS -139.3 ps TNS -5221.2 ps (FF)
+
+The worst setup paths are inside slice 0's intake, whose short nets the router detoured around the pocket. One AND3
+drives 51 fF with 834 ps of slew, although its two loads lie within 20 um::
+
+    g_slice[0].u_intake/g_buffer[4].count[1] (QN, 53.0 fF)  ->  _2482_ AND3x1 (51.1 fF)  ->  ...  ->  s1_class[0]
+        -498.6 ps
+
+The overflow lists nets of the pass-through inputs, slice 0's intake, slice 2's dispatcher and slice 3's CM requests
+at that corner, so the pocket carries through-traffic as well as its own. The repair that the stage then ran had
+not finished its incremental reroute after 35 minutes, and it was stopped. The stage now routes and reports only, and
+repair waits for the routed database.
