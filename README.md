@@ -10,25 +10,27 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
 ![placed clos_sch](runs/layout.png)
 
-The design is **not signed off**. It has been placed and its clock trees built; global routing of
-that database overflows in one corner and stops there, so there is no routed database, GDS or
-whole sign-off run yet. The layout picture shows the placed design (runs/002).
+The design is **not signed off**. The RTL is frozen, and the first full pass of the layout has been placed,
+clock-tree built and globally routed; global routing still overflows in the pocket west of slice 0's SRAM, and the
+first detailed route of that database is the current work. There is no GDS and no whole sign-off run yet. The
+layout picture shows the placed design (runs/002).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed, ideal clocks: WNS +0.198 ns, TNS 0 (commit fb9f0bf); after the clock tree +0.051 ns; global route stopped on a legalization error, and the round before read -0.644 ns | runs/002 to 005 |
-| hold | at FF, 8 ps uncertainty | after the clock tree -0.005 ns with 6,563 hold buffers | runs/005 |
-| match interval | 16 cycles | 16 | bench workload, commit 37bb740 |
-| grants in one cell time | 64 | 64 | bench permutation, commit 37bb740 |
-| uncontended latency | at most 37 edges | 32 | bench latency, commit 37bb740 |
-| grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 37bb740 |
-| cells | planned 50,000, ceiling 100,000 | 68,083 (CLASSES = 2, commit fb9f0bf) | runs/001 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed WNS +0.114 ns; after the clock tree +0.030 ns; global route estimates -0.499 ns (TNS -45.9 ns), no repair yet | runs/007 |
+| hold | at FF, 8 ps uncertainty | after the clock tree -0.020 ns (6,602 hold buffers); global route estimates -0.139 ns | runs/007 |
+| match interval | 16 cycles | 16 | bench workload, commit 78178fd |
+| grants in one cell time | 64 | 64 | bench permutation, commit 78178fd |
+| uncontended latency | at most 37 edges | 32 | bench latency, commit 78178fd |
+| grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 78178fd |
+| cells | planned 50,000, ceiling 100,000 | 68,091 (CLASSES = 2) | runs/007 |
 | SLVT share | at most 25% of cells | 22.7% at synthesis | runs/001 |
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
-| starting utilization | 47% | 46.97% (commit fb9f0bf) | runs/002 |
-| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/002 |
+| starting utilization | 47% | 47.12% | runs/007 |
+| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/007 |
+| global route overflow | none | 16 edges, all west of slice 0's SRAM | runs/007 |
 | static IR drop | at most 3% per rail | not run yet; feed points set (doc/integration.rst) | |
 | port budgets, slew and capacitance | every mode and corner | not run yet (no routed database) | |
 | DRC, LVS, antennas | clean | not run yet | |
@@ -40,16 +42,15 @@ The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
 report, a review finding or a failing test, in its commit message.
 
-Closed: the specification and its review table, the reference model and its pointer study, the
-full-size RTL, the self-checking testbench (twelve runs, coverage 99.6% of lines and 98.2% of
-branches, mutants caught 28 of 30 and 19 of 20, runs/bench_mutants.rst), synthesis, scan insertion
-with 16 chains and its flush simulation, the four-state reset check, the floorplan, pins, power
-grid, placement and the clock trees.
+Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
+self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
+of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
+reset check, the floorplan, pins, power grid, placement and the clock trees. On the clock-tree database of run 007 the
+sign-off checks equiv, rtl, gatesim, crossings and structure pass.
 
-Open: routing closure (the pocket west of slice 0's SRAM, where global route overflows and
-legalization fails, runs/004 and 005), detailed routing, GDS, the whole sign-off run and the kit-update ECO. The checks
-that a whole run will miss are listed in `signoff/pending`. Flat timing across levels does not
-apply: the block is one flat level.
+Open: routing closure in the pocket west of slice 0's SRAM (runs/004 to 007), repair on the routed database, detailed
+routing, GDS, the whole sign-off run and the kit-update ECO. The checks that a whole run will miss are listed in
+`signoff/pending`. Flat timing across levels does not apply: the block is one flat level.
 
 ## Layout of the repository
 
@@ -60,7 +61,7 @@ apply: the block is one flat level.
 | model/ | the cycle-level reference model, the vector generator and the pointer study |
 | tests/cases/ | vectors generated by the model, and bad inputs that show our own checks failing |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | synthesis, floorplan, pins, power grid, scan and placement scripts (OpenROAD and Yosys Tcl) |
+| flow/ | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off view scripts (OpenROAD and Yosys Tcl) |
 | scripts/ | our own checks: kit-update cells, scan flush, four-state reset check, floorplan check |
 | signoff/ | the sign-off configuration and the open items |
 | doc/ | specification, interface, design review, integration notes |
@@ -74,7 +75,9 @@ The test command, which CI runs, is
 
 It runs `signoff run --only lock,design,bench,mutants`, synthesis, the kit-update cell report, the
 four-state reset check, the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. `make place` builds the placed database alone, `make synth` the netlist.
+the floorplan check. `make place` builds the placed database alone, `make synth` the netlist, `make gds`
+the routed database and its GDS, `make views` the hand-off views, and `make signoff` all of them, our own checks and
+the whole sign-off run.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and `signoff`, the sign-off command, which
