@@ -55,3 +55,17 @@ The overflow lists nets of the pass-through inputs, slice 0's intake, slice 2's 
 at that corner, so the pocket carries through-traffic as well as its own. The repair that the stage then ran had
 not finished its incremental reroute after 35 minutes, and it was stopped. The stage now routes and reports only, and
 repair waits for the routed database.
+
+Where the pocket's load comes from
+----------------------------------
+
+A count of the hold buffers in the tree database by place and by the unit that their chain ends in gives 1,931 west of
+x = 12 um below the SRAM band, ending in the pass-through's stage 1 (about four for every pt_in bit), and 476 in slice
+0's pocket (x < 20 um, y > 97 um). Every other intake has 200 to 270. The pass-through inputs have a minimum input
+delay of 0 at the mean clock arrival, and the stage 1 flops at the west edge are clocked later than the mean, so
+each bit needs a chain. These chains fill the west column, and the 60 um legalization search of this run carried
+some of them up into the pocket, where the pass-through nets now show among the overflow sources.
+
+Taking those chains away is the next step: hang the stage 1 flops' clock pins higher on the tree after it is built,
+as is already done for the SRAMs, so that they are clocked before the mean and need no hold delay. Their setup budget
+(1.111 ns less 0.610 ns of input delay) has room for it.
