@@ -69,3 +69,28 @@ some of them up into the pocket, where the pass-through nets now show among the 
 Taking those chains away is the next step: hang the stage 1 flops' clock pins higher on the tree after it is built,
 as is already done for the SRAMs, so that they are clocked before the mean and need no hold delay. Their setup budget
 (1.111 ns less 0.610 ns of input delay) has room for it.
+
+Detailed route
+--------------
+
+``make route`` (8 threads) ran for 97 minutes and was stopped after three rounds, because the count of violations
+had stopped falling::
+
+    round 0   67,767 violations   (35 minutes)
+    round 1   30,376
+    round 2   30,380
+
+The violations of round 2 spread over M2 to M5 and are mostly end-of-line keep-outs, shorts and spacing::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1241      0   1039      0     80      0     29      0
+    EOL                  0    886      0   1066      0    959      0    320      0     30      0      4
+    Metal Spacing      208    547      0   2183      0    569      0    255      0     29      0      4
+    Short                0   1876    169   1995     51   1504     45    384      6    101      6     15
+    eolKeepOut           0   3987      0   3463      0   5167      0   1565      0    174      0     12
+
+Global route had reported 52% to 59% use of M2 to M4 and overflow only beside slice 0's SRAM, so the detailed router
+finds the lower layers fuller than the global router's 0.25 adjustment allowed for. The utilization also grew from
+47% at the start to 54% after the tree and its 6,602 hold buffers. Both point to the same remedies: fewer hold
+buffers (the pass-through chains above), and a global-route adjustment on M2 and M3 that reflects what the detailed
+router can use, judged at global route before the next detailed route.
