@@ -94,3 +94,11 @@ finds the lower layers fuller than the global router's 0.25 adjustment allowed f
 47% at the start to 54% after the tree and its 6,602 hold buffers. Both point to the same remedies: fewer hold
 buffers (the pass-through chains above), and a global-route adjustment on M2 and M3 that reflects what the detailed
 router can use, judged at global route before the next detailed route.
+
+To test that reading, the tree database was routed globally once more with adjustments of 0.5, 0.45 and 0.4 on M2,
+M3 and M4 (0.25 above), 10 rounds. The overflow then spreads over the whole core and every layer::
+
+    M2 837  M3 1140  M4 905  M5 1084  M6 776  M7 649   total overflow 5391, use 58.7%
+
+So the block as placed does not fit the routing that the detailed router can use. The next round must take cells out
+of the growth after placement (hold chains first) and judge it at global route with these adjustments.
