@@ -102,3 +102,45 @@ M3 and M4 (0.25 above), 10 rounds. The overflow then spreads over the whole core
 
 So the block as placed does not fit the routing that the detailed router can use. The next round must take cells out
 of the growth after placement (hold chains first) and judge it at global route with these adjustments.
+
+Whole sign-off run on the stopped route
+---------------------------------------
+
+To learn every open item before closure starts, the same global-route database was routed again in a scratch folder
+with the detailed router limited to two rounds (``-droute_end_iter 1``, 7 threads, 30,376 violations left, the same
+count as the full run's second round), then filled, extracted and streamed with ``finish.tcl`` and the GDS recipe of
+``flow/pnr.mk``. The whole ``signoff run`` (14 cores, 42 minutes) read a copy of ``signoff/clos_sch.toml`` whose
+``files.odb`` and ``files.gds`` named those results, without ``--record``, because the database is not one that
+``make`` rebuilds. The layout picture in the README is of this database. The run's own lines::
+
+    PASS lock design size structure bench crossings equiv coverage rtl gatesim mutants exceptions constrained sdc goals
+    OPEN  lvs          6 of 7 items passed    fail shorts: 1159 shorts
+    OPEN  electrical   0 of 13 items passed   fail slew/func/SS: 1175 pins over; worst hold11918/A 1.224 ns (at most 0.32)
+    OPEN  slack        27 of 36 items passed  fail setup/func/SS: -0.5857 ns ... 436 of 22607 endpoints miss, by 74.78 ns in all
+                                              fail hold/func/FF: -0.11279 ns ... 210 of 22548 endpoints miss, by 3.426 ns in all
+    OPEN  drc          3 of 17 items passed   (56 of 280 windows) M4.S.2 556, M5.S.2 186, V4.S.1-2-3 156, M4.AUX.3 142, ...
+    OPEN  ir           0 of 2 items passed    fail drop/VDD: 5.322 % (at most 3), 37.3 mV at g_slice[6].u_intake/u_ram.u_sram
+                                              fail drop/VSS: 4.57 % (at most 3), 32 mV at g_slice[6].u_intake/u_ram.u_sram
+    OPEN  routing      4 of 41 items passed
+    OPEN  clocks       11 of 16 items passed  fail port_skew/func/SS/core_clk: 0.12974 ns (at most 0.05555); 51 of 2754 over
+                                              fail slew/func/TT: 361.34 ps (at most 60) ... 86 of 10810 pins over
+
+Placement, macros, grid, antenna (the kit has no antenna rules), power, corners and parasitics passed as well; they
+show as failed in this run only because their open-item rows were still in place, and the rows are now removed.
+
+=======================  ===========================================================================================
+figure                   run 007, route stopped after two rounds
+=======================  ===========================================================================================
+setup WNS / TNS (SS)     -0.586 ns / -74.8 ns (func); TT -0.175 ns; FF -0.036 ns; shift +4.70 ns at SS
+hold WNS / TNS (FF)      -0.113 ns / -3.43 ns (func and shift); SS -0.104 ns; TT -0.109 ns
+utilization              54.4% (11,208 um2 of cells, 1,873 um2 of SRAM, core 24,223 um2)
+power (TT, workload)     77.7 mW, of which 55.8 mW in the SRAMs and 8.3 mW in the clock network
+static IR drop           VDD 5.32% (37.3 mV), VSS 4.57% (32.0 mV), both at slice 6's SRAM
+router violations        29,893 in the database; DRC 1,234 markers in 14 rules beyond the stock blocks'
+LVS                      1,159 shorts
+=======================  ===========================================================================================
+
+The timing and electrical misses come from the unrepaired route and the detours round slice 0's pocket. The IR drop
+is a separate fault of the grid plan. Its worst point lies at slice 6's SRAM, 17 um east of the nearest VDD bump
+column (x = 148 um) and 25 um north of the nearest VSS bump row, which the bump plan and the M8 and M9 straps over
+the SRAM band must fix.
