@@ -142,5 +142,5 @@ LVS                      1,159 shorts
 
 The timing and electrical misses come from the unrepaired route and the detours round slice 0's pocket. The IR drop
 is a separate fault of the grid plan. Its worst point lies at slice 6's SRAM, 17 um east of the nearest VDD bump
-column (x = 148 um) and 25 um north of the nearest VSS bump row, which the bump plan and the M8 and M9 straps over
+column (x = 148 um) and 24 um north of the nearest VSS bump row (y = 91 um), which the bump plan and the M8 and M9 straps over
 the SRAM band must fix.

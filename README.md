@@ -8,32 +8,39 @@ port. Occupancy counters live in eight 64x64 two-port SRAMs, one per input modul
 carries the 512-bit pass-through between its neighbours in two pipeline stages and a register-ring
 node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
-![placed clos_sch](runs/layout.png)
+![routed clos_sch](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen, and the first full pass of the layout has been placed,
-clock-tree built and globally routed; global routing still overflows in the pocket west of slice 0's SRAM, and the
-first detailed route of that database is the current work. There is no GDS and no whole sign-off run yet. The
-layout picture shows the placed design (runs/002).
+clock-tree built and routed, but the detailed route did not converge (about 30,000 violations after three rounds,
+stopped), so there is no clean routed database yet. A whole sign-off run was made on the same global-route database,
+routed again with the detailed route stopped after two rounds, to list every open item; the picture shows that
+database (runs/007).
 
 ## Targets and results
 
+Figures marked * come from the whole sign-off run on the route stopped after two rounds (runs/007), which was not
+repaired after the clock tree and is not what `make` rebuilds.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | placed WNS +0.114 ns; after the clock tree +0.030 ns; global route estimates -0.499 ns (TNS -45.9 ns), no repair yet | runs/007 |
-| hold | at FF, 8 ps uncertainty | after the clock tree -0.020 ns (6,602 hold buffers); global route estimates -0.139 ns | runs/007 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS -0.586 ns, TNS -74.8 ns at SS; -0.175 ns at TT, -0.036 ns at FF * | runs/007 |
+| hold | every corner, 8 ps uncertainty | WNS -0.113 ns at FF, 210 endpoints * | runs/007 |
 | match interval | 16 cycles | 16 | bench workload, commit 78178fd |
 | grants in one cell time | 64 | 64 | bench permutation, commit 78178fd |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 78178fd |
 | grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 78178fd |
-| cells | planned 50,000, ceiling 100,000 | 68,091 (CLASSES = 2) | runs/007 |
+| cells | planned 50,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2) | runs/007 |
 | SLVT share | at most 25% of cells | 22.7% at synthesis | runs/001 |
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
-| starting utilization | 47% | 47.12% | runs/007 |
+| starting utilization | 47% | 47.12%; 54.4% after the tree and its hold buffers | runs/007 |
 | outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/007 |
-| global route overflow | none | 16 edges, all west of slice 0's SRAM | runs/007 |
-| static IR drop | at most 3% per rail | not run yet; feed points set (doc/integration.rst) | |
-| port budgets, slew and capacitance | every mode and corner | not run yet (no routed database) | |
-| DRC, LVS, antennas | clean | not run yet | |
+| static IR drop | at most 3% per rail | VDD 5.32%, VSS 4.57%, both at slice 6's SRAM * | runs/007 |
+| power | (reported) | 77.7 mW at TT on the workload, 55.8 mW of it in the SRAMs * | runs/007 |
+| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 129.7 ps at SS, 51 of 2,754 over * | runs/007 |
+| slew and capacitance | Liberty and SDC limits | 1,175 pins over the slew limit, 14 over capacitance * | runs/007 |
+| routing, DRC, LVS | clean | about 30,000 router violations; DRC 1,234 markers in 14 rules on 56 of 280 windows; 1,159 shorts * | runs/007 |
+| antennas | clean | the kit states no antenna rules; check_antennas finds none * | runs/007 |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass * | runs/007 |
 
 The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,design,bench`.
 
@@ -45,12 +52,14 @@ report, a review finding or a failing test, in its commit message.
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
 self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
-reset check, the floorplan, pins, power grid, placement and the clock trees. On the clock-tree database of run 007 the
-sign-off checks equiv, rtl, gatesim, crossings and structure pass.
+reset check, the floorplan, pins, power grid, placement and the clock trees. On the routed database the checks lock,
+design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, antenna,
+power, corners, parasitics, sdc, constrained, exceptions and goals pass.
 
-Open: routing closure in the pocket west of slice 0's SRAM (runs/004 to 007), repair on the routed database, detailed
-routing, GDS, the whole sign-off run and the kit-update ECO. The checks that a whole run will miss are listed in
-`signoff/pending`. Flat timing across levels does not apply: the block is one flat level.
+Open: routing closure (the design does not fit the routing that the detailed router can use, with the hold chains
+of the pass-through inputs crowding slice 0's corner), repair on the routed database, timing, clock skew at the
+port registers, the IR drop over the SRAM band, DRC and LVS, and the kit-update ECO. Each miss stands in
+`signoff/pending` with its figure. Flat timing across levels does not apply: the block is one flat level.
 
 ## Layout of the repository
 
