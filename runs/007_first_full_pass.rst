@@ -144,3 +144,13 @@ The timing and electrical misses come from the unrepaired route and the detours 
 is a separate fault of the grid plan. Its worst point lies at slice 6's SRAM, 17 um east of the nearest VDD bump
 column (x = 148 um) and 24 um north of the nearest VSS bump row (y = 91 um), which the bump plan and the M8 and M9 straps over
 the SRAM band must fix.
+
+One trial towards it was run on the placed database of this run, in a scratch copy of the flow: after the tree, the
+clock pins of the 512 stage 1 flops were moved one level up, to the input net of their leaf buffer. Hold got worse,
+not better::
+
+    after the tree: hold WNS -68.0 ps TNS -55866.7 ps (FF), 6,935 hold buffers   (run 007: -49.9 ps, 6,602)
+
+Clocking stage 1 earlier helps its pt_in inputs but costs the same amount on the stage 1 to stage 2 paths and on the
+scan paths into its neighbours, so stage 2 has to move with it, or the input side needs another remedy. The change was
+not kept.
