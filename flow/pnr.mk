@@ -10,7 +10,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 # Each stage reads the previous stage's database and writes its own, with a log and a report.
 define openroad_stage
 	@start=$$(date +%s); \
-	$(OPENROAD_RUN) $(2) > $(BUILD)/$(1).log 2>&1 \
+	$(3) $(OPENROAD_RUN) $(2) > $(BUILD)/$(1).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1).rpt; \
 	cat $(BUILD)/$(1).rpt
@@ -68,11 +68,15 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.sha256
 grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
+# The router is the longest stage and runs alone, so it gets more threads. Its result depends on
+# their count, which is part of the stamp.
+ROUTE_THREADS ?= 12
+
 $(BUILD)/5_route.sha256: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.sha256 flow/clos_sch/route.tcl $(PNR_SETUP),)
+	$(call stamp,$(BUILD)/5_1_grt.sha256 flow/clos_sch/route.tcl $(PNR_SETUP),threads $(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.sha256
-	$(call openroad_stage,5_route,flow/clos_sch/route.tcl)
+	$(call openroad_stage,5_route,flow/clos_sch/route.tcl,THREADS=$(ROUTE_THREADS))
 
 route: $(BUILD)/5_route.odb
 

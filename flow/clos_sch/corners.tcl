@@ -23,6 +23,18 @@ proc set_stage_rc {} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
 
+# Global-route capacity
+# Share of each layer that global routing leaves unused. The detailed router needs about half of M2
+# to M4 for pin access and end-of-line keep-outs, and a route planned with a quarter held back left
+# 30,000 violations there.
+set layer_adjustments {M2 0.5 M3 0.45 M4 0.4 M5 0.25 M6 0.25 M7 0.25}
+
+proc set_layer_adjustments {} {
+    dict for {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
 # Constraints after the tree
 # The port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
 proc read_built_sdc {} {

@@ -91,7 +91,13 @@ puts "after the tree: $before_repair"
 # the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top.
 set hold_margin 5
 repair_timing -setup -repair_tns 100
+
+# Hold delay cells
+# The kit's hold buffers are barred with the other *xp* cells. Freed for this repair alone, they take
+# the place of BUFx2 chains on the pass-through and macro inputs, with half as many cells.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 legalize
 estimate_parasitics -placement
 

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # Overflow left after 30 rounds is reported below, and the detailed router is left to clear it.
 # No repair runs on these estimates. Where a corner overflows, the detoured nets read far worse than
 # they route, and in one run the incremental reroute after repair had not ended after 35 minutes.
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_layer_adjustments
 file delete $build_dir/5_1_grt_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $build_dir/5_1_grt_congestion.rpt

@@ -96,10 +96,11 @@ foreach inst [insts_under $sram_path] {
     lappend hold_strips $side $under
 }
 
-# Intake fences
-# Each intake is fenced to the top of its slice, in the pocket beside its macro and as far down as
-# its cells need. A channel between neighbouring fences takes the units that all slices share, and
-# the dispatchers and CM stages follow their pins and the exchange between slices.
+# Intake depth
+# The intakes are not fenced. Fenced to the top of their slices, they piled up in the pockets beside
+# the macros (70 to 80% in 10 um bins) while the lower parts of the fences stayed nearly empty, and
+# the detailed router left most of its violations in the pockets. Unfenced, the pockets come to about
+# 50%. The depth that each intake would fill at the fence density still sets where the ring node goes.
 proc column_boxes {west east low high holes} {
     set edges [list $low $high]
     foreach hole $holes {
@@ -156,7 +157,6 @@ for {set k 0} {$k < $slice_count} {incr k} {
     while {[boxes_area [column_boxes $west $east $bottom $core_uy $holes]] < $needed && $bottom > $core_ly} {
         set bottom [expr {$bottom - $row_height}]
     }
-    guide intake$k [column_boxes $west $east $bottom $core_uy $holes] $intake
     dict set intake_bottom $k $bottom
 }
 
