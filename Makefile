@@ -125,9 +125,12 @@ function-check:
 early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
 
-# The whole sign-off: every stage to GDS, our own checks, then the sign-off command
+# The whole sign-off: every stage to GDS, our own checks, then the sign-off command. A run that
+# renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
+
 signoff: gds kit-report xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # What CI runs on every landing
 ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check

@@ -51,8 +51,9 @@ entries name a flow stage or the reference model.
      - serious
      - The pass-through pins and both stage columns lie below the SRAM band, and the ring node sits south of slice 7's
        SRAM with only its pins at the north end of the east edge.
-     - floorplan check (bin density beside each macro after global placement), global-route congestion map. Still
-       open: the global route of run 007 overflows 16 edges west of slice 0's SRAM
+     - floorplan check (bin density beside each macro after global placement), global-route congestion map. With the
+       intakes fenced, the pockets filled to 70 to 80% and global route overflowed west of slice 0's SRAM (run 007);
+       unfenced, they come to about 50% and global route has no overflow (run 008)
    * - R6
      - The eight SRAMs put 16 mW into the top 28 um. Scaled from the kit's 2.7% at 1.6 W/mm2 with one feed point per
        50 um bump, the band reaches 3 to 4.6% before logic current, against a limit of 3%.
