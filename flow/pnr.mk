@@ -104,10 +104,10 @@ $(BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/6_final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@.new \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(BUILD)/6_final.new.gds \
 		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/6_gds.log; exit 1; }
-	@mv -f $@.new $@
+	@mv -f $(BUILD)/6_final.new.gds $@
 	@grep -c '^\[WARNING\]' $(BUILD)/6_gds.log | sed 's/^/GDS warnings: /'
 
 # Layout picture for the README, reduced to a small palette
