@@ -10,37 +10,37 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
 ![routed clos_sch](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the first full pass of the layout has been placed,
-clock-tree built and routed, but the detailed route did not converge (about 30,000 violations after three rounds,
-stopped), so there is no clean routed database yet. A whole sign-off run was made on the same global-route database,
-routed again with the detailed route stopped after two rounds, to list every open item; the picture shows that
-database (runs/007).
+The design is **not signed off**. The RTL is frozen, and the flow builds a routed database with no router, DRC or
+LVS violation and its GDS. The whole sign-off run of that database (runs/008, recorded in runs/signoff.csv) leaves
+hold misses of a few picoseconds, slew misses, unbuffered ports, clock-pin slew and the IR drop open. The picture
+shows that database.
 
 ## Targets and results
 
-Figures marked * come from the whole sign-off run on the route stopped after two rounds (runs/007), which was not
-repaired after the clock tree and is not what `make` rebuilds.
+Figures come from the whole sign-off run of runs/008 on the database that `make` rebuilds (layout of commit 8c4e6e4).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS -0.586 ns, TNS -74.8 ns at SS; -0.175 ns at TT, -0.036 ns at FF * | runs/007 |
-| hold | every corner, 8 ps uncertainty | WNS -0.113 ns at FF, 210 endpoints * | runs/007 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.035 ns at SS, +0.200 ns at TT, +0.278 ns at FF; shift +4.99 ns | runs/008 |
+| hold | every corner, 8 ps uncertainty | func -0.006 ns at FF (95 endpoints), -0.008 ns at SS (1); shift -0.066 ns at SS on the two reset pins | runs/008 |
 | match interval | 16 cycles | 16 | bench workload, commit 78178fd |
 | grants in one cell time | 64 | 64 | bench permutation, commit 78178fd |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 78178fd |
 | grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 78178fd |
-| cells | planned 50,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2) | runs/007 |
+| cells | planned 50,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 77,695 placed after the tree and repair | runs/008 |
 | SLVT share | at most 25% of cells | 22.7% at synthesis | runs/001 |
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
-| starting utilization | 47% | 47.12%; 54.4% after the tree and its hold buffers | runs/007 |
-| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/007 |
-| static IR drop | at most 3% per rail | VDD 5.32%, VSS 4.57%, both at slice 6's SRAM * | runs/007 |
-| power | (reported) | 77.7 mW at TT on the workload, 55.8 mW of it in the SRAMs * | runs/007 |
-| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 129.7 ps at SS, 51 of 2,754 over * | runs/007 |
-| slew and capacitance | Liberty and SDC limits | 1,175 pins over the slew limit, 14 over capacitance * | runs/007 |
-| routing, DRC, LVS | clean | about 30,000 router violations; DRC 1,234 markers in 14 rules on 56 of 280 windows; 1,159 shorts * | runs/007 |
-| antennas | clean | the kit states no antenna rules; check_antennas finds none * | runs/007 |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass * | runs/007 |
+| starting utilization | 47% | 47.12%; 53.5% after the tree, its hold cells and repair | runs/008 |
+| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/008 |
+| static IR drop | at most 3% per rail | VDD 5.26%, VSS 4.52%, both at slice 6's SRAM | runs/008 |
+| power | (reported) | 75.1 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.6 mW in the clock network | runs/008 |
+| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 38.2 ps at SS, none over | runs/008 |
+| clock pin slew | 60 ps at TT | 87.9 ps, 54 of 10,810 pins over | runs/008 |
+| slew and capacitance | Liberty and SDC limits | 404 pins over the slew limit at SS, none over capacitance | runs/008 |
+| port buffers | one at each switching port | 149 ports without | runs/008 |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | runs/008 |
+| antennas | clean | the kit states no antenna rules | runs/008 |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass | runs/008 |
 
 The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,design,bench`.
 
@@ -52,14 +52,13 @@ report, a review finding or a failing test, in its commit message.
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
 self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
-reset check, the floorplan, pins, power grid, placement and the clock trees. On the routed database the checks lock,
-design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, antenna,
-power, corners, parasitics, sdc, constrained, exceptions and goals pass.
+reset check, the floorplan, pins, placement, the clock trees, routing and the GDS. On the routed database the checks
+lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid,
+routing, drc, lvs, power, corners, parasitics, sdc, constrained, exceptions and goals pass.
 
-Open: routing closure (the design does not fit the routing that the detailed router can use, with the hold chains
-of the pass-through inputs crowding slice 0's corner), repair on the routed database, timing, clock skew at the
-port registers, the IR drop over the SRAM band, DRC and LVS, and the kit-update ECO. Each miss stands in
-`signoff/pending` with its figure. Flat timing across levels does not apply: the block is one flat level.
+Open: hold repair in both modes, slew repair and port buffers, clock-pin slew, the IR drop over the SRAM band, and
+the kit-update ECO. Each miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply:
+the block is one flat level.
 
 ## Layout of the repository
 
@@ -86,7 +85,9 @@ It runs `signoff run --only lock,design,bench,mutants`, synthesis, the kit-updat
 four-state reset check, the flow through placement, `signoff run --early` on the placed database and
 the floorplan check. `make place` builds the placed database alone, `make synth` the netlist, `make gds`
 the routed database and its GDS, `make views` the hand-off views, and `make signoff` all of them, our own checks and
-the whole sign-off run.
+the whole sign-off run. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. The detailed route runs
+on 12 threads and every other stage on 8 (`THREADS`), and a stage is rebuilt when the content of its inputs changes.
+The back end takes about an hour and a half on 15 cores, and the sign-off run about 45 minutes.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and `signoff`, the sign-off command, which
