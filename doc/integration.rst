@@ -149,19 +149,20 @@ Feed points used in the IR analysis
 
 The sign-off configuration (``[power]`` in signoff/clos_sch.toml) feeds each rail on its M9 straps under the bumps
 below, in die coordinates. Bumps of one rail are 50 um apart, and the two rails are offset by 25 um in x and y, so the
-bump pitch over the block is about 35 um. Each bump has a 16 um pad, and every M9 strap of its rail under the pad gets
-three feed points 6 um apart in y.
+bump pitch over the block is about 35 um. Each bump has a 16 um pad, and each of the five M9 straps of its rail under
+the pad (at the bump's x and 3.125 um and 6.25 um to either side) gets three feed points 6 um apart in y.
 
-====  ========================  ==============  ==========================================
-rail  bump centres x (um)       y (um)          M9 straps fed (x, um)
-====  ========================  ==============  ==========================================
-VDD   48, 98, 148               16, 66, 116     49.36, 92.56, 103.36, 146.56
-VSS   23, 73, 123, 173          41, 91          25.08, 68.28, 79.08, 122.28, 176.28
-====  ========================  ==============  ==========================================
+====  ========================  ==============
+rail  bump centres x (um)       y (um)
+====  ========================  ==============
+VDD   48, 98, 148               21, 71, 121
+VSS   23, 73, 123, 173          46, 96
+====  ========================  ==============
 
-The VDD row at y = 116 um lies over the SRAM band. The nearest VSS row is at y = 91 um, 10 um south of the band. These
-are the positions that the block's analysis assumes. The static drop at them has not been computed yet, because the
-first sign-off run has not reached the ir check.
+The M9 straps are grouped in columns under the bump columns, nine VSS straps under each VSS column and seven VDD
+straps under each VDD column, so the bumps and the grid must move together. The VDD row at y = 121 um lies over the
+SRAM band, and the VSS row at y = 96 um lies 4.5 um south of it, with its pads reaching 3.5 um into the band. Over
+the band two M8 straps in three are VDD. The sign-off figures at these positions are in runs/.
 
 
 Kit update ECO

@@ -474,7 +474,11 @@ Power, clock tree and scan
 M1 to M7 carry signals and M8 and M9 the supplies. Followpin rails on M1 and M2 connect to straps on M5 and M6, which
 connect through via stacks to a mesh on M8 and M9. The M5 straps also cross the SRAMs' M4 supply stripes and feed
 them. The SRAMs draw 16 mW together (2 mW each for the analysis) in the top 28 um of the core, about 3.1 W/mm2 over a
-185 um width, and the M8 and M9 straps are placed more densely over that band. The static drop limit is 3% per rail
+185 um width. Each SRAM draws its current through the one or two M5 straps of each net that cross its pins, so the
+via stacks to M7 stand on those straps over every SRAM and on every second strap pair elsewhere. M8 and M9 carry
+nothing else, so both are filled with 2 um straps at a 3.125 um pitch. The M9 straps are grouped in columns under
+the bump columns of their rail, and over the SRAM band two M8 straps in three are VDD, because VDD has a bump row over
+the band and VSS only one just south of it. The static drop limit is 3% per rail
 at the typical corner, which is 21 mV of 0.7 V. The analysis feeds each rail under the chip's bumps, which are on a
 50 um pitch, with several feed points under each pad. The integration notes give the bump positions that the block
 needs.

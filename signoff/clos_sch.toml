@@ -68,33 +68,97 @@ reason = "the core's answer register loads only on a new request and is held unt
 # Static drop at the typical corner, with the workload run's activity.
 # Each rail is fed under its bumps, on a 50 um pitch with 16 um pads, and every M9 strap of that rail
 # under a pad gets three points 6 um apart. The bumps must fall at these centres (die coordinates, um):
-#   VDD  x 48, 98, 148  at y 16, 66, 116
-#   VSS  x 23, 73, 123, 173  at y 41, 91
+#   VDD  x 48, 98, 148  at y 21, 71, 121
+#   VSS  x 23, 73, 123, 173  at y 46, 96
+# The M9 columns of the grid are centred on these x positions, so the bumps and the grid move together.
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["M9", 49.36, 10.0], ["M9", 49.36, 16.0], ["M9", 49.36, 22.0],
-    ["M9", 92.56, 10.0], ["M9", 92.56, 16.0], ["M9", 92.56, 22.0],
-    ["M9", 103.36, 10.0], ["M9", 103.36, 16.0], ["M9", 103.36, 22.0],
-    ["M9", 146.56, 10.0], ["M9", 146.56, 16.0], ["M9", 146.56, 22.0],
-    ["M9", 49.36, 60.0], ["M9", 49.36, 66.0], ["M9", 49.36, 72.0],
-    ["M9", 92.56, 60.0], ["M9", 92.56, 66.0], ["M9", 92.56, 72.0],
-    ["M9", 103.36, 60.0], ["M9", 103.36, 66.0], ["M9", 103.36, 72.0],
-    ["M9", 146.56, 60.0], ["M9", 146.56, 66.0], ["M9", 146.56, 72.0],
-    ["M9", 49.36, 110.0], ["M9", 49.36, 116.0], ["M9", 49.36, 122.0],
-    ["M9", 92.56, 110.0], ["M9", 92.56, 116.0], ["M9", 92.56, 122.0],
-    ["M9", 103.36, 110.0], ["M9", 103.36, 116.0], ["M9", 103.36, 122.0],
-    ["M9", 146.56, 110.0], ["M9", 146.56, 116.0], ["M9", 146.56, 122.0],
+    ["M9", 41.75, 15.0], ["M9", 41.75, 21.0], ["M9", 41.75, 27.0],
+    ["M9", 44.88, 15.0], ["M9", 44.88, 21.0], ["M9", 44.88, 27.0],
+    ["M9", 48.00, 15.0], ["M9", 48.00, 21.0], ["M9", 48.00, 27.0],
+    ["M9", 51.12, 15.0], ["M9", 51.12, 21.0], ["M9", 51.12, 27.0],
+    ["M9", 54.25, 15.0], ["M9", 54.25, 21.0], ["M9", 54.25, 27.0],
+    ["M9", 91.75, 15.0], ["M9", 91.75, 21.0], ["M9", 91.75, 27.0],
+    ["M9", 94.88, 15.0], ["M9", 94.88, 21.0], ["M9", 94.88, 27.0],
+    ["M9", 98.00, 15.0], ["M9", 98.00, 21.0], ["M9", 98.00, 27.0],
+    ["M9", 101.12, 15.0], ["M9", 101.12, 21.0], ["M9", 101.12, 27.0],
+    ["M9", 104.25, 15.0], ["M9", 104.25, 21.0], ["M9", 104.25, 27.0],
+    ["M9", 141.75, 15.0], ["M9", 141.75, 21.0], ["M9", 141.75, 27.0],
+    ["M9", 144.88, 15.0], ["M9", 144.88, 21.0], ["M9", 144.88, 27.0],
+    ["M9", 148.00, 15.0], ["M9", 148.00, 21.0], ["M9", 148.00, 27.0],
+    ["M9", 151.12, 15.0], ["M9", 151.12, 21.0], ["M9", 151.12, 27.0],
+    ["M9", 154.25, 15.0], ["M9", 154.25, 21.0], ["M9", 154.25, 27.0],
+    ["M9", 41.75, 65.0], ["M9", 41.75, 71.0], ["M9", 41.75, 77.0],
+    ["M9", 44.88, 65.0], ["M9", 44.88, 71.0], ["M9", 44.88, 77.0],
+    ["M9", 48.00, 65.0], ["M9", 48.00, 71.0], ["M9", 48.00, 77.0],
+    ["M9", 51.12, 65.0], ["M9", 51.12, 71.0], ["M9", 51.12, 77.0],
+    ["M9", 54.25, 65.0], ["M9", 54.25, 71.0], ["M9", 54.25, 77.0],
+    ["M9", 91.75, 65.0], ["M9", 91.75, 71.0], ["M9", 91.75, 77.0],
+    ["M9", 94.88, 65.0], ["M9", 94.88, 71.0], ["M9", 94.88, 77.0],
+    ["M9", 98.00, 65.0], ["M9", 98.00, 71.0], ["M9", 98.00, 77.0],
+    ["M9", 101.12, 65.0], ["M9", 101.12, 71.0], ["M9", 101.12, 77.0],
+    ["M9", 104.25, 65.0], ["M9", 104.25, 71.0], ["M9", 104.25, 77.0],
+    ["M9", 141.75, 65.0], ["M9", 141.75, 71.0], ["M9", 141.75, 77.0],
+    ["M9", 144.88, 65.0], ["M9", 144.88, 71.0], ["M9", 144.88, 77.0],
+    ["M9", 148.00, 65.0], ["M9", 148.00, 71.0], ["M9", 148.00, 77.0],
+    ["M9", 151.12, 65.0], ["M9", 151.12, 71.0], ["M9", 151.12, 77.0],
+    ["M9", 154.25, 65.0], ["M9", 154.25, 71.0], ["M9", 154.25, 77.0],
+    ["M9", 41.75, 115.0], ["M9", 41.75, 121.0], ["M9", 41.75, 127.0],
+    ["M9", 44.88, 115.0], ["M9", 44.88, 121.0], ["M9", 44.88, 127.0],
+    ["M9", 48.00, 115.0], ["M9", 48.00, 121.0], ["M9", 48.00, 127.0],
+    ["M9", 51.12, 115.0], ["M9", 51.12, 121.0], ["M9", 51.12, 127.0],
+    ["M9", 54.25, 115.0], ["M9", 54.25, 121.0], ["M9", 54.25, 127.0],
+    ["M9", 91.75, 115.0], ["M9", 91.75, 121.0], ["M9", 91.75, 127.0],
+    ["M9", 94.88, 115.0], ["M9", 94.88, 121.0], ["M9", 94.88, 127.0],
+    ["M9", 98.00, 115.0], ["M9", 98.00, 121.0], ["M9", 98.00, 127.0],
+    ["M9", 101.12, 115.0], ["M9", 101.12, 121.0], ["M9", 101.12, 127.0],
+    ["M9", 104.25, 115.0], ["M9", 104.25, 121.0], ["M9", 104.25, 127.0],
+    ["M9", 141.75, 115.0], ["M9", 141.75, 121.0], ["M9", 141.75, 127.0],
+    ["M9", 144.88, 115.0], ["M9", 144.88, 121.0], ["M9", 144.88, 127.0],
+    ["M9", 148.00, 115.0], ["M9", 148.00, 121.0], ["M9", 148.00, 127.0],
+    ["M9", 151.12, 115.0], ["M9", 151.12, 121.0], ["M9", 151.12, 127.0],
+    ["M9", 154.25, 115.0], ["M9", 154.25, 121.0], ["M9", 154.25, 127.0],
 ]
 sources.VSS = [
-    ["M9", 25.08, 35.0], ["M9", 25.08, 41.0], ["M9", 25.08, 47.0],
-    ["M9", 68.28, 35.0], ["M9", 68.28, 41.0], ["M9", 68.28, 47.0],
-    ["M9", 79.08, 35.0], ["M9", 79.08, 41.0], ["M9", 79.08, 47.0],
-    ["M9", 122.28, 35.0], ["M9", 122.28, 41.0], ["M9", 122.28, 47.0],
-    ["M9", 176.28, 35.0], ["M9", 176.28, 41.0], ["M9", 176.28, 47.0],
-    ["M9", 25.08, 85.0], ["M9", 25.08, 91.0], ["M9", 25.08, 97.0],
-    ["M9", 68.28, 85.0], ["M9", 68.28, 91.0], ["M9", 68.28, 97.0],
-    ["M9", 79.08, 85.0], ["M9", 79.08, 91.0], ["M9", 79.08, 97.0],
-    ["M9", 122.28, 85.0], ["M9", 122.28, 91.0], ["M9", 122.28, 97.0],
-    ["M9", 176.28, 85.0], ["M9", 176.28, 91.0], ["M9", 176.28, 97.0],
+    ["M9", 16.75, 40.0], ["M9", 16.75, 46.0], ["M9", 16.75, 52.0],
+    ["M9", 19.88, 40.0], ["M9", 19.88, 46.0], ["M9", 19.88, 52.0],
+    ["M9", 23.00, 40.0], ["M9", 23.00, 46.0], ["M9", 23.00, 52.0],
+    ["M9", 26.12, 40.0], ["M9", 26.12, 46.0], ["M9", 26.12, 52.0],
+    ["M9", 29.25, 40.0], ["M9", 29.25, 46.0], ["M9", 29.25, 52.0],
+    ["M9", 66.75, 40.0], ["M9", 66.75, 46.0], ["M9", 66.75, 52.0],
+    ["M9", 69.88, 40.0], ["M9", 69.88, 46.0], ["M9", 69.88, 52.0],
+    ["M9", 73.00, 40.0], ["M9", 73.00, 46.0], ["M9", 73.00, 52.0],
+    ["M9", 76.12, 40.0], ["M9", 76.12, 46.0], ["M9", 76.12, 52.0],
+    ["M9", 79.25, 40.0], ["M9", 79.25, 46.0], ["M9", 79.25, 52.0],
+    ["M9", 116.75, 40.0], ["M9", 116.75, 46.0], ["M9", 116.75, 52.0],
+    ["M9", 119.88, 40.0], ["M9", 119.88, 46.0], ["M9", 119.88, 52.0],
+    ["M9", 123.00, 40.0], ["M9", 123.00, 46.0], ["M9", 123.00, 52.0],
+    ["M9", 126.12, 40.0], ["M9", 126.12, 46.0], ["M9", 126.12, 52.0],
+    ["M9", 129.25, 40.0], ["M9", 129.25, 46.0], ["M9", 129.25, 52.0],
+    ["M9", 166.75, 40.0], ["M9", 166.75, 46.0], ["M9", 166.75, 52.0],
+    ["M9", 169.88, 40.0], ["M9", 169.88, 46.0], ["M9", 169.88, 52.0],
+    ["M9", 173.00, 40.0], ["M9", 173.00, 46.0], ["M9", 173.00, 52.0],
+    ["M9", 176.12, 40.0], ["M9", 176.12, 46.0], ["M9", 176.12, 52.0],
+    ["M9", 179.25, 40.0], ["M9", 179.25, 46.0], ["M9", 179.25, 52.0],
+    ["M9", 16.75, 90.0], ["M9", 16.75, 96.0], ["M9", 16.75, 102.0],
+    ["M9", 19.88, 90.0], ["M9", 19.88, 96.0], ["M9", 19.88, 102.0],
+    ["M9", 23.00, 90.0], ["M9", 23.00, 96.0], ["M9", 23.00, 102.0],
+    ["M9", 26.12, 90.0], ["M9", 26.12, 96.0], ["M9", 26.12, 102.0],
+    ["M9", 29.25, 90.0], ["M9", 29.25, 96.0], ["M9", 29.25, 102.0],
+    ["M9", 66.75, 90.0], ["M9", 66.75, 96.0], ["M9", 66.75, 102.0],
+    ["M9", 69.88, 90.0], ["M9", 69.88, 96.0], ["M9", 69.88, 102.0],
+    ["M9", 73.00, 90.0], ["M9", 73.00, 96.0], ["M9", 73.00, 102.0],
+    ["M9", 76.12, 90.0], ["M9", 76.12, 96.0], ["M9", 76.12, 102.0],
+    ["M9", 79.25, 90.0], ["M9", 79.25, 96.0], ["M9", 79.25, 102.0],
+    ["M9", 116.75, 90.0], ["M9", 116.75, 96.0], ["M9", 116.75, 102.0],
+    ["M9", 119.88, 90.0], ["M9", 119.88, 96.0], ["M9", 119.88, 102.0],
+    ["M9", 123.00, 90.0], ["M9", 123.00, 96.0], ["M9", 123.00, 102.0],
+    ["M9", 126.12, 90.0], ["M9", 126.12, 96.0], ["M9", 126.12, 102.0],
+    ["M9", 129.25, 90.0], ["M9", 129.25, 96.0], ["M9", 129.25, 102.0],
+    ["M9", 166.75, 90.0], ["M9", 166.75, 96.0], ["M9", 166.75, 102.0],
+    ["M9", 169.88, 90.0], ["M9", 169.88, 96.0], ["M9", 169.88, 102.0],
+    ["M9", 173.00, 90.0], ["M9", 173.00, 96.0], ["M9", 173.00, 102.0],
+    ["M9", 176.12, 90.0], ["M9", 176.12, 96.0], ["M9", 176.12, 102.0],
+    ["M9", 179.25, 90.0], ["M9", 179.25, 96.0], ["M9", 179.25, 102.0],
 ]

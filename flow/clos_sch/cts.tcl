@@ -16,12 +16,9 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well before the intake
 # registers. Their clock pins are taken off here and hung on the intake register tree below.
-set sram_clock_pins {}
 foreach inst [insts_under $sram_path] {
     foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        lappend sram_clock_pins $iterm
-        $iterm disconnect
+        [$inst findITerm $pin] disconnect
     }
 }
 
@@ -36,9 +33,11 @@ clock_tree_synthesis \
     -apply_ndr none
 
 # SRAM clock pins on the register tree
-# Each pin joins the leaf net of the nearest ungated intake register of its own slice, so the
-# macro is clocked with the registers that drive its address and write pins. A leaf buffer can
-# stand below a clock gate, so the whole way back to the clock port is searched for one.
+# Each macro gets a buffer of its own beside its clock pins, a twin of the leaf buffer of the nearest
+# ungated intake register of its slice and fed from the same net, so the macro is clocked with the
+# registers that drive its address and write pins. Hung on a register leaf itself, as before, the
+# macro took slice 7's leaf to 88 ps of clock slew. A leaf buffer can stand below a clock gate, so the
+# whole way back to the clock port is searched for one.
 proc ungated {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL"} {
@@ -68,16 +67,25 @@ proc nearest_leaf {slice x y} {
     return $best_net
 }
 
-foreach iterm $sram_clock_pins {
-    set inst [$iterm getInst]
+foreach inst [insts_under $sram_path] {
     regexp {g_slice\[(\d+)\]} [plain_name $inst] -> slice
-    lassign [$iterm getAvgXY] found x y
-    set net [nearest_leaf $slice $x $y]
-    if {$net eq "NULL"} {
-        error "no ungated intake register leaf found for [plain_name $inst]/[[$iterm getMTerm] getName]"
+    lassign [[$inst findITerm rclk] getAvgXY] found x y
+    set leaf [nearest_leaf $slice $x $y]
+    if {$leaf eq "NULL"} {
+        error "no ungated intake register leaf found for [plain_name $inst]"
     }
-    $iterm connect $net
-    puts "[plain_name $inst]/[[$iterm getMTerm] getName] on [$net getName]"
+    set leaf_buffer [[$leaf getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$slice]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$slice]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin {rclk wclk} {
+        [$inst findITerm $pin] connect $net
+    }
+    puts "[plain_name $inst] on [$net getName], beside [$leaf getName]"
 }
 
 legalize

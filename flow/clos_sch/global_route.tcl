@@ -13,9 +13,6 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 # Route
-# Overflow left after 30 rounds is reported below, and the detailed router is left to clear it.
-# No repair runs on these estimates. Where a corner overflows, the detoured nets read far worse than
-# they route, and in one run the incremental reroute after repair had not ended after 35 minutes.
 set_layer_adjustments
 file delete $build_dir/5_1_grt_congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose \
@@ -23,6 +20,31 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 set routed [slack_line]
 puts "after global route: $routed"
+
+# Repair
+# Slew and hold are repaired on the global-route parasitics, which came within a few picoseconds
+# of the extracted ones. Each repair is followed by legalization and an incremental route of the
+# nets that it touched.
+repair_design
+global_route -start_incremental
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# The reset pins have no hold relation to the clock in the functional mode, but the shift mode
+# times them as tester inputs, so their hold exception is lifted for this repair.
+unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+global_route -start_incremental
+legalize
+global_route -end_incremental
+estimate_parasitics -global_routing
+read_built_sdc
+set repaired [slack_line]
+puts "after repair: $repaired"
 
 # Antennas
 # The kit states no antenna rules, so this only confirms that nothing is found.
@@ -42,6 +64,7 @@ if {[file exists $build_dir/5_1_grt_congestion.rpt]} {
 
 set report [open $build_dir/5_1_grt.rpt w]
 puts $report "after global route: $routed"
+puts $report "after repair:       $repaired"
 puts $report "overflowing gcells $markers, antenna nets $antenna_nets"
 puts $report [format "cell area %.1f um2" [cell_area]]
 puts $report [format "global route %d s" [expr {[clock seconds] - $stage_start}]]

@@ -13,6 +13,22 @@ set_dont_use $kit_dont_use
 read_outline
 set block [ord::get_db_block]
 
+# Port buffers
+# Every port that switches gets a buffer of its own. The clock ports and the test controls, which
+# the SDC holds constant, are left alone.
+buffer_ports -inputs -outputs
+
+proc port_buffers {pattern} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
 # Fences
 # The placer keeps every cell of a group inside its region and every other cell out of it. A cell
 # stays in the first group that takes it.
@@ -48,12 +64,13 @@ proc snap_row {y} {
 }
 
 # Pass-through columns
-# Stage 1 stands against the west edge and stage 2 against the east edge, in the rows of their pins.
+# Stage 1 stands against the west edge and stage 2 against the east edge, in the rows of their pins,
+# each with its port buffers.
 set column_bottom [snap_row [expr {$pass_bottom - $row_height}]]
 set column_top [snap_row [expr {$pass_top + $row_height}]]
 set column_height [expr {$column_top - $column_bottom}]
-set stage1 [insts_under {u_pass.stage1*}]
-set stage2 [insts_under {u_pass.stage2*}]
+set stage1 [concat [insts_under {u_pass.stage1*}] [port_buffers {pt_in*}]]
+set stage2 [concat [insts_under {u_pass.stage2*}] [port_buffers {pt_out*}]]
 set west_edge [snap_site [expr {$core_lx + [units_area $stage1] / $pass_column_density / $column_height}]]
 set east_edge [snap_site [expr {$core_ux - [units_area $stage2] / $pass_column_density / $column_height}]]
 set west_column [list $core_lx $column_bottom $west_edge $column_top]
