@@ -94,3 +94,40 @@ low priority)::
     round 4        0
 
 The finish stage's extracted timing read +42.5 ps of setup at SS and +0.7 ps of hold at FF.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` on commit 2832787 (the layout of commit 31e0f63) renewed
+runs/signoff.csv. Every check passes except electrical::
+
+    PASS  lock size structure design placement grid crossings bench equiv coverage macros lvs parasitics rtl
+          corners power gatesim routing drc mutants exceptions constrained sdc goals
+    OPEN  electrical   6 of 13 items passed   slew/func/SS: 208 pins over; worst place10283/A 0.411 ns (at most 0.32)
+                                              port_buffers: 15 ports meet logic with no buffer or pad between:
+                                              scan_out[0], scan_out[10], ...
+
+Slack, ir and clocks were reported as failed only because their open-item rows were still in place, and those rows
+are now removed.
+
+=============================  ===================================  ===================================
+figure                         run 008                              run 009
+=============================  ===================================  ===================================
+setup WNS, func SS / TT / FF   +0.035 / +0.200 / +0.278 ns          +0.040 / +0.192 / +0.273 ns
+setup WNS, shift SS            +4.99 ns                             +4.88 ns
+hold WNS, func SS / TT / FF    -0.008 / -0.002 / -0.006 ns          +0.013 / +0.006 / +0.001 ns
+hold WNS, shift SS / TT / FF   -0.066 / -0.051 / -0.043 ns          +0.013 / +0.006 / +0.001 ns
+port registers from the mean   38.2 ps                              31.6 ps (limit 55.6 ps)
+clock pin slew at TT           87.9 ps (54 pins over 60 ps)         40.8 ps
+slew misses at SS              404 pins                             208 pins
+ports without a buffer         149                                  15 (scan_out)
+IR drop VDD / VSS              5.26% / 4.52%                        2.59% / 2.37% (limit 3%)
+power (TT, workload)           75.1 mW                              75.4 mW (SRAMs 55.8, clock 7.7, leakage 1.3)
+utilization                    53.5%                                53.8% (79,061 cells placed)
+router violations, DRC, LVS    0; clean; clean                      0; clean; clean
+wire length                    623,186 um                           630,950 um, 882,204 vias
+=============================  ===================================  ===================================
+
+The remaining slew misses are on nets that the global route's estimates did not flag: its repair_design cleared 47
+nets, and the extracted parasitics find 208 pins over at SS. The 15 unbuffered ports are scan outputs, which the scan
+stitching connects after placement has buffered the ports.

@@ -11,3 +11,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 008,8c4e6e4,global route,0.0276,0,-0.0079,0,,11002,intakes unfenced; HB4 hold cells (3023); adjustments M2 0.5 M3 0.45 M4 0.4 M5-M7 0.25; place WNS +186.8 ps; after tree repair setup +51.0 hold +4.0 ps
 008s,8c4e6e4,sign-off (detailed route),0.0351,0,-0.0661,0,0,11002,whole signoff run recorded (runs/signoff.csv); routing drc lvs clean; hold -5.9 ps at FF (95) and -66 ps on reset pins in shift; 404 slew misses; 149 unbuffered ports; clock slew 87.9 ps at TT; IR VDD 5.26% VSS 4.52%; 75.1 mW
 009,31e0f63,detailed route,0.0425,0,0.0007,0,,11067,new grid (M8/M9 2 um at 3.125 um; M7 stacks over the SRAMs); 2438 port buffers; SRAM clock buffers; repair at global route (90 slew buffers; 204 hold cells); 0 router violations; extracted timing of the finish stage
+009s,31e0f63,sign-off (detailed route),0.0401,0,0.0007,0,0,11067,whole signoff run recorded (runs/signoff.csv); every check passes but electrical (208 slew misses at SS; 15 scan_out ports unbuffered); IR VDD 2.59% VSS 2.37%; clock slew 40.8 ps; 75.4 mW

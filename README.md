@@ -11,36 +11,36 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 ![routed clos_sch](runs/layout.png)
 
 The design is **not signed off**. The RTL is frozen, and the flow builds a routed database with no router, DRC or
-LVS violation and its GDS. The whole sign-off run of that database (runs/008, recorded in runs/signoff.csv) leaves
-hold misses of a few picoseconds, slew misses, unbuffered ports, clock-pin slew and the IR drop open. The picture
-shows that database.
+LVS violation and its GDS. Its whole sign-off run (runs/009, recorded in runs/signoff.csv) passes every check but
+electrical: 208 pins over the slew limit at SS and 15 scan outputs without a port buffer. The picture shows that
+database.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of runs/008 on the database that `make` rebuilds (layout of commit 8c4e6e4).
+Figures come from the whole sign-off run of runs/009 on the database that `make` rebuilds (layout of commit 31e0f63).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.035 ns at SS, +0.200 ns at TT, +0.278 ns at FF; shift +4.99 ns | runs/008 |
-| hold | every corner, 8 ps uncertainty | func -0.006 ns at FF (95 endpoints), -0.008 ns at SS (1); shift -0.066 ns at SS on the two reset pins | runs/008 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.040 ns at SS, +0.192 ns at TT, +0.273 ns at FF; shift +4.88 ns | runs/009 |
+| hold | every corner, 8 ps uncertainty | +0.001 ns at FF, +0.006 ns at TT, +0.013 ns at SS, in both modes | runs/009 |
 | match interval | 16 cycles | 16 | bench workload, commit 78178fd |
 | grants in one cell time | 64 | 64 | bench permutation, commit 78178fd |
 | uncontended latency | at most 37 edges | 32 | bench latency, commit 78178fd |
 | grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 78178fd |
-| cells | planned 50,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 77,695 placed after the tree and repair | runs/008 |
+| cells | planned 50,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 79,061 placed after port buffers, the tree and repair | runs/009 |
 | SLVT share | at most 25% of cells | 22.7% at synthesis | runs/001 |
 | cells banned by the kit update | 0 after the ECO | 0 at synthesis | runs/001 |
-| starting utilization | 47% | 47.12%; 53.5% after the tree, its hold cells and repair | runs/008 |
-| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/008 |
-| static IR drop | at most 3% per rail | VDD 5.26%, VSS 4.52%, both at slice 6's SRAM | runs/008 |
-| power | (reported) | 75.1 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.6 mW in the clock network | runs/008 |
-| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 38.2 ps at SS, none over | runs/008 |
-| clock pin slew | 60 ps at TT | 87.9 ps, 54 of 10,810 pins over | runs/008 |
-| slew and capacitance | Liberty and SDC limits | 404 pins over the slew limit at SS, none over capacitance | runs/008 |
-| port buffers | one at each switching port | 149 ports without | runs/008 |
-| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | runs/008 |
-| antennas | clean | the kit states no antenna rules | runs/008 |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass | runs/008 |
+| starting utilization | 47% | 47.12%; 53.8% after port buffers, the tree, its hold cells and repair | runs/009 |
+| outline | 3:2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | runs/009 |
+| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37%, both at slice 6's SRAM | runs/009 |
+| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.7 mW in the clock network | runs/009 |
+| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 31.6 ps at SS | runs/009 |
+| clock pin slew | 60 ps at TT | 40.8 ps | runs/009 |
+| slew and capacitance | Liberty and SDC limits | 208 pins over the slew limit at SS (worst 0.411 ns), none over capacitance | runs/009 |
+| port buffers | one at each switching port | 15 scan outputs without | runs/009 |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | runs/009 |
+| antennas | clean | the kit states no antenna rules | runs/009 |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass | runs/009 |
 
 The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,design,bench`.
 
@@ -52,13 +52,12 @@ report, a review finding or a failing test, in its commit message.
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
 self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
-reset check, the floorplan, pins, placement, the clock trees, routing and the GDS. On the routed database the checks
-lock, design, size, structure, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid,
-routing, drc, lvs, power, corners, parasitics, sdc, constrained, exceptions and goals pass.
+reset check, the floorplan, pins, power grid, placement, the clock trees, routing and the GDS. On the routed database
+every check of the sign-off command passes except electrical.
 
-Open: hold repair in both modes, slew repair and port buffers, clock-pin slew, the IR drop over the SRAM band, and
-the kit-update ECO. Each miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply:
-the block is one flat level.
+Open: slew repair on the nets that the global route's estimates miss, buffers on the scan outputs, and the
+kit-update ECO. Each miss stands in `signoff/pending` with its figure. Flat timing across levels does not apply: the
+block is one flat level.
 
 ## Layout of the repository
 
