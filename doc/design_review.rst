@@ -60,7 +60,8 @@ entries name a flow stage or the reference model.
      - serious
      - M8 and M9 straps are densest over the SRAM band, each bump is modelled as several feed points under its pad, and
        the integration notes state where the bumps must fall.
-     - power grid stage (grid analysis at the floorplan with 2 mW per SRAM), sign-off IR check
+     - power grid stage (grid analysis at the floorplan with 2 mW per SRAM), sign-off IR check. Run 007's grid read
+       5.32% on VDD; with M8 and M9 filled and M7 stacks over the SRAMs, run 009 reads 2.59% on VDD and 2.37% on VSS
    * - R7
      - A core reset during a ring read of a counter either tore the value (the holding register cleared just before
        the ring sampled it) or hung the read for the whole reset and then returned a value from after the reset.
