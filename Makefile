@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff ci FORCE
+.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -63,6 +63,28 @@ $(SYNTH_DIR)/kit_cells.rpt: $(SYNTH_DIR)/kit.sha256
 	@cat $@
 
 kit-report: $(SYNTH_DIR)/kit_cells.rpt
+
+# The same count on the final netlist, with the clock trees and every repair cell
+$(BUILD)/kit_cells_final.rpt: $(BUILD)/6_final.odb scripts/kit_cells.py
+	$(PYTHON) scripts/kit_cells.py $(BUILD)/6_final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+kit-report-final: $(BUILD)/kit_cells_final.rpt
+
+# The kit update: banned cells and the scaled RC estimates and extraction rules, derived from the
+# installed kit, and the comparison's failure on a copy with one M6 value scaled too
+KIT_UPDATE_DIR := $(BUILD)/kit_update
+
+$(KIT_UPDATE_DIR)/kit_update.rpt: scripts/kit_update.py tests/cases/rcx_scale_m6.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/kit_update.py --out $(KIT_UPDATE_DIR) > $(KIT_UPDATE_DIR)/derive.log \
+		|| { cat $(KIT_UPDATE_DIR)/derive.log; exit 1; }
+	$(PYTHON) tests/cases/rcx_scale_m6.py $(KIT_UPDATE_DIR) $(KIT_UPDATE_DIR)/bad
+	$(PYTHON) scripts/kit_update.py --check --out $(KIT_UPDATE_DIR)/bad --expect-fail
+	@cat $@
+
+kit-update: $(KIT_UPDATE_DIR)/kit_update.rpt
 
 # Four-state reset check of the synthesized netlist, and its failure on a copy with one reset removed
 XCHECK_DIR := $(BUILD)/xcheck
@@ -129,7 +151,7 @@ early-check: $(BUILD)/3_place.odb
 # renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
-signoff: gds kit-report xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad
+signoff: gds kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # What CI runs on every landing

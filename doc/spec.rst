@@ -23,27 +23,56 @@ Units
 =====
 
 We implement the block flat, in one level, and keep the module hierarchy through synthesis so that the floorplan can
-find the cells of each slice by instance path. The cell counts below are first estimates for CLASSES = 4. The first
-synthesis counted them, and CLASSES was then set within its range to come nearest the planned 50,000 cells (see
-Registers and area below).
+find the cells of each slice by instance path.
 
-===================  ======  ===============================================================  ===================
-module               copies  contents                                                         cells (estimate)
-===================  ======  ===============================================================  ===================
-``notice_intake``    8       notice buffers, event arbiter, RMW pipeline with bypass,         3,000 each
+===================  ======  ===============================================================
+module               copies  contents
+===================  ======  ===============================================================
+``notice_intake``    8       notice buffers, event arbiter, RMW pipeline with bypass,
                              counter SRAM, nonempty and plural bitmaps, pending decrements
-``im_dispatcher``    8       V snapshot, requests with OM choice, 8 grant and 8 accept        3,000 each
+``im_dispatcher``    8       V snapshot, requests with OM choice, 8 grant and 8 accept
                              arbiters, pointers, starvation counters, match state
-``cm_stage``         8       8 LO arbiters with pointers, central-link state, grants back     1,000 each
-``config_builder``   1       grant and crossbar-select output registers, grant counter        3,000
-``pass_pipe``        1       two 512-bit register stages                                      1,100
-``ring_node``        1       ring port on ring_clk, enables, crossings to the core            2,000
-``cell_timer``       1       phase counter, phase strobes, notice_ready                       200
-===================  ======  ===============================================================  ===================
+``cm_stage``         8       8 LO arbiters with pointers, central-link state, grants back
+``config_builder``   1       grant and crossbar-select output registers, grant counter
+``pass_pipe``        1       two 512-bit register stages
+``ring_node``        1       ring port on ring_clk, enables, crossings to the core
+``cell_timer``       1       phase counter, phase strobes, notice_ready
+===================  ======  ===============================================================
 
 The leaf modules are ``rr_arbiter`` (first request at or after a pointer), ``counter_ram`` (wraps the SRAM
 ``fakeregfile_64x64``), ``clock_gate`` (wraps ICGx1_ASAP7_75t_L), ``sync_cell`` (two-flop synchronizer) and
-``reset_sync``. The sum is about 62,000 cells.
+``reset_sync``.
+
+Planned size
+------------
+
+The block is planned at about 68,000 cells, under a ceiling of 100,000. The table gives the cells of each unit in the
+synthesized netlist of the frozen RTL at CLASSES = 2, next to the estimates of the first plan, which were made for
+CLASSES = 4. Each copy is synthesized as a module of its own, so the copies of a unit differ a little. The counts
+leave out the eight SRAMs, one in each intake.
+
+===================  ======  ==================  ===================  ===================
+module               copies  first plan, each    synthesis, each      synthesis, all
+===================  ======  ==================  ===================  ===================
+``notice_intake``    8       3,000               2,707 to 2,867       22,254
+``im_dispatcher``    8       3,000               3,893 to 3,900       30,193
+``cm_stage``         8       1,000               897 to 910           7,189
+``config_builder``   1       3,000               3,299                3,299
+``pass_pipe``        1       1,100               2,048                2,048
+``ring_node``        1       2,000               1,963                1,963
+``cell_timer``       1       200                 54                   54
+top level            1                           80                   80
+total                        62,300                                   68,080
+===================  ======  ==================  ===================  ===================
+
+The first plan put the block at 50,000 cells. Its estimates summed to about 62,000 for four classes, and CLASSES was
+to be set within its range to come nearest 50,000. The first synthesis (runs/001) counted 78,413 cells with four
+classes, 73,938 with three and 67,961 with two. Two classes came nearest and are the value in clos_pkg, but the count
+stayed 36% above the plan, and no class count in the range removes the excess. Most of it is in the dispatchers
+(about 3,900 cells each against 3,000) and in the inverters on the outputs of the QN-only flops, which make up about a
+tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan nor cut the design to fit it, so the
+synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
+for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
 
 Notice intake and occupancy counters
@@ -375,14 +404,14 @@ left for the bypass multiplexer, the 14-bit increment or decrement of one field 
 the bitmap flops, before the 5% derate on the logic. The field select and the bypass compare can be computed a cycle
 early from S1. The slack of this path and of the whole design after each flow stage is recorded in runs/.
 
-Registers and area (estimate)
------------------------------
+Registers and area
+------------------
 
-The register count follows from the rules above. The figures are estimates for CLASSES = 4.
+The register count follows from the rules above. The first plan counted it for CLASSES = 4.
 
-=========================================================================  =========
-group                                                                      registers
-=========================================================================  =========
+=========================================================================  ==========
+group                                                                      first plan
+=========================================================================  ==========
 nonempty and plural bitmaps (8 IMs x 64 words x 4 classes x 2)             4,096
 pass-through (2 x 512)                                                     1,024
 notice FIFOs and arrival pointers (64 ports x 2 entries x 5 bits, fill)    790
@@ -397,20 +426,18 @@ grant and crossbar-select outputs, chosen classes                          1,030
 ring node, enable copies, event counters                                   800
 bp register, phase counter, synchronizers                                  90
 total                                                                      13,600
-=========================================================================  =========
+=========================================================================  ==========
 
-As scan flops (SDFHx1, 0.3645 um2) they take about 4,960 um2. The other 48,400 of the 62,000 cells at about 0.08 um2
-each add 3,870 um2, for about 8,830 um2 of cells. The eight SRAMs are 8.36 x 28 um each, 1,873 um2 in all. At the
-starting utilization of 47% the core is (8,830 + 1,873) / 0.47 = 22,800 um2, about 185 x 123 um at 3:2. Each of the
-eight slices is then about 23 um wide. With CLASSES = 2 the bitmaps lose 2,048 registers and the core about
-1,600 um2. The first synthesis with scan flops sets the real size, and the floorplan takes it from the synthesized
-netlist.
+The synthesized netlist at CLASSES = 2 has 10,810 flops. Two classes take 2,048 registers out of the bitmaps, and the
+first synthesis counted 13,244 flops at four classes against the 13,600 above.
 
-The first synthesis (runs/001) counted 78,413 cells and 13,244 flops with CLASSES = 4, and 67,961 cells and 10,636
-flops with CLASSES = 2, which comes nearest the planned 50,000 and is the value in clos_pkg. The count stays 36% above
-the plan, mostly in the dispatchers (about 3,900 cells each against 3,000) and in inverters on the outputs of the
-QN-only flops. The floorplan sized from that netlist has a core of 191.70 x 126.36 um in a die of 196.02 x 130.68 um,
-at 46.88% (runs/002).
+The core is sized from the synthesized netlist, whose cells are given under Planned size. As scan flops (SDFHx1,
+0.3645 um2) the 10,810 flops take 3,940 um2, and the other 57,270 cells add 5,602 um2 (about 0.098 um2 each), for
+9,542 um2 of cells. The eight SRAMs are 8.36 x 28 um each, 1,873 um2 in all. At the starting utilization of 47% the
+core needs (9,542 + 1,873) / 0.47 = 24,290 um2. On the row and site grid this becomes a core of 191.70 x 126.36 um
+(24,223 um2, 47.12%) in a 3:2 die of 196.02 x 130.68 um, and each of the eight slices is 23.96 um wide. By the same
+rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not a flop, gave a core of about
+22,800 um2 (185 x 123 um).
 
 Pins
 ----
@@ -427,31 +454,60 @@ total     2474
 ========  ====  =====================================================================================================
 
 Each slice carries 96 north pins (8 ports x 12 bits), about one per 240 nm of a 23 um slice, against the 48 nm pitch
-of M5. The 512 pass-through pins on each side share M4 and M6 in the 95 um below the SRAM band, about one per 370 nm
-on each layer.
+of M5. The 512 pass-through pins on each side share M4 and M6 between 36 and 97 um above the die's south edge, about
+one per 240 nm on each layer.
 
 Scan
 ----
 
-The 10,636 flops of the two-class netlist form 16 chains: 15 on core_clk of 688 or 689 flops and one of 307 on
-ring_clk. One load takes about 6.9 us at the 100 MHz shift clock.
+The 10,810 flops of the two-class netlist form 16 chains: 15 on core_clk of 700 or 701 flops and one of 307 on
+ring_clk. One load takes about 7.0 us at the 100 MHz shift clock.
 
 
 Floorplan
 =========
 
-The block is a 3:2 rectangle, and we cut its core into eight vertical slices, numbered 0 to 7 from west to east. Slice
-k contains everything that belongs to IM k and to CM k. IM k takes the north part of the slice, with the input and
-grant registers of ports 8k to 8k + 7 right below their pins, then the intake, the SRAM, the bitmaps and the
-dispatcher. CM k takes the south part, with its configuration registers just above the cfg and bp_link pins of the
-same slice. Most wires therefore stay inside their slice and run north and south.
+The block is a 3:2 rectangle, and we cut its core into eight vertical slices, numbered 0 to 7 from west to east. The
+slices set the order of the pins and the SRAMs. Slice k carries the north pins of ports 8k to 8k + 7 and the south pins
+of IM k and CM k, and it holds the SRAM of IM k. Only the two pass-through columns, the ring node and a hold strip
+beside each SRAM are fenced. The intakes, dispatchers and CM stages are left to the timing-driven global placer, and
+many of them spread beyond their own slice.
+
+.. figure:: ../runs/units.png
+
+   Cells of the routed design by unit, with the placement fences outlined in black and the slice boundaries in grey.
+
+The dispatchers and CM stages have had no fence since run 002, in which fences around whole slices made the global
+placer diverge (GPL-0304) wherever the full-height fences left narrow channels. The intakes had fences beside their
+SRAMs until run 008. With them the pockets beside the macros were 70 to 80% full before the tree and held most of the
+detailed router's violations, while the lower parts of the fences held 10 to 20%. Without them the pockets come to 42
+to 53% in 10 um bins and the rest of the core to 45 to 56% (run 008).
+
+The placed units fall into three bands, which the figure labels Ik, Dk and Ck:
+
+- The intakes fill the north part of the core, beside and below the SRAMs. Part of each intake stays in the pocket
+  beside its own SRAM's pins, but the main groups drift. Intake 0's lies in slice 2, intake 2's in slices 0 and 1,
+  intake 5's in slice 7, intake 6's on the boundary of slices 4 and 5, and intake 7's in slice 5.
+- The dispatchers fill the middle of the core, between y = 11 and 73 um, in two rows directly above the CM stages.
+  From west to east the lower row is D2, D0, D4 and D5 and the upper row D1, D3, D6 and D7.
+- The CM stages form one row along the south edge, in the order C0, C2, C1, C3, C4, C5, C6 and C7 from west to east.
+
+Between 36 and 92% of the cells of an intake lie in its own slice, 0 to 66% of a dispatcher's and 0 to 93% of a CM
+stage's. The config builder's crossbar-select registers stand along the south edge above the cfg pins, and its grant
+registers along the north edge below the grant pins.
+
+The exchange between the IMs and the CMs needs 104 wires per IM (32 request wires, 8 grant wires and the 64 A bits),
+832 in all. No band is set aside for it. The dispatchers sit directly on the CM row, and the exchange wires span at
+most the core width. Global route found no overflow in runs 008 and 009.
 
 Each SRAM has its pins on one long side, on M4. The eight macros touch the north core edge and stand in four
 back-to-back pairs, one pair on each boundary between slice 2m and slice 2m + 1. The macro of slice 2m is placed MX,
 with its pins facing west into slice 2m, and the macro of slice 2m + 1 is placed R180, with its pins facing east into
-slice 2m + 1. This leaves no thin channel between two macros, and each macro looks at its own intake logic. The strip
-between the pin edge and the next macro pair holds the port registers and the RMW logic of the slice, and keeps some
-room free for the hold buffers on the SRAM inputs (the macro asks for 50 ps of hold).
+slice 2m + 1. This leaves no thin channel between two macros, and each macro looks at its own intake logic. Rows are
+cut 1.08 um from each macro's pin and south edges. Beyond that, a strip 4.32 um wide runs along the pin edge up to the
+core top, and rows 1.08 um deep run under the macro. Both are fenced for the tie cells of the macro's write mask alone,
+which keeps them free for the hold buffers on the SRAM inputs (the macro asks for 50 ps of hold). Run 005 widened the
+strip from 3.24 um to keep those buffers out of the crowded pocket beside slice 0's SRAM.
 
 The pin positions set the core height. In both MX and R180 the pin centres lie 0.108 + 0.096n um below the core's top
 edge, and the M4 tracks lie at 0.012 + 0.048m um from the die origin. The pins land on tracks when the core top is at
@@ -461,11 +517,22 @@ macro would need the top at 0.016 um modulo 0.048 um, which is off the 6 nm grid
 by 2 to 22 nm whatever the height.
 
 The pass-through runs across the core below the SRAM band. Stage 1 is a column of flops along the west core edge and
-stage 2 a column along the east edge, and bit b uses the same row at both edges. The ring node is placed below slice
-7's SRAM, and only its pins go to the north end of the east edge, above the pass-through pins. The exchange between
-the IMs and the CMs needs 104 wires per IM (32 request wires, 8 grant wires and the 64 A bits), 832 in all. They run
-east and west in a band between the dispatchers and the CM stages, south of the pass-through, and at most span the
-core width. The congestion map of the first global route tells us whether that band is wide enough.
+stage 2 a column along the east edge, and bit b uses the same row at both edges. Each column is fenced together with
+the port buffers of its stage (run 009) and sized for 45% fill, which leaves room for the hold chains on the
+pass-through inputs beside their flops (run 005). The ring node is fenced in the south of slices 6 and 7, just above
+C7 and clear of the stage 2 column, and only its pins go to the north end of the east edge, above the
+pass-through pins. It could not stand directly south of slice 7's SRAM, because slice 7's intake needs that pocket.
+Its 100 MHz clock and 4 ns budgets allow the distance to its pins (run 002). The top of its fence still lies below the
+depth that the intakes of slices 6 and 7 would fill at 60%, although the intakes themselves are no longer fenced.
+
+==============  ==================================  ====  ==================================================
+fence           contents                            fill  extent (um)
+==============  ==================================  ====  ==================================================
+pass_west       stage 1 flops, pt_in port buffers   45%   x 2.16 to 10.26, y 35.91 to 97.47
+pass_east       stage 2 flops, pt_out port buffers  45%   x 185.76 to 193.86, y 35.91 to 97.47
+ring_node       ring node                           50%   x 147.04 to 183.60, y 12.15 to 29.70
+hold0 to hold7  tie cells of the SRAM's write mask        4.32 beside the pin edge, 1.08 under the macro
+==============  ==================================  ====  ==================================================
 
 
 Power, clock tree and scan
@@ -484,8 +551,10 @@ at the typical corner, which is 21 mV of 0.7 V. The analysis feeds each rail und
 needs.
 
 The core_clk tree starts at the south middle of the core and uses LVT buffers. The SRAM clock pins are balanced with
-the intake registers, and the port registers are kept within 30 ps of the mean clock arrival. ring_clk has a small
-local tree in the north-east corner.
+the intake registers. The tree aims the port registers at 30 ps of the mean clock arrival, inside the 55.6 ps
+limit. ring_clk enters at the
+north end of the east edge, and its small tree stands in the south-east of the core, inside the ring node's fence
+with the registers it clocks.
 
 There are 16 scan chains. Chains 0 to 14 are on core_clk and are stitched by location, and chain 15 holds the ring_clk
 flops. No chain mixes the two domains, and no chain ends on the first stage of a synchronizer. A scan-shift simulation

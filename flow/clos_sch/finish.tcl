@@ -2,11 +2,12 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/routed.tcl
 set_thread_count $thread_count
 set stage_start [clock seconds]
 
 read_corner_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_repair.odb
 set block [ord::get_db_block]
 
 # Fill
@@ -22,18 +23,14 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
-# Extraction
-# The kit has one set of extraction rules, so one SPEF serves both corners. It is read once per
-# corner, or the fast corner keeps the slow corner's annotation.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+read_corner_spef $build_dir/6_final.spef
 read_built_sdc
 
 set report [open $build_dir/6_final.rpt w]
 puts $report "extracted: [slack_line]"
+puts $report "           [electrical_line]"
 puts $report [format "cell area %.1f um2" [cell_area]]
 close $report
 report_checks -path_delay max -corner SS -group_path_count 5 -format end > $build_dir/6_final_paths.rpt

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/corners.tcl
+source $flow_dir/routed.tcl
 set_thread_count $thread_count
 set stage_start [clock seconds]
 
@@ -22,10 +23,12 @@ set routed [slack_line]
 puts "after global route: $routed"
 
 # Repair
-# Slew and hold are repaired on the global-route parasitics, which came within a few picoseconds
-# of the extracted ones. Each repair is followed by legalization and an incremental route of the
+# Setup and hold are repaired on the global-route parasitics, which came within a few picoseconds
+# of the extracted ones. Slew did not: on the long pass-through nets and the widest fanouts the
+# extracted slew came out up to 1.5 times the estimate, so the slew and capacitance limits are
+# taken with a margin here. Each repair is followed by legalization and an incremental route of the
 # nets that it touched.
-repair_design
+repair_design -slew_margin 25 -cap_margin 20
 global_route -start_incremental
 legalize
 global_route -end_incremental
@@ -50,17 +53,8 @@ puts "after repair: $repaired"
 # The kit states no antenna rules, so this only confirms that nothing is found.
 set antenna_nets [check_antennas]
 
-# Overflowing gcells, one marker each in the congestion report
-set markers 0
-if {[file exists $build_dir/5_1_grt_congestion.rpt]} {
-    set congestion [open $build_dir/5_1_grt_congestion.rpt]
-    while {[gets $congestion line] >= 0} {
-        if {[string match violation* $line]} {
-            incr markers
-        }
-    }
-    close $congestion
-}
+# Overflowing gcells
+set markers [marker_count $build_dir/5_1_grt_congestion.rpt]
 
 set report [open $build_dir/5_1_grt.rpt w]
 puts $report "after global route: $routed"

@@ -1,6 +1,7 @@
 # clos_sch detailed route
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/routed.tcl
 set_thread_count $thread_count
 set stage_start [clock seconds]
 
@@ -13,17 +14,7 @@ detailed_route \
     -drc_report_iter_step 5 \
     -verbose 1
 
-# Violations left by the router, one marker each
-set markers 0
-if {[file exists $build_dir/5_route_drc.rpt]} {
-    set drc [open $build_dir/5_route_drc.rpt]
-    while {[gets $drc line] >= 0} {
-        if {[string match violation* $line]} {
-            incr markers
-        }
-    }
-    close $drc
-}
+set markers [marker_count $build_dir/5_route_drc.rpt]
 
 set report [open $build_dir/5_route.rpt w]
 puts $report "router violations $markers"
@@ -31,3 +22,9 @@ puts $report [format "detailed route %d s" [expr {[clock seconds] - $stage_start
 close $report
 
 write_db $build_dir/5_route.odb
+
+# Extraction for the repair that follows
+# Extraction drops the router's patches from the session's wires, so it runs after the database
+# is written, and the repair reads the SPEF instead of extracting in its own session.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef

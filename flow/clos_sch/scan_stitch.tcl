@@ -249,6 +249,41 @@ foreach item $chains {
 }
 close $order_file
 close $report
+
+# Scan port buffers
+# Placement buffered the ports before the chains existed, so each scan port gets its buffer here,
+# placed at its pin and legalized with the rest.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc buffer_scan_port {bterm} {
+    set name [string map {\[ _ \] {}} [$bterm getName]]
+    set outer [$bterm getNet]
+    set inner [odb::dbNet_create $::block ${name}_buffered]
+    set buffer [odb::dbInst_create $::block $::port_buffer_master ${name}_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    }
+    lassign [centre $bterm] x y
+    set x [expr {min(max($x, round($::core_lx * $::dbu)), round($::core_ux * $::dbu) - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, round($::core_ly * $::dbu)), round($::core_uy * $::dbu) - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+for {set index 0} {$index < $chain} {incr index} {
+    buffer_scan_port [$block findBTerm "scan_in\[$index\]"]
+    buffer_scan_port [$block findBTerm "scan_out\[$index\]"]
+}
 puts "scan stitch: [llength $scan_flops] flops in $chain chains, [dict size $pairs] synchronizer pairs kept together"
 set report [open $build_dir/scan_chains.rpt]
 puts [read $report]
