@@ -72,6 +72,7 @@ proc place_changes {snapshot} {
     }
     lassign [join_fences] joined moved
     puts "legalize: $joined new cells joined fences, $moved found theirs full"
+    set_placement_padding -global -right $::cell_padding
     if {[catch {detailed_placement -max_displacement {150 60}} message]} {
         write_db $::build_dir/legalize_failed.odb
         error $message
@@ -81,6 +82,10 @@ proc place_changes {snapshot} {
     }
     check_placement -verbose
     global_connect
+}
+
+proc route_details {} {
+    detailed_route -output_drc $::router_drc_report -drc_report_iter_step 5 -verbose 1
 }
 
 # Rerouting
@@ -111,7 +116,31 @@ proc reroute_changes {snapshot drc_report} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+    # The router can stop on a pin of an untouched net that has lost its access points (DRT-1231).
+    # That net then loses its wires too, and the route starts again.
+    set router_log [file rootname $drc_report].log
+    set ::router_drc_report $drc_report
+    for {set round 1} {1} {incr round} {
+        if {![catch {tee -file $router_log route_details} message]} break
+        set log [open $router_log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+        close $log
+        if {$pins eq "" || $round == 4} {
+            error $message
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            puts "reroute: $pin has no access point, [$net getName] is routed again"
+            dict set dirty [$net getName] $net
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
     return [dict keys $dirty]
 }
 
