@@ -82,7 +82,8 @@ route: $(BUILD)/5_route.odb
 
 # Repair on extracted parasitics, with the changed nets routed again
 $(BUILD)/5_3_repair.sha256: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/repair.tcl $(BACKEND_SETUP), \
+	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/repair.tcl \
+		flow/clos_sch/route_details.tcl $(BACKEND_SETUP), \
 		threads $(ROUTE_THREADS))
 
 $(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.sha256

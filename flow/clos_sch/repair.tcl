@@ -41,7 +41,7 @@ set removed [removed_cells $snapshot]
 puts "repair: $changed cells new or resized, $removed removed"
 
 place_changes $snapshot
-set rerouted_nets [reroute_changes $snapshot $build_dir/5_3_repair_drc.rpt]
+set rerouted_nets [reroute_changes $snapshot $build_dir/5_3_repair_drc.rpt $build_dir/5_3_repair.odb]
 set rerouted [llength $rerouted_nets]
 set nets_file [open $build_dir/5_3_repair_nets.txt w]
 puts $nets_file [join $rerouted_nets \n]
@@ -53,8 +53,6 @@ set report [open $build_dir/5_3_repair.rpt w]
 puts $report "routed:   $routed_slack"
 puts $report "          $routed_electrical"
 puts $report "repair:   $changed cells new or resized, $removed removed"
-puts $report "reroute:  $rerouted nets, router violations $markers"
+puts $report "reroute:  $rerouted nets in $reroute_rounds rounds, router violations $markers"
 puts $report [format "repair %d s" [expr {[clock seconds] - $stage_start}]]
 close $report
-
-write_db $build_dir/5_3_repair.odb

@@ -84,14 +84,11 @@ proc place_changes {snapshot} {
     global_connect
 }
 
-proc route_details {} {
-    detailed_route -output_drc $::router_drc_report -drc_report_iter_step 5 -verbose 1
-}
-
 # Rerouting
 # A net whose terminals changed, or which touches a new, resized or moved cell, loses its wires and
-# is routed again from an updated guide. Every other net keeps its wires.
-proc reroute_changes {snapshot drc_report} {
+# is routed again from an updated guide. Every other net keeps its wires. The routed database is
+# written by the router's session, so the caller's session ends with the changes unrouted.
+proc reroute_changes {snapshot drc_report routed_db} {
     set nets [lindex $snapshot 1]
     set dirty {}
     foreach inst [changed_cells $snapshot] {
@@ -117,30 +114,26 @@ proc reroute_changes {snapshot drc_report} {
     }
     global_route -end_incremental
 
-    # The router can stop on a pin of an untouched net that has lost its access points (DRT-1231).
-    # That net then loses its wires too, and the route starts again.
-    set router_log [file rootname $drc_report].log
-    set ::router_drc_report $drc_report
+    # The router runs in sessions of its own, which read the database and write the routed one.
+    # A session that stops on a pin without access points (exit 3) has taken the wires off that
+    # pin's net, and the route starts again. The third round reroutes every net.
+    set start_db [file rootname $routed_db]_placed.odb
+    write_db $start_db
+    set ::env(START_DB) $start_db
+    set ::env(ROUTED_DB) $routed_db
+    set ::env(DRC_REPORT) $drc_report
+    set ::env(ROUTE_ALL) 0
     for {set round 1} {1} {incr round} {
-        if {![catch {tee -file $router_log route_details} message]} break
-        set log [open $router_log]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-        close $log
-        if {$pins eq "" || $round == 4} {
-            error $message
+        puts "reroute: round $round"
+        if {![catch {exec openroad -no_init -no_splash -exit $::flow_dir/route_details.tcl >@ stdout 2>@ stderr}]} break
+        if {[lindex $::errorCode 0] ne "CHILDSTATUS" || [lindex $::errorCode 2] != 3 || $round == 3} {
+            error "detailed route failed in round $round"
         }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            puts "reroute: $pin has no access point, [$net getName] is routed again"
-            dict set dirty [$net getName] $net
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
+        if {$round == 2} {
+            set ::env(ROUTE_ALL) 1
         }
     }
+    set ::reroute_rounds $round
     return [dict keys $dirty]
 }
 
