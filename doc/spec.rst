@@ -574,6 +574,11 @@ We prepare for this from the first synthesis on. Flops and clock buffers are LVT
 25% of the cells at most, and adders are mapped without the full-adder cell. The synthesis report counts the cells
 that the update will ban.
 
+The cost of the update was measured on run 009's routed database before the design was signed off (runs/010). With
+the scaled extraction rules the worst setup slack at SS falls from +40 to +14 ps and hold gets no worse, and the slew
+misses at SS rise from 208 to 792 pins just over the limit. A repair with the margins of the flow's routed repair
+touches about 470 instances, 0.6% against the budget of 5%, so the frozen design keeps no extra margin for the update.
+
 
 Verification
 ============

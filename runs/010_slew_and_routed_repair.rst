@@ -69,3 +69,72 @@ The route stage now writes the database first and then extracts it into ``5_rout
 SPEF, repairs slew and capacitance with a 10% margin, then setup, then hold with a 2 ps margin, locks every cell that
 the repair did not add or resize, legalizes the others, takes the wires off every net that touches a changed cell or
 whose terminals changed, updates those nets' guides by the incremental global route and runs the detailed router.
+
+The first full trial, on run 009's routed database (5 threads), added 312 slew buffers and 1 hold cell and resized 15
+cells, 342 in all, and routed 528 nets. Its router stopped in the third round with DRT-1231 on a pin of an untouched
+net (``g_slice[3].u_disp/request_q[56]/D``), with no new cell within 2 um of that flop and with the flow's one-site
+padding kept in legalization. A second ``detailed_route`` in the same session went on from the first one's wires
+instead of the database. The router therefore runs in sessions of its own (``flow/clos_sch/route_details.tcl``): the
+repair session writes ``5_3_repair_placed.odb``, and a router session that stops on DRT-1231 takes the wires off
+the named pins' nets and exits, and the next round starts. A third round would take the wires off every net and route
+from the guides. The trial then finished in its second round:
+
+=====  ============================================  =====================================  =========
+round  router rounds, violations                     result                                 time
+=====  ============================================  =====================================  =========
+1      4,173, 116, stop on DRT-1231                   one net's wires taken off              37 min
+2      4,174, 116, 70, 2, 2, 0                        0 violations                           34 min
+=====  ============================================  =====================================  =========
+
+Each round's first pass visits the whole die, as in a full route, and takes most of the time. The DEF of the repaired
+database against the routed one: of 79,837 nets that both have, 79,583 kept every wire and via, 254 changed, of
+which 55 were not among the 528 marked nets (the router moved neighbours, and the one net of the restart), and 327 nets
+are new.
+
+Kit update on the frozen database
+---------------------------------
+
+``scripts/kit_update.py`` derives the update from the installed kit (``make kit-update``). It reads the typical
+Liberty of every Vt, bans every sequential cell of the SLVT libraries and, in each Vt, the smallest cell whose
+function is XOR2, XNOR2, a majority of three (either polarity) or a full adder, found from the ``function``
+strings and not from names. It arrives at the 32 SLVT flops and latches and at XOR2xp5, XNOR2xp5, MAJIxp5 and FAx1
+in L, R and SL, 44 cells. It writes the kit's ``setRC.tcl`` and ``rcx_patterns.rules`` with every capacitance of
+M2 to M5 times 1.1, and compares them with the kit's files::
+
+    rules  M2     331 of  331 capacitances scaled, ratio 1.10000 to 1.10000, 0 other values changed
+    rules  M3     416 of  416 capacitances scaled, ratio 1.09999 to 1.10001, 0 other values changed
+    rules  M6       0 of  562 capacitances scaled, 0 other values changed
+    PASS: capacitance x1.1 on M2 to M5 within rounding, nothing else changed
+
+The comparison fails on a copy with one M6 value scaled as well (``tests/cases/rcx_scale_m6.py``).
+
+Run 009's frozen ``6_final.odb`` was extracted with the scaled rules and timed in both modes at the three corners,
+each corner in a session of its own with the SDC's own derates, as sign-off times it. With the kit's rules the same
+sessions give sign-off's figures (+40.1 ps setup at SS, 208 slew pins):
+
+=====  ======  =======================  =======================  ===============
+mode   corner  setup WNS, kit / scaled  hold WNS, kit / scaled   slew pins
+=====  ======  =======================  =======================  ===============
+func   SS      +40.1 / +14.2 ps         +13.5 / +14.2 ps         208 / 792
+func   TT      +192.2 / +186.3 ps       +5.7 / +6.4 ps           30 / 68
+func   FF      +273.0 / +268.2 ps       +0.7 / +1.6 ps           54 / 63
+shift  SS      +4,883 / +4,852 ps       +20.7 / +20.1 ps
+shift  FF      +5,365 / +5,348 ps       +2.2 / +3.0 ps
+=====  ======  =======================  =======================  ===============
+
+No endpoint fails in either mode. The worst setup path at SS, the enable of a bitmap clock gate in slice 6's intake,
+loses 26 ps. Hold gets no worse, because the added capacitance slows the data more than the clock. The update adds
+slew misses just over the limit, the worst moving from 411 to 415 ps. A repair session on the scaled parasitics,
+with the steps and margins of the repair stage, added 442 cells and resized 31, 473 instances or 0.6% of the 79,061
+placed cells, against 337 for the same repair on the kit's parasitics. The 5% budget is about 3,900 instances, so no
+extra margin is built into the frozen design for the update. The new cells of those sessions were not legalized or
+routed, so the ECO itself will count a few more.
+
+Hold at FF
+----------
+
+The closest hold paths at FF in run 009's sign-off run are functional paths between units: the config builder's
+``om_q`` into slice 3's ``saturation_count`` (+0.7 ps), ``im_port_q`` into slice 3's ``link_matched`` (+1.7 ps) and
+slice 6's sweep address into its SRAM (+2.2 ps). Global-route repair had left them at its 5 ps margin on the route's
+estimates. The update moves them by +1 ps or less. The repair stage on the routed database now repairs hold with a
+2 ps margin on the extracted parasitics, which took 1 hold cell on run 009's database and 41 in runs/011.

@@ -3,16 +3,16 @@ clos_sch,bench_backlog_grants_per_cell_time,64
 clos_sch,bench_match_interval_cycles,16
 clos_sch,bench_peak_grants,63
 clos_sch,bench_uncontended_latency_cycles,32
-clos_sch,cell_area_um2,11067.1
+clos_sch,cell_area_um2,11251.3
 clos_sch,core_area_um2,24223.2
 clos_sch,die_area_um2,25615.9
 clos_sch,excepted_endpoints,744
 clos_sch,exceptions,15
-clos_sch,hold_slack_ns,0.000665
+clos_sch,hold_slack_ns,0.000186
 clos_sch,max_delays_ns,15.666
 clos_sch,period_ns,1.111
-clos_sch,power_mw,75.3964
-clos_sch,setup_slack_ns,0.040123
+clos_sch,power_mw,75.4124
+clos_sch,setup_slack_ns,0.03003
 clos_sch,synth_cells,68080
 clos_sch,timed_endpoints,48130
-clos_sch,wire_length_um,630950
+clos_sch,wire_length_um,633579
