@@ -87,3 +87,25 @@ blocks break (49,325 markers there, not judged). LVS found no short and no open.
 Own scripts in the same make run: SCAN FLUSH PASS on the placed and on the final netlist (16 chains, and the cut copy
 fails), XCHECK PASS (and the copy without one reset fails), every floorplan target (and the turned-macro copy fails),
 0 banned cells on the synthesized and on the final netlist, and the kit-update comparison (the M6 copy fails).
+
+Report excerpts
+---------------
+
+``timing/func/SS/max_slew.rpt``::
+
+    Pin                                        Limit        Slew       Slack
+    ------------------------------------------------------------------------
+    place10260/A                            0.320000    0.287345    0.032655 (MET)
+
+``timing/shift/FF/hold.rpt``, the closest hold path::
+
+    Startpoint: core_rst_n (input port clocked by core_clk)
+                                            0.0002   slack (MET)
+
+The DRC markers, all in the 17 rules that the stock blocks break too (``drc/violations.txt``, counted by rule)::
+
+    24150 V7.M8.AUX.2     7035 V4.M5.AUX.2     3533 V6.M7.AUX.2     3477 V2.M3.AUX.2
+     3305 V5.M6.AUX.2     2657 M1.S.2          2355 LIG.S.4-5       1579 M4.S.5
+      391 V1.S.4           312 LIG.LISD.S.7     230 V0.S.1           157 M5.S.5
+      106 M1.S.6            19 GATE.ACTIVE.S.4   12 M4.S.3             6 M4.S.4
+        1 M1.S.4-5

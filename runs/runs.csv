@@ -12,5 +12,8 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 008s,8c4e6e4,sign-off (detailed route),0.0351,0,-0.0661,0,0,11002,whole signoff run recorded (runs/signoff.csv); routing drc lvs clean; hold -5.9 ps at FF (95) and -66 ps on reset pins in shift; 404 slew misses; 149 unbuffered ports; clock slew 87.9 ps at TT; IR VDD 5.26% VSS 4.52%; 75.1 mW
 009,31e0f63,detailed route,0.0425,0,0.0007,0,,11067,new grid (M8/M9 2 um at 3.125 um; M7 stacks over the SRAMs); 2438 port buffers; SRAM clock buffers; repair at global route (90 slew buffers; 204 hold cells); 0 router violations; extracted timing of the finish stage
 009s,31e0f63,sign-off (detailed route),0.0401,0,0.0007,0,0,11067,whole signoff run recorded (runs/signoff.csv); every check passes but electrical (208 slew misses at SS; 15 scan_out ports unbuffered); IR VDD 2.59% VSS 2.37%; clock slew 40.8 ps; 75.4 mW
+010a,uncommitted,routed repair (run 009 database),0.0459,0,-0.0026,,,,first repair-stage trial: extraction in the repair session; router stopped by hand at 1019363 violations at 30% of its first round; short runs A/B/C then showed extraction as the cause (runs/010)
+010b,ccb83eb,routed repair (run 009 database),0.0459,0,-0.0026,,,,second trial with extraction moved to the route stage: 4117 then 118 violations, then DRT-1231 on g_slice[3].u_disp/request_q[56]/D; a second detailed_route in the same session resumed the first one's state and was stopped (6ca8d79 stopped at the same pin, without the retry)
+010c,6ca8d79,global route (trial from placement),0.0165,0,0.0044,0,,11245,scratch rebuild with the scan port buffers and the 25% slew margin; stopped during detailed route once the clean-checkout run (011) took the same inputs
 010,151d19f,routed repair (run 009 database),0.0459,0,-0.0026,0,0,,repair stage trial on run 009's 5_route.odb at 5 threads: 312 slew buffers + 1 hold cell + 15 resized (342); 528 nets rerouted; round 1 stopped on DRT-1231 after 4173/116 violations; round 2 in a new session 4174/116/70/2/2/0; 79583 of 79837 nets kept their wires; figures are the routed database before repair (flow's own timing)
 011,d6becd1,routed repair (clean checkout),0.0292,0,0.0017,0,0,11251,make signoff from a clean checkout; global-route repair with slew margin 25% (1161 buffers in 559 nets); detailed route 0 violations in 43 min; routed slew misses 2 (run 009: 213); routed repair 10 slew buffers + 41 hold cells + 2 resized; 103 nets rerouted in one round (361/4/1/0) in 15 min; 80936 of 80989 nets kept their wires; 80270 cells; extracted timing of the finish stage
