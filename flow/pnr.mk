@@ -109,21 +109,31 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DI
 	$(KIT_DIR)/lef/fakeregfile_64x64.lef
 KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+# The technology file of a folder, and the GDS of a DEF in that folder: folder, DEF name, GDS name, log name
+define klayout_tech
+	@mkdir -p $(1)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+		--lef-files $(KIT_LEFS) --reference-dir $(1)
+endef
+
+define stream_gds
+	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(1))/$(2) \
+		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(1)/$(3:.gds=.new.gds) \
+		-rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/$(4) 2>&1 \
+		|| { tail -n 20 $(1)/$(4); exit 1; }
+	@mv -f $(1)/$(3:.gds=.new.gds) $(1)/$(3)
+	@grep -c '^\[WARNING\]' $(1)/$(4) | sed 's/^/GDS warnings: /'
+endef
+
+$(BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	$(call klayout_tech,$(BUILD))
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeregfile_64x64' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(realpath $(BUILD))/6_final.def \
-		-rd in_files="$(KIT_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$(BUILD)/6_final.new.gds \
-		-rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_gds.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/6_gds.log; exit 1; }
-	@mv -f $(BUILD)/6_final.new.gds $@
-	@grep -c '^\[WARNING\]' $(BUILD)/6_gds.log | sed 's/^/GDS warnings: /'
+	$(call stream_gds,$(BUILD),6_final.def,6_final.gds,6_gds.log)
 
 # Layout picture for the README, reduced to a small palette
 runs/layout.png: $(BUILD)/6_final.odb
-	convert $(BUILD)/6_final_full.png -resize 800x -colors 64 $@
+	convert $(BUILD)/6_final_full.png -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
 	@ls -l $@
 
 # Picture of the routed cells by unit
