@@ -10,7 +10,7 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff ci FORCE
+.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -147,15 +147,22 @@ function-check:
 early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
 
-# The whole sign-off: every stage to GDS, our own checks, then the sign-off command. A run that
+# The whole sign-off: every stage to GDS and the kit-update ECO on the routed database, our own
+# checks, then the sign-off command on the frozen design and on the ECO. With make -j2 -k the frozen
+# design's sign-off runs while the ECO is built, and each runs even when the other fails. A run that
 # renews runs/signoff.csv is made with SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
-signoff: gds kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad
+signoff-frozen: gds kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final floorplan-check \
+		floorplan-check-bad $(BUILD)/views/pin_order.rst
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
+signoff: signoff-frozen signoff-eco
+
 # What CI runs on every landing
-ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check
+ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check \
+	pin-order-check
 
 -include flow/pnr.mk
+-include flow/eco.mk
 -include flow/views.mk

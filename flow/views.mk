@@ -1,18 +1,23 @@
 # clos_sch hand-off views
 
-.PHONY: views
+.PHONY: views pin-order-check
 
 VIEWS := $(BUILD)/views
 CORNERS := SS TT FF
 
+# Every view comes from the ECO database and its SPEF, extracted with the kit update's rules.
+# The frozen design's routed database is delivered beside it.
+ECO_DIR ?= $(BUILD)/eco
+
 # Timing models, one session per corner
-$(VIEWS)/views.sha256: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/views.tcl $(PNR_SETUP) \
+$(VIEWS)/views.sha256: $(ECO_DIR)/7_eco.spef FORCE
+	$(call stamp,$(ECO_DIR)/7_eco_extract.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/views.tcl $(PNR_SETUP) \
 		/opt/signoff/sdc.tcl,)
 
 define views_corner
 	@start=$$(date +%s); \
-	CORNER=$(1) $(OPENROAD_RUN) flow/clos_sch/views.tcl > $(BUILD)/views_$(1).log 2>&1 \
+	CORNER=$(1) VIEWS_DB=$(ECO_DIR)/7_eco.odb VIEWS_SPEF=$(ECO_DIR)/7_eco.spef VIEWS_DIR=$(VIEWS) \
+		$(OPENROAD_RUN) -threads $(THREADS) flow/clos_sch/views.tcl > $(BUILD)/views_$(1).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/views_$(1).log; exit 1; }; \
 	echo "$(DESIGN)_$(1).lib: $$(grep -c '^ *pin *(' $(VIEWS)/$(DESIGN)_$(1).lib) pins," \
 		"$$(grep -c '^ *timing *(' $(VIEWS)/$(DESIGN)_$(1).lib) arcs, $$(( $$(date +%s) - start )) s"
@@ -28,16 +33,33 @@ $(VIEWS)/$(DESIGN)_TT.lib: $(VIEWS)/views.sha256
 $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/views.sha256
 	$(call views_corner,FF)
 
-# Netlist, SPEF and GDS
-$(VIEWS)/$(DESIGN).v: $(BUILD)/6_final.odb
+# Database, netlist, SPEF and GDS of the ECO
+$(VIEWS)/$(DESIGN).odb: $(ECO_DIR)/7_eco.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(ECO_DIR)/7_eco.odb
+	@mkdir -p $(@D)
+	cp $(ECO_DIR)/7_eco.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(ECO_DIR)/7_eco.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).gds: $(ECO_DIR)/7_eco.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Database, netlist and GDS of the frozen design
+$(VIEWS)/frozen/$(DESIGN).odb: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/frozen/$(DESIGN).v: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.v $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.spef $@
-
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/6_final.gds
+$(VIEWS)/frozen/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -46,5 +68,30 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-	$(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+# Published pin order, the same text as doc/pin_order.rst
+$(VIEWS)/pin_order.rst: flow/clos_sch/pin_order.tsv scripts/pin_order_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order_table.py flow/clos_sch/pin_order.tsv --output $@
+
+# The table script must refuse a list with a short line, an unknown edge, a wrong layer or a repeated pin.
+PIN_ORDER_CHECK := $(BUILD)/pin_order_check
+
+$(PIN_ORDER_CHECK)/pin_order_check.rpt: flow/clos_sch/pin_order.tsv scripts/pin_order_table.py tests/cases/pin_order_bad.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order_table.py flow/clos_sch/pin_order.tsv --output $(@D)/good.rst 2> $@.new \
+		|| { cat $@.new; exit 1; }
+	$(PYTHON) tests/cases/pin_order_bad.py flow/clos_sch/pin_order.tsv $(@D) >> $@.new
+	@for fault in short_line unknown_edge wrong_layer repeated_pin; do \
+		if $(PYTHON) scripts/pin_order_table.py $(@D)/$$fault.tsv --output $(@D)/$$fault.rst 2> $(@D)/$$fault.log; then \
+			echo "pin order table accepted $(@D)/$$fault.tsv"; exit 1; fi; \
+		grep '^pin order: .*:[0-9]*: ' $(@D)/$$fault.log >> $@.new || { cat $(@D)/$$fault.log; exit 1; }; \
+	done
+	@mv -f $@.new $@
+	@cat $@
+
+pin-order-check: $(PIN_ORDER_CHECK)/pin_order_check.rpt
+
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).odb \
+	$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
+	$(VIEWS)/frozen/$(DESIGN).odb $(VIEWS)/frozen/$(DESIGN).v $(VIEWS)/frozen/$(DESIGN).gds $(VIEWS)/pin_order.rst \
+	$(PIN_ORDER_CHECK)/pin_order_check.rpt

@@ -8,6 +8,11 @@ synth = "build/clos_sch/synth/clos_sch.v"
 odb = "build/clos_sch/6_final.odb"
 gds = "build/clos_sch/6_final.gds"
 
+# The published pin order table in doc/ is the table script's output
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/clos_sch/views/pin_order.rst"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/clos_sch_func.sdc"]

@@ -9,26 +9,27 @@ set corner [setting CORNER ""]
 if {$corner ni {SS TT FF}} {
     error "views: CORNER must be SS, TT or FF, not '$corner'"
 }
-set views_dir [setting VIEWS_DIR $build_dir/views]
-file mkdir $views_dir/model
+
+# Routed database and its parasitics
+# The extraction rules do not depend on the corner, so one SPEF serves all three models. A model
+# without wire parasitics is no hand-off view, so a missing SPEF stops the session.
+set views_db [setting VIEWS_DB $build_dir/eco/7_eco.odb]
+set views_spef [setting VIEWS_SPEF $build_dir/eco/7_eco.spef]
+foreach file [list $views_db $views_spef] {
+    if {![file exists $file]} {
+        error "views: $file is missing"
+    }
+}
 
 read_libraries $corner
-read_db $build_dir/6_final.odb
-
-# Parasitics
-# The kit has one set of extraction rules, so the same SPEF serves every corner.
-set spef_file $build_dir/6_final.spef
-if {[file exists $spef_file]} {
-    read_spef $spef_file
-} elseif {[setting REQUIRE_SPEF 1]} {
-    error "views: $spef_file is missing"
-} else {
-    puts "views: no $spef_file, the model has no wire parasitics"
-}
+read_db $views_db
+read_spef $views_spef
 
 # Constraints without the port driver
 # write_timing_model adds the input driving cell's delay (about 25 ps) to every arc from an input,
 # so the model is written from a copy of the func SDC with set_driving_cell taken out.
+set views_dir [setting VIEWS_DIR $build_dir/views]
+file mkdir $views_dir/model
 set model_sdc $views_dir/model/${design}_func_$corner.sdc
 set original [open $sdc_file]
 set copy [open $model_sdc w]
