@@ -12,20 +12,38 @@ on.
 Hand-off views
 ==============
 
-The block is delivered as GDS, a LEF abstract, Liberty timing models at the SS, TT and FF corners, the final netlist,
-SPEF, the SDC of each mode (func and shift) and the pin order table. ``make views`` builds them from a clean checkout
-into build/clos_sch/views, and the README lists the targets against the measured results.
+The chip uses the ECO database, the block as it stands after the kit update (section Kit update ECO below), and every
+view is built from it. ``make views`` writes them into build/clos_sch/views from a clean checkout:
+
+==========================  ==========================================================================================
+view                        contents
+==========================  ==========================================================================================
+clos_sch.gds                layout of the ECO database. The SRAM cells are empty, since the kit has no SRAM layout
+clos_sch.lef                abstract, with every pin and the M9 supply pins
+clos_sch_SS.lib, _TT, _FF   timing models at the three corners, functional mode
+clos_sch.v                  netlist of the ECO database
+clos_sch.spef               parasitics of the ECO database, extracted with the updated kit's rules
+clos_sch.odb                the ECO's routed database
+clos_sch_func.sdc, _shift   constraints of the two modes
+frozen/                     netlist, GDS and routed database of the frozen design, as signed off before the update
+pin_order.rst               the published pin order, the same text as the pin order table in doc/
+==========================  ==========================================================================================
 
 Each Liberty model is written by OpenROAD's write_timing_model in a session that loads only that corner's libraries,
 because a session with several corners loaded can give the fast model the slow clock-to-output, which would hide hold
-misses at the chip. The model uses the extracted SPEF and the func constraints after the clock tree, without the port
+misses at the chip. The model uses the ECO's SPEF and the func constraints after the clock tree, without the port
 driving cell, so its arcs include neither a driver delay nor the on-chip-variation derates, and the chip applies both.
 The models describe functional mode only, so scan_en and test_mode must be tied to 0 when the chip is timed with them.
 The abstract blocks every metal layer over the whole outline, and the chip connects only at the edge pins and at the
 M9 supply pins.
 
-The die and core sizes follow the first synthesis at 47% starting utilization. The floorplan run records them in
-runs/, and the estimate in the specification (about 185 x 123 um of core) is only a guide until then.
+The kit has a timing model of the SRAM at the typical corner only, which the flow and sign-off use at every corner
+with a 10% derate. Every SS or FF figure of a path through an SRAM (its clock-to-output into the dispatchers, and the
+counter write-back into its data pins) is therefore an estimate. The block's ports start and end at registers, so
+the boundary arcs of the models do not rest on the SRAM model, but the block's own internal slack does.
+
+The die is 196.02 x 130.68 um and the core 191.70 x 126.36 um, set by the first synthesis at 47% starting utilization
+(specification, section Floorplan).
 
 
 Pins
@@ -45,10 +63,11 @@ east    580   M4, M6        the ring pins (ring_clk, ring_rst_n, ring_in_*, ring
 ======  ====  ============  ===========================================================================================
 
 North and south edges run from west to east and west and east edges from north to south, and consecutive pins
-alternate between the two layers of their edge. The pin order table (flow/clos_sch/pin_order.tsv) lists every pin with
-its edge, layer and span. It is written once, the pin placement reads it, and it is published to both neighbours as
-it stands. Because bit b of the pass-through sits on the same row at both edges, the west and east neighbours can
-route it straight through the block's row.
+alternate between the two layers of their edge. The pin order list (flow/clos_sch/pin_order.tsv) gives every pin
+with its edge, layer and span. The pin placement reads it, and the published pin order table (doc/pin_order.rst,
+generated from the list by scripts/pin_order_table.py) numbers every pin along its edge for both neighbours. The
+exact coordinates are those of the LEF abstract. Because bit b of the pass-through sits on the same row at both
+edges, the west and east neighbours can route it straight through the block's row.
 
 
 Clocks
@@ -128,8 +147,8 @@ Power
 =====
 
 The supplies are VDD and VSS on the M8 and M9 mesh, with the block's supply pins on M9. The eight SRAMs draw 2 mW each
-for the analysis, most of it in the north 28 um of the core, where the mesh is densest. The block's power at the
-signed-off period is recorded in runs/ once the workload run gives its activity.
+for the analysis, most of it in the north 28 um of the core, where the mesh is densest. The block draws about 75 mW
+at TT on the bench's workload, 56 mW of it in the SRAMs and 8 mW in the clock network (runs/011).
 
 The block's static drop limit is 3% of the supply per rail at the typical corner. Drops of a hierarchy add, so the
 chip's own grid, bumps and package must be budgeted on top of the block's 3%, and the block's figure holds only for
@@ -168,8 +187,13 @@ the band two M8 straps in three are VDD. The sign-off figures at these positions
 Kit update ECO
 ==============
 
-After the block signs off, the kit update bans SLVT flip-flops and the smallest XOR2, XNOR2, majority and full-adder
-cells, and raises wire capacitance on M2 to M5 by 10%. The block is then closed again by an ECO on its routed database,
-with the same limits. The ECO leaves no banned instance and changes at most 5% of the instances. It moves no macro and
-no pin and keeps the outline, so the LEF abstract, the pin order table and the chip's routes to the block stay valid.
-The timing models and the netlist do change, and the chip must be timed again with the ECO's Liberty and SPEF.
+After the block signed off, the kit update banned SLVT flip-flops and the smallest XOR2, XNOR2, majority and
+full-adder cells, and raised wire capacitance on M2 to M5 by 10%. The block was then closed again by an ECO on its
+routed database, at the same limits (specification, section Kit update ECO). The ECO may change at most 5% of the
+frozen design's cells and leave no banned instance, and it moves no macro and no pin and keeps the outline, so the
+LEF abstract, the pin order table and the chip's routes to the block stay valid. The frozen design held no banned
+instance, and the update cost about 8 ps of setup at SS without failing any endpoint, so the ECO only restores the
+flow's margins. On the signed-off database it added a few buffers and moved one reset input buffer to RVT (runs/012
+and runs/013). The timing models, the netlist and the SPEF do change, so the chip must be timed with the ECO's views,
+which are the ones that ``make views`` delivers. The frozen design's netlist, GDS and database are delivered beside
+them (views/frozen).

@@ -574,10 +574,33 @@ We prepare for this from the first synthesis on. Flops and clock buffers are LVT
 25% of the cells at most, and adders are mapped without the full-adder cell. The synthesis report counts the cells
 that the update will ban.
 
-The cost of the update was measured on run 009's routed database before the design was signed off (runs/010). With
-the scaled extraction rules the worst setup slack at SS falls from +40 to +14 ps and hold gets no worse, and the slew
-misses at SS rise from 208 to 792 pins just over the limit. A repair with the margins of the flow's routed repair
-touches about 470 instances, 0.6% against the budget of 5%, so the frozen design keeps no extra margin for the update.
+The cost of the update was first measured on run 009's routed database before the design was signed off (runs/010).
+With the scaled extraction rules the worst setup slack at SS fell from +40 to +14 ps, hold got no worse, and the slew
+misses at SS rose from 208 to 792 pins just over the limit. The global-route repair of the frozen flow therefore
+keeps a 25% slew and 20% capacitance margin, and its routed repair a 10% margin on both, so that the signed-off
+database has room for the update (runs/010).
+
+The ECO (``make eco``) runs in stages on the frozen routed database, each in a session of its own:
+
+1. extraction of the frozen database with the scaled rules;
+2. the ECO proper: timing on those parasitics with the scaled RC estimates, a swap of every banned instance for an
+   allowed cell of the same function (the LVT twin of an SLVT flop, the smallest allowed size of a banned XOR2 or
+   XNOR2), repair of slew, capacitance, setup and hold with the margins of the routed repair, legalization of the new
+   and resized cells with every other cell locked, and detailed route of the changed nets only;
+3. fill, and the ECO's database, DEF and netlist;
+4. extraction of the ECO database with the scaled rules, its GDS, and the count of banned cells in its netlist.
+
+A majority or full-adder instance has no allowed cell of the same size family and would stop the ECO, but synthesis
+maps none. The raw reset pins get their own hold step: in shift mode they are timed as synchronous inputs, and their
+hold at FF is the closest in the design, but a hold buffer costs more setup at SS than their 555 ps bound leaves. The
+ECO moves the LVT cells between each pin and its first synchronizer stage to RVT, one at a time, until hold meets the
+2 ps margin with setup still met. The ECO is judged by its own sign-off configuration (signoff/clos_sch_eco.toml), with
+the same limits as the frozen design, the scaled extraction rules at every corner, and a comparison with the frozen
+database that keeps the ports, logic, clock tree, pins, pin order and outline.
+
+On the signed-off database the update cost 8 ps of setup at SS and failed no endpoint, because the frozen flow had
+kept its slew margins for it. The ECO added six slew buffers and two hold buffers and moved the core_rst_n input
+buffer to RVT, 9 of 80,270 cells, and routed 18 nets again (runs/012 and runs/013).
 
 
 Verification

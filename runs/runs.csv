@@ -17,3 +17,6 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 010c,6ca8d79,global route (trial from placement),0.0165,0,0.0044,0,,11245,scratch rebuild with the scan port buffers and the 25% slew margin; stopped during detailed route once the clean-checkout run (011) took the same inputs
 010,151d19f,routed repair (run 009 database),0.0459,0,-0.0026,0,0,,repair stage trial on run 009's 5_route.odb at 5 threads: 312 slew buffers + 1 hold cell + 15 resized (342); 528 nets rerouted; round 1 stopped on DRT-1231 after 4173/116 violations; round 2 in a new session 4174/116/70/2/2/0; 79583 of 79837 nets kept their wires; figures are the routed database before repair (flow's own timing)
 011,d6becd1,routed repair (clean checkout),0.0292,0,0.0017,0,0,11251,make signoff from a clean checkout; global-route repair with slew margin 25% (1161 buffers in 559 nets); detailed route 0 violations in 43 min; routed slew misses 2 (run 009: 213); routed repair 10 slew buffers + 41 hold cells + 2 resized; 103 nets rerouted in one round (361/4/1/0) in 15 min; 80936 of 80989 nets kept their wires; 80270 cells; extracted timing of the finish stage
+012,2f982f4,kit-update ECO (run 011 database),0.0216,0,0.0022,0,0,11252,ECO in a scratch folder at 12 router threads: 0 banned; 6 slew buffers + 2 hold buffers = 8 of 80270 frozen logic cells (0.01%); 16 nets rerouted in one round (127/4/3/0); frozen database with the scaled rules setup +21.7 ps at SS and hold +1.3 ps at FF; figures are the ECO database's own timing sessions (SS setup; FF hold); its sign-off failed hold shift FF -0.2 ps on core_rst_n only; commit not in the history (the machine that held it was replaced before it was pushed)
+013,56d648a,sign-off (clean checkout: frozen design),0.0300,0,0.0002,0,0,11251,first release attempt; fresh clone with an empty build; every stage repeats run 011 exactly; signoff --record then --release both SIGNOFF PASS; IR 2.585%/2.368%; 80270 cells; commit not in the history (the machine that held it was replaced before it was pushed)
+013e,56d648a,sign-off (clean checkout: kit-update ECO),0.0108,0,0.0022,0,0,11252,first release attempt; ECO on the rebuilt frozen database: 0 banned; 8 buffers added + core_rst_n input buffer to RVT; 18 nets rerouted in one round (125/4/3/0); eco_changed_pct 0.012; signoff --record then --release both SIGNOFF PASS with the scaled rules; commit not in the history (the machine that held it was replaced before it was pushed)

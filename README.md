@@ -10,9 +10,13 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
 ![routed clos_sch](runs/layout.png)
 
-The design is **signed off**: a whole sign-off run of the database that `make signoff` rebuilt from a clean checkout
-gives SIGNOFF PASS, with no open item in `signoff/pending`, and our own scripts pass (runs/011, recorded in
-runs/signoff.csv). The first picture shows that database with its supplies hidden.
+This commit is release 1.0 of the block. Both the frozen design and its kit-update ECO are **signed off**. From a
+clean checkout, `make signoff` rebuilt every stage and the ECO and ran our own scripts, which passed. The sign-off
+command, run on that build once recorded and once as a release for each configuration, gave SIGNOFF PASS for
+signoff/clos_sch.toml and for signoff/clos_sch_eco.toml, with no open item in `signoff/pending` (runs/013, made on an
+earlier machine with the same scripts). The release runs of this commit are recorded in runs/014.
+The chip uses the ECO database, and `make views` builds its hand-off views (doc/integration.rst). The first picture
+shows the routed block with its supplies hidden.
 
 <img src="runs/units.png" alt="routed cells by unit" width="460">
 
@@ -22,34 +26,36 @@ edge, the two pass-through columns at the west and east edges and the ring node'
 
 ## Targets and results
 
-Figures come from the whole sign-off run of runs/011 on the database that `make signoff` rebuilt from a clean
-checkout (commit d6becd1; the layout stages of ccb83eb and 151d19f), and from that run's stage reports where sign-off gives no figure.
+Figures come from the release runs of runs/013 on the databases that `make signoff` rebuilt from a clean checkout:
+the frozen design before the kit update, and the ECO after it, timed with the update's extraction rules (10% more
+capacitance on M2 to M5). Stage reports give the figures that sign-off does not.
 
-| target | limit | measured | run |
+| target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.030 ns at SS, +0.183 ns at TT, +0.267 ns at FF; shift +4.93 ns; TNS 0 | runs/011 |
-| hold | every corner, 8 ps uncertainty | func +0.0017 ns at FF, +0.0058 ns at TT, +0.0139 ns at SS; shift +0.0002 ns at FF (reset pin) | runs/011 |
-| match interval | 16 cycles | 16 | bench workload, commit 78178fd |
-| grants in one cell time | 64 | 64 | bench permutation, commit 78178fd |
-| uncontended latency | at most 37 edges | 32 | bench latency, commit 78178fd |
-| grants per cell time under full backlog | at least 62 | 64.0 | bench backlog, commit 78178fd |
-| cells | planned 68,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 80,270 placed after port buffers, the tree and repair | runs/011 |
-| SLVT share | at most 25% of cells | 22.7% at synthesis, 19.0% in the final netlist | runs/001, runs/011 |
-| cells banned by the kit update | 0 after the ECO | 0 at synthesis and in the final netlist | runs/011 |
-| starting utilization | 47% | 47.12%; 54.6% after port buffers, the tree, its hold cells and repair | runs/011 |
-| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um (25,616 um2), core 191.70 x 126.36 um | runs/011 |
-| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37%, both at slice 6's SRAM | runs/011 |
-| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.7 mW in the clock network | runs/011 |
-| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 45.2 ps at SS | runs/011 |
-| clock pin slew | 60 ps at TT | 38.1 ps | runs/011 |
-| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.287 ns at SS) | runs/011 |
-| port buffers | one at each switching port | every switching port, the 32 scan ports included | runs/011 |
-| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | runs/011 |
-| antennas | clean | the kit states no antenna rules | runs/011 |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass | runs/011 |
-| kit update on the frozen database | at most 5% of instances changed by the ECO | measured before the ECO: setup +14.2 ps at SS with the scaled rules, a repair touching about 0.6% | runs/010 |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.030 ns at SS, +0.183 ns at TT, +0.267 ns at FF; shift +4.93 ns; TNS 0 | setup WNS +0.011 ns at SS, +0.171 ns at TT, +0.258 ns at FF; shift +4.89 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | func +0.0017 ns at FF, +0.0058 ns at TT, +0.0139 ns at SS; shift +0.0002 ns at FF (reset pin) | func and shift +0.0022 ns at FF, +0.0062 ns at TT, +0.0132 ns at SS |
+| match interval | 16 cycles | 16 | 16 |
+| grants in one cell time | 64 | 64 | 64 |
+| uncontended latency | at most 37 edges | 32 | 32 |
+| grants per cell time under full backlog | at least 62 | 64.0 | 64.0 |
+| cells | planned 68,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 80,270 placed after port buffers, the tree and repair | 80,278 placed |
+| SLVT share | at most 25% of cells | 19.0% (22.7% at synthesis) | 19.0% |
+| cells banned by the kit update | 0 after the ECO | 0 | 0 |
+| cells changed by the ECO | at most 5% of the frozen logic cells | | 0.012%: 8 added, 1 resized (and turned), none removed; 18 nets rerouted |
+| starting utilization | 47% | 47.12%; 54.6% after port buffers, the tree, its hold cells and repair | 54.6% |
+| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um (25,616 um2), core 191.70 x 126.36 um | unchanged, no macro or pin moved |
+| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37%, both at slice 6's SRAM | VDD 2.59%, VSS 2.37% |
+| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.7 mW in the clock network | 75.7 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network |
+| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 45.2 ps at SS | 45.6 ps at SS |
+| clock pin slew | 60 ps at TT | 38.1 ps | 40.6 ps |
+| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.287 ns at SS) | no pin over at any corner (worst slew 0.287 ns at SS) |
+| port buffers | one at each switching port | every switching port, the 32 scan ports included | the same |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | the same |
+| antennas | clean | the kit states no antenna rules | the same |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The four bench figures come from `signoff run signoff/clos_sch.toml --only lock,design,bench`.
+The bench figures come from the bench runs of both sign-off runs.
+Paths through an SRAM rest on its typical-only timing model, so their SS and FF figures are estimates.
 
 ## Planned size
 
@@ -68,13 +74,15 @@ Closed: the specification and its review table, the reference model and its poin
 self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
-database, the GDS and the whole sign-off run.
+database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
+published pin order (doc/pin_order.rst), and release 1.0.
 
-Open: the kit-update ECO on the signed database, its own sign-off configuration, the hand-off views from it and the
-release. The cost of the update was measured on run 009's database (runs/010). Three mutants still survive the bench
-(runs/bench_mutants.rst). Hold margins are thin: +0.19 ps on the reset pin in shift mode at FF and +1.7 ps on the
-closest functional path, both passing. The routed repair can still meet a pin without access points in the router
-(DRT-1231); it then routes again in a new session, which on run 009's database cost a second round of 34 minutes.
+Open, and not blocking the release: three mutants still survive the bench (runs/bench_mutants.rst). Hold margins are
+thin at FF: +0.2 ps on the core_rst_n pin in shift mode in the frozen design, which the ECO raises by moving the pin's
+input buffer to RVT (runs/012), and about +2 ps on the closest functional path in both. The kit update cost the
+frozen design no failing endpoint, so its ECO is small and does not show how the stage copes with a large repair.
+The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231); they then route
+again in a new session, which on run 009's database cost a second round of 34 minutes.
 
 Flat timing across levels does not apply: the block is one flat level.
 
@@ -87,10 +95,10 @@ Flat timing across levels does not apply: the block is one flat level.
 | model/ | the cycle-level reference model, the vector generator and the pointer study |
 | tests/cases/ | vectors generated by the model, and bad inputs that show our own checks failing |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, fill and hand-off view scripts (OpenROAD and Yosys Tcl) |
-| scripts/ | our own checks (kit-update cells, scan flush, four-state reset check, floorplan check), the kit-update derivation and the unit picture |
-| signoff/ | the sign-off configuration and the open items |
-| doc/ | specification, interface, design review, integration notes |
+| flow/ | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, fill, ECO and hand-off view scripts (OpenROAD and Yosys Tcl) |
+| scripts/ | our own checks (kit-update cells, scan flush, four-state reset check, floorplan check), the kit-update derivation, the pin order table and the unit picture |
+| signoff/ | the sign-off configurations of the frozen design and of the ECO, and the open items |
+| doc/ | specification, interface, design review, integration notes, published pin order |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Running it
@@ -100,19 +108,25 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants`, synthesis, the kit-update cell report, the
-four-state reset check, the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. `make place` builds the placed database alone, `make synth` the netlist, `make gds`
-the routed database and its GDS, `make views` the hand-off views, and `make signoff` all of them, our own checks and
-the whole sign-off run. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv.
+four-state reset check, the flow through placement, `signoff run --early` on the placed database, the
+floorplan check and the check of the pin order table script. `make place` builds the placed database alone,
+`make synth` the netlist, `make gds` the routed database and its GDS, `make eco` the kit-update ECO on that
+database, `make views` the hand-off views from the ECO, and `make signoff` all of them, our own checks and the
+sign-off command on both configurations. `make -j2 -k signoff` runs the frozen design's sign-off while the ECO is
+built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A release run is a separate
+`signoff run signoff/NAME.toml --release` on the same build, since the command compares a release with the record
+and does not take both flags at once.
 
 After detailed route, `make repair` repairs slew, setup and hold on the extracted parasitics and routes only the nets
 that the repair changed (runs/010). `make kit-update` derives the kit update (banned cells, and RC estimates and
 extraction rules with 10% more capacitance on M2 to M5) from the installed kit into build/clos_sch/kit_update, and
-`make kit-report-final` counts banned cells on the final netlist.
+`make kit-report-final` counts banned cells on the final netlist. `make eco-timing` times the frozen database with
+the kit's and the scaled rules and the ECO database with the scaled rules, at every corner in both modes.
 
-The detailed route and the routed repair run on 12 threads and every other stage on 8 (`THREADS`), and a stage is
-rebuilt when the content of its inputs changes. From a clean checkout the back end takes about two hours on 15
-cores, and our own checks and the sign-off run about 50 minutes more.
+The detailed route, the routed repair and the ECO run their router on 12 threads and every other stage on 8
+(`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end takes
+about two and a half hours on 15 cores, the ECO and the views about 45 minutes, and each sign-off run about 50
+minutes.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and `signoff`, the sign-off command, which
