@@ -193,7 +193,7 @@ routed database, at the same limits (specification, section Kit update ECO). The
 frozen design's cells and leave no banned instance, and it moves no macro and no pin and keeps the outline, so the
 LEF abstract, the pin order table and the chip's routes to the block stay valid. The frozen design held no banned
 instance, and the update cost about 8 ps of setup at SS without failing any endpoint, so the ECO only restores the
-flow's margins. On the signed-off database it added a few buffers and moved one reset input buffer to RVT (runs/012
-and runs/013). The timing models, the netlist and the SPEF do change, so the chip must be timed with the ECO's views,
+flow's margins. On the signed-off database it added a few buffers and moved one reset input buffer to RVT (runs/012 to
+runs/014). The timing models, the netlist and the SPEF do change, so the chip must be timed with the ECO's views,
 which are the ones that ``make views`` delivers. The frozen design's netlist, GDS and database are delivered beside
 them (views/frozen).

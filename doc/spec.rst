@@ -600,7 +600,7 @@ database that keeps the ports, logic, clock tree, pins, pin order and outline.
 
 On the signed-off database the update cost 8 ps of setup at SS and failed no endpoint, because the frozen flow had
 kept its slew margins for it. The ECO added six slew buffers and two hold buffers and moved the core_rst_n input
-buffer to RVT, 9 of 80,270 cells, and routed 18 nets again (runs/012 and runs/013).
+buffer to RVT, 9 of 80,270 cells, and routed 18 nets again (runs/012 to runs/014).
 
 
 Verification

@@ -20,3 +20,5 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 012,2f982f4,kit-update ECO (run 011 database),0.0216,0,0.0022,0,0,11252,ECO in a scratch folder at 12 router threads: 0 banned; 6 slew buffers + 2 hold buffers = 8 of 80270 frozen logic cells (0.01%); 16 nets rerouted in one round (127/4/3/0); frozen database with the scaled rules setup +21.7 ps at SS and hold +1.3 ps at FF; figures are the ECO database's own timing sessions (SS setup; FF hold); its sign-off failed hold shift FF -0.2 ps on core_rst_n only; commit not in the history (the machine that held it was replaced before it was pushed)
 013,56d648a,sign-off (clean checkout: frozen design),0.0300,0,0.0002,0,0,11251,first release attempt; fresh clone with an empty build; every stage repeats run 011 exactly; signoff --record then --release both SIGNOFF PASS; IR 2.585%/2.368%; 80270 cells; commit not in the history (the machine that held it was replaced before it was pushed)
 013e,56d648a,sign-off (clean checkout: kit-update ECO),0.0108,0,0.0022,0,0,11252,first release attempt; ECO on the rebuilt frozen database: 0 banned; 8 buffers added + core_rst_n input buffer to RVT; 18 nets rerouted in one round (125/4/3/0); eco_changed_pct 0.012; signoff --record then --release both SIGNOFF PASS with the scaled rules; commit not in the history (the machine that held it was replaced before it was pushed)
+014,f4fdd3b,sign-off (clean checkout: frozen design),0.0300,0,0.0002,0,0,11251,release 1.0; fresh clone with an empty build; every stage repeats runs 011 and 013 exactly (back end 1 h 22 min); signoff --record then --release both SIGNOFF PASS; IR 2.585%/2.368%; 80270 cells
+014e,f4fdd3b,sign-off (clean checkout: kit-update ECO),0.0108,0,0.0022,0,0,11252,release 1.0; ECO repeats run 013: 0 banned; 8 buffers added + core_rst_n input buffer to RVT; 18 nets rerouted in one round (125/4/3/0); eco_changed_pct 0.012; signoff --record then --release both SIGNOFF PASS with the scaled rules

@@ -10,11 +10,10 @@ node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
 
 ![routed clos_sch](runs/layout.png)
 
-This commit is release 1.0 of the block. Both the frozen design and its kit-update ECO are **signed off**. From a
-clean checkout, `make signoff` rebuilt every stage and the ECO and ran our own scripts, which passed. The sign-off
-command, run on that build once recorded and once as a release for each configuration, gave SIGNOFF PASS for
-signoff/clos_sch.toml and for signoff/clos_sch_eco.toml, with no open item in `signoff/pending` (runs/013, made on an
-earlier machine with the same scripts). The release runs of this commit are recorded in runs/014.
+This is release 1.0 of the block, at commit f4fdd3b. Both the frozen design and its kit-update ECO are **signed
+off**. From a clean checkout, `make signoff` rebuilt every stage and the ECO and ran our own scripts, which passed.
+The sign-off command, run on that build once recorded and once as a release for each configuration, gave SIGNOFF
+PASS for signoff/clos_sch.toml and for signoff/clos_sch_eco.toml, with no open item in `signoff/pending` (runs/014).
 The chip uses the ECO database, and `make views` builds its hand-off views (doc/integration.rst). The first picture
 shows the routed block with its supplies hidden.
 
@@ -26,7 +25,7 @@ edge, the two pass-through columns at the west and east edges and the ring node'
 
 ## Targets and results
 
-Figures come from the release runs of runs/013 on the databases that `make signoff` rebuilt from a clean checkout:
+Figures come from the sign-off runs of runs/014 on the databases that `make signoff` rebuilt from a clean checkout:
 the frozen design before the kit update, and the ECO after it, timed with the update's extraction rules (10% more
 capacitance on M2 to M5). Stage reports give the figures that sign-off does not.
 
@@ -124,9 +123,9 @@ extraction rules with 10% more capacitance on M2 to M5) from the installed kit i
 the kit's and the scaled rules and the ECO database with the scaled rules, at every corner in both modes.
 
 The detailed route, the routed repair and the ECO run their router on 12 threads and every other stage on 8
-(`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end takes
-about two and a half hours on 15 cores, the ECO and the views about 45 minutes, and each sign-off run about 50
-minutes.
+(`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end took
+1 h 22 min on 15 cores in run 014 (2 h 9 min on the slower machine of run 013), the ECO and the views about 50
+minutes beside the frozen design's sign-off, and each sign-off run 50 to 60 minutes.
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and `signoff`, the sign-off command, which
