@@ -1,8 +1,6 @@
 # clos_sch build
 
 DESIGN := clos_sch
-BUILD := build/$(DESIGN)
-SYNTH_DIR := $(BUILD)/synth
 THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
@@ -10,7 +8,29 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 export FLOW_HOME THREADS
 
-.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen ci FORCE
+# Speed grade
+# The 900 MHz product builds in build/clos_sch. GRADE=1ghz builds the 1 GHz grade in its own folder,
+# with the same stage scripts, its own settings (flow/clos_sch/grade_1ghz.tcl) and the updated kit:
+# the banned cells never used, and the scaled RC estimates and extraction rules.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build/$(DESIGN)
+KIT_UPDATE_FILES :=
+GRADE_FILES :=
+else
+BUILD := build/$(DESIGN)_$(GRADE)
+KIT_UPDATE_DIR ?= $(BUILD)/kit_update
+KIT_UPDATE_FILES := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules
+GRADE_FILES := flow/clos_sch/grade_$(GRADE).tcl $(KIT_UPDATE_FILES)
+PNR_DIR := $(BUILD)
+RC_ESTIMATES := $(KIT_UPDATE_DIR)/setRC.tcl
+RCX_RULES := $(KIT_UPDATE_DIR)/rcx_patterns.rules
+BANNED_CELLS := $(KIT_UPDATE_DIR)/banned_cells.txt
+export GRADE PNR_DIR RC_ESTIMATES RCX_RULES BANNED_CELLS
+endif
+SYNTH_DIR := $(BUILD)/synth
+
+.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen signoff-1ghz signoff-grade function-check-1ghz ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -28,8 +48,8 @@ DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 RTL_FILES := $(filter-out rtl/sram/fakeregfile_64x64.sv,$(DESIGN_FILES))
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/lib/kit.tcl
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SYNTH_SCRIPTS),$(shell $(YOSYS) -V) $(FLOW_HOME))
+$(SYNTH_DIR)/inputs.sha256: $(KIT_UPDATE_FILES) FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SYNTH_SCRIPTS) $(KIT_UPDATE_FILES),$(shell $(YOSYS) -V) $(FLOW_HOME))
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" YOSYS_MAX_THREADS=$(THREADS) \
@@ -55,10 +75,13 @@ sdc-check: $(foreach mode,$(MODES),$(SYNTH_DIR)/sdc_check_$(mode).rpt)
 
 # Cells that the kit update bans, and the SLVT share
 $(SYNTH_DIR)/kit.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
-	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v scripts/kit_cells.py,)
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v scripts/kit_cells.py,$(KIT_FLAGS))
+
+# A grade is built on the updated kit, so a banned cell in any of its netlists fails the report.
+KIT_FLAGS := $(if $(GRADE),--no-banned,)
 
 $(SYNTH_DIR)/kit_cells.rpt: $(SYNTH_DIR)/kit.sha256
-	$(PYTHON) scripts/kit_cells.py $(SYNTH_DIR)/$(DESIGN).v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/kit_cells.py $(KIT_FLAGS) $(SYNTH_DIR)/$(DESIGN).v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
 
@@ -66,7 +89,7 @@ kit-report: $(SYNTH_DIR)/kit_cells.rpt
 
 # The same count on the final netlist, with the clock trees and every repair cell
 $(BUILD)/kit_cells_final.rpt: $(BUILD)/6_final.odb scripts/kit_cells.py
-	$(PYTHON) scripts/kit_cells.py $(BUILD)/6_final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/kit_cells.py $(KIT_FLAGS) $(BUILD)/6_final.v > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv -f $@.new $@
 	@cat $@
 
@@ -74,7 +97,7 @@ kit-report-final: $(BUILD)/kit_cells_final.rpt
 
 # The kit update: banned cells and the scaled RC estimates and extraction rules, derived from the
 # installed kit, and the comparison's failure on a copy with one M6 value scaled too
-KIT_UPDATE_DIR := $(BUILD)/kit_update
+KIT_UPDATE_DIR ?= $(BUILD)/kit_update
 
 $(KIT_UPDATE_DIR)/kit_update.rpt: scripts/kit_update.py tests/cases/rcx_scale_m6.py
 	@mkdir -p $(@D)
@@ -83,6 +106,9 @@ $(KIT_UPDATE_DIR)/kit_update.rpt: scripts/kit_update.py tests/cases/rcx_scale_m6
 	$(PYTHON) tests/cases/rcx_scale_m6.py $(KIT_UPDATE_DIR) $(KIT_UPDATE_DIR)/bad
 	$(PYTHON) scripts/kit_update.py --check --out $(KIT_UPDATE_DIR)/bad --expect-fail
 	@cat $@
+
+$(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules: $(KIT_UPDATE_DIR)/kit_update.rpt
+	@test -s $@
 
 kit-update: $(KIT_UPDATE_DIR)/kit_update.rpt
 
@@ -128,7 +154,8 @@ $(SCAN_DIR)/final/scan_flush.rpt: $(BUILD)/6_final.odb scripts/scan_flush.py scr
 
 scan-flush-final: $(SCAN_DIR)/final/scan_flush.rpt
 
-# The floorplan check must fail on a copy of the placed database with one SRAM turned
+# The floorplan check must fail on a copy of the placed database with one SRAM turned, and on one with
+# a pocket between the macros crowded
 floorplan-check-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
 	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/3_place.odb \
@@ -137,12 +164,22 @@ floorplan-check-bad: $(BUILD)/3_place.odb
 		> $(BUILD)/bad/floorplan_check.rpt 2>&1; then \
 		echo "floorplan check passed a database with a turned SRAM"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/bad/floorplan_check.rpt
+	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/3_place_crowded.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/crowd_pocket.tcl > $(BUILD)/bad/crowd_pocket.log
+	@if PLACED_DB=$(BUILD)/bad/3_place_crowded.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/bad/floorplan_check_crowded.rpt 2>&1; then \
+		echo "floorplan check passed a database with a crowded pocket"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/bad/floorplan_check_crowded.rpt
 
 # Sign-off command, by group
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 function-check:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+
+# The 1 GHz grade's lock and its bench at 1.0 ns
+function-check-1ghz:
+	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench --out build/signoff_function_1ghz
 
 early-check: $(BUILD)/3_place.odb
 	$(SIGNOFF) --early $(BUILD)/3_place.odb
@@ -157,10 +194,19 @@ signoff-frozen: gds kit-report kit-report-final kit-update xcheck scan-flush sca
 		floorplan-check-bad $(BUILD)/views/pin_order.rst
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
-signoff: signoff-frozen signoff-eco
+# The 1 GHz grade, in its own build folder. Its sign-off compares its pins and outline with the
+# product's routed database, so that is built first.
+signoff-1ghz: gds
+	$(MAKE) GRADE=1ghz signoff-grade
+
+signoff-grade: gds kit-report kit-report-final xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad \
+		views
+	signoff run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS)
+
+signoff: signoff-frozen signoff-eco signoff-1ghz
 
 # What CI runs on every landing
-ci: function-check synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check \
+ci: function-check function-check-1ghz synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check \
 	pin-order-check
 
 -include flow/pnr.mk

@@ -5,18 +5,28 @@
 VIEWS := $(BUILD)/views
 CORNERS := SS TT FF
 
-# Every view comes from the ECO database and its SPEF, extracted with the kit update's rules.
-# The frozen design's routed database is delivered beside it.
+# The product's views come from the ECO database and its SPEF, extracted with the kit update's rules,
+# and the frozen design's routed database is delivered beside them. A grade's views come from its own
+# final database, which its flow extracted with the same rules.
 ECO_DIR ?= $(BUILD)/eco
+ifeq ($(GRADE),)
+VIEWS_SOURCE := $(ECO_DIR)/7_eco
+VIEWS_STAMP := $(ECO_DIR)/7_eco_extract.sha256
+FROZEN_VIEWS := $(VIEWS)/frozen/$(DESIGN).odb $(VIEWS)/frozen/$(DESIGN).v $(VIEWS)/frozen/$(DESIGN).gds
+else
+VIEWS_SOURCE := $(BUILD)/6_final
+VIEWS_STAMP := $(BUILD)/6_final.sha256
+FROZEN_VIEWS :=
+endif
 
 # Timing models, one session per corner
-$(VIEWS)/views.sha256: $(ECO_DIR)/7_eco.spef FORCE
-	$(call stamp,$(ECO_DIR)/7_eco_extract.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/views.tcl $(PNR_SETUP) \
-		/opt/signoff/sdc.tcl,)
+$(VIEWS)/views.sha256: $(VIEWS_SOURCE).spef FORCE
+	$(call stamp,$(VIEWS_STAMP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_budgets.tcl flow/clos_sch/views.tcl \
+		$(PNR_SETUP) /opt/signoff/sdc.tcl,)
 
 define views_corner
 	@start=$$(date +%s); \
-	CORNER=$(1) VIEWS_DB=$(ECO_DIR)/7_eco.odb VIEWS_SPEF=$(ECO_DIR)/7_eco.spef VIEWS_DIR=$(VIEWS) \
+	CORNER=$(1) VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_SPEF=$(VIEWS_SOURCE).spef VIEWS_DIR=$(VIEWS) \
 		$(OPENROAD_RUN) -threads $(THREADS) flow/clos_sch/views.tcl > $(BUILD)/views_$(1).log 2>&1 \
 		|| { tail -n 30 $(BUILD)/views_$(1).log; exit 1; }; \
 	echo "$(DESIGN)_$(1).lib: $$(grep -c '^ *pin *(' $(VIEWS)/$(DESIGN)_$(1).lib) pins," \
@@ -33,20 +43,20 @@ $(VIEWS)/$(DESIGN)_TT.lib: $(VIEWS)/views.sha256
 $(VIEWS)/$(DESIGN)_FF.lib: $(VIEWS)/views.sha256
 	$(call views_corner,FF)
 
-# Database, netlist, SPEF and GDS of the ECO
-$(VIEWS)/$(DESIGN).odb: $(ECO_DIR)/7_eco.odb
+# Database, netlist, SPEF and GDS
+$(VIEWS)/$(DESIGN).odb: $(VIEWS_SOURCE).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(ECO_DIR)/7_eco.odb
+$(VIEWS)/$(DESIGN).v: $(VIEWS_SOURCE).odb
 	@mkdir -p $(@D)
-	cp $(ECO_DIR)/7_eco.v $@
+	cp $(VIEWS_SOURCE).v $@
 
-$(VIEWS)/$(DESIGN).spef: $(ECO_DIR)/7_eco.spef
+$(VIEWS)/$(DESIGN).spef: $(VIEWS_SOURCE).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).gds: $(ECO_DIR)/7_eco.gds
+$(VIEWS)/$(DESIGN).gds: $(VIEWS_SOURCE).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -64,9 +74,15 @@ $(VIEWS)/frozen/$(DESIGN).gds: $(BUILD)/6_final.gds
 	cp $< $@
 
 # Constraints of each mode
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+# The hand-off SDC stands alone: the grade is set at its top and the budget file is written in place
+# of the line that sources it.
+VIEWS_GRADE := $(if $(GRADE),$(GRADE),900mhz)
+
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_budgets.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "# $(DESIGN) $* mode of the $(VIEWS_GRADE) grade, written by make views from constraints/"; \
+		echo "set grade $(VIEWS_GRADE)"; \
+		sed -e '/^source constraints\/$(DESIGN)_budgets.tcl$$/{r constraints/$(DESIGN)_budgets.tcl' -e 'd}' $<; } > $@
 
 # Published pin order, the same text as doc/pin_order.rst
 $(VIEWS)/pin_order.rst: flow/clos_sch/pin_order.tsv scripts/pin_order_table.py
@@ -93,5 +109,5 @@ pin-order-check: $(PIN_ORDER_CHECK)/pin_order_check.rpt
 
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).odb \
 	$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) \
-	$(VIEWS)/frozen/$(DESIGN).odb $(VIEWS)/frozen/$(DESIGN).v $(VIEWS)/frozen/$(DESIGN).gds $(VIEWS)/pin_order.rst \
+	$(FROZEN_VIEWS) $(VIEWS)/pin_order.rst \
 	$(PIN_ORDER_CHECK)/pin_order_check.rpt

@@ -6,7 +6,7 @@ set_thread_count $thread_count
 read_libraries SS
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
-source $kit_dir/setRC.tcl
+source $rc_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 

@@ -18,7 +18,7 @@ proc read_corner_libraries {} {
 # Wire estimates
 # The platform's clock wire estimate (51 ohm/um) is far above what the tree gets on M5 (19 ohm/um).
 proc set_stage_rc {} {
-    source $::kit_dir/setRC.tcl
+    source $::rc_estimates
     set_wire_rc -clock -layer M5
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }

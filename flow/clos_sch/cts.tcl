@@ -9,7 +9,7 @@ read_corner_libraries
 read_db $build_dir/3_place.odb
 read_sdc $sdc_file
 set_stage_rc
-set_dont_use $kit_dont_use
+apply_dont_use
 read_outline
 set block [ord::get_db_block]
 
@@ -38,6 +38,21 @@ clock_tree_synthesis \
 # registers that drive its address and write pins. Hung on a register leaf itself, as before, the
 # macro took slice 7's leaf to 88 ps of clock slew. A leaf buffer can stand below a clock gate, so the
 # whole way back to the clock port is searched for one.
+# Name of the clock port at the root of a clock net, through buffers and clock gates
+proc clock_root {net} {
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm CLK]
+        }
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 proc ungated {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL"} {
@@ -67,6 +82,9 @@ proc nearest_leaf {slice x y} {
     return $best_net
 }
 
+# A grade may feed each macro's buffer from sram_clock_levels tree levels further up, so that the
+# macro sees the edge earlier than its registers. That eases the hold of its inputs, which need 50 ps
+# at every corner, and gives its read data more time, at the cost of setup into its inputs.
 foreach inst [insts_under $sram_path] {
     regexp {g_slice\[(\d+)\]} [plain_name $inst] -> slice
     lassign [[$inst findITerm rclk] getAvgXY] found x y
@@ -80,12 +98,127 @@ foreach inst [insts_under $sram_path] {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clknet_sram_$slice]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    set source [[$leaf_buffer findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels} {incr level} {
+        set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach pin {rclk wclk} {
         [$inst findITerm $pin] connect $net
     }
     puts "[plain_name $inst] on [$net getName], beside [$leaf getName]"
+}
+
+# Early clock
+# A register that launches a wide, deep fanout can take its clock from a tree buffer some levels
+# above its leaf, so that it launches earlier by the delay of those levels. The grade uses this for
+# the core reset synchronizer's second stage, whose reset net reaches about 2,900 endpoints through
+# seven or eight buffers, the bitmap clock-gate enables among them. Its only inputs come from the
+# first stage and the scan chain, which keep most of a cycle.
+foreach pattern $early_clock_registers {
+    foreach inst [insts_under $pattern] {
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        for {set level 0} {$level < $early_clock_levels} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "early clock: [plain_name $inst] has no buffer $level levels up its clock"
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $net
+        puts "early clock: [plain_name $inst] on [$net getName], $early_clock_levels levels up"
+    }
+}
+
+# Clock gates on the leaves
+# The tree builder gives every gated net a tree of its own, two buffers deep even under a gate of
+# four flops, and clocks the gate that much earlier than the registers, which takes 130 to 190 ps
+# from the path into its enable. Under the gates named in leaf_gates the buffers come out and the
+# gate, resized to leaf_gate_master, drives its registers itself. Its clock pin moves to the net
+# leaf_gate_levels above the leaf of the nearest ungated register of its clock, so that the gate sees
+# the edge one leaf buffer before the registers and its own registers see it about with them.
+if {$leaf_gates ne {}} {
+    set leaves {}
+    set leaf_ungated {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set name [$net getName]
+        if {![dict exists $leaf_ungated $name]} {
+            dict set leaf_ungated $name [expr {[$net getFirstOutput] ne "NULL" && [ungated $net]}]
+        }
+        if {[dict get $leaf_ungated $name]} {
+            lassign [[$inst findITerm CLK] getAvgXY] found x y
+            set source $net
+            for {set level 0} {$level < $leaf_gate_levels} {incr level} {
+                set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+            }
+            dict lappend leaves [clock_root $net] [list $x $y $source]
+        }
+    }
+    set moved_gates 0
+    set removed_buffers 0
+    set gates {}
+    foreach pattern $leaf_gates {
+        lappend gates {*}[insts_under $pattern]
+    }
+    foreach gate $gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} continue
+        set buffers {}
+        set sinks {}
+        set pending [list $gated]
+        while {$pending ne {}} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    # Dummy loads that balance the tree are buffers with no output net.
+                    lappend buffers $inst
+                    set out [[$inst findITerm Y] getNet]
+                    if {$out ne "NULL"} {
+                        lappend pending $out
+                    }
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        foreach iterm $sinks {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+            incr removed_buffers
+        }
+        lassign [[$gate findITerm CLK] getAvgXY] found x y
+        set best_net NULL
+        set best_distance 1e30
+        foreach leaf [dict get $leaves [clock_root [[$gate findITerm CLK] getNet]]] {
+            lassign $leaf leaf_x leaf_y net
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_net $net
+            }
+        }
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $best_net
+        $gate swapMaster [[ord::get_db] findMaster $leaf_gate_master]
+        incr moved_gates
+    }
+    puts "leaf gates: $moved_gates clock gates moved to register leaves, $removed_buffers buffers under them removed"
 }
 
 legalize

@@ -23,7 +23,7 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_final.spef
 read_corner_spef $build_dir/6_final.spef
 read_built_sdc

@@ -54,6 +54,9 @@ set core_height [expr {(-$core_margin + sqrt($core_margin ** 2 + 6.0 * $needed))
 set margin_nm [expr {round($core_margin * 1000)}]
 set row_nm [expr {round($row_height * 1000)}]
 set rows_nominal [expr {round($core_height / $row_height)}]
+if {$core_rows > 0} {
+    set rows_nominal $core_rows
+}
 set rows 0
 foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
     set candidate [expr {$rows_nominal + $step}]

@@ -10,7 +10,7 @@ read_corner_libraries
 read_db $build_dir/4_cts.odb
 set_stage_rc
 read_built_sdc
-set_dont_use $kit_dont_use
+apply_dont_use
 set block [ord::get_db_block]
 
 # Route

@@ -7,9 +7,9 @@ set stage_start [clock seconds]
 read_libraries SS
 read_db $build_dir/2_floorplan.odb
 read_sdc $sdc_file
-source $kit_dir/setRC.tcl
+source $rc_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_dont_use $kit_dont_use
+apply_dont_use
 read_outline
 set block [ord::get_db_block]
 

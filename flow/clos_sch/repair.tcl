@@ -11,7 +11,7 @@ read_db $build_dir/5_route.odb
 set_stage_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_built_sdc
-set_dont_use $kit_dont_use
+apply_dont_use
 set block [ord::get_db_block]
 
 # Parasitics
@@ -35,6 +35,9 @@ repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 2
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+if {$reset_pin_step} {
+    raw_reset_pins_to_rvt 2
+}
 read_built_sdc
 set changed [llength [changed_cells $snapshot]]
 set removed [removed_cells $snapshot]

@@ -26,5 +26,5 @@ write_db $build_dir/5_route.odb
 # Extraction for the repair that follows
 # Extraction drops the router's patches from the session's wires, so it runs after the database
 # is written, and the repair reads the SPEF instead of extracting in its own session.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/5_route.spef

@@ -157,3 +157,34 @@ proc electrical_line {} {
     return [format "slew %d pins, capacitance %d pins" [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count]]
 }
+
+# Raw reset pins
+# In shift mode the raw reset pins are timed as synchronous inputs, and their hold at FF is the
+# closest in the design. The resizer repairs hold only with buffers, and a buffer costs more setup
+# at SS than the pin's 555 ps bound leaves, so the hold repair gives up on them (RSZ-0064). Here
+# the LVT cells between the pin and its first synchronizer stage become RVT one at a time, from the
+# pin on, which adds a few ps at FF for about three times that at SS, until hold meets the margin.
+proc raw_reset_pins_to_rvt {hold_margin} {
+    set block [ord::get_db_block]
+    foreach port {core_rst_n ring_rst_n} {
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -corner FF] 0]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $path slack] >= $hold_margin} break
+            if {[get_property $pin direction] ne "output"} continue
+            set name [get_full_name $pin]
+            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            set master [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} continue
+            $inst swapMaster [[ord::get_db] findMaster $twin]
+            set setup [get_property [lindex [find_timing_paths -from [get_ports $port] -path_delay max -corner SS] 0] slack]
+            if {$setup < 0} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                break
+            }
+            set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -corner FF] 0]
+            puts [format "reset pin: %s %s -> %s, hold %.1f ps at FF, setup %.1f ps at SS" $port [$inst getName] $twin \
+                [get_property $path slack] $setup]
+        }
+    }
+}

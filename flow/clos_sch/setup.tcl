@@ -18,6 +18,12 @@ set sdc_file [setting FUNC_SDC $repo_dir/constraints/${design}_func.sdc]
 set pin_order_file $flow_dir/pin_order.tsv
 set thread_count [setting THREADS 8]
 
+# Kit views that the kit update replaces
+# The 1 GHz grade is built on the updated kit, so its RC estimates and extraction rules come from
+# the kit-update folder (its banned cells are added in kit.tcl).
+set rc_estimates [setting RC_ESTIMATES $kit_dir/setRC.tcl]
+set rcx_rules [setting RCX_RULES $kit_dir/rcx_patterns.rules]
+
 # Views
 set tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} {string cat $kit_dir/lef/asap7sc7p5t_28_ ${vt} _1x_220121a.lef}]
@@ -77,11 +83,38 @@ set supply_layers {M8 M9}
 set place_density 0.62
 set cell_padding 1
 
+# Speed grade
+# These defaults are the 900 MHz product's. A grade's own file sets what differs.
+set core_rows 0
+set resizable_flops {}
+set early_clock_registers {}
+set early_clock_levels 0
+set leaf_gates {}
+set leaf_gate_master ICGx1_ASAP7_75t_L
+set leaf_gate_levels 0
+set sram_clock_levels 0
+set reset_pin_step 0
+
 # Floorplan check
 # Bins of this size run down the pin side and along the south side of each macro.
 set side_bin_width 5.0
 set side_bin_height 7.0
 set side_bin_limit 0.80
+set pocket_limit 0.50
+
+set grade [setting GRADE 900mhz]
+if {$grade ne "900mhz"} {
+    source $flow_dir/grade_$grade.tcl
+}
+
+# Cells kept out of placement and repair. Scan flops are swapped in by odb and only a grade's
+# resizable flops may change size.
+proc apply_dont_use {} {
+    set_dont_use $::kit_dont_use
+    if {$::resizable_flops ne {}} {
+        unset_dont_use [get_lib_cells $::resizable_flops]
+    }
+}
 
 # Tcl-visible names never carry the netlist's escapes or hierarchy separators, so a path such as
 # g_slice[3].u_intake matches whether synthesis kept the unit as a module or flattened it.

@@ -42,3 +42,15 @@ set kit_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
     FAx1_* MAJx2_*
 }
+
+# A design built on the updated kit never uses the cells that the update bans. The list comes from
+# the kit-update folder (BANNED_CELLS), one cell a line.
+if {[info exists ::env(BANNED_CELLS)] && $::env(BANNED_CELLS) ne ""} {
+    set banned_file [open $::env(BANNED_CELLS)]
+    set banned_list [split [string trim [read $banned_file]] \n]
+    close $banned_file
+    if {$banned_list eq ""} {
+        error "$::env(BANNED_CELLS) lists no cell"
+    }
+    lappend kit_dont_use {*}$banned_list
+}

@@ -1,0 +1,35 @@
+# clos_sch 1 GHz grade: the settings that differ from the 900 MHz product
+
+# Floorplan
+# The grade stands in the product's place in the chip, so it keeps the product's 468 rows instead of
+# a height derived from its own netlist's area. The width, the macros and the pins follow from it.
+set core_rows 468
+
+# Repair
+# Scan flops are kept at their mapped size in the product. Here a flop that drives a wide fanout on
+# a slow path (the intakes' s2_hit drives 18 loads at 155 ps) may take a stronger LVT twin. SLVT
+# flops stay out, as the kit update bans them.
+set resizable_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+
+# Clock tree
+# The reset synchronizer's second stage is clocked four tree levels above its leaf (section Clock
+# tree of the specification).
+set early_clock_registers {u_core_reset.second_stage*}
+set early_clock_levels 4
+
+# Raw reset pins
+# The product moved the core_rst_n input buffer to RVT in its kit-update ECO, for shift-mode hold at
+# FF. The grade has no ECO, so its routed repair takes the same step.
+set reset_pin_step 1
+
+# The notice entry gates, whose enables come from the notice pins, drive their eight registers
+# without a tree of their own, as ICGx3, and take their clock one level above the nearest register
+# leaf (section Clock tree of the specification). Hung on the leaf itself, their registers stood up
+# to 63 ps after the mean arrival, over the 50 ps allowed to port registers.
+set leaf_gates [list {g_slice\[*\].u_intake.g_buffer\[*\].u_entry_gate.u_icg}]
+set leaf_gate_master ICGx3_ASAP7_75t_L
+set leaf_gate_levels 1
+
+# The SRAM clock buffers take their input one tree level further up than the product's (section
+# Clock tree of the specification).
+set sram_clock_levels [setting SRAM_CLOCK_LEVELS 1]
