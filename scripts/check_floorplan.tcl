@@ -237,6 +237,33 @@ foreach inst $srams {
 }
 verdict [format "density beside the macros at most %.0f %% (worst %.0f %%)" [expr {100 * $side_bin_limit}] [expr {100 * $worst}]] $problems
 
+# Pockets between the macros
+# The macro band's rows between two macro pairs, and at the west and east ends, hold each slice's
+# north port registers, its counter logic and the SRAM hold buffers. Pockets filled to 70 to 80% in
+# 10 um bins (runs 007 and 008) did not route, and the unfenced ones that routed came to at most
+# 37% as a whole at placement, so each is held to pocket_limit as a whole.
+set pockets {}
+set west_end $core_lx
+for {set pair 0} {$pair < $slice_count / 2} {incr pair} {
+    set boundary [pair_boundary $pair]
+    lappend pockets [list $west_end [expr {$boundary - $sram_width - $sram_halo_x}]]
+    set west_end [expr {$boundary + $sram_width + $sram_halo_x}]
+}
+lappend pockets [list $west_end $core_ux]
+set band_ly [ord::microns_to_dbu $sram_band_bottom]
+set band_uy [ord::microns_to_dbu $core_uy]
+set problems {}
+set densities {}
+foreach pocket $pockets {
+    lassign $pocket lx ux
+    set density [bin_density [ord::microns_to_dbu $lx] $band_ly [ord::microns_to_dbu $ux] $band_uy]
+    lappend densities [format "%.0f" [expr {100 * $density}]]
+    if {$density > $pocket_limit} {
+        lappend problems [format "pocket %.1f to %.1f um is %.0f %% full" $lx $ux [expr {100 * $density}]]
+    }
+}
+verdict [format "pockets between the macros at most %.0f %% (%s %%)" [expr {100 * $pocket_limit}] [join $densities ", "]] $problems
+
 # Pins
 # Every pin stands on the edge and layer that the pin order gives, on a vertical layer north and
 # south and a horizontal one west and east.
