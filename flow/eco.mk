@@ -1,6 +1,6 @@
 # clos_sch kit-update ECO on the frozen routed database
 
-.PHONY: eco eco-kit-report eco-timing eco-scan-flush signoff-eco
+.PHONY: eco eco-kit-report eco-timing eco-scan-flush signoff-eco eco-test
 
 ECO_DIR := $(BUILD)/eco
 ECO_RULES := $(KIT_UPDATE_DIR)/rcx_patterns.rules
@@ -99,3 +99,38 @@ SIGNOFF_ECO := signoff run signoff/$(DESIGN)_eco.toml
 
 signoff-eco: eco eco-timing eco-scan-flush views
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
+
+# Test of the ECO stage on a copy of the frozen database with banned cells planted in it
+# (tests/cases/plant_banned.tcl). The ECO must swap every planted cell, change at most 5% of the
+# cells and route without violations. It runs outside make signoff, on its own thread count.
+ECO_TEST_DIR := $(BUILD)/eco_test
+ECO_TEST_THREADS ?= 6
+
+$(ECO_TEST_DIR)/6_final.odb: $(BUILD)/6_final.odb tests/cases/plant_banned.tcl $(BACKEND_SETUP)
+	@mkdir -p $(@D)
+	PLANT_STEP=gates PLANT_FROM=$< PLANT_TO=$(ECO_TEST_DIR)/planted_gates.odb THREADS=$(ECO_TEST_THREADS) \
+		$(OPENROAD_RUN) tests/cases/plant_banned.tcl > $(ECO_TEST_DIR)/plant_gates.log 2>&1 \
+		|| { tail -n 20 $(ECO_TEST_DIR)/plant_gates.log; exit 1; }
+	PLANT_STEP=flops PLANT_FROM=$(ECO_TEST_DIR)/planted_gates.odb PLANT_TO=$@ THREADS=$(ECO_TEST_THREADS) \
+		$(OPENROAD_RUN) tests/cases/plant_banned.tcl > $(ECO_TEST_DIR)/plant_flops.log 2>&1 \
+		|| { tail -n 20 $(ECO_TEST_DIR)/plant_flops.log; exit 1; }
+	@grep -h '^planted' $(ECO_TEST_DIR)/plant_gates.log $(ECO_TEST_DIR)/plant_flops.log
+
+$(ECO_TEST_DIR)/6_final_scaled.spef: $(ECO_TEST_DIR)/6_final.odb $(KIT_UPDATE_DIR)/kit_update.rpt flow/clos_sch/eco_extract.tcl
+	$(call openroad_stage,eco_test/6_final_extract,flow/clos_sch/eco_extract.tcl,THREADS=$(ECO_TEST_THREADS) \
+		EXTRACT_DB=$(ECO_TEST_DIR)/6_final.odb EXTRACT_RULES=$(ECO_RULES) EXTRACT_SPEF=$@ \
+		EXTRACT_REPORT=$(ECO_TEST_DIR)/6_final_extract.rpt)
+
+$(ECO_TEST_DIR)/7_eco_routed.odb: $(ECO_TEST_DIR)/6_final_scaled.spef flow/clos_sch/eco.tcl flow/clos_sch/route_details.tcl \
+		$(BACKEND_SETUP)
+	$(call openroad_stage,eco_test/7_eco,flow/clos_sch/eco.tcl,THREADS=$(ECO_TEST_THREADS) \
+		FROZEN_DB=$(ECO_TEST_DIR)/6_final.odb FROZEN_SPEF=$< ECO_DIR=$(ECO_TEST_DIR) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR))
+
+$(ECO_TEST_DIR)/eco_test.rpt: $(ECO_TEST_DIR)/7_eco_routed.odb scripts/eco_report.py tests/cases/eco_report_left.rpt
+	$(PYTHON) scripts/eco_report.py $(ECO_TEST_DIR)/7_eco.rpt > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	$(PYTHON) scripts/eco_report.py tests/cases/eco_report_left.rpt --expect-fail >> $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@cat $@
+
+eco-test: $(ECO_TEST_DIR)/eco_test.rpt
