@@ -5,7 +5,8 @@ clos_sch design review
 The plan was reviewed against the requirements before design work began, from three sides: ordinary operation, limits,
 errors and mode changes, and the budgets. Each finding was shown with a concrete failing case, and the plan was then
 fixed. Rows R1 to R11 come from that review. Rows C1 to C5 were found when the cycle-level rules of the specification
-were worked through in the same way. A test named in the last column is a run of the top-level testbench. Other
+were worked through in the same way. Rows S1 to S5 come from the review of the plan for the 1 GHz speed grade, made
+on the recorded runs of the product before the grade had a flow of its own. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -132,3 +133,42 @@ entries name a flow stage or the reference model.
      - serious
      - Such a write gets the error flag and has no effect, and the node buffers two responses.
      - ring_reset (write in the first ring cycle after the reset, read back), ring
+   * - S1
+     - The grade's plan put each slice's intake beside its SRAM. Fenced intakes had already been tried in runs 007 and
+       008 (pockets 70 to 80% full, placement WNS +114 ps against +187 ps unfenced, a detailed route that did not
+       converge), and at 1.000 ns the product's worst path comes to about -34 ps and its register paths to about
+       -65 ps.
+     - serious
+     - Each path class is budgeted first on the product's routed database timed at 1.000 ns with the scaled RC, and
+       only what a class calls for is changed. The classes called for clock-tree steps, not placement guides, and a
+       density bound on the pockets beside the macros joined the floorplan check.
+     - runs/015 (budget by class), runs/017 (the grade's placed, tree and routed figures by class, slice shares,
+       pocket densities)
+   * - S2
+     - The plan let an RTL change for the grade go into the product too, which would rebuild the product's frozen
+       database from other RTL and leave its ECO without the database that signed off.
+     - serious
+     - The grade is built from the release 1.0 RTL, unchanged. A class that needs an RTL change stays a recorded miss
+       with the change named.
+     - the grade's synthesized netlist is the product's, byte for byte (runs/017); the product's sign-off runs of the
+       next release
+   * - S3
+     - The grade has no ECO, so the step that moved the core_rst_n input buffer to RVT for shift-mode hold would not
+       run, and scaling the reset pins' 555 ps bound to 500 ps would leave about -34 ps of setup.
+     - serious
+     - The reset pins' bound is the project's own and keeps 555 ps, the bound between the clocks becomes 1.000 ns, and
+       the routed repair of the grade takes the reset-pin step.
+     - the grade's sign-off run: shift hold at FF and func setup at SS on both reset pins
+   * - S4
+     - The limits analysed each SRAM at 2 mW, a 900 MHz figure, although it does a read-modify-write every cycle. At
+       1 GHz the drop comes to about 2.87% of the 3% limit.
+     - serious
+     - The grade's limits analyse each SRAM at 2.22 mW.
+     - runs/016 (IR at 1.000 ns on the product's layout, before the grade's floorplan), the grade's sign-off ir check
+   * - S5
+     - The plan said that neither neighbour changes, while the limits shorten the outside share of every core-clock
+       port path by 45 to 60 ps.
+     - minor
+     - The neighbours run on the same faster clock and keep their share of the period. What stays is the outline, the
+       macros, the pins and the pin order.
+     - doc/integration.rst, section Port budgets (both grades)

@@ -76,8 +76,9 @@ Clocks
 =========  ======================  ===========================================================================
 clock      period                  rules
 =========  ======================  ===========================================================================
-core_clk   1.111 ns (900 MHz)      enters at the south middle. Times the notice, grant, configuration,
-                                   backpressure and pass-through ports
+core_clk   1.111 ns (900 MHz),     enters at the south middle. Times the notice, grant, configuration,
+           1.000 ns in the 1 GHz   backpressure and pass-through ports
+           grade
 ring_clk   10 ns (100 MHz)         enters at the north end of the east edge. Times the ring ports and
                                    scan chain 15
 =========  ======================  ===========================================================================
@@ -120,23 +121,30 @@ Port budgets
 ============
 
 The limits give the delay outside the block relative to the clock at the block's port registers, whose arrival the
-clock tree keeps within 30 ps of the mean. The block's share is what is left of the period after that delay and the
-33 ps setup uncertainty, before the 5% derates. The Liberty model carries the block's clock insertion delay.
+clock tree keeps within 5% of the period of the mean (55.6 ps at 900 MHz, 50 ps at 1 GHz). The block's share is what
+is left of the period after that delay and the 33 ps setup uncertainty, before the 5% derates. The Liberty model
+carries the block's clock insertion delay. The neighbours run on the same core clock as the block, and in the 1 GHz
+grade each keeps its share of the period: half on the north edge, 40% on the south edge and 55% on the
+pass-through. One file holds the budgets of both grades (constraints/clos_sch_budgets.tcl).
 
-=====================================  =========  =========  ===================  ================================
-ports                                  clock      outside    inside (period -     edge
-                                                             outside - 33 ps)
-=====================================  =========  =========  ===================  ================================
-notice_valid, notice_om, notice_class  core_clk   555 ps     523 ps               north
-notice_ready, grant_*                  core_clk   555 ps     523 ps               north
-bp_link                                core_clk   445 ps     633 ps               south
-cfg_*                                  core_clk   445 ps     633 ps               south
-pt_in, pt_out                          core_clk   610 ps     468 ps               west, east
-ring_in_*, ring_out_*                  ring_clk   4 ns       5.967 ns             east
-scan_in[14:0], scan_out[14:0]          core_clk   555 ps     523 ps               south (func mode, idle)
-scan_in[15], scan_out[15]              ring_clk   4 ns       5.967 ns             south (func mode, idle)
-all ports in shift mode                both       4 ns       5.967 ns
-=====================================  =========  =========  ===================  ================================
+=====================================  =========  ==================  ==================  =========================
+ports                                  clock      outside, 900 MHz    outside, 1 GHz      edge
+                                                  (inside)            (inside)
+=====================================  =========  ==================  ==================  =========================
+notice_valid, notice_om, notice_class  core_clk   555 ps (523 ps)     500 ps (467 ps)     north
+notice_ready, grant_*                  core_clk   555 ps (523 ps)     500 ps (467 ps)     north
+bp_link                                core_clk   445 ps (633 ps)     400 ps (567 ps)     south
+cfg_*                                  core_clk   445 ps (633 ps)     400 ps (567 ps)     south
+pt_in, pt_out                          core_clk   610 ps (468 ps)     550 ps (417 ps)     west, east
+ring_in_*, ring_out_*                  ring_clk   4 ns (5.967 ns)     4 ns (5.967 ns)     east
+scan_in[14:0], scan_out[14:0]          core_clk   555 ps (523 ps)     500 ps (467 ps)     south (func mode, idle)
+scan_in[15], scan_out[15]              ring_clk   4 ns (5.967 ns)     4 ns (5.967 ns)     south (func mode, idle)
+all ports in shift mode                both       4 ns (5.967 ns)     4 ns (5.967 ns)
+=====================================  =========  ==================  ==================  =========================
+
+The raw reset pins core_rst_n and ring_rst_n have no budget of their own. The block bounds the wire from each to its
+first synchronizer stage at 555 ps in both grades, and the paths between the two clocks at one core period (1.111 ns
+and 1.000 ns).
 
 Inputs are driven by a BUFx4_ASAP7_75t_R and each output drives 5 fF. Hold is checked with no outside delay. The
 pass-through has the smallest share, so its stage-1 flops sit at the west edge and its stage-2 flops at the east edge,

@@ -603,6 +603,53 @@ kept its slew margins for it. The ECO added six slew buffers and two hold buffer
 buffer to RVT, 9 of 80,270 cells, and routed 18 nets again (runs/012 to runs/014).
 
 
+Speed grade at 1 GHz
+====================
+
+The 1 GHz grade is the same block for a fabric with more speed-up, a 16 ns cell time in place of 17.8 ns. It comes
+from the same RTL, so it behaves the same cycle for cycle, and it stands in the product's place in the chip with the
+same die, macros, pins and pin order. The neighbours run on the same faster clock, so each port keeps its share of the
+period (the integration notes give both grades' budgets). The grade is built with ``make GRADE=1ghz`` in
+build/clos_sch_1ghz and signed off by signoff/clos_sch_1ghz.toml, which takes the grade's period and budgets from the
+same constraints as the product (constraints/clos_sch_budgets.tcl).
+
+The grade is built on the updated kit from its first synthesis. Its dont-use list holds the banned cells, its RC
+estimates and extraction rules carry the 10% on M2 to M5, and it needs no ECO. The product's synthesis settings already
+kept every banned cell out, so the grade's synthesized netlist is the product's, byte for byte, and the grade differs
+from the product from placement on.
+
+We budgeted the grade by path class on the product's databases timed at 1.000 ns with the scaled RC (runs/015). At
+placement every class had at least 60 ps to spare. The clock tree took it away in two ways. A clock gate is clocked
+about 140 ps ahead of the registers, by the delay of the gate and of the buffers that the tree builder puts under it,
+and the path into its enable loses that time. The hold repair puts delay cells sized for FF on paths into the SRAMs and
+from the notice pins, and at SS they cost 110 to 180 ps each. The grade's flow answers each class with a step of its
+own, set in flow/clos_sch/grade_1ghz.tcl:
+
+==================================  ===============================================================================
+class                               step
+==================================  ===============================================================================
+reset tree (the core reset          The second stage of the core reset synchronizer takes its clock four tree levels
+synchronizer to about 2,900         above its leaf, about 180 ps early. Its inputs are the first stage and the scan
+endpoints, bitmap gate enables)     chain, both with most of a cycle to spare.
+notice port to entry-gate enable    The 64 notice entry gates lose the buffers under them, drive their eight
+                                    registers themselves as ICGx3, and take their clock from the nearest register
+                                    leaf. The gate sees the edge with the registers and its registers about 30 ps
+                                    later, inside the 50 ps that port registers may stand from the mean.
+counter read-modify-write           Each SRAM's clock buffer is fed one tree level higher, so the macro sees the edge
+                                    about 40 ps before its registers. Its inputs need less hold delay, and its read
+                                    data gets more time.
+slow flops                          Scan flops may take a stronger LVT size (SDFHx2 to SDFHx4) in every repair.
+raw reset pins                      The routed repair moves the cells between each reset pin and its first
+                                    synchronizer stage to RVT until shift-mode hold at FF meets its margin, as the
+                                    product's ECO did.
+==================================  ===============================================================================
+
+No guide or fence was added for the grade. The exchange, the pass-through and the register bus kept 80 ps or more at
+1 GHz on the product's routed database, and the classes that fell short did so at the clock tree, not at placement.
+The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
+in runs 007 and 008 did not route.
+
+
 Verification
 ============
 
