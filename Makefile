@@ -59,8 +59,10 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
 # Constraints on the synthesized netlist, one session per mode
+# The func constraints take the grade's period and budgets from the budget file.
 MODES := func shift
-SDC_FILES := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+SDC_FILES := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc) constraints/$(DESIGN)_budgets.tcl
+FUNC_CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_budgets.tcl
 
 $(SYNTH_DIR)/sdc.sha256: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call stamp,$(SYNTH_DIR)/$(DESIGN).v $(SDC_FILES) flow/synth/sdc_check.tcl flow/lib/kit.tcl /opt/signoff/sdc.tcl,$(shell $(OPENROAD) -version))

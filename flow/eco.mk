@@ -18,7 +18,7 @@ $(ECO_DIR)/6_final_scaled.spef: $(ECO_DIR)/6_final_extract.sha256
 # Like the routed repair, the result depends on the router's thread count.
 $(ECO_DIR)/7_eco.sha256: $(ECO_DIR)/6_final_scaled.spef FORCE
 	$(call stamp,$(ECO_DIR)/6_final_extract.sha256 $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl \
-		constraints/$(DESIGN)_func.sdc flow/clos_sch/eco.tcl flow/clos_sch/route_details.tcl $(BACKEND_SETUP), \
+		$(FUNC_CONSTRAINTS) flow/clos_sch/eco.tcl flow/clos_sch/route_details.tcl $(BACKEND_SETUP), \
 		threads $(ROUTE_THREADS))
 
 $(ECO_DIR)/7_eco_routed.odb: $(ECO_DIR)/7_eco.sha256

@@ -27,7 +27,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 # Placement
 $(BUILD)/3_place.sha256: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/place.tcl \
+	$(call stamp,$(BUILD)/2_floorplan.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/place.tcl \
 		flow/clos_sch/scan_stitch.tcl $(PNR_SETUP),)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sha256
@@ -51,7 +51,7 @@ congestion: $(BUILD)/3_congestion.rpt
 BACKEND_SETUP := $(PNR_SETUP) flow/clos_sch/corners.tcl flow/clos_sch/routed.tcl
 
 $(BUILD)/4_cts.sha256: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/cts.tcl $(BACKEND_SETUP),)
+	$(call stamp,$(BUILD)/3_place.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/cts.tcl $(BACKEND_SETUP),)
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.sha256
 	$(call openroad_stage,4_cts,flow/clos_sch/cts.tcl)
@@ -82,7 +82,7 @@ route: $(BUILD)/5_route.odb
 
 # Repair on extracted parasitics, with the changed nets routed again
 $(BUILD)/5_3_repair.sha256: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/repair.tcl \
+	$(call stamp,$(BUILD)/5_route.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/repair.tcl \
 		flow/clos_sch/route_details.tcl $(BACKEND_SETUP), \
 		threads $(ROUTE_THREADS))
 
@@ -93,7 +93,7 @@ repair: $(BUILD)/5_3_repair.odb
 
 # Fill, final database, netlist, DEF and SPEF
 $(BUILD)/6_final.sha256: $(BUILD)/5_3_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_3_repair.sha256 constraints/$(DESIGN)_func.sdc flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
+	$(call stamp,$(BUILD)/5_3_repair.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
 	$(call openroad_stage,6_final,flow/clos_sch/finish.tcl)

@@ -21,7 +21,7 @@ endif
 
 # Timing models, one session per corner
 $(VIEWS)/views.sha256: $(VIEWS_SOURCE).spef FORCE
-	$(call stamp,$(VIEWS_STAMP) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_budgets.tcl flow/clos_sch/views.tcl \
+	$(call stamp,$(VIEWS_STAMP) $(FUNC_CONSTRAINTS) flow/clos_sch/views.tcl \
 		$(PNR_SETUP) /opt/signoff/sdc.tcl,)
 
 define views_corner

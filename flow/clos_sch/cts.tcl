@@ -156,6 +156,11 @@ if {$leaf_gates ne {}} {
             for {set level 0} {$level < $leaf_gate_levels} {incr level} {
                 set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
             }
+            if {$leaf_gate_levels > 0} {
+                # Above the leaf a net spans a wide area, so the gate takes the one whose buffer is
+                # nearest, which keeps its wire short.
+                lassign [[[$source getFirstOutput] getInst] getLocation] x y
+            }
             dict lappend leaves [clock_root $net] [list $x $y $source]
         }
     }
@@ -231,7 +236,7 @@ puts "after the tree: $before_repair"
 # The SDC already carries 8 ps of hold uncertainty and 5% derates, so the margin here covers only
 # the 4 to 6 ps by which hold inside a block has read worse in flat timing at the top.
 set hold_margin 5
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold delay cells
 # The kit's hold buffers are barred with the other *xp* cells. Freed for this repair alone, they take
@@ -245,7 +250,7 @@ estimate_parasitics -placement
 # Setup again
 # Legalizing about 11,000 hold buffers moves their neighbours too, so setup is repaired once more.
 puts "after hold repair: [slack_line]"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 legalize
 estimate_parasitics -placement
 set after_repair [slack_line]

@@ -5,31 +5,35 @@
 # a height derived from its own netlist's area. The width, the macros and the pins follow from it.
 set core_rows 468
 
+# Clock tree
+# The sections Clock tree and Speed grade at 1 GHz of the specification give the reasons. The reset
+# synchronizer's second stage is clocked four tree levels above its leaf.
+set early_clock_registers {u_core_reset.second_stage*}
+set early_clock_levels 4
+
+# The notice entry gates, whose enables come from the notice pins, drive their eight registers
+# without a tree of their own, as ICGx3, and take their clock one level above the nearest register
+# leaf. Hung on the leaf itself, their registers stood up to 63 ps after the mean arrival, over the
+# 50 ps allowed to port registers.
+set leaf_gates [list {g_slice\[*\].u_intake.g_buffer\[*\].u_entry_gate.u_icg}]
+set leaf_gate_master ICGx3_ASAP7_75t_L
+set leaf_gate_levels 1
+
+# The SRAM clock buffers take their input one tree level further up than the product's.
+set sram_clock_levels 1
+
 # Repair
+# The tree and global-route repairs aim 15 ps above zero, since the product lost 17 ps between the
+# tree and the routed database, and the routed repair 5 ps above.
+set setup_margin 15
+set routed_setup_margin 5
+
 # Scan flops are kept at their mapped size in the product. Here a flop that drives a wide fanout on
 # a slow path (the intakes' s2_hit drives 18 loads at 155 ps) may take a stronger LVT twin. SLVT
 # flops stay out, as the kit update bans them.
 set resizable_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 
-# Clock tree
-# The reset synchronizer's second stage is clocked four tree levels above its leaf (section Clock
-# tree of the specification).
-set early_clock_registers {u_core_reset.second_stage*}
-set early_clock_levels 4
-
 # Raw reset pins
 # The product moved the core_rst_n input buffer to RVT in its kit-update ECO, for shift-mode hold at
 # FF. The grade has no ECO, so its routed repair takes the same step.
 set reset_pin_step 1
-
-# The notice entry gates, whose enables come from the notice pins, drive their eight registers
-# without a tree of their own, as ICGx3, and take their clock one level above the nearest register
-# leaf (section Clock tree of the specification). Hung on the leaf itself, their registers stood up
-# to 63 ps after the mean arrival, over the 50 ps allowed to port registers.
-set leaf_gates [list {g_slice\[*\].u_intake.g_buffer\[*\].u_entry_gate.u_icg}]
-set leaf_gate_master ICGx3_ASAP7_75t_L
-set leaf_gate_levels 1
-
-# The SRAM clock buffers take their input one tree level further up than the product's (section
-# Clock tree of the specification).
-set sram_clock_levels [setting SRAM_CLOCK_LEVELS 1]

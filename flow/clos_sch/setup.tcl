@@ -94,6 +94,8 @@ set leaf_gate_master ICGx1_ASAP7_75t_L
 set leaf_gate_levels 0
 set sram_clock_levels 0
 set reset_pin_step 0
+set setup_margin 0
+set routed_setup_margin 0
 
 # Floorplan check
 # Bins of this size run down the pin side and along the south side of each macro.
