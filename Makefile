@@ -179,8 +179,10 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 function-check:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
 
-# The 1 GHz grade's lock and its bench at 1.0 ns
+# The 1 GHz grade's lock and its bench at 1.0 ns. The configuration names the grade's scaled extraction
+# rules, which must exist even for these checks.
 function-check-1ghz:
+	$(MAKE) GRADE=1ghz kit-update
 	signoff run signoff/$(DESIGN)_1ghz.toml --only lock,design,bench --out build/signoff_function_1ghz
 
 early-check: $(BUILD)/3_place.odb
