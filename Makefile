@@ -157,21 +157,20 @@ $(SCAN_DIR)/final/scan_flush.rpt: $(BUILD)/6_final.odb scripts/scan_flush.py scr
 scan-flush-final: $(SCAN_DIR)/final/scan_flush.rpt
 
 # The floorplan check must fail on a copy of the placed database with one SRAM turned, and on one with
-# a pocket between the macros crowded
+# a pocket between the macros crowded. Arguments: the script that spoils the copy, its name, what it spoiled.
+define floorplan_bad_case
+	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/$(2).odb \
+		$(OPENROAD) -no_init -no_splash -exit $(1) > $(BUILD)/bad/$(2).log
+	@if PLACED_DB=$(BUILD)/bad/$(2).odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/bad/$(2)_check.rpt 2>&1; then \
+		echo "floorplan check passed a database with $(3)"; exit 1; fi
+	@grep '^FAIL' $(BUILD)/bad/$(2)_check.rpt
+endef
+
 floorplan-check-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
-	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/3_place.odb \
-		$(OPENROAD) -no_init -no_splash -exit tests/cases/turn_macro.tcl > $(BUILD)/bad/turn_macro.log
-	@if PLACED_DB=$(BUILD)/bad/3_place.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-		> $(BUILD)/bad/floorplan_check.rpt 2>&1; then \
-		echo "floorplan check passed a database with a turned SRAM"; exit 1; fi
-	@grep '^FAIL' $(BUILD)/bad/floorplan_check.rpt
-	PLACED_DB=$(BUILD)/3_place.odb BAD_DB=$(BUILD)/bad/3_place_crowded.odb \
-		$(OPENROAD) -no_init -no_splash -exit tests/cases/crowd_pocket.tcl > $(BUILD)/bad/crowd_pocket.log
-	@if PLACED_DB=$(BUILD)/bad/3_place_crowded.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-		> $(BUILD)/bad/floorplan_check_crowded.rpt 2>&1; then \
-		echo "floorplan check passed a database with a crowded pocket"; exit 1; fi
-	@grep '^FAIL' $(BUILD)/bad/floorplan_check_crowded.rpt
+	$(call floorplan_bad_case,tests/cases/turn_macro.tcl,turned_macro,a turned SRAM)
+	$(call floorplan_bad_case,tests/cases/crowd_pocket.tcl,crowded_pocket,a crowded pocket)
 
 # Sign-off command, by group
 SIGNOFF := signoff run signoff/$(DESIGN).toml

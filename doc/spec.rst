@@ -631,14 +631,18 @@ class                               step
 reset tree (the core reset          The second stage of the core reset synchronizer takes its clock four tree levels
 synchronizer to about 2,900         above its leaf, about 180 ps early. Its inputs are the first stage and the scan
 endpoints, bitmap gate enables)     chain, both with most of a cycle to spare.
-notice port to entry-gate enable    The 64 notice entry gates lose the buffers under them, drive their eight
-                                    registers themselves as ICGx3, and take their clock from the nearest register
-                                    leaf. The gate sees the edge with the registers and its registers about 30 ps
-                                    later, inside the 50 ps that port registers may stand from the mean.
+notice port to entry-gate enable    The 64 notice entry gates lose the buffers under them and drive their eight
+                                    registers themselves as ICGx3. Each takes its clock from the net one level
+                                    above the register leaves whose buffer stands nearest, so the gate sees the edge
+                                    about one leaf buffer before the registers, and its own registers see it with
+                                    them, inside the 50 ps that port registers may stand from the mean.
 counter read-modify-write           Each SRAM's clock buffer is fed one tree level higher, so the macro sees the edge
-                                    about 40 ps before its registers. Its inputs need less hold delay, and its read
-                                    data gets more time.
+                                    about 40 ps earlier than in the product, about with its registers. Its inputs
+                                    need less hold delay, and its read data gets more time.
 slow flops                          Scan flops may take a stronger LVT size (SDFHx2 to SDFHx4) in every repair.
+all classes                         The repairs at the tree and global route aim 15 ps above zero and the routed
+                                    repair 5 ps, since the product lost 17 ps between the tree and the routed
+                                    database.
 raw reset pins                      The routed repair moves the cells between each reset pin and its first
                                     synchronizer stage to RVT until shift-mode hold at FF meets its margin, as the
                                     product's ECO did.
@@ -646,6 +650,9 @@ raw reset pins                      The routed repair moves the cells between ea
 
 No guide or fence was added for the grade. The exchange, the pass-through and the register bus kept 80 ps or more at
 1 GHz on the product's routed database, and the classes that fell short did so at the clock tree, not at placement.
+Seven trials of the tree stage chose these steps (runs/017). Moving every small clock gate onto the leaves made about
+3,500 registers late by a gate delay and pushed the gated port registers 60 to 77 ps from the mean, so only the
+entry gates, whose enables come straight from the pins, are moved.
 The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
 in runs 007 and 008 did not route.
 
