@@ -22,3 +22,7 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 013e,56d648a,sign-off (clean checkout: kit-update ECO),0.0108,0,0.0022,0,0,11252,first release attempt; ECO on the rebuilt frozen database: 0 banned; 8 buffers added + core_rst_n input buffer to RVT; 18 nets rerouted in one round (125/4/3/0); eco_changed_pct 0.012; signoff --record then --release both SIGNOFF PASS with the scaled rules; commit not in the history (the machine that held it was replaced before it was pushed)
 014,f4fdd3b,sign-off (clean checkout: frozen design),0.0300,0,0.0002,0,0,11251,release 1.0; fresh clone with an empty build; every stage repeats runs 011 and 013 exactly (back end 1 h 22 min); signoff --record then --release both SIGNOFF PASS; IR 2.585%/2.368%; 80270 cells
 014e,f4fdd3b,sign-off (clean checkout: kit-update ECO),0.0108,0,0.0022,0,0,11252,release 1.0; ECO repeats run 013: 0 banned; 8 buffers added + core_rst_n input buffer to RVT; 18 nets rerouted in one round (125/4/3/0); eco_changed_pct 0.012; signoff --record then --release both SIGNOFF PASS with the scaled rules
+015,d4e2e34,timing only (product databases at 1.000 ns),-0.0577,-2.838,,,,,the product's release databases timed for the grade with the scaled RC at SS (flow/clos_sch/path_classes.tcl): placed +60.2 ps; tree -67.2 ps (107 failing); routed -57.7 ps (61 failing) in three classes (reset tree; counter write-back; notice port to entry-gate enable); no layout change
+016,7a71dbb,IR (product layout at 1 GHz),,,,,,,signoff --only ir;power on the product's routed database with the grade's limits (2.22 mW per SRAM; 1 ns workload): VDD 2.87% VSS 2.63%; 83.9 mW
+017,22f0b78,clock tree (seven trials on the grade's placement),0.0101,0,0.0021,,,11012,grade placement +63.3 ps (netlist and floorplan equal to the product's); tree trials A to G in scratch folders (runs/017); G taken: reset sync second stage 4 levels up; 64 notice entry gates as ICGx3 one level above the leaves; SRAM clock buffers one level up; port registers 45.7 ps from the mean
+018,7a71dbb,kit-update ECO test (planted database),0.0113,0,0.0022,,0,11252,make eco-test on a copy of release 1.0's frozen database with 545 SLVT flops and 100 xp5 XOR2/XNOR2 planted; first attempt stopped on EST-0104 after the swap; after the fix 645 swapped 0 left; 654 of 80270 cells changed (0.81%); 1483 nets rerouted in one round; 0 router violations; figures are the stage's own (SS setup on estimates for changed nets; FF hold)

@@ -239,11 +239,9 @@ set hold_margin 5
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 
 # Hold delay cells
-# The kit's hold buffers are barred with the other *xp* cells. Freed for this repair alone, they take
-# the place of BUFx2 chains on the pass-through and macro inputs, with half as many cells.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+# The kit's hold buffers are barred with the other *xp* cells. Freed for this repair alone (hold_cells),
+# they take the place of BUFx2 chains on the pass-through and macro inputs, with half as many cells.
+repair_hold $hold_margin $setup_margin
 legalize
 estimate_parasitics -placement
 

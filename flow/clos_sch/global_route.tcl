@@ -38,9 +38,7 @@ estimate_parasitics -global_routing
 # times them as tester inputs, so their hold exception is lifted for this repair.
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R}]
+repair_hold 5 $setup_margin
 global_route -start_incremental
 legalize
 global_route -end_incremental

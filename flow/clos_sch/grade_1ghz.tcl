@@ -28,6 +28,12 @@ set sram_clock_levels 1
 set setup_margin 15
 set routed_setup_margin 5
 
+# Hold cells are plain buffers here, and none may take setup below the margin. The HB4xp67 delay
+# cells that the product uses cost about 3.2 times their FF delay at SS, against 2.4 for a BUFx2,
+# and at global route three of them (332 ps at SS) stood on one notice path that had 73 ps of hold to
+# spare at FF (runs/019).
+set hold_cells {}
+
 # Scan flops are kept at their mapped size in the product. Here a flop that drives a wide fanout on
 # a slow path (the intakes' s2_hit drives 18 loads at 155 ps) may take a stronger LVT twin. SLVT
 # flops stay out, as the kit update bans them.

@@ -96,6 +96,7 @@ set sram_clock_levels 0
 set reset_pin_step 0
 set setup_margin 0
 set routed_setup_margin 0
+set hold_cells {HB*xp67_ASAP7_75t_R}
 
 # Floorplan check
 # Bins of this size run down the pin side and along the south side of each macro.
@@ -107,6 +108,20 @@ set pocket_limit 0.50
 set grade [setting GRADE 900mhz]
 if {$grade ne "900mhz"} {
     source $flow_dir/grade_$grade.tcl
+}
+
+# Hold repair
+# The product frees the kit's RVT hold delay cells for this repair alone, which halves the hold cells.
+# A grade may keep them out, and a hold cell is never placed where it would leave less than the
+# setup margin.
+proc repair_hold {hold_margin setup_margin} {
+    if {$::hold_cells ne {}} {
+        unset_dont_use [get_lib_cells $::hold_cells]
+    }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    if {$::hold_cells ne {}} {
+        set_dont_use [get_lib_cells $::hold_cells]
+    }
 }
 
 # Cells kept out of placement and repair. Scan flops are swapped in by odb and only a grade's
