@@ -192,6 +192,26 @@ SRAM band, and the VSS row at y = 96 um lies 4.5 um south of it, with its pads r
 the band two M8 straps in three are VDD. The sign-off figures at these positions are in runs/.
 
 
+1 GHz speed grade
+=================
+
+The 1 GHz grade is the same block, from the same RTL, for a fabric whose neighbours and chip run core_clk at 1.000 ns.
+It has the product's die, macros, pins and pin order, so it drops into the same place in the chip, and the chip's
+routes to it, its bumps and the pin order table serve both grades. What differs for the chip:
+
+- core_clk runs at 1.000 ns, and each neighbour's outside delay is its share of that period (section Port budgets).
+  The ring clock, scan shift and the reset rules are the same.
+- The grade is built on the updated kit from the start, so it has no ECO and no frozen design. Its views come from
+  its own routed database and its SPEF, extracted with the updated kit's rules. ``make GRADE=1ghz views`` writes
+  them into build/clos_sch_1ghz/views, with the same names as the product's, and its SDC files carry the grade's
+  budgets written in place (they set ``grade`` to 1ghz at the top).
+- Its netlist, SPEF, timing models and LEF abstract are its own, so the chip must be timed and checked with the
+  grade's views. The LEF pins and outline are the product's.
+- The block draws about 84 mW at TT on the bench's workload, against 75 mW, and the SRAMs are analysed at 2.22 mW each.
+  The bump positions below still hold. On the product's grid the drop at 1 GHz is 2.87% on VDD and 2.63% on VSS
+  (runs/016).
+
+
 Kit update ECO
 ==============
 

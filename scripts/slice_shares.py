@@ -53,14 +53,15 @@ def main():
             print(f"FAIL {error}")
             return 1
     slices = tables[0][0]
-    print("unit      " + "".join(f"{label:>14}" for label in labels))
+    width = max(16, max(len(label) for label in labels) + 2)
+    print("unit      " + "".join(f"{label:>{width}}" for label in labels))
     for kind in UNITS:
         for slice_index in range(slices):
             cells = []
             for _, counts in tables:
                 inside, total = counts.get((kind, slice_index), (0, 0))
-                cells.append(f"{100.0 * inside / total:6.0f}% {total:6d}" if total else f"{'-':>14}")
-            print(f"{kind:<6} {slice_index}  " + "".join(f"{cell:>14}" for cell in cells))
+                cells.append(f"{100.0 * inside / total:6.0f}% {total:6d}" if total else "-")
+            print(f"{kind:<6} {slice_index}  " + "".join(f"{cell:>{width}}" for cell in cells))
     return 0
 
 

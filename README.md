@@ -106,7 +106,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants`, synthesis, the kit-update cell report, the
+It runs `signoff run --only lock,design,bench,mutants`, the 1 GHz grade's lock and its bench at 1.0 ns, synthesis,
+the kit-update cell report, the
 four-state reset check, the flow through placement, `signoff run --early` on the placed database, the
 floorplan check and the check of the pin order table script. `make place` builds the placed database alone,
 `make synth` the netlist, `make gds` the routed database and its GDS, `make eco` the kit-update ECO on that
@@ -115,6 +116,11 @@ sign-off command on both configurations. `make -j2 -k signoff` runs the frozen d
 built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A release run is a separate
 `signoff run signoff/NAME.toml --release` on the same build, since the command compares a release with the record
 and does not take both flags at once.
+
+The 1 GHz grade builds with the same targets under `GRADE=1ghz` (for example `make GRADE=1ghz gds`), in
+build/clos_sch_1ghz, on the updated kit, and `make GRADE=1ghz views` writes its hand-off views. `make signoff`
+builds and signs off the grade after the product and its ECO (`make signoff-1ghz` alone). `make eco-test` runs the
+ECO stage on a copy of the frozen database with banned cells planted in it (runs/018).
 
 After detailed route, `make repair` repairs slew, setup and hold on the extracted parasitics and routes only the nets
 that the repair changed (runs/010). `make kit-update` derives the kit update (banned cells, and RC estimates and
