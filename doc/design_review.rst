@@ -157,8 +157,10 @@ entries name a flow stage or the reference model.
        run, and scaling the reset pins' 555 ps bound to 500 ps would leave about -34 ps of setup.
      - serious
      - The reset pins' bound is the project's own and keeps 555 ps, the bound between the clocks becomes 1.000 ns, and
-       the routed repair of the grade takes the reset-pin step.
-     - the grade's sign-off run: shift hold at FF and func setup at SS on both reset pins
+       the routed repair of the grade takes the reset-pin step. The step was not enough: at 1 GHz the hold repair put
+       five buffers on core_rst_n and the bound is missed by 22.5 ps. An early clock for the synchronizer's first
+       stage is the planned fix, not yet run.
+     - the grade's sign-off run: shift hold at FF and func setup at SS on both reset pins (runs/019)
    * - S4
      - The limits analysed each SRAM at 2 mW, a 900 MHz figure, although it does a read-modify-write every cycle. At
        1 GHz the drop comes to about 2.87% of the 3% limit.

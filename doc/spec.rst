@@ -653,6 +653,17 @@ No guide or fence was added for the grade. The exchange, the pass-through and th
 Seven trials of the tree stage chose these steps (runs/017). Moving every small clock gate onto the leaves made about
 3,500 registers late by a gate delay and pushed the gated port registers 60 to 77 ps from the mean, so only the
 entry gates, whose enables come straight from the pins, are moved.
+
+Built this way, the grade's core clock closes at 1.000 ns with about 50 ps to spare at SS on the routed database
+(runs/019). The hold repair uses plain BUFx2 cells and keeps a setup margin, because the kit's HB4xp67 delay cells
+cost about 3.2 times their FF delay at SS and had stacked up on notice paths at global route. That costs about 4,000
+more hold cells than the product (6,499 against 2,447).
+
+One path still misses. The raw core_rst_n pin is bounded at 555 ps from the mean clock arrival to its first
+synchronizer stage, and in shift mode the same pin is a tester input whose hold at FF needs about 60 ps of delay. At
+1 GHz the repairs put five buffers on it for that hold, and the bound is missed by 22.5 ps. Because the bound ignores
+the clock latency at the first stage, clocking that stage early as well, like the second stage, would give its hold
+the time and leave the bound alone. That is the next change to the grade's flow.
 The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
 in runs 007 and 008 did not route.
 
