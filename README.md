@@ -6,7 +6,8 @@ cell time of 16 cycles the block matches the 64 input ports to the 64 central li
 request-grant-accept iterations, then emits the crossbar configuration and one grant per matched
 port. Occupancy counters live in eight 64x64 two-port SRAMs, one per input module. The block also
 carries the 512-bit pass-through between its neighbours in two pipeline stages and a register-ring
-node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz.
+node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz, and a 1 GHz speed grade of the same
+block, from the same RTL and in the same outline and pin order, is being closed.
 
 ![routed clos_sch](runs/layout.png)
 
@@ -23,7 +24,42 @@ The second picture colours the routed cells by unit (specification, section Floo
 north edge, the intakes around them, the dispatchers in two rows across the middle, the CM stages along the south
 edge, the two pass-through columns at the west and east edges and the ring node's fence in the south-east.
 
-## Targets and results
+## 1 GHz speed grade
+
+The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is **not signed off**. It is built on the updated kit
+from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order. Its core clock closes
+at 1.000 ns on the routed database, and one path misses: the raw core_rst_n pin's 555 ps bound, by 22.5 ps, because
+the hold repair put five buffers on that pin for its shift-mode hold (runs/019). The fix, an early clock for the
+reset synchronizer's first stage, is named there and has not been run. Release 1.1 has not been made.
+
+Figures of the grade's sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record`, runs/019) on the database
+that `make GRADE=1ghz gds` built: SIGNOFF FAIL, 29 checks passed and slack failed on the one path below, which
+signoff/pending now lists. The run was not made from a clean checkout.
+
+| target | limit | 1 GHz grade |
+|---|---|---|
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS -0.0224 ns at SS on core_rst_n's 555 ps bound, the one endpoint of 22,607 that misses; every core_clk path met (worst +0.050 ns in the flow's own extracted timing); +0.150 ns at TT, +0.243 ns at FF; shift +4.99 ns |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0001 ns at FF, +0.0066 ns at TT, +0.0152 ns at SS |
+| port budgets | 500 ps north, 400 ps south, 550 ps pass-through, 4 ns ring | met (sdc, constrained and exceptions pass) |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0; coverage 99.6% of lines, 98.3% of branches; mutants 28 of 30 and 19 of 20, the same three survivors as the product |
+| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,140 placed, 6,499 of them hold buffers |
+| SLVT share | at most 25% | 18.1% (23.5% at synthesis) |
+| cells banned by the kit update | none, from synthesis on | 0 in the synthesized and the final netlist |
+| die, macros, pins, pin order | the product's | the same: sign-off's comparison with the product's database (ports, pins, pin order, outline) passes; macros placed by the same rule, checked by the floorplan check |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.63%, at slice 6's SRAM |
+| power | (reported) | 84.8 mW at TT on the workload, 61.9 mW in the SRAMs, 8.7 mW in the clock network |
+| port registers near the mean clock arrival | 5% of the period (50 ps) | 47.9 ps at SS |
+| clock pin slew | 60 ps at TT | 45.9 ps |
+| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.283 ns at SS) |
+| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass |
+
+The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
+specification, section Speed grade at 1 GHz: the reset synchronizer's second stage on an early clock, the notice
+entry gates on the register leaves, the SRAM clocks one tree level up, plain-buffer hold repair that keeps a setup
+margin, stronger scan flops, and the product ECO's reset-pin step. Seven tree trials (runs/017) chose them.
+
+## Targets and results of the 900 MHz product
 
 Figures come from the sign-off runs of runs/014 on the databases that `make signoff` rebuilt from a clean checkout:
 the frozen design before the kit update, and the ECO after it, timed with the update's extraction rules (10% more
