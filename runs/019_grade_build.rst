@@ -121,3 +121,26 @@ The fix is a clock-tree step, not a relaxed bound: the reset synchronizer's firs
 clock as its second stage. The bound has -ignore_clock_latency, so an earlier first stage changes nothing on the setup
 side, while its hold check in shift mode gains the 100 ps or so of the early clock, and the hold buffers on the pin
 are no longer needed. This was not run in this session, since it rebuilds the grade from the floorplan.
+
+Sign-off run
+============
+
+``signoff run signoff/clos_sch_1ghz.toml --record -j 12`` on this build, beside the grade's own scripts
+(``make GRADE=1ghz kit-report kit-report-final xcheck scan-flush scan-flush-final floorplan-check
+floorplan-check-bad views``, all passed: 0 banned cells in both netlists, 16 chains flushed on the placed and the final
+netlist, 13 of 13 floorplan items, the two bad copies failed as they must). From its output::
+
+    FAIL  slack        35 of 36 items passed, 886 s
+            fail setup/func/SS: -0.022418 ns (at least 0), core_rst_n to u_core_reset.first_stage$_DFF_P_/D; 1 of 22607 endpoints miss
+    PASS  frozen       4 of 4 items passed, 845 s
+    PASS  ir           2 of 2 items passed, 1945 s
+    PASS  clocks       ... port_skew/func/SS/core_clk: 0.047932 ns (at most 0.05)
+    SIGNOFF FAIL clos_sch_1ghz (not signed off): 29 passed; failed: slack; not applicable: antenna, levels, faults, record
+
+Every other check passed, among them the comparison with the product's routed database (ports, pins, pin order and
+outline unchanged), equivalence, gate-level simulation at 1.0 ns, crossings, electrical (no slew or capacitance pin
+over at any corner), IR (VDD 2.87%, VSS 2.63%), DRC on 56 of 280 windows, LVS by metal trace, and the bench goals. Hold
+is +0.09 ps at FF in both modes, the closest margin in the design. The run recorded 17 figures for the grade in
+runs/signoff.csv. The pending row for the reset pin was written while the run was under way, after it had read the
+list, so the verdict is FAIL and not OPEN; the run was not repeated. It was not made from a clean checkout, and no
+release run was made.

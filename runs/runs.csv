@@ -28,3 +28,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 018,7a71dbb,kit-update ECO test (planted database),0.0113,0,0.0022,,0,11252,make eco-test on a copy of release 1.0's frozen database with 545 SLVT flops and 100 xp5 XOR2/XNOR2 planted; first attempt stopped on EST-0104 after the swap; after the fix 645 swapped 0 left; 654 of 80270 cells changed (0.81%); 1483 nets rerouted in one round; 0 router violations; figures are the stage's own (SS setup on estimates for changed nets; FF hold)
 019a,22f0b78,global route (grade: first make build),-0.0230,-0.0742,0.0050,0,,11234,make GRADE=1ghz gds; tree +19.8 ps; global route after repair -23.0 ps on notice paths carrying three HB4xp67 hold cells (332 ps at SS; 73 ps hold slack at FF) and -6.8 ps on core_rst_n; stopped during detailed route; led to plain-buffer hold repair with the setup margin
 019,4f998bb,routed (grade: make build),-0.0225,-0.0225,0.0001,0,0,11438,make GRADE=1ghz gds from synthesis (netlist equal to the product's); place +63.3; tree +27.2/+3.3; global route -4.5 (core_clk +30.9) overflow 0; route 0 violations; routed repair 25 cells 48 nets; extracted core_clk group +49.8 ps; only miss core_rst_n bound -22.5 ps (five BUFx2 hold cells); 84140 cells; 18.1% SLVT; 0 banned; 6499 BUFx2 hold cells
+019s,4f998bb,sign-off (grade),-0.0224,-0.0224,0.0001,0,0,11438,signoff run signoff/clos_sch_1ghz.toml --record on run 019's database: SIGNOFF FAIL; 29 passed; slack failed on core_rst_n's bound alone (1 of 22607 endpoints); frozen ports/pins/pin order/outline equal to the product's; IR 2.87%/2.63%; 84.8 mW; port registers 47.9 ps; clock slew 45.9 ps; not a clean checkout
