@@ -144,3 +144,13 @@ is +0.09 ps at FF in both modes, the closest margin in the design. The run recor
 runs/signoff.csv. The pending row for the reset pin was written while the run was under way, after it had read the
 list, so the verdict is FAIL and not OPEN; the run was not repeated. It was not made from a clean checkout, and no
 release run was made.
+
+The product with the grade's flow changes
+=========================================
+
+Every grade step is off in the product's settings, so its stages must do what they did. A clean clone of 30c4501
+(``.ci/run`` with an empty HOME) synthesized the same netlist, byte for byte, and placed it with the same report and
+the same path report as release 1.0 (WNS 171.2 ps). The same clone moved to 4f998bb then built the tree and the
+global route (``make THREADS=8 grt``), and both stage reports equal release 1.0's but for their run times (tree
++46.3 ps and +4.0 ps of hold after repair, global route +16.5 ps and +4.4 ps). The detailed route, the routed repair,
+the finish stage and the ECO were not built again in this session.

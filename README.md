@@ -112,6 +112,14 @@ reset check, the floorplan, pins, power grid, placement, the clock trees, routin
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
 published pin order (doc/pin_order.rst), and release 1.0.
 
+Work on the 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
+(runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its build and sign-off run (runs/019),
+and a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), which found that the
+stage's swap stopped its repair (EST-0104) and now passes. Open for the grade: the core_rst_n bound (-22.4 ps, fix
+named in runs/019), a run from a clean checkout, and release 1.1 with the record and release runs of all three
+configurations. The product's placement, tree and global route were built again with the grade's flow changes in
+place and gave the same reports as release 1.0 (runs/019); its routed stages and its ECO were not built again.
+
 Open, and not blocking the release: three mutants still survive the bench (runs/bench_mutants.rst). Hold margins are
 thin at FF: +0.2 ps on the core_rst_n pin in shift mode in the frozen design, which the ECO raises by moving the pin's
 input buffer to RVT (runs/012), and about +2 ps on the closest functional path in both. The kit update cost the
