@@ -30,7 +30,7 @@ export GRADE PNR_DIR RC_ESTIMATES RCX_RULES BANNED_CELLS
 endif
 SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen signoff-1ghz signoff-grade function-check-1ghz ci FORCE
+.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen signoff-1ghz signoff-grade grade-build function-check-1ghz ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -197,10 +197,13 @@ signoff-frozen: gds kit-report kit-report-final kit-update xcheck scan-flush sca
 		floorplan-check-bad $(BUILD)/views/pin_order.rst
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
-# The 1 GHz grade, in its own build folder. Its sign-off compares its pins and outline with the
-# product's routed database, so that is built first.
-signoff-1ghz: gds
+# The 1 GHz grade, in its own build folder. Its build runs beside the product's; its sign-off
+# compares its pins and outline with the product's routed database, so it waits for that.
+signoff-1ghz: gds grade-build
 	$(MAKE) GRADE=1ghz signoff-grade
+
+grade-build:
+	$(MAKE) GRADE=1ghz gds views
 
 signoff-grade: gds kit-report kit-report-final xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad \
 		views

@@ -115,12 +115,14 @@ foreach inst [insts_under $sram_path] {
 # above its leaf, so that it launches earlier by the delay of those levels. The grade uses this for
 # the core reset synchronizer's second stage, whose reset net reaches about 2,900 endpoints through
 # seven or eight buffers, the bitmap clock-gate enables among them. Its only inputs come from the
-# first stage and the scan chain, which keep most of a cycle.
-foreach pattern $early_clock_registers {
+# first stage and the scan chain, which keep most of a cycle. It also clocks the first stage one
+# level up, which eases that stage's shift-mode hold from the raw reset pin. early_clock_registers
+# pairs each pattern with its number of levels.
+foreach {pattern levels} $early_clock_registers {
     foreach inst [insts_under $pattern] {
         set clock_pin [$inst findITerm CLK]
         set net [$clock_pin getNet]
-        for {set level 0} {$level < $early_clock_levels} {incr level} {
+        for {set level 0} {$level < $levels} {incr level} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 error "early clock: [plain_name $inst] has no buffer $level levels up its clock"
@@ -129,7 +131,7 @@ foreach pattern $early_clock_registers {
         }
         $clock_pin disconnect
         $clock_pin connect $net
-        puts "early clock: [plain_name $inst] on [$net getName], $early_clock_levels levels up"
+        puts "early clock: [plain_name $inst] on [$net getName], $levels levels up"
     }
 }
 

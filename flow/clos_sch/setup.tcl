@@ -88,7 +88,6 @@ set cell_padding 1
 set core_rows 0
 set resizable_flops {}
 set early_clock_registers {}
-set early_clock_levels 0
 set leaf_gates {}
 set leaf_gate_master ICGx1_ASAP7_75t_L
 set leaf_gate_levels 0
