@@ -643,8 +643,10 @@ slow flops                          Scan flops may take a stronger LVT size (SDF
 all classes                         The repairs at the tree and global route aim 15 ps above zero and the routed
                                     repair 5 ps, since the product lost 17 ps between the tree and the routed
                                     database.
-raw reset pins                      The routed repair moves the cells between each reset pin and its first
-                                    synchronizer stage to RVT until shift-mode hold at FF meets its margin, as the
+raw reset pins                      The core reset synchronizer's first stage takes the same early clock as its
+                                    second stage, so the core_rst_n pin's shift-mode hold at FF needs no delay, and
+                                    the routed repair moves the cells between each reset pin and its first
+                                    synchronizer stage to RVT while that hold is short of its margin, as the
                                     product's ECO did.
 ==================================  ===============================================================================
 
@@ -659,11 +661,19 @@ Built this way, the grade's core clock closes at 1.000 ns with about 50 ps to sp
 cost about 3.2 times their FF delay at SS and had stacked up on notice paths at global route. That costs about 4,000
 more hold cells than the product (6,499 against 2,447).
 
-One path still misses. The raw core_rst_n pin is bounded at 555 ps from the mean clock arrival to its first
-synchronizer stage, and in shift mode the same pin is a tester input whose hold at FF needs about 60 ps of delay. At
-1 GHz the repairs put five buffers on it for that hold, and the bound is missed by 22.5 ps. Because the bound ignores
-the clock latency at the first stage, clocking that stage early as well, like the second stage, would give its hold
-the time and leave the bound alone. That is the next change to the grade's flow.
+In run 019 one path missed. The raw core_rst_n pin is bounded at 555 ps from the mean clock arrival to its first
+synchronizer stage, and in shift mode the same pin is a tester input whose hold at FF needed about 60 ps of delay with
+the first stage at its leaf. At 1 GHz the repairs put five buffers on it for that hold, and the bound was missed by
+22.5 ps. Because the bound ignores the clock latency at the first stage, the first stage now takes the early clock of
+the second stage, four tree levels above its leaf: the pin needs no hold buffer, and the bound has +135 ps on the
+routed database (runs/020). One level up was tried first and still took four buffers. In the functional mode the
+first stage is no port register (the pin is asynchronous), so the 50 ps bound on port registers' clock arrival does
+not hold it; in shift mode it is one, under that mode's bound of 500 ps.
+
+Built from a clean checkout with that change (runs/020), the grade's sign-off has one miss left: a scan path's hold at
+FF, -0.87 ps, which the routed repair fixed with its 2 ps margin on estimates and which came out short once the
+repaired nets were routed again and extracted. A larger hold margin in the grade's routed repair is the next change.
+
 The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
 in runs 007 and 008 did not route.
 

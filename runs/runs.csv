@@ -29,3 +29,6 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 019a,22f0b78,global route (grade: first make build),-0.0230,-0.0742,0.0050,0,,11234,make GRADE=1ghz gds; tree +19.8 ps; global route after repair -23.0 ps on notice paths carrying three HB4xp67 hold cells (332 ps at SS; 73 ps hold slack at FF) and -6.8 ps on core_rst_n; stopped during detailed route; led to plain-buffer hold repair with the setup margin
 019,4f998bb,routed (grade: make build),-0.0225,-0.0225,0.0001,0,0,11438,make GRADE=1ghz gds from synthesis (netlist equal to the product's); place +63.3; tree +27.2/+3.3; global route -4.5 (core_clk +30.9) overflow 0; route 0 violations; routed repair 25 cells 48 nets; extracted core_clk group +49.8 ps; only miss core_rst_n bound -22.5 ps (five BUFx2 hold cells); 84140 cells; 18.1% SLVT; 0 banned; 6499 BUFx2 hold cells
 019s,4f998bb,sign-off (grade),-0.0224,-0.0224,0.0001,0,0,11438,signoff run signoff/clos_sch_1ghz.toml --record on run 019's database: SIGNOFF FAIL; 29 passed; slack failed on core_rst_n's bound alone (1 of 22607 endpoints); frozen ports/pins/pin order/outline equal to the product's; IR 2.87%/2.63%; 84.8 mW; port registers 47.9 ps; clock slew 45.9 ps; not a clean checkout
+020a,e4a5d09,global route (grade: first stage one level up; clean checkout),0.0031,0,0.0048,0,,11430,tree step on run 019's placement by hand: core_rst_n hold at FF -52.1 (leaf) / -35.2 (one level up) / +29.5 (four levels up) ps with the bound +143 to +149 ps; in the clean clone one level up took four hold buffers on the pin and left its bound at +3.1 ps after the global-route repair; stopped in detailed route
+020,e39b7be,routed (grade: first stage four levels up; clean checkout),0.0362,0,-0.0009,0,0,11430,make GRADE=1ghz gds views in the clean clone; tree +27.7/+2.8; global route after repair +16.2/+3.6 overflow 0; core_rst_n bound +114.4 at global route and +135.5 extracted with no hold buffer on the pin; route 0 violations; routed repair 12 cells 22 nets; extracted setup +36.2 ps; hold -0.9 ps on one scan path (g_slice[7].u_intake/s1_valid SI); 84027 cells; 18.1% SLVT; 0 banned; 6386 BUFx2 hold cells
+020p,e39b7be,sign-off (clean checkout: frozen design and ECO),0.0300,0,0.0002,0,0,11251,fresh clone of e4a5d09 moved to e39b7be (grade settings only); every product stage and the ECO equal release 1.0's reports; clos_sch --record and --release SIGNOFF PASS (29 and 30 passed); clos_sch_eco --record and --release SIGNOFF PASS (30 and 31 passed; the first release run was killed by the OOM killer and rerun); figures equal release 1.0's but port skew 49.2/49.7 ps (runs/014: 45.2/45.6)

@@ -15,6 +15,9 @@ This is release 1.0 of the block, at commit f4fdd3b. Both the frozen design and 
 off**. From a clean checkout, `make signoff` rebuilt every stage and the ECO and ran our own scripts, which passed.
 The sign-off command, run on that build once recorded and once as a release for each configuration, gave SIGNOFF
 PASS for signoff/clos_sch.toml and for signoff/clos_sch_eco.toml, with no open item in `signoff/pending` (runs/014).
+A second clean checkout, with the grade's flow changes of e4da58c in place, rebuilt both stage for stage as release
+1.0 and gave SIGNOFF PASS again in their recorded and release runs (runs/020). Release 1.1, which adds the 1 GHz
+grade, has not been made: the grade is not signed off.
 The chip uses the ECO database, and `make views` builds its hand-off views (doc/integration.rst). The first picture
 shows the routed block with its supplies hidden.
 
@@ -27,35 +30,39 @@ edge, the two pass-through columns at the west and east edges and the ring node'
 ## 1 GHz speed grade
 
 The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is **not signed off**. It is built on the updated kit
-from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order. Its core clock closes
-at 1.000 ns on the routed database, and one path misses: the raw core_rst_n pin's 555 ps bound, by 22.5 ps, because
-the hold repair put five buffers on that pin for its shift-mode hold (runs/019). The fix, an early clock for the
-reset synchronizer's first stage, is named there and has not been run. Release 1.1 has not been made.
+from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order. Built from a clean
+checkout with the flow of e4da58c (runs/020), its core clock closes at 1.000 ns with +36.2 ps at SS, and run 019's miss, the raw
+core_rst_n pin's 555 ps bound, now has +135 ps: the reset synchronizer's first stage takes the early clock of its
+second stage, so the pin needs no hold buffer. One path misses: a scan path's hold at FF, by 0.87 ps, which the routed
+repair fixed with a 2 ps margin on estimates and which came out short once the repaired nets were routed again and
+extracted. signoff/pending lists it. The fix, a larger hold margin in the grade's routed repair, has not been run.
+Release 1.1 has not been made.
 
-Figures of the grade's sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record`, runs/019) on the database
-that `make GRADE=1ghz gds` built: SIGNOFF FAIL, 29 checks passed and slack failed on the one path below, which
-signoff/pending now lists. The run was not made from a clean checkout.
+Figures of the grade's sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record -j 8`, runs/020) on the database
+that `make GRADE=1ghz gds views` built in that clone: SIGNOFF FAIL, 29 checks passed and slack failed on the one hold
+path (the run still listed run 019's pending row, which its slack check reported as stale; the row is gone).
 
 | target | limit | 1 GHz grade |
 |---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS -0.0224 ns at SS on core_rst_n's 555 ps bound, the one endpoint of 22,607 that misses; every core_clk path met (worst +0.050 ns in the flow's own extracted timing); +0.150 ns at TT, +0.243 ns at FF; shift +4.99 ns |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0001 ns at FF, +0.0066 ns at TT, +0.0152 ns at SS |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0; core_rst_n bound +0.135 ns in the flow's extracted timing |
+| hold | every corner, 8 ps uncertainty | **-0.00087 ns at FF** (func and shift), one endpoint of 22,548: u_cfg/g_slice[7].om_q[15] to the scan input of g_slice[7].u_intake/s1_valid; +0.0079 ns at TT, +0.0138 ns at SS |
 | port budgets | 500 ps north, 400 ps south, 550 ps pass-through, 4 ns ring | met (sdc, constrained and exceptions pass) |
 | bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0; coverage 99.6% of lines, 98.3% of branches; mutants 28 of 30 and 19 of 20, the same three survivors as the product |
-| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,140 placed, 6,499 of them hold buffers |
+| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,027 placed, 6,386 of them hold buffers |
 | SLVT share | at most 25% | 18.1% (23.5% at synthesis) |
 | cells banned by the kit update | none, from synthesis on | 0 in the synthesized and the final netlist |
 | die, macros, pins, pin order | the product's | the same: sign-off's comparison with the product's database (ports, pins, pin order, outline) passes; macros placed by the same rule, checked by the floorplan check |
 | static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.63%, at slice 6's SRAM |
 | power | (reported) | 84.8 mW at TT on the workload, 61.9 mW in the SRAMs, 8.7 mW in the clock network |
-| port registers near the mean clock arrival | 5% of the period (50 ps) | 47.9 ps at SS |
-| clock pin slew | 60 ps at TT | 45.9 ps |
-| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.283 ns at SS) |
+| utilization | (reported) | 55.3% |
+| port registers near the mean clock arrival | 5% of the period (50 ps) in func, 500 ps in shift | 48.5 ps at SS in func; 120.7 ps in shift (the reset synchronizer's first stage) |
+| clock pin slew | 60 ps at TT | 49.2 ps (the first stage, on its upper tree net) |
+| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.284 ns at SS) |
 | routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass |
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
-specification, section Speed grade at 1 GHz: the reset synchronizer's second stage on an early clock, the notice
+specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
 entry gates on the register leaves, the SRAM clocks one tree level up, plain-buffer hold repair that keeps a setup
 margin, stronger scan flops, and the product ECO's reset-pin step. Seven tree trials (runs/017) chose them.
 
@@ -113,12 +120,14 @@ database, the GDS, the kit update and its ECO with its own sign-off configuratio
 published pin order (doc/pin_order.rst), and release 1.0.
 
 Work on the 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
-(runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its build and sign-off run (runs/019),
-and a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), which found that the
-stage's swap stopped its repair (EST-0104) and now passes. Open for the grade: the core_rst_n bound (-22.4 ps, fix
-named in runs/019), a run from a clean checkout, and release 1.1 with the record and release runs of all three
-configurations. The product's placement, tree and global route were built again with the grade's flow changes in
-place and gave the same reports as release 1.0 (runs/019); its routed stages and its ECO were not built again.
+(runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
+(runs/019), a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), which found
+that the stage's swap stopped its repair (EST-0104) and now passes, and the build of all three configurations from a
+clean checkout with the reset synchronizer's first stage on an early clock, which closed run 019's core_rst_n miss
+(runs/020). Open for the grade: one scan path's hold at FF (-0.87 ps, listed in signoff/pending; the fix, a larger
+hold margin in the grade's routed repair, is named in runs/020 and has not been run), then a passing recorded run,
+its release run and release 1.1. Every grade setting lives in one file that each stage's stamp reads, so any change
+to it, even one for the routed repair alone, builds the grade again from the floorplan (about two hours).
 
 Open, and not blocking the release: three mutants still survive the bench (runs/bench_mutants.rst). Hold margins are
 thin at FF: +0.2 ps on the core_rst_n pin in shift mode in the frozen design, which the ECO raises by moving the pin's
@@ -157,13 +166,14 @@ floorplan check and the check of the pin order table script. `make place` builds
 `make synth` the netlist, `make gds` the routed database and its GDS, `make eco` the kit-update ECO on that
 database, `make views` the hand-off views from the ECO, and `make signoff` all of them, our own checks and the
 sign-off command on both configurations. `make -j2 -k signoff` runs the frozen design's sign-off while the ECO is
-built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. A release run is a separate
+built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. On this machine (47 GB) three sign-off runs with our own checks beside them ran out of memory (runs/020). A release run is a separate
 `signoff run signoff/NAME.toml --release` on the same build, since the command compares a release with the record
 and does not take both flags at once.
 
 The 1 GHz grade builds with the same targets under `GRADE=1ghz` (for example `make GRADE=1ghz gds`), in
 build/clos_sch_1ghz, on the updated kit, and `make GRADE=1ghz views` writes its hand-off views. `make signoff`
-builds and signs off the grade after the product and its ECO (`make signoff-1ghz` alone). `make eco-test` runs the
+builds the grade beside the product and signs it off once the product's routed database, which its sign-off compares
+with, is built (`make signoff-1ghz` alone). `make eco-test` runs the
 ECO stage on a copy of the frozen database with banned cells planted in it (runs/018).
 
 After detailed route, `make repair` repairs slew, setup and hold on the extracted parasitics and routes only the nets
