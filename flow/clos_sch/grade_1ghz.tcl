@@ -39,6 +39,11 @@ set sram_clock_levels 1
 set setup_margin 15
 set routed_setup_margin 5
 
+# The routed repair aims 6 ps above zero for hold, against the product's 2 ps. In run 020 one FF
+# hold path (u_cfg/g_slice[7].om_q[15] to the scan input of g_slice[7].u_intake/s1_valid) lost
+# 2.9 ps between the repair's estimate and the rerouted, extracted database and ended at -0.87 ps.
+set routed_hold_margin 6
+
 # Hold cells are plain buffers here, and none may take setup below the margin. The HB4xp67 delay
 # cells that the product uses cost about 3.2 times their FF delay at SS, against 2.4 for a BUFx2,
 # and at global route three of them (332 ps at SS) stood on one notice path that had 73 ps of hold to

@@ -32,7 +32,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
 repair_timing -setup -repair_tns 100 -setup_margin $routed_setup_margin
-repair_hold 2 $routed_setup_margin
+repair_hold $routed_hold_margin $routed_setup_margin
 if {$reset_pin_step} {
     raw_reset_pins_to_rvt 2
 }

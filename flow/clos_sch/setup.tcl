@@ -95,6 +95,7 @@ set sram_clock_levels 0
 set reset_pin_step 0
 set setup_margin 0
 set routed_setup_margin 0
+set routed_hold_margin 2
 set hold_cells {HB*xp67_ASAP7_75t_R}
 
 # Floorplan check

@@ -35,7 +35,8 @@ checkout with the flow of e4da58c (runs/020), its core clock closes at 1.000 ns 
 core_rst_n pin's 555 ps bound, now has +135 ps: the reset synchronizer's first stage takes the early clock of its
 second stage, so the pin needs no hold buffer. One path misses: a scan path's hold at FF, by 0.87 ps, which the routed
 repair fixed with a 2 ps margin on estimates and which came out short once the repaired nets were routed again and
-extracted. signoff/pending lists it. The fix, a larger hold margin in the grade's routed repair, has not been run.
+extracted. signoff/pending lists it. The fix, a 6 ps hold margin in the grade's routed repair instead of the product's 2 ps
+(flow/clos_sch/grade_1ghz.tcl), is in the flow and its build has not yet been signed off.
 Release 1.1 has not been made.
 
 Figures of the grade's sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record -j 8`, runs/020) on the database
@@ -125,7 +126,7 @@ Work on the 1 GHz grade: its configuration, constraints and flow, the budget of 
 that the stage's swap stopped its repair (EST-0104) and now passes, and the build of all three configurations from a
 clean checkout with the reset synchronizer's first stage on an early clock, which closed run 019's core_rst_n miss
 (runs/020). Open for the grade: one scan path's hold at FF (-0.87 ps, listed in signoff/pending; the fix, a larger
-hold margin in the grade's routed repair, is named in runs/020 and has not been run), then a passing recorded run,
+hold margin in the grade's routed repair, is in the flow and not yet signed off), then a passing recorded run,
 its release run and release 1.1. Every grade setting lives in one file that each stage's stamp reads, so any change
 to it, even one for the routed repair alone, builds the grade again from the floorplan (about two hours).
 
