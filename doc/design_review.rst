@@ -160,8 +160,9 @@ entries name a flow stage or the reference model.
        the routed repair of the grade takes the reset-pin step. The step was not enough: at 1 GHz the hold repair put
        five buffers on core_rst_n and the bound was missed by 22.5 ps (runs/019). The synchronizer's first stage now
        takes the early clock of its second stage, four tree levels up; the pin needs no hold buffer and its bound
-       has +135 ps on the routed database (runs/020).
-     - the grade's sign-off runs: shift hold at FF and func setup at SS on both reset pins (runs/019, runs/020)
+       has +135 ps on the routed database (runs/020), and the grade signed off with it (runs/021).
+     - the grade's sign-off runs: shift hold at FF and func setup at SS on both reset pins (runs/019, runs/020,
+       runs/021)
    * - S4
      - The limits analysed each SRAM at 2 mW, a 900 MHz figure, although it does a read-modify-write every cycle. At
        1 GHz the drop comes to about 2.87% of the 3% limit.

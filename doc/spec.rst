@@ -618,7 +618,7 @@ estimates and extraction rules carry the 10% on M2 to M5, and it needs no ECO. T
 kept every banned cell out, so the grade's synthesized netlist is the product's, byte for byte, and the grade differs
 from the product from placement on.
 
-We budgeted the grade by path class on the product's databases timed at 1.000 ns with the scaled RC (runs/015). At
+The grade was budgeted by path class on the product's databases timed at 1.000 ns with the scaled RC (runs/015). At
 placement every class had at least 60 ps to spare. The clock tree took it away in two ways. A clock gate is clocked
 about 140 ps ahead of the registers, by the delay of the gate and of the buffers that the tree builder puts under it,
 and the path into its enable loses that time. The hold repair puts delay cells sized for FF on paths into the SRAMs and
@@ -643,6 +643,8 @@ slow flops                          Scan flops may take a stronger LVT size (SDF
 all classes                         The repairs at the tree and global route aim 15 ps above zero and the routed
                                     repair 5 ps, since the product lost 17 ps between the tree and the routed
                                     database.
+hold at the routed repair           The routed repair aims 6 ps above zero for hold, against the product's 2 ps,
+                                    since its estimates lost up to 2.9 ps once the changed nets were routed again.
 raw reset pins                      The core reset synchronizer's first stage takes the same early clock as its
                                     second stage, so the core_rst_n pin's shift-mode hold at FF needs no delay, and
                                     the routed repair moves the cells between each reset pin and its first
@@ -659,7 +661,7 @@ entry gates, whose enables come straight from the pins, are moved.
 Built this way, the grade's core clock closes at 1.000 ns with about 50 ps to spare at SS on the routed database
 (runs/019). The hold repair uses plain BUFx2 cells and keeps a setup margin, because the kit's HB4xp67 delay cells
 cost about 3.2 times their FF delay at SS and had stacked up on notice paths at global route. That costs about 4,000
-more hold cells than the product (6,499 against 2,447).
+more hold cells than the product (6,499 in run 019 and 6,581 in run 021, against 2,447).
 
 In run 019 one path missed. The raw core_rst_n pin is bounded at 555 ps from the mean clock arrival to its first
 synchronizer stage, and in shift mode the same pin is a tester input whose hold at FF needed about 60 ps of delay with
@@ -670,9 +672,11 @@ routed database (runs/020). One level up was tried first and still took four buf
 first stage is no port register (the pin is asynchronous), so the 50 ps bound on port registers' clock arrival does
 not hold it; in shift mode it is one, under that mode's bound of 500 ps.
 
-Built from a clean checkout with that change (runs/020), the grade's sign-off has one miss left: a scan path's hold at
-FF, -0.87 ps, which the routed repair fixed with its 2 ps margin on estimates and which came out short once the
-repaired nets were routed again and extracted. A larger hold margin in the grade's routed repair is the next change.
+Built from a clean checkout with that change (runs/020), the grade's sign-off had one miss left: a scan path's hold at
+FF, -0.87 ps, which the routed repair had fixed to the product's 2 ps margin on estimates and which came out 2.9 ps
+short once the repaired nets were routed again and extracted. The grade's routed repair now aims 6 ps above zero for
+hold. It added 195 hold buffers over run 020 (6,581 in all), the rerouted and extracted database kept +4.3 ps at
+FF, and the grade signed off from a clean checkout (runs/021).
 
 The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
 in runs 007 and 008 did not route.
