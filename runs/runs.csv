@@ -32,3 +32,5 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 020a,e4a5d09,global route (grade: first stage one level up; clean checkout),0.0031,0,0.0048,0,,11430,tree step on run 019's placement by hand: core_rst_n hold at FF -52.1 (leaf) / -35.2 (one level up) / +29.5 (four levels up) ps with the bound +143 to +149 ps; in the clean clone one level up took four hold buffers on the pin and left its bound at +3.1 ps after the global-route repair; stopped in detailed route
 020,e39b7be,routed (grade: first stage four levels up; clean checkout),0.0362,0,-0.0009,0,0,11430,make GRADE=1ghz gds views in the clean clone; tree +27.7/+2.8; global route after repair +16.2/+3.6 overflow 0; core_rst_n bound +114.4 at global route and +135.5 extracted with no hold buffer on the pin; route 0 violations; routed repair 12 cells 22 nets; extracted setup +36.2 ps; hold -0.9 ps on one scan path (g_slice[7].u_intake/s1_valid SI); 84027 cells; 18.1% SLVT; 0 banned; 6386 BUFx2 hold cells
 020p,e39b7be,sign-off (clean checkout: frozen design and ECO),0.0300,0,0.0002,0,0,11251,fresh clone of e4a5d09 moved to e39b7be (grade settings only); every product stage and the ECO equal release 1.0's reports; clos_sch --record and --release SIGNOFF PASS (29 and 30 passed); clos_sch_eco --record and --release SIGNOFF PASS (30 and 31 passed; the first release run was killed by the OOM killer and rerun); figures equal release 1.0's but port skew 49.2/49.7 ps (runs/014: 45.2/45.6)
+021,fd54e18,routed (grade: 6 ps routed hold margin; clean checkout),0.0362,0,0.0043,0,0,11445,make -j3 -k signoff in a clean clone on a new machine; tree +27.7/+2.8 and global route +16.2/+3.6 as run 020; routed repair 235 hold endpoints to +6.0 ps on estimates; 229 cells; 456 nets rerouted with 0 violations; extracted setup +36.2 ps and hold +4.3 ps at FF; core_rst_n bound +135.5 ps; 84244 cells; 6581 BUFx2 hold cells; 18.1% SLVT; 0 banned
+021p,59d2da7,sign-off (release 1.1: frozen design, ECO and grade from one clean checkout),0.0362,0,0.0043,0,0,11445,clos_sch / clos_sch_eco / clos_sch_1ghz --record SIGNOFF PASS (29 / 30 / 30 passed) and --release SIGNOFF PASS (30 / 31 / 31 passed); product figures equal release 1.0's including port skew 45.2/45.6 ps; grade hold +4.3 ps FF; IR 2.87/2.63%; 84.8 mW

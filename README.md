@@ -6,20 +6,21 @@ cell time of 16 cycles the block matches the 64 input ports to the 64 central li
 request-grant-accept iterations, then emits the crossbar configuration and one grant per matched
 port. Occupancy counters live in eight 64x64 two-port SRAMs, one per input module. The block also
 carries the 512-bit pass-through between its neighbours in two pipeline stages and a register-ring
-node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz, and a 1 GHz speed grade of the same
-block, from the same RTL and in the same outline and pin order, is being closed.
+node on its own 100 MHz clock. It is one flat ASAP7 block at 900 MHz, with a 1 GHz speed grade of the same
+block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.0 of the block, at commit f4fdd3b. Both the frozen design and its kit-update ECO are **signed
-off**. From a clean checkout, `make signoff` rebuilt every stage and the ECO and ran our own scripts, which passed.
-The sign-off command, run on that build once recorded and once as a release for each configuration, gave SIGNOFF
-PASS for signoff/clos_sch.toml and for signoff/clos_sch_eco.toml, with no open item in `signoff/pending` (runs/014).
-A second clean checkout, with the grade's flow changes of e4da58c in place, rebuilt both stage for stage as release
-1.0 and gave SIGNOFF PASS again in their recorded and release runs (runs/020). Release 1.1, which adds the 1 GHz
-grade, has not been made: the grade is not signed off.
-The chip uses the ECO database, and `make views` builds its hand-off views (doc/integration.rst). The first picture
-shows the routed block with its supplies hidden.
+This is release 1.1 of the block, at commit 59d2da7. It holds three configurations, and all three are **signed
+off**: the 900 MHz frozen design (signoff/clos_sch.toml), its kit-update ECO (signoff/clos_sch_eco.toml) and the
+1 GHz speed grade (signoff/clos_sch_1ghz.toml). From a clean checkout of that commit, `make -j3 -k signoff
+SIGNOFF_FLAGS="--record -j 8"` rebuilt every stage of the product, its ECO and the grade and ran our own scripts,
+which passed, and the sign-off command gave SIGNOFF PASS for all three. `signoff run signoff/NAME.toml --release` on
+the same build gave SIGNOFF PASS for each, with no open item in `signoff/pending` (runs/021). The product's figures
+equal those of release 1.0 (commit f4fdd3b, runs/014).
+At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
+own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
+product with its supplies hidden.
 
 <img src="runs/units.png" alt="routed cells by unit" width="460">
 
@@ -29,34 +30,32 @@ edge, the two pass-through columns at the west and east edges and the ring node'
 
 ## 1 GHz speed grade
 
-The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is **not signed off**. It is built on the updated kit
-from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order. Built from a clean
-checkout with the flow of e4da58c (runs/020), its core clock closes at 1.000 ns with +36.2 ps at SS, and run 019's miss, the raw
-core_rst_n pin's 555 ps bound, now has +135 ps: the reset synchronizer's first stage takes the early clock of its
-second stage, so the pin needs no hold buffer. One path misses: a scan path's hold at FF, by 0.87 ps, which the routed
-repair fixed with a 2 ps margin on estimates and which came out short once the repaired nets were routed again and
-extracted. signoff/pending lists it. The fix, a 6 ps hold margin in the grade's routed repair instead of the product's 2 ps
-(flow/clos_sch/grade_1ghz.tcl), is in the flow and its build has not yet been signed off.
-Release 1.1 has not been made.
+The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is **signed off** in release 1.1. It is built on the
+updated kit from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order, and needs
+no ECO. Its core clock closes at 1.000 ns with +36.2 ps at SS. The raw core_rst_n pin's 555 ps bound has +135.5 ps,
+since the reset synchronizer's first stage takes the early clock of its second stage and the pin needs no hold buffer
+(runs/020), and the grade's routed repair aims 6 ps above zero for hold, which left +4.3 ps at FF once the repaired
+nets were routed again and extracted (runs/021).
 
-Figures of the grade's sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record -j 8`, runs/020) on the database
-that `make GRADE=1ghz gds views` built in that clone: SIGNOFF FAIL, 29 checks passed and slack failed on the one hold
-path (the run still listed run 019's pending row, which its slack check reported as stale; the row is gone).
+<img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
+
+Figures of the grade's recorded sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record -j 8`, runs/021) on
+the database that the clean checkout built: SIGNOFF PASS, 30 checks passed. Its release run also passed (runs/021).
 
 | target | limit | 1 GHz grade |
 |---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0; core_rst_n bound +0.135 ns in the flow's extracted timing |
-| hold | every corner, 8 ps uncertainty | **-0.00087 ns at FF** (func and shift), one endpoint of 22,548: u_cfg/g_slice[7].om_q[15] to the scan input of g_slice[7].u_intake/s1_valid; +0.0079 ns at TT, +0.0138 ns at SS |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0 in every mode and corner; core_rst_n bound +0.135 ns in the flow's extracted timing |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0043 ns at FF, +0.0102 ns at TT, +0.0138 ns at SS; TNS 0 |
 | port budgets | 500 ps north, 400 ps south, 550 ps pass-through, 4 ns ring | met (sdc, constrained and exceptions pass) |
 | bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0; coverage 99.6% of lines, 98.3% of branches; mutants 28 of 30 and 19 of 20, the same three survivors as the product |
-| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,027 placed, 6,386 of them hold buffers |
+| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,244 placed, 6,581 of them hold buffers |
 | SLVT share | at most 25% | 18.1% (23.5% at synthesis) |
 | cells banned by the kit update | none, from synthesis on | 0 in the synthesized and the final netlist |
 | die, macros, pins, pin order | the product's | the same: sign-off's comparison with the product's database (ports, pins, pin order, outline) passes; macros placed by the same rule, checked by the floorplan check |
 | static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.63%, at slice 6's SRAM |
 | power | (reported) | 84.8 mW at TT on the workload, 61.9 mW in the SRAMs, 8.7 mW in the clock network |
-| utilization | (reported) | 55.3% |
-| port registers near the mean clock arrival | 5% of the period (50 ps) in func, 500 ps in shift | 48.5 ps at SS in func; 120.7 ps in shift (the reset synchronizer's first stage) |
+| utilization | (reported) | 55.4% |
+| port registers near the mean clock arrival | 5% of the period (50 ps) in func, 500 ps in shift | 48.6 ps at SS in func; 120.7 ps in shift (the reset synchronizer's first stage) |
 | clock pin slew | 60 ps at TT | 49.2 ps (the first stage, on its upper tree net) |
 | slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.284 ns at SS) |
 | routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open |
@@ -65,11 +64,13 @@ path (the run still listed run 019's pending row, which its slack check reported
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
 entry gates on the register leaves, the SRAM clocks one tree level up, plain-buffer hold repair that keeps a setup
-margin, stronger scan flops, and the product ECO's reset-pin step. Seven tree trials (runs/017) chose them.
+margin, stronger scan flops, the product ECO's reset-pin step, and a 6 ps hold margin in the routed repair. Seven
+tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Figures come from the sign-off runs of runs/014 on the databases that `make signoff` rebuilt from a clean checkout:
+Figures come from the sign-off runs of release 1.1 (runs/021), on the databases that `make signoff` rebuilt from a
+clean checkout, and equal those of release 1.0 (runs/014):
 the frozen design before the kit update, and the ECO after it, timed with the update's extraction rules (10% more
 capacitance on M2 to M5). Stage reports give the figures that sign-off does not.
 
@@ -118,21 +119,22 @@ self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branc
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
-published pin order (doc/pin_order.rst), and release 1.0.
+published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade and release 1.1.
 
-Work on the 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
+The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
 (runs/019), a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), which found
-that the stage's swap stopped its repair (EST-0104) and now passes, and the build of all three configurations from a
-clean checkout with the reset synchronizer's first stage on an early clock, which closed run 019's core_rst_n miss
-(runs/020). Open for the grade: one scan path's hold at FF (-0.87 ps, listed in signoff/pending; the fix, a larger
-hold margin in the grade's routed repair, is in the flow and not yet signed off), then a passing recorded run,
-its release run and release 1.1. Every grade setting lives in one file that each stage's stamp reads, so any change
-to it, even one for the routed repair alone, builds the grade again from the floorplan (about two hours).
+that the stage's swap stopped its repair (EST-0104) and now passes, the reset synchronizer's first stage on an early
+clock, which closed run 019's core_rst_n miss (runs/020), and the routed hold margin that closed run 020's last hold
+path, with the recorded and release runs of all three configurations from a clean checkout (runs/021). Every grade
+setting lives in one file that each stage's stamp reads, so any change to it, even one for the routed repair alone,
+builds the grade again from the floorplan (about two hours).
 
 Open, and not blocking the release: three mutants still survive the bench (runs/bench_mutants.rst). Hold margins are
 thin at FF: +0.2 ps on the core_rst_n pin in shift mode in the frozen design, which the ECO raises by moving the pin's
-input buffer to RVT (runs/012), and about +2 ps on the closest functional path in both. The kit update cost the
+input buffer to RVT (runs/012), about +2 ps on the closest functional path in both, and +4.3 ps in the grade. The
+grade's port registers lie 48.6 ps from the mean clock arrival against a limit of 50 ps, and its IR drop is 2.87% of
+3%, so the grade has little room left for a change of its tree or its grid. The kit update cost the
 frozen design no failing endpoint, so its ECO is small and does not show how the stage copes with a large repair.
 The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231); they then route
 again in a new session, which on run 009's database cost a second round of 34 minutes.
@@ -150,7 +152,7 @@ Flat timing across levels does not apply: the block is one flat level.
 | constraints/ | SDC for the func and shift modes |
 | flow/ | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, fill, ECO and hand-off view scripts (OpenROAD and Yosys Tcl) |
 | scripts/ | our own checks (kit-update cells, scan flush, four-state reset check, floorplan check), the kit-update derivation, the pin order table and the unit picture |
-| signoff/ | the sign-off configurations of the frozen design and of the ECO, and the open items |
+| signoff/ | the sign-off configurations of the frozen design, the ECO and the 1 GHz grade, their limits, and the open items |
 | doc/ | specification, interface, design review, integration notes, published pin order |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -167,7 +169,9 @@ floorplan check and the check of the pin order table script. `make place` builds
 `make synth` the netlist, `make gds` the routed database and its GDS, `make eco` the kit-update ECO on that
 database, `make views` the hand-off views from the ECO, and `make signoff` all of them, our own checks and the
 sign-off command on both configurations. `make -j2 -k signoff` runs the frozen design's sign-off while the ECO is
-built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. On this machine (47 GB) three sign-off runs with our own checks beside them ran out of memory (runs/020). A release run is a separate
+built. `make signoff SIGNOFF_FLAGS=--record` also renews runs/signoff.csv. On this machine (47 GB) three sign-off
+runs with our own checks beside them ran out of memory (runs/020), so release runs were run two at a time
+(runs/021). A release run is a separate
 `signoff run signoff/NAME.toml --release` on the same build, since the command compares a release with the record
 and does not take both flags at once.
 
@@ -186,7 +190,8 @@ the kit's and the scaled rules and the ECO database with the scaled rules, at ev
 The detailed route, the routed repair and the ECO run their router on 12 threads and every other stage on 8
 (`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end took
 1 h 22 min on 15 cores in run 014 (2 h 9 min on the slower machine of run 013), the ECO and the views about 50
-minutes beside the frozen design's sign-off, and each sign-off run 50 to 60 minutes.
+minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minutes. With the grade built beside the
+product, all three configurations took 2 h 55 min from a clean checkout to the last recorded sign-off run (runs/021).
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3, GNU make, the
 ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), and `signoff`, the sign-off command, which
