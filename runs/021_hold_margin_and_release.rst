@@ -105,7 +105,8 @@ Each release run passed its record check: 19 of 19 figures within the record for
 a time, since three sign-off runs at once ran out of memory in run 020; each run's own process held about 10 GB.
 
 A CI dry run (a clean clone of fd54e18, an empty HOME, ``.ci/run`` under ``env -i``) passed in 48 minutes, beside
-the build. The commits after fd54e18 change only signoff/pending, the records and the documents.
+the build, and a second one, of 33e6c8b, passed in 40 minutes beside the ECO's release run. The commits after
+33e6c8b change only the README and the records.
 
 The grade's recorded run (build/signoff/clos_sch_1ghz/report.json)::
 
