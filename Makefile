@@ -194,7 +194,7 @@ early-check: $(BUILD)/3_place.odb
 SIGNOFF_FLAGS ?=
 
 signoff-frozen: gds kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final floorplan-check \
-		floorplan-check-bad $(BUILD)/views/pin_order.rst
+		floorplan-check-bad spare-distance spare-distance-final $(BUILD)/views/pin_order.rst
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 
 # The 1 GHz grade, in its own build folder. Its build runs beside the product's; its sign-off
@@ -206,15 +206,16 @@ grade-build:
 	$(MAKE) GRADE=1ghz gds views
 
 signoff-grade: gds kit-report kit-report-final xcheck scan-flush scan-flush-final floorplan-check floorplan-check-bad \
-		views
+		spare-distance spare-distance-final views
 	signoff run signoff/$(DESIGN)_$(GRADE).toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-frozen signoff-eco signoff-1ghz
 
 # What CI runs on every landing
 ci: function-check function-check-1ghz synth kit-report sdc-check xcheck place floorplan-check floorplan-check-bad scan-flush early-check \
-	pin-order-check
+	spare-distance pin-order-check
 
 -include flow/pnr.mk
 -include flow/eco.mk
 -include flow/views.mk
+-include flow/metal_eco.mk

@@ -1,6 +1,6 @@
 # clos_sch kit-update ECO on the frozen routed database
 
-.PHONY: eco eco-kit-report eco-timing eco-scan-flush signoff-eco eco-test
+.PHONY: eco eco-kit-report eco-timing eco-scan-flush eco-spare-distance signoff-eco eco-test
 
 ECO_DIR := $(BUILD)/eco
 ECO_RULES := $(KIT_UPDATE_DIR)/rcx_patterns.rules
@@ -66,6 +66,12 @@ $(SCAN_DIR)/eco/scan_flush.rpt: $(ECO_DIR)/7_eco.odb scripts/scan_flush.py scrip
 
 eco-scan-flush: $(SCAN_DIR)/eco/scan_flush.rpt
 
+# Spare modules of the ECO database: the kit update swaps none of them
+$(ECO_DIR)/spare_distance.rpt: $(ECO_DIR)/7_eco.odb scripts/spare_distance.tcl
+	$(call spare_distance,$<,$@)
+
+eco-spare-distance: $(ECO_DIR)/spare_distance.rpt
+
 eco: $(ECO_DIR)/7_eco.spef $(ECO_DIR)/7_eco.gds eco-kit-report
 
 # Timing per corner and mode: the frozen database with the kit's and with the scaled extraction, and
@@ -97,7 +103,7 @@ eco-timing: $(ECO_DIR)/eco_timing.rpt
 # The ECO's sign-off
 SIGNOFF_ECO := signoff run signoff/$(DESIGN)_eco.toml
 
-signoff-eco: eco eco-timing eco-scan-flush views
+signoff-eco: eco eco-timing eco-scan-flush eco-spare-distance views
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS)
 
 # Test of the ECO stage on a copy of the frozen database with banned cells planted in it

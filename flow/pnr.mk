@@ -1,6 +1,6 @@
 # clos_sch floorplan and placement
 
-.PHONY: floorplan place floorplan-check congestion cts grt route repair finish gds
+.PHONY: floorplan place floorplan-check congestion cts grt route repair finish gds spare-distance spare-distance-final
 
 PNR_SETUP := flow/clos_sch/setup.tcl flow/lib/kit.tcl $(GRADE_FILES)
 FLOORPLAN_FILES := flow/clos_sch/floorplan.tcl flow/clos_sch/scan_swap.tcl flow/clos_sch/pdn.tcl flow/clos_sch/pins.tcl \
@@ -28,7 +28,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 # Placement
 $(BUILD)/3_place.sha256: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/place.tcl \
-		flow/clos_sch/scan_stitch.tcl $(PNR_SETUP),)
+		flow/clos_sch/scan_stitch.tcl flow/clos_sch/spares.tcl $(PNR_SETUP),)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.sha256
 	$(call openroad_stage,3_place,flow/clos_sch/place.tcl)
@@ -39,6 +39,35 @@ place: $(BUILD)/3_place.odb
 floorplan-check: $(BUILD)/3_place.odb
 	@$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/floorplan_check.rpt 2>&1; \
 	status=$$?; grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(BUILD)/floorplan_check.rpt; exit $$status
+
+# Distance from every register to the nearest spare module, on a placed or final database, and
+# its failure on a copy of the placed database without the modules of slices 3 and 4
+define spare_distance
+	PLACED_DB=$(1) SPARE_DISTANCES=$(2:.rpt=.tsv) $(OPENROAD_RUN) scripts/spare_distance.tcl > $(2).new 2>&1 \
+		|| { grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(2).new; rm -f $(2).new; exit 1; }
+	@grep -v '^\(OpenROAD\|Features\|This program\|Components\)' $(2).new > $(2)
+	@rm -f $(2).new
+	@cat $(2)
+endef
+
+$(BUILD)/spare_distance.rpt: $(BUILD)/3_place.odb scripts/spare_distance.tcl
+	$(call spare_distance,$<,$@)
+
+$(BUILD)/spare_distance_final.rpt: $(BUILD)/6_final.odb scripts/spare_distance.tcl
+	$(call spare_distance,$<,$@)
+
+$(BUILD)/bad/spare_distance.rpt: $(BUILD)/3_place.odb scripts/spare_distance.tcl tests/cases/drop_spare_modules.tcl
+	@mkdir -p $(@D)
+	PLACED_DB=$< BAD_DB=$(BUILD)/bad/no_middle_spares.odb $(OPENROAD_RUN) tests/cases/drop_spare_modules.tcl \
+		> $(BUILD)/bad/no_middle_spares.log
+	@if PLACED_DB=$(BUILD)/bad/no_middle_spares.odb SPARE_DISTANCES=$(BUILD)/bad/spare_distance.tsv \
+		$(OPENROAD_RUN) scripts/spare_distance.tcl > $@.new 2>&1; then \
+		echo "spare distance check passed a database without the modules of slices 3 and 4"; exit 1; fi
+	@grep '^FAIL' $@.new
+	@mv -f $@.new $@
+
+spare-distance: $(BUILD)/spare_distance.rpt $(BUILD)/bad/spare_distance.rpt
+spare-distance-final: $(BUILD)/spare_distance_final.rpt
 
 # Global route of the placed design, for the congestion map and overflow
 $(BUILD)/3_congestion.rpt: $(BUILD)/3_place.odb flow/clos_sch/congestion.tcl

@@ -391,11 +391,15 @@ verdict "supply pins on VDD and VSS" $problems
 set problems {}
 set chain_report [setting SCAN_CHAINS $build_dir/scan_chains.rpt]
 set flops 0
+set unused_spares 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[unused_spare_flop $inst]} {
+        incr unused_spares
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         incr flops
     }
 }
+puts "unused spare flops, on no chain: $unused_spares"
 set core_chains 0
 set ring_chains 0
 set chained 0

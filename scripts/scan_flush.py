@@ -57,9 +57,23 @@ def read_chains(path):
 
 
 def count_scan_flops(netlist):
-    pattern = re.compile(r"^\s*SDFH\w+\s", re.M)
+    """Scan flops of the netlist, and apart from them the unused spare flops.
+
+    An unused spare flop is named spare_ and clocked from a tie cell, and no chain holds it.
+    """
+    instance = re.compile(r"^\s*(\w+)\s+(\\?\S+)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(([^()]*)\)")
+    flops = []
+    tie_nets = set()
     with open(netlist) as source:
-        return len(pattern.findall(source.read()))
+        for master, name, pins in instance.findall(source.read()):
+            if master.startswith("SDFH"):
+                flops.append((name.lstrip("\\"), dict(pin.findall(pins))))
+            elif master.startswith(("TIELO", "TIEHI")):
+                tie_nets.update(net.strip() for port, net in pin.findall(pins) if port in ("L", "H"))
+    unused = sum(1 for name, pins in flops
+                 if name.startswith("spare_") and pins.get("CLK", "").strip() in tie_nets)
+    return len(flops) - unused, unused
 
 
 def write_netlist(database, netlist):
@@ -90,9 +104,10 @@ def main():
 
     # Chains against the netlist
     chains = read_chains(args.chains)
-    flops = count_scan_flops(netlist)
+    flops, unused_spares = count_scan_flops(netlist)
     stitched = sum(length for _, length in chains.values())
     print(f"scan flush: {flops} scan flops in the netlist, {stitched} on the chains")
+    print(f"scan flush: {unused_spares} unused spare flops, clocked from a tie cell, left out")
     if flops != stitched:
         print("SCAN FLUSH FAIL: some scan flops are on no chain")
         return 1

@@ -213,9 +213,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+source $flow_dir/spares.tcl
+
 # Legalization
-# Buffers from repair belong to no group, so each joins the fence that it was put in, or the
-# legalizer would push it out of the fence, away from the cells it drives.
+# Buffers from repair and the spare cells belong to no group, so each joins the fence that it was
+# put in, or the legalizer would push it out of the fence, away from the cells it drives.
 foreach inst [$block getInsts] {
     if {[$inst isFixed] || [$inst getGroup] ne "NULL"} continue
     set box [$inst getBBox]
@@ -248,6 +250,7 @@ set macro_area [expr {$slice_count * $sram_width * $sram_height}]
 puts $report [format "WNS %.1f ps, TNS %.1f ps at SS" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $report [format "cell area %.1f um2, utilization %.2f %% with the macros" $cell_area \
     [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "spare cells: %d modules, %d cells, %.1f um2" [dict size $modules] $spare_cells $spare_area]
 puts $report [format "global placement %d s, whole stage %d s" $global_seconds [expr {[clock seconds] - $stage_start}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format end > $build_dir/3_place_paths.rpt

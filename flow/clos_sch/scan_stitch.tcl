@@ -44,9 +44,13 @@ set domains [dict create \
     core_clk [clock_domain $block core_clk $scan_enable] \
     ring_clk [clock_domain $block ring_clk $scan_enable]]
 
+# Unused spare flops, clocked from a tie cell, stay off the chains and are counted apart.
 set scan_flops {}
+set unused_spares 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[unused_spare_flop $inst]} {
+        incr unused_spares
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend scan_flops $inst
     }
 }
@@ -285,6 +289,7 @@ for {set index 0} {$index < $chain} {incr index} {
     buffer_scan_port [$block findBTerm "scan_out\[$index\]"]
 }
 puts "scan stitch: [llength $scan_flops] flops in $chain chains, [dict size $pairs] synchronizer pairs kept together"
+puts "scan stitch: $unused_spares unused spare flops left out"
 set report [open $build_dir/scan_chains.rpt]
 puts [read $report]
 close $report

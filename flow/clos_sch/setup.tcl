@@ -149,6 +149,23 @@ proc insts_under {pattern} {
     return $found
 }
 
+# An unused spare flop is named spare_ and clocked from a tie cell. It is on no chain and no tree.
+proc unused_spare_flop {inst} {
+    if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Area of a cell after scan insertion: a plain flop counts at the size of its scan twin
 proc scan_area {master} {
     set name [$master getName]

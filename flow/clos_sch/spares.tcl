@@ -1,0 +1,222 @@
+# clos_sch spare-cell modules, placed at the registers after global placement and the scan stitch
+
+# Module contents
+# Kind, master, count and the tie net of the inputs. Every master is LVT and survives the kit update.
+set spare_contents {
+    inv   INVx2_ASAP7_75t_L   4 lo
+    buf   BUFx2_ASAP7_75t_L   1 lo
+    buf   BUFx4_ASAP7_75t_L   1 lo
+    nand2 NAND2x1_ASAP7_75t_L 4 hi
+    nor2  NOR2x1_ASAP7_75t_L  4 lo
+    aoi21 AOI21x1_ASAP7_75t_L 2 hi
+    oai21 OAI21x1_ASAP7_75t_L 2 lo
+    aoi22 AOI22x1_ASAP7_75t_L 1 hi
+    oai22 OAI22x1_ASAP7_75t_L 1 lo
+    xor2  XOR2x1_ASAP7_75t_L  1 lo
+    xnor2 XNOR2x1_ASAP7_75t_L 1 lo
+    sdfh  SDFHx1_ASAP7_75t_L  2 lo
+}
+set spare_bands 4
+set spare_rounds 20
+
+# Registers
+set spare_block [ord::get_db_block]
+set spare_dbu [$spare_block getDbUnitsPerMicron]
+set register_points {}
+foreach inst [$spare_block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend register_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]]
+}
+
+proc fence_box {name} {
+    set region [[ord::get_db_block] findRegion $name]
+    if {$region eq "NULL"} {
+        error "no fence $name"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+proc inside {box point} {
+    lassign $box lx ly ux uy
+    lassign $point x y
+    return [expr {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy}]
+}
+
+# Centre of a set of points in Manhattan distance: the middle of their spread along both diagonals,
+# which is the point with the smallest largest distance to them
+proc manhattan_centre {points} {
+    set u_low Inf
+    set u_high -Inf
+    set v_low Inf
+    set v_high -Inf
+    foreach point $points {
+        lassign $point x y
+        set u [expr {$x + $y}]
+        set v [expr {$x - $y}]
+        set u_low [expr {min($u_low, $u)}]
+        set u_high [expr {max($u_high, $u)}]
+        set v_low [expr {min($v_low, $v)}]
+        set v_high [expr {max($v_high, $v)}]
+    }
+    set u [expr {($u_low + $u_high) / 2.0}]
+    set v [expr {($v_low + $v_high) / 2.0}]
+    return [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
+}
+
+# Pass-through and ring modules
+# Two stand in each pass-through column at a quarter and three quarters of its height. The ring
+# node's module starts at the middle of its registers and stays inside its fence.
+set modules {}
+set fixed {}
+foreach fence {pass_west pass_east} prefix {pw pe} {
+    lassign [fence_box $fence] lx ly ux uy
+    foreach fraction {0.25 0.75} suffix {l h} {
+        dict set modules $prefix$suffix [list [expr {($lx + $ux) / 2}] [expr {$ly + $fraction * ($uy - $ly)}]]
+        lappend fixed $prefix$suffix
+    }
+}
+set ring_box [fence_box ring_node]
+set pass_boxes [list [fence_box pass_west] [fence_box pass_east]]
+set ring_points {}
+set slice_points [dict create]
+foreach point $register_points {
+    if {[inside $ring_box $point]} {
+        lappend ring_points $point
+        continue
+    }
+    if {[inside [lindex $pass_boxes 0] $point] || [inside [lindex $pass_boxes 1] $point]} continue
+    set slice [expr {min($slice_count - 1, max(0, int(([lindex $point 0] - $core_lx) / $slice_width)))}]
+    dict lappend slice_points $slice $point
+}
+set ring_x 0.0
+set ring_y 0.0
+foreach point $ring_points {
+    set ring_x [expr {$ring_x + [lindex $point 0]}]
+    set ring_y [expr {$ring_y + [lindex $point 1]}]
+}
+dict set modules ring [list [expr {$ring_x / [llength $ring_points]}] [expr {$ring_y / [llength $ring_points]}]]
+
+# Slice modules
+# Each slice's registers, south to north, are cut into bands of equal count (the CM band, the two
+# dispatcher rows and the intake pocket), and each band gets one module at its centre. Then every
+# register is given to its nearest module and each slice module moves to the centre of the
+# registers it holds, for a fixed number of rounds, since units drift across slice edges.
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+    set points [lsort -real -index 1 [dict get $slice_points $slice]]
+    set count [llength $points]
+    for {set band 0} {$band < $spare_bands} {incr band} {
+        set first [expr {$band * $count / $spare_bands}]
+        set last [expr {($band + 1) * $count / $spare_bands - 1}]
+        dict set modules s${slice}r$band [manhattan_centre [lrange $points $first $last]]
+    }
+}
+
+proc nearest_module {modules point} {
+    lassign $point x y
+    set best {}
+    set best_distance Inf
+    dict for {name centre} $modules {
+        lassign $centre cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+for {set round 0} {$round < $spare_rounds} {incr round} {
+    set held [dict create]
+    foreach point $register_points {
+        dict lappend held [lindex [nearest_module $modules $point] 0] $point
+    }
+    dict for {name points} $held {
+        if {$name eq "ring"} {
+            lassign [manhattan_centre $points] x y
+            lassign $ring_box lx ly ux uy
+            dict set modules ring [list [expr {min(max($x, $lx + 2.0), $ux - 2.0)}] [expr {min(max($y, $ly + 1.0), $uy - 1.0)}]]
+        } elseif {$name ni $fixed} {
+            dict set modules $name [manhattan_centre $points]
+        }
+    }
+}
+
+# Module cells
+# The cells stand in rows of about 3 um centred on the module's point, and are legalized with the
+# rest of the design. Gates and tie cells are dont_touch, the flops not, since a dont_touch flop
+# stops the tree builder. The flops' clock is on the low tie, so they are no tree sinks.
+set spare_row_width 3.0
+set spare_cells 0
+set spare_area 0.0
+dict for {name centre} $modules {
+    set tie_low [odb::dbInst_create $spare_block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] spare_${name}_tielo_0]
+    set tie_high [odb::dbInst_create $spare_block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L] spare_${name}_tiehi_0]
+    set low_net [odb::dbNet_create $spare_block spare_${name}_lo]
+    set high_net [odb::dbNet_create $spare_block spare_${name}_hi]
+    [$tie_low findITerm L] connect $low_net
+    [$tie_high findITerm H] connect $high_net
+    set cells [list $tie_low $tie_high]
+
+    set numbers [dict create]
+    foreach {kind master_name count tie} $spare_contents {
+        set master [[ord::get_db] findMaster $master_name]
+        for {set copy 0} {$copy < $count} {incr copy} {
+            dict incr numbers $kind
+            set inst [odb::dbInst_create $spare_block $master spare_${name}_${kind}_[expr {[dict get $numbers $kind] - 1}]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect [expr {$tie eq "hi" ? $high_net : $low_net}]
+                }
+            }
+            lappend cells $inst
+        }
+    }
+
+    # Rows of cells
+    lassign $centre cx cy
+    set rows {}
+    set row {}
+    set width 0.0
+    foreach inst $cells {
+        set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        if {$row ne {} && $width + $cell_width > $spare_row_width} {
+            lappend rows $row
+            set row {}
+            set width 0.0
+        }
+        lappend row $inst
+        set width [expr {$width + $cell_width}]
+    }
+    lappend rows $row
+    set y [snap_row [expr {$cy - [llength $rows] * $row_height / 2}]]
+    foreach row $rows {
+        set width 0.0
+        foreach inst $row {
+            set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        }
+        set x [snap_site [expr {$cx - $width / 2}]]
+        foreach inst $row {
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $inst setPlacementStatus PLACED
+            set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+            set x [expr {$x + $cell_width}]
+            set spare_area [expr {$spare_area + $cell_width * $row_height}]
+            incr spare_cells
+        }
+        set y [expr {$y + $row_height}]
+    }
+}
+# Supplies go on before dont_touch, which global_connect respects.
+global_connect
+foreach inst [$spare_block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts [format "spare cells: %d modules, %d cells, %.1f um2" [dict size $modules] $spare_cells $spare_area]
