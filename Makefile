@@ -30,7 +30,7 @@ export GRADE PNR_DIR RC_ESTIMATES RCX_RULES BANNED_CELLS
 endif
 SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen signoff-1ghz signoff-grade grade-build function-check-1ghz ci FORCE
+.PHONY: hold-cells hold-cells-bad all synth sdc-check kit-report kit-report-final kit-update xcheck scan-flush scan-flush-final function-check early-check floorplan-check-bad signoff signoff-frozen signoff-1ghz signoff-grade grade-build function-check-1ghz ci FORCE
 .DELETE_ON_ERROR:
 all: synth sdc-check kit-report
 
@@ -167,10 +167,32 @@ define floorplan_bad_case
 	@grep '^FAIL' $(BUILD)/bad/$(2)_check.rpt
 endef
 
+floorplan-check-bad: export SCAN_ORDER = $(BUILD)/scan_chains.tsv
 floorplan-check-bad: $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/bad
 	$(call floorplan_bad_case,tests/cases/turn_macro.tcl,turned_macro,a turned SRAM)
 	$(call floorplan_bad_case,tests/cases/crowd_pocket.tcl,crowded_pocket,a crowded pocket)
+	$(call floorplan_bad_case,tests/cases/unchain_flop.tcl,unchained_flop,a functional flop off its chain)
+
+# Hold cells of the final database by the path they serve (functional, scan chain, port input), and
+# the report's failure on a copy with every hold cell taken out
+$(BUILD)/hold_cells.rpt: $(BUILD)/6_final.odb scripts/hold_cells.tcl
+	FINAL_DB=$(BUILD)/6_final.odb HOLD_REPORT=$@.new $(OPENROAD) -no_init -no_splash -exit \
+		scripts/hold_cells.tcl > $(BUILD)/hold_cells.log 2>&1 || { tail -n 5 $(BUILD)/hold_cells.log; rm -f $@.new; exit 1; }
+	@mv -f $@.new $@
+	@head -n 6 $@
+
+hold-cells: $(BUILD)/hold_cells.rpt
+
+hold-cells-bad: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/bad
+	FINAL_DB=$(BUILD)/6_final.odb BAD_DB=$(BUILD)/bad/no_hold_cells.odb \
+		$(OPENROAD) -no_init -no_splash -exit tests/cases/strip_hold_cells.tcl > $(BUILD)/bad/no_hold_cells.log
+	@if FINAL_DB=$(BUILD)/bad/no_hold_cells.odb HOLD_REPORT=$(BUILD)/bad/hold_cells.rpt $(OPENROAD) -no_init -no_splash \
+		-exit scripts/hold_cells.tcl > $(BUILD)/bad/hold_cells.log 2>&1; then \
+		echo "hold cell report passed a database without hold cells"; exit 1; fi
+	@grep -m 1 Error $(BUILD)/bad/hold_cells.log
+	@rm -f $(BUILD)/bad/no_hold_cells.odb
 
 # Sign-off command, by group
 SIGNOFF := signoff run signoff/$(DESIGN).toml

@@ -421,6 +421,67 @@ if {$core_chains != 15 || $ring_chains != 1} {
 if {$chained != $flops} {
     lappend problems "$chained flops on chains, $flops scan flops placed"
 }
+
+# Each chain is followed in the database from its scan_in pin, through buffers and inverters, from
+# SI to QN, to its scan_out pin. A flop that no chain reaches fails, spare or not, unless it is an
+# unused spare flop.
+proc scan_loads {net} {
+    set loads {}
+    set ports {}
+    set pending [list $net]
+    while {$pending ne {}} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend ports [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend loads $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return [list $loads $ports]
+}
+
+set traced 0
+for {set chain 0} {$chain < $core_chains + $ring_chains} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    while {1} {
+        lassign [scan_loads $net] loads ports
+        if {[llength $loads] + [llength $ports] != 1} {
+            lappend problems "chain $chain branches or stops after $length flops ([llength $loads] flops, ports $ports)"
+            break
+        }
+        if {$ports ne {}} {
+            if {[lindex $ports 0] ne "scan_out\[$chain\]"} {
+                lappend problems "chain $chain ends on $ports"
+            }
+            break
+        }
+        set net [[[lindex $loads 0] findITerm QN] getNet]
+        incr length
+        if {$length > $flops} {
+            lappend problems "chain $chain loops"
+            break
+        }
+    }
+    incr traced $length
+}
+if {$traced != $flops} {
+    lappend problems "$traced flops traced on the chains, $flops scan flops placed"
+}
 verdict "scan chains: $core_chains on core_clk, $ring_chains on ring_clk, $chained flops" $problems
 
 puts "$passed passed, $failed failed"
