@@ -16,6 +16,7 @@ FILL = "#e4e4e4"
 TAP = "#c8c8c8"
 BUFFER = "#8c8c8c"
 SRAM = "#3a4450"
+SPARE = "#ff00cc"
 
 # One hue per unit kind, in four shades that repeat every fourth slice
 SLICED = {
@@ -48,17 +49,22 @@ LEGEND = [
     ("ring", "ring node (u_ring)"),
     ("timer", "cell timer (u_timer)"),
     ("buffer", "clock, port, repair buffers"),
+    ("spare", "spare-cell module"),
     ("fill", "fill and taps"),
 ]
 NOTE = ("Shades repeat every fourth slice. Labels Ik, Dk and Ck sit on the main group of the intake, dispatcher and "
-        "CM stage of slice k.", "Black outlines are placement fences, grey lines the slice boundaries.")
+        "CM stage of slice k.", "Black outlines are placement fences, grey lines the slice boundaries. Each spare-cell module "
+        "is marked by a diamond of 4 um radius.")
 
 # Labels go on the 20 um square that holds the most of a unit's cell area.
 LABEL_BIN = 4.0
+SPARE_MARK = 4.0
 LABEL_REACH = 2
 
 
 def colour(unit, slice_index):
+    if unit == "spare":
+        return SPARE
     if unit in SLICED:
         return SLICED[unit][int(slice_index) % len(SLICED[unit])]
     if unit in SINGLE:
@@ -213,6 +219,21 @@ def write_svg(outline, fences, cells, srams, out):
     for k in range(slice_count):
         out.write(text(x(core_lx + (k + 0.5) * slice_width), TOP - 5, 12, f"slice {k}", 'text-anchor="middle"'))
 
+    # Spare modules
+    # A diamond is the set of points at one Manhattan distance, the measure of the spares' reach.
+    modules = defaultdict(list)
+    for unit, module, (lx, ly, ux, uy) in cells:
+        if unit == "spare":
+            modules[module].append(((lx + ux) / 2, (ly + uy) / 2))
+    for points in modules.values():
+        centre_x = sum(point[0] for point in points) / len(points)
+        centre_y = sum(point[1] for point in points) / len(points)
+        corners = [(centre_x - SPARE_MARK, centre_y), (centre_x, centre_y + SPARE_MARK),
+                   (centre_x + SPARE_MARK, centre_y), (centre_x, centre_y - SPARE_MARK), (centre_x - SPARE_MARK, centre_y)]
+        for (x1, y1), (x2, y2) in zip(corners, corners[1:]):
+            out.write(f'<line x1="{x(x1):.2f}" y1="{y(y1):.2f}" x2="{x(x2):.2f}" y2="{y(y2):.2f}" '
+                      f'stroke="{SPARE}" stroke-width="2"/>\n')
+
     # Unit labels
     for (unit, slice_index), (label_x, label_y) in sorted(label_points(cells).items()):
         out.write(f'<rect x="{x(label_x) - 11:.1f}" y="{y(label_y) - 8:.1f}" width="22" height="15" rx="3" '
@@ -231,6 +252,8 @@ def write_svg(outline, fences, cells, srams, out):
             swatches = (SRAM,)
         elif unit == "fill":
             swatches = (FILL, TAP)
+        elif unit == "spare":
+            swatches = (SPARE,)
         else:
             swatches = (SINGLE[unit],)
         for offset, swatch in enumerate(swatches):

@@ -56,6 +56,9 @@ foreach inst [$block getInsts] {
         set unit ring
     } elseif {[string match u_timer.* $name]} {
         set unit timer
+    } elseif {[regexp {^spare_([^_]+)_} $name -> module]} {
+        set unit spare
+        set slice $module
     } else {
         # Clock tree, port and repair buffers, and the top level's own gates
         set unit buffer
