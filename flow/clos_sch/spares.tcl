@@ -68,6 +68,75 @@ proc manhattan_centre {points} {
     return [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
 }
 
+# Obstacles
+# A module's rows must clear the macros with their halo and every fence but its own. Cells left in
+# another fence would join it at legalization and be spread along it, away from their module.
+set obstacles {}
+foreach inst [insts_under $sram_path] {
+    set box [$inst getBBox]
+    lappend obstacles [list {} [expr {[ord::dbu_to_microns [$box xMin]] - $sram_halo_x}] \
+        [expr {[ord::dbu_to_microns [$box yMin]] - $sram_halo_y}] [expr {[ord::dbu_to_microns [$box xMax]] + $sram_halo_x}] \
+        [expr {[ord::dbu_to_microns [$box yMax]] + $sram_halo_y}]]
+}
+foreach region [$spare_block getRegions] {
+    foreach boundary [$region getBoundaries] {
+        lappend obstacles [list [$region getName] [ord::dbu_to_microns [$boundary xMin]] [ord::dbu_to_microns [$boundary yMin]] \
+            [ord::dbu_to_microns [$boundary xMax]] [ord::dbu_to_microns [$boundary yMax]]]
+    }
+}
+set own_fence [dict create pwl pass_west pwh pass_west pel pass_east peh pass_east ring ring_node]
+
+# Nearest centre, in steps of 0.5 um, at which a footprint of the given size overlaps no obstacle
+# and lies inside the core
+set offsets {}
+for {set dx -40} {$dx <= 40} {incr dx} {
+    for {set dy -40} {$dy <= 40} {incr dy} {
+        if {abs($dx) + abs($dy) <= 40} {
+            lappend offsets [list [expr {abs($dx) + abs($dy)}] [expr {$dx * 0.5}] [expr {$dy * 0.5}]]
+        }
+    }
+}
+set offsets [lsort -integer -index 0 $offsets]
+
+proc clear_footprint {module cx cy width height} {
+    foreach offset $::offsets {
+        lassign $offset steps dx dy
+        set lx [expr {$cx + $dx - $width / 2}]
+        set ly [expr {$cy + $dy - $height / 2}]
+        set ux [expr {$lx + $width}]
+        set uy [expr {$ly + $height}]
+        if {$lx < $::core_lx || $ly < $::core_ly || $ux > $::core_ux || $uy > $::core_uy} continue
+        set free 1
+        foreach obstacle $::obstacles {
+            lassign $obstacle fence obstacle_lx obstacle_ly obstacle_ux obstacle_uy
+            if {$fence ne {} && [dict exists $::own_fence $module] && [dict get $::own_fence $module] eq $fence} continue
+            if {$ux > $obstacle_lx && $lx < $obstacle_ux && $uy > $obstacle_ly && $ly < $obstacle_uy} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            return [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+        }
+    }
+    error "spare module $module finds no free place within 20 um of ($cx, $cy)"
+}
+
+# Footprint of a module: its cells in rows of about 3 um
+set spare_row_width 3.0
+set row_count 1
+set width 0.0
+foreach master_name [concat TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L {*}[lmap {kind master_name count tie} $spare_contents {
+        lrepeat $count $master_name}]] {
+    set cell_width [ord::dbu_to_microns [[[ord::get_db] findMaster $master_name] getWidth]]
+    if {$width > 0 && $width + $cell_width > $spare_row_width} {
+        incr row_count
+        set width 0.0
+    }
+    set width [expr {$width + $cell_width}]
+}
+set footprint_height [expr {$row_count * $row_height}]
+
 # Pass-through and ring modules
 # Two stand in each pass-through column at a quarter and three quarters of its height. The ring
 # node's module starts at the middle of its registers and stays inside its fence.
@@ -112,7 +181,8 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
     for {set band 0} {$band < $spare_bands} {incr band} {
         set first [expr {$band * $count / $spare_bands}]
         set last [expr {($band + 1) * $count / $spare_bands - 1}]
-        dict set modules s${slice}r$band [manhattan_centre [lrange $points $first $last]]
+        dict set modules s${slice}r$band [clear_footprint s${slice}r$band {*}[manhattan_centre [lrange $points $first $last]] \
+            $spare_row_width $footprint_height]
     }
 }
 
@@ -142,16 +212,15 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
             lassign $ring_box lx ly ux uy
             dict set modules ring [list [expr {min(max($x, $lx + 2.0), $ux - 2.0)}] [expr {min(max($y, $ly + 1.0), $uy - 1.0)}]]
         } elseif {$name ni $fixed} {
-            dict set modules $name [manhattan_centre $points]
+            dict set modules $name [clear_footprint $name {*}[manhattan_centre $points] $spare_row_width $footprint_height]
         }
     }
 }
 
 # Module cells
-# The cells stand in rows of about 3 um centred on the module's point, and are legalized with the
-# rest of the design. Gates and tie cells are dont_touch, the flops not, since a dont_touch flop
-# stops the tree builder. The flops' clock is on the low tie, so they are no tree sinks.
-set spare_row_width 3.0
+# The cells stand in rows around the module's point, clear of the obstacles, and are legalized with
+# the rest of the design. Gates and tie cells are dont_touch, the flops not, since a dont_touch
+# flop stops the tree builder. The flops' clock is on the low tie, so they are no tree sinks.
 set spare_cells 0
 set spare_area 0.0
 dict for {name centre} $modules {
@@ -179,7 +248,6 @@ dict for {name centre} $modules {
     }
 
     # Rows of cells
-    lassign $centre cx cy
     set rows {}
     set row {}
     set width 0.0
@@ -194,6 +262,9 @@ dict for {name centre} $modules {
         set width [expr {$width + $cell_width}]
     }
     lappend rows $row
+    lassign $centre cx cy
+    lassign [clear_footprint $name $cx $cy $spare_row_width [expr {[llength $rows] * $row_height}]] cx cy
+    dict set modules $name [list $cx $cy]
     set y [snap_row [expr {$cy - [llength $rows] * $row_height / 2}]]
     foreach row $rows {
         set width 0.0

@@ -4,6 +4,7 @@ read_db $::env(PLACED_DB)
 set removed 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^spare_s[34]r\d+_} [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
