@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began, from th
 errors and mode changes, and the budgets. Each finding was shown with a concrete failing case, and the plan was then
 fixed. Rows R1 to R11 come from that review. Rows C1 to C5 were found when the cycle-level rules of the specification
 were worked through in the same way. Rows S1 to S5 come from the review of the plan for the 1 GHz speed grade, made
-on the recorded runs of the product before the grade had a flow of its own. A test named in the last column is a run of the top-level testbench. Other
+on the recorded runs of the product before the grade had a flow of its own. Rows M1 to M5 come from the review of
+the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
+own help. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -176,3 +178,40 @@ entries name a flow stage or the reference model.
      - The neighbours run on the same faster clock and keep their share of the period. What stays is the outline, the
        macros, the pins and the pin order.
      - doc/integration.rst, section Port budgets (both grades)
+   * - M1
+     - The plan put 74 spare scan flops on no chain with their clocks tied low. The floorplan check counted every
+       SDFH instance against the chains, and the scan flush failed with "some scan flops are on no chain", so neither
+       CI nor sign-off would pass.
+     - serious
+     - Spares are created after the stitch. The stitch, the floorplan check and the scan flush leave out a flop named
+       ``spare_`` whose clock is on a tie net and report their count apart. The floorplan check now follows every
+       chain in the database, so a functional flop off its chain still fails.
+     - floorplan check and scan flush on every configuration (runs/022); the floorplan check's failing copy with one
+       flop of chain 7 taken off its chain, and the flush's copy with chain 7 cut
+   * - M2
+     - Registers matched by name between the released and the changed synthesis would not match after a reset-value
+       change, because the name carries the cell type (``global_en$_SDFF_PP1_`` becomes ``global_en$_SDFF_PP0_``).
+       The stage would build a new register on a spare flop instead of rewiring one gate.
+     - serious
+     - Registers are matched with the suffix from ``$_`` on removed. The synthesis script stays as released.
+     - the metal-only stage's planted change 1 maps to rewiring and no spare flop (runs/023)
+   * - M3
+     - Judged on the logic group alone, the stage's test would fail rtl, which compares with the released RTL, and
+       would pass an open, a short or hold lost on a rewired net unseen.
+     - serious
+     - The stage's configuration has its own design file with the changed RTL, and the test runs the logic, timing,
+       layout and decks groups.
+     - the sign-off runs of the planted changes (runs/023)
+   * - M4
+     - One module beside each 62 um pass-through column leaves its end flops 31 to 39 um away, over the 25 um bound.
+     - minor
+     - Two modules inside each column's fence, at a quarter and three quarters of its height, 37 modules in all.
+     - the distance report of each configuration, with its largest value and register (runs/022)
+   * - M5
+     - "Stitch into the nearest chain" could put a core-clock spare flop onto the ring_clk chain or between a
+       synchronizer's two stages, and the new hop from QN to SI has no delay where the closest hold paths at FF
+       already end on scan inputs.
+     - serious
+     - A used spare flop joins the nearest chain on its own clock, never between a synchronizer's stages, with a
+       spare buffer ahead of its scan input where shift hold needs it.
+     - the planted change that adds a register: its chain report, the scan flush and the sign-off run (runs/023)

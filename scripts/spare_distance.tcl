@@ -48,6 +48,10 @@ dict for {module sum} $sums {
     lassign $sum count sum_x sum_y
     dict set modules $module [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
+foreach module [lsort -dictionary [dict keys $modules]] {
+    puts [format "module %-5s at (%.1f, %.1f) um, %d cells" $module {*}[dict get $modules $module] \
+        [lindex [dict get $sums $module] 0]]
+}
 puts [format "spare modules: %d, %d cells, %.1f um2, %d unused spare flops" [dict size $modules] $spare_cells \
     $spare_area $unused_flops]
 if {[dict size $modules] == 0 || [llength $registers] == 0} {
