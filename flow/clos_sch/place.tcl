@@ -232,6 +232,11 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Legalization moves registers by a few um, so the spare modules are placed once more from the
+# registers' legal places, and legalized again.
+place_spares_again
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -19,15 +19,18 @@ set spare_contents {
 set spare_bands 4
 set spare_rounds 20
 
-# Registers
 set spare_block [ord::get_db_block]
-set spare_dbu [$spare_block getDbUnitsPerMicron]
-set register_points {}
-foreach inst [$spare_block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend register_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}] \
-        [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]]
+
+# Register centres, spares left out
+proc register_points {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    return $points
 }
 
 proc fence_box {name} {
@@ -137,55 +140,6 @@ foreach master_name [concat TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L {*}[lmap {ki
 }
 set footprint_height [expr {$row_count * $row_height}]
 
-# Pass-through and ring modules
-# Two stand in each pass-through column at a quarter and three quarters of its height. The ring
-# node's module starts at the middle of its registers and stays inside its fence.
-set modules {}
-set fixed {}
-foreach fence {pass_west pass_east} prefix {pw pe} {
-    lassign [fence_box $fence] lx ly ux uy
-    foreach fraction {0.25 0.75} suffix {l h} {
-        dict set modules $prefix$suffix [list [expr {($lx + $ux) / 2}] [expr {$ly + $fraction * ($uy - $ly)}]]
-        lappend fixed $prefix$suffix
-    }
-}
-set ring_box [fence_box ring_node]
-set pass_boxes [list [fence_box pass_west] [fence_box pass_east]]
-set ring_points {}
-set slice_points [dict create]
-foreach point $register_points {
-    if {[inside $ring_box $point]} {
-        lappend ring_points $point
-        continue
-    }
-    if {[inside [lindex $pass_boxes 0] $point] || [inside [lindex $pass_boxes 1] $point]} continue
-    set slice [expr {min($slice_count - 1, max(0, int(([lindex $point 0] - $core_lx) / $slice_width)))}]
-    dict lappend slice_points $slice $point
-}
-set ring_x 0.0
-set ring_y 0.0
-foreach point $ring_points {
-    set ring_x [expr {$ring_x + [lindex $point 0]}]
-    set ring_y [expr {$ring_y + [lindex $point 1]}]
-}
-dict set modules ring [list [expr {$ring_x / [llength $ring_points]}] [expr {$ring_y / [llength $ring_points]}]]
-
-# Slice modules
-# Each slice's registers, south to north, are cut into bands of equal count (the CM band, the two
-# dispatcher rows and the intake pocket), and each band gets one module at its centre. Then every
-# register is given to its nearest module and each slice module moves to the centre of the
-# registers it holds, for a fixed number of rounds, since units drift across slice edges.
-for {set slice 0} {$slice < $slice_count} {incr slice} {
-    set points [lsort -real -index 1 [dict get $slice_points $slice]]
-    set count [llength $points]
-    for {set band 0} {$band < $spare_bands} {incr band} {
-        set first [expr {$band * $count / $spare_bands}]
-        set last [expr {($band + 1) * $count / $spare_bands - 1}]
-        dict set modules s${slice}r$band [clear_footprint s${slice}r$band {*}[manhattan_centre [lrange $points $first $last]] \
-            $spare_row_width $footprint_height]
-    }
-}
-
 proc nearest_module {modules point} {
     lassign $point x y
     set best {}
@@ -201,19 +155,110 @@ proc nearest_module {modules point} {
     return [list $best $best_distance]
 }
 
-for {set round 0} {$round < $spare_rounds} {incr round} {
-    set held [dict create]
-    foreach point $register_points {
-        dict lappend held [lindex [nearest_module $modules $point] 0] $point
-    }
-    dict for {name points} $held {
-        if {$name eq "ring"} {
-            lassign [manhattan_centre $points] x y
-            lassign $ring_box lx ly ux uy
-            dict set modules ring [list [expr {min(max($x, $lx + 2.0), $ux - 2.0)}] [expr {min(max($y, $ly + 1.0), $uy - 1.0)}]]
-        } elseif {$name ni $fixed} {
-            dict set modules $name [clear_footprint $name {*}[manhattan_centre $points] $spare_row_width $footprint_height]
+# Module places
+# The places follow the registers where they stand when this runs, once after global placement and
+# once more after legalization, which moves registers by a few um.
+proc spare_targets {} {
+    set registers [register_points]
+
+    # Pass-through and ring modules
+    # Two stand in each pass-through column at a quarter and three quarters of its height. The ring
+    # node's module starts at the middle of its registers and stays inside its fence.
+    set modules {}
+    set fixed {}
+    foreach fence {pass_west pass_east} prefix {pw pe} {
+        lassign [fence_box $fence] lx ly ux uy
+        foreach fraction {0.25 0.75} suffix {l h} {
+            dict set modules $prefix$suffix [list [expr {($lx + $ux) / 2}] [expr {$ly + $fraction * ($uy - $ly)}]]
+            lappend fixed $prefix$suffix
         }
+    }
+    set ring_box [fence_box ring_node]
+    set pass_boxes [list [fence_box pass_west] [fence_box pass_east]]
+    set ring_points {}
+    set slice_points [dict create]
+    foreach point $registers {
+        if {[inside $ring_box $point]} {
+            lappend ring_points $point
+            continue
+        }
+        if {[inside [lindex $pass_boxes 0] $point] || [inside [lindex $pass_boxes 1] $point]} continue
+        set slice [expr {min($::slice_count - 1, max(0, int(([lindex $point 0] - $::core_lx) / $::slice_width)))}]
+        dict lappend slice_points $slice $point
+    }
+    set ring_x 0.0
+    set ring_y 0.0
+    foreach point $ring_points {
+        set ring_x [expr {$ring_x + [lindex $point 0]}]
+        set ring_y [expr {$ring_y + [lindex $point 1]}]
+    }
+    dict set modules ring [list [expr {$ring_x / [llength $ring_points]}] [expr {$ring_y / [llength $ring_points]}]]
+
+    # Slice modules
+    # Each slice's registers, south to north, are cut into bands of equal count (the CM band, the two
+    # dispatcher rows and the intake pocket), and each band gets one module at its centre. Then every
+    # register is given to its nearest module and each slice module moves to the centre of the
+    # registers it holds, for a fixed number of rounds, since units drift across slice edges.
+    for {set slice 0} {$slice < $::slice_count} {incr slice} {
+        set points [lsort -real -index 1 [dict get $slice_points $slice]]
+        set count [llength $points]
+        for {set band 0} {$band < $::spare_bands} {incr band} {
+            set first [expr {$band * $count / $::spare_bands}]
+            set last [expr {($band + 1) * $count / $::spare_bands - 1}]
+            dict set modules s${slice}r$band [clear_footprint s${slice}r$band {*}[manhattan_centre [lrange $points $first $last]] \
+                $::spare_row_width $::footprint_height]
+        }
+    }
+
+    for {set round 0} {$round < $::spare_rounds} {incr round} {
+        set held [dict create]
+        foreach point $registers {
+            dict lappend held [lindex [nearest_module $modules $point] 0] $point
+        }
+        dict for {name points} $held {
+            if {$name eq "ring"} {
+                lassign [manhattan_centre $points] x y
+                lassign $ring_box lx ly ux uy
+                dict set modules ring [list [expr {min(max($x, $lx + 2.0), $ux - 2.0)}] [expr {min(max($y, $ly + 1.0), $uy - 1.0)}]]
+            } elseif {$name ni $fixed} {
+                dict set modules $name [clear_footprint $name {*}[manhattan_centre $points] $::spare_row_width $::footprint_height]
+            }
+        }
+    }
+
+    return $modules
+}
+
+# Rows of a module's cells around its place, clear of the obstacles
+proc lay_out_module {name centre cells} {
+    set rows {}
+    set row {}
+    set width 0.0
+    foreach inst $cells {
+        set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+        if {$row ne {} && $width + $cell_width > $::spare_row_width} {
+            lappend rows $row
+            set row {}
+            set width 0.0
+        }
+        lappend row $inst
+        set width [expr {$width + $cell_width}]
+    }
+    lappend rows $row
+    lassign [clear_footprint $name {*}$centre $::spare_row_width [expr {[llength $rows] * $::row_height}]] cx cy
+    set y [snap_row [expr {$cy - [llength $rows] * $::row_height / 2}]]
+    foreach row $rows {
+        set width 0.0
+        foreach inst $row {
+            set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        }
+        set x [snap_site [expr {$cx - $width / 2}]]
+        foreach inst $row {
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $inst setPlacementStatus PLACED
+            set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        }
+        set y [expr {$y + $::row_height}]
     }
 }
 
@@ -221,6 +266,8 @@ for {set round 0} {$round < $spare_rounds} {incr round} {
 # The cells stand in rows around the module's point, clear of the obstacles, and are legalized with
 # the rest of the design. Gates and tie cells are dont_touch, the flops not, since a dont_touch
 # flop stops the tree builder. The flops' clock is on the low tie, so they are no tree sinks.
+set modules [spare_targets]
+set module_cells [dict create]
 set spare_cells 0
 set spare_area 0.0
 dict for {name centre} $modules {
@@ -247,42 +294,14 @@ dict for {name centre} $modules {
         }
     }
 
-    # Rows of cells
-    set rows {}
-    set row {}
-    set width 0.0
+    lay_out_module $name $centre $cells
+    dict set module_cells $name $cells
     foreach inst $cells {
-        set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-        if {$row ne {} && $width + $cell_width > $spare_row_width} {
-            lappend rows $row
-            set row {}
-            set width 0.0
-        }
-        lappend row $inst
-        set width [expr {$width + $cell_width}]
-    }
-    lappend rows $row
-    lassign $centre cx cy
-    lassign [clear_footprint $name $cx $cy $spare_row_width [expr {[llength $rows] * $row_height}]] cx cy
-    dict set modules $name [list $cx $cy]
-    set y [snap_row [expr {$cy - [llength $rows] * $row_height / 2}]]
-    foreach row $rows {
-        set width 0.0
-        foreach inst $row {
-            set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-        }
-        set x [snap_site [expr {$cx - $width / 2}]]
-        foreach inst $row {
-            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-            $inst setPlacementStatus PLACED
-            set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-            set x [expr {$x + $cell_width}]
-            set spare_area [expr {$spare_area + $cell_width * $row_height}]
-            incr spare_cells
-        }
-        set y [expr {$y + $row_height}]
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
+        incr spare_cells
     }
 }
+
 # Supplies go on before dont_touch, which global_connect respects.
 global_connect
 foreach inst [$spare_block getInsts] {
@@ -291,3 +310,10 @@ foreach inst [$spare_block getInsts] {
     }
 }
 puts [format "spare cells: %d modules, %d cells, %.1f um2" [dict size $modules] $spare_cells $spare_area]
+
+# Second placement of the modules, after legalization, from the registers' legal places
+proc place_spares_again {} {
+    dict for {name centre} [spare_targets] {
+        lay_out_module $name $centre [dict get $::module_cells $name]
+    }
+}
