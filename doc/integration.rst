@@ -225,3 +225,28 @@ flow's margins. On the signed-off database it added a few buffers and moved one 
 runs/014). The timing models, the netlist and the SPEF do change, so the chip must be timed with the ECO's views,
 which are the ones that ``make views`` delivers. The frozen design's netlist, GDS and database are delivered beside
 them (views/frozen).
+
+
+Spare cells and metal-only fixes
+================================
+
+From release 1.2 every configuration carries 37 spare-cell modules of 26 cells (specification, section Spare
+cells). For the chip they are ordinary cells of the block, in its netlist, DEF, GDS and SPEF and under the LEF
+abstract's obstructions. Their inputs are tied inside the block and their outputs are open, and the two flops of each
+module are clocked from a tie cell, so they add no port, no chain length and no clock sink. The pins, the pin order,
+the outline and the timing at the ports are what they were without spares.
+
+A module holds four INVx2, one BUFx2, one BUFx4, four NAND2x1, four NOR2x1, two AOI21x1, two OAI21x1, one AOI22x1,
+one OAI22x1, one XOR2x1, one XNOR2x1, two SDFHx1 scan flops and one tie-high and one tie-low cell, all LVT. Each slice
+has four modules spread over its registers from the CM band to the intake pocket, each pass-through column two inside
+its fence and the ring node one inside its fence. Every register of the block lies within 25 um (Manhattan) of a
+module. ``make spare-distance`` reports each module's place and every register's distance on the placed database, and
+``make spare-distance-final`` on the final one.
+
+A functional fix after tape-out is written as a change of the RTL, a patch, and applied by the metal-only ECO stage to
+the released routed database (specification, section Metal-only ECO). The stage maps the changed logic onto the
+nearest free spares, moves no cell and routes only the nets it changed, so every base layer stays as released and
+only the metal and via masks change. The chip then receives a new netlist, SPEF, timing models and GDS from the same
+targets as before. The LEF abstract, the pins and the pin order do not change. A fix that needs more of one spare
+kind than lies within 25 um of its logic cannot be made in metal, and the stage stops and names the kind and the
+place.

@@ -661,7 +661,9 @@ entry gates, whose enables come straight from the pins, are moved.
 Built this way, the grade's core clock closes at 1.000 ns with about 50 ps to spare at SS on the routed database
 (runs/019). The hold repair uses plain BUFx2 cells and keeps a setup margin, because the kit's HB4xp67 delay cells
 cost about 3.2 times their FF delay at SS and had stacked up on notice paths at global route. That costs about 4,000
-more hold cells than the product (6,499 in run 019 and 6,581 in run 021, against 2,447).
+more hold cells than the product (6,499 in run 019 and 6,581 in run 021, against 2,447). Those counts took only the
+hold cells at the top level of the netlist. Counted with those inside the units, release 1.1 has 7,563 in the grade and
+2,978 in the product, and about half of the grade's serve port inputs (runs/022, make hold-cells).
 
 In run 019 one path missed. The raw core_rst_n pin is bounded at 555 ps from the mean clock arrival to its first
 synchronizer stage, and in shift mode the same pin is a tester input whose hold at FF needed about 60 ps of delay with
@@ -680,6 +682,86 @@ FF, and the grade signed off from a clean checkout (runs/021).
 
 The floorplan check holds every pocket between the macros to half full as a whole, since pockets filled to 70 to 80%
 in runs 007 and 008 did not route.
+
+
+Spare cells
+===========
+
+From release 1.2 every configuration carries spare cells, so that a functional fix after tape-out costs only metal
+masks. The spares come in 37 identical modules of 26 cells, about 3 um2 each. Every spare instance is named
+``spare_<module>_<kind>_<n>`` (``spare_s3r2_nand2_1``), and the flow's and our own scripts find the spares by that
+prefix.
+
+===========  ==================  =====  =======================================================================
+kind         master              count  why
+===========  ==================  =====  =======================================================================
+inv          INVx2_ASAP7_75t_L   4      a polarity fix is the most common patch, and the QN-only flops put an
+                                        inverter behind most registers already; x2 drives a group of about
+                                        eight register inputs across the module's reach
+buf          BUFx2_ASAP7_75t_L   1      the grade's hold cell, and the delay ahead of a used spare flop's scan
+                                        input where shift hold at FF needs it
+buf          BUFx4_ASAP7_75t_L   1      a rerouted net of up to two reaches, or a register group's enable
+nand2        NAND2x1_ASAP7_75t_L 4      any function decomposes into NAND2, NOR2 and inverters; x1 is the
+nor2         NOR2x1_ASAP7_75t_L  4      smallest size that the flow uses (the xp sizes are kept out)
+aoi21        AOI21x1_ASAP7_75t_L 2      the enable and reset forms that synthesis makes of next-state logic
+oai21        OAI21x1_ASAP7_75t_L 2      (D = reset ? value : enable ? data : Q)
+aoi22        AOI22x1_ASAP7_75t_L 1      a two-way select
+oai22        OAI22x1_ASAP7_75t_L 1
+xor2         XOR2x1_ASAP7_75t_L  1      a counter or compare bit; the kit update bans the xp5 size
+xnor2        XNOR2x1_ASAP7_75t_L 1
+sdfh         SDFHx1_ASAP7_75t_L  2      a fix that adds a state bit; the design's scan flop, LVT since the
+                                        kit update bans SLVT flops
+tiehi        TIEHIx1_ASAP7_75t_L 1      the module's inputs
+tielo        TIELOx1_ASAP7_75t_L 1
+===========  ==================  =====  =======================================================================
+
+Every master is LVT, since a fix will most often land on a path that already has little slack, and none is a cell
+that the kit update bans, so the kit-update ECO swaps no spare. The NAND2 and AOI inputs sit on the module's tie-high
+net (``spare_<module>_hi``) and all other inputs on its tie-low net (``spare_<module>_lo``), the flops' clock, scan
+enable, scan input and data pins among them. Every output is open. Gates and tie cells are dont_touch, so that no
+repair takes or resizes them. The flops are not, since a dont_touch flop stops the tree builder. Their clock on the
+tie net keeps them out of the tree, so the tree, its skew and the clock power are those of a design without spares.
+
+Placement
+---------
+
+A module goes where a fix would need it, near registers. The placement stage creates the modules after global
+placement, the scan stitch and the repairs, and before legalization, so they are legalized with the design
+(flow/clos_sch/spares.tcl). The well taps are placed with the floorplan, before any cell, and the fill comes last, so
+the spares take free sites between the taps and before the fill.
+
+- Each pass-through column holds two modules inside its fence, at a quarter and three quarters of its height.
+- The ring node's fence holds one module, which starts at the middle of the ring registers.
+- Each slice holds four. Its registers (those outside the fences), sorted south to north, are cut into four bands of
+  equal count, which are in most slices the CM band, the two dispatcher rows and the intake pocket. Each band's module
+  starts at the centre of the band's registers.
+
+Since units drift across the slice edges, the slice modules then follow the registers for 20 rounds. In each round
+every register goes to its nearest module, and each slice module moves to the centre of the registers it holds (the
+ring module too, within its fence). The centre is taken in Manhattan distance: the middle of the registers' spread
+along both diagonals, which is the point whose farthest register is nearest. A short local search follows, which
+moves one of the three modules nearest to the farthest register 0.5 um towards it while that lowers the largest
+distance. A module's cells stand in rows of about 3 um around its point, moved clear of the macros and of every fence
+but its own, because cells left in a hold strip join that fence at legalization and are spread along it. Legalization
+moves registers by a few um, so the modules are placed once more from the legal register places and legalized
+again.
+
+Each of these steps answered a miss of the distance check on this release's own placements. With the modules placed
+once, at the points of the first rounds, one module was split by 9 um along a hold strip (26.4 um). With that fixed,
+legalization took the product to 25.6 um. With the second placement, the grade's ring module stood at 25.0 um from a
+CM register south of its fence, which the local search brought to 23.1 um (runs/022).
+
+The distance check (scripts/spare_distance.tcl) gives every register's Manhattan distance to the nearest module,
+whose place is the mean of its cells, and fails above 25 um. It runs on the placed database in CI and on every final
+database, and it fails on a copy of the placed database without the modules of slices 3 and 4.
+
+The stitch, the floorplan check and the scan flush leave out a flop named ``spare_`` whose clock is on a tie net,
+and report the count apart (74). A functional flop off its chain still fails: the floorplan check follows every chain
+in the database from its scan_in pin to its scan_out pin and fails on a copy with one flop of chain 7 taken off, and
+the scan flush fails on a copy with chain 7's scan input cut.
+
+The starting utilization is measured on the floorplan, before spares and placement, and stays 47.12%.
+
 
 
 Verification
