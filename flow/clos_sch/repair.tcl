@@ -36,6 +36,34 @@ repair_hold $routed_hold_margin $routed_setup_margin
 if {$reset_pin_step} {
     raw_reset_pins_to_rvt 2
 }
+
+# Raw reset pins in shift mode
+# In shift mode a raw reset pin is a synchronous input, and its synchronizer's first stage can
+# stand on a late leaf of the tree. The hold repair above puts no HB cell there, since one costs
+# more at SS than the pin's 555 ps bound leaves (RSZ-0064). A BUFx2 ahead of the first stage, in
+# SLVT for the best ratio of FF to SS delay, gives about 10 ps of hold at FF for about 20 ps of the
+# bound at SS. It goes in while hold at FF is short of the routed margin and the bound keeps 20 ps,
+# which leaves room for the kit update's wire capacitance (about 7 ps on this path). Slacks are in ps.
+proc pin_slack {port type corner} {
+    return [get_property [lindex [find_timing_paths -from [get_ports $port] -path_delay $type -corner $corner] 0] slack]
+}
+
+foreach port {core_rst_n ring_rst_n} {
+    for {set added 0} {$added < 2 && [pin_slack $port min FF] < $routed_hold_margin && [pin_slack $port max SS] > 20} {incr added} {
+        set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -corner FF] 0]
+        set endpoint [get_property [lindex [get_property $path points] end] pin]
+        set buffer ${port}_hold_$added
+        set sink [[ord::get_db_block] findITerm [get_full_name $endpoint]]
+        lassign [$sink getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [get_nets -of_objects $endpoint] -load_pins $endpoint \
+            -buffer_name $buffer -net_name ${buffer}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts [format "reset pin: %s %s ahead of %s, hold %.1f ps at FF, setup %.1f ps at SS" $port $buffer \
+            [get_full_name $endpoint] [pin_slack $port min FF] [pin_slack $port max SS]]
+    }
+    if {[pin_slack $port max SS] < 0} {
+        error "reset pin: $port misses its bound after the hold step"
+    }
+}
 read_built_sdc
 set changed [llength [changed_cells $snapshot]]
 set removed [removed_cells $snapshot]
