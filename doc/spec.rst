@@ -764,6 +764,57 @@ The starting utilization is measured on the floorplan, before spares and placeme
 
 
 
+Metal-only ECO
+--------------
+
+A functional fix after tape-out is made in metal alone by ``make metal-eco CHANGE=tests/cases/NAME.patch``, on the
+released ECO database (flow/metal_eco.mk). The patch applies to a copy of rtl/, and the stage writes a design file
+that lists the changed copies, so that sign-off compares the result with the changed RTL.
+
+1. The changed RTL is synthesized with the released synthesis script, unchanged.
+2. scripts/metal_eco.py compares the released and the new netlist cone by cone. Registers are matched by name with
+   the type suffix removed (everything from ``$_`` on), because the suffix carries the reset value
+   (``global_en$_SDFF_PP1_`` becomes ``global_en$_SDFF_PP0_``). Synthesis maps a changed unit again as a whole, so a
+   cone that looks different but has the same inputs and the same function is taken as unchanged: exhaustively up to
+   28 inputs, otherwise on 4,096 random patterns that are not nearly constant. For the enable change below, a
+   structural comparison alone found 263 changed cones and asked for 1,984 spare gates, and this one finds one cone
+   and two gates. Equivalence at sign-off proves the result.
+3. Each new gate goes onto the nearest free spare of its kind within 25 um of the mean place of its neighbours. A
+   gate of a kind that no module holds is decomposed into NAND2, NOR2 and inverters. Its inputs read released nets
+   found by their driver instance and pin, since repair buffered many nets after synthesis. The stage clears
+   dont_touch on the spares that it takes and leaves the replaced gates in place with unused outputs.
+4. A new register takes a spare flop. Its clock comes from the nearest leaf net below the clock gate or port that
+   clocks its group, and it joins the nearest chain on its own clock, never after a synchronizer's first stage. Where
+   the shift hold at FF into the next scan input is estimated under 10 ps, a spare buffer goes ahead of that input.
+   The stage writes a new chain report.
+5. Only the changed nets are routed again (global route incremental, the nets' wires destroyed, detailed route). No
+   cell is added, removed, moved or resized, and the fill stays as it is.
+6. The result is extracted with the kit update's rules, written as database, DEF, netlist and GDS, and timed at every
+   corner in both modes. A negative slack stops the stage, since no spare rewiring repairs it there.
+
+The stage stops when a change needs more of one spare kind than lies within reach, and names the kind, the gate and
+its place and nearest module. A patch is judged by signoff/clos_sch_metal.toml (``-D change=NAME``), which holds the
+product's locked limits, the changed design file, the new synthesis as files.synth, and [frozen] on the released
+ECO database with base layers, pins, pin order and outline kept. It runs the logic, timing, layout and decks groups,
+since an open, a short or hold lost on a rerouted net shows only there.
+
+The three planted changes are in tests/cases (``make metal-eco-test``, runs/023):
+
+=========================  ==================================================================  =====================
+patch                      change                                                              expected
+=========================  ==================================================================  =====================
+metal_change_enable        global_en resets to 0, and loads only while the ring is out of     rewiring and spare
+                           reset                                                               gates, no spare flop
+metal_change_register      the cell timer registers sweep_done_all once before notice_ready    a spare flop clocked,
+                                                                                               stitched and timed
+metal_change_parity        notice_ready also waits for even parity of the phase strobes        the stage stops for
+                                                                                               want of XNOR2 spares
+=========================  ==================================================================  =====================
+
+Each planted change keeps the bench passing on its RTL, because the power and ir checks run the workload bench on the
+final netlist.
+
+
 Verification
 ============
 
