@@ -34,3 +34,10 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 020p,e39b7be,sign-off (clean checkout: frozen design and ECO),0.0300,0,0.0002,0,0,11251,fresh clone of e4a5d09 moved to e39b7be (grade settings only); every product stage and the ECO equal release 1.0's reports; clos_sch --record and --release SIGNOFF PASS (29 and 30 passed); clos_sch_eco --record and --release SIGNOFF PASS (30 and 31 passed; the first release run was killed by the OOM killer and rerun); figures equal release 1.0's but port skew 49.2/49.7 ps (runs/014: 45.2/45.6)
 021,fd54e18,routed (grade: 6 ps routed hold margin; clean checkout),0.0362,0,0.0043,0,0,11445,make -j3 -k signoff in a clean clone on a new machine; tree +27.7/+2.8 and global route +16.2/+3.6 as run 020; routed repair 235 hold endpoints to +6.0 ps on estimates; 229 cells; 456 nets rerouted with 0 violations; extracted setup +36.2 ps and hold +4.3 ps at FF; core_rst_n bound +135.5 ps; 84244 cells; 6581 BUFx2 hold cells; 18.1% SLVT; 0 banned
 021p,59d2da7,sign-off (release 1.1: frozen design, ECO and grade from one clean checkout),0.0362,0,0.0043,0,0,11445,clos_sch / clos_sch_eco / clos_sch_1ghz --record SIGNOFF PASS (29 / 30 / 30 passed) and --release SIGNOFF PASS (30 / 31 / 31 passed); product figures equal release 1.0's including port skew 45.2/45.6 ps; grade hold +4.3 ps FF; IR 2.87/2.63%; 84.8 mW
+022a,48803ed,placement (spares placed once at the round points; clean checkout),0.1712,0,,,,10082,37 spare modules of 26 cells (962 cells 112.2 um2) in both grades; largest register distance 26.4 um product and 26.8 um grade (slice 0's intake module split 9 um along its SRAM's hold strip by legalization); build stopped
+022b,dc55683,placement (module rows clear of macros and other fences),0.1712,0,,,,10082,largest distance 25.6 um in the product (registers moved by legalization after the modules were placed); build stopped after the tree
+022c,ce2e5c2,placement (modules placed again after legalization),0.1712,0,,,,10082,product 23.9 um; grade 25.0 um (g_slice[7].u_cm/bp_q[6] to the ring node's module); build stopped
+022,64148ec,routed (spares: local search on the largest distance; clean checkout),0.0307,0,0.0024,0,0,11370,product placed 23.9 um and final 24.7 um; grade placed 23.2 um and final 24.3 um; product tree +46.3/+3.6 global route +15.5/+3.1 routed repair 21 cells 39 nets final +30.7/+2.4; grade tree +58.0/+4.1 global route +21.6/+5.0 routed repair 290 cells 576 nets final +50.7/+5.1; frozen sign-off FAIL on hold/shift/FF -4.6 ps at core_rst_n (first synchronizer stage on a leaf 50 ps after the mean)
+022r,7d04342,routed repair (product: BUFx2 SLVT ahead of core_rst_n's first stage),0.0101,0,0.0024,0,0,11370,reset pin hold -4.8 to +5.0 ps and bound +28.0 to +8.6 ps at SS in the flow; 22 cells 41 nets 0 violations; frozen --record SIGNOFF PASS 29 passed (setup +9.2 ps at SS on the core_rst_n bound; hold +2.4 ps at FF)
+022p,7d04342,sign-off (release 1.2: frozen design and ECO; grade from 64148ec),0.0092,0,0.0024,0,0,11370,clos_sch --record SIGNOFF PASS 29 passed; clos_sch_eco --record SIGNOFF FAIL setup/func/SS -0.2 ps on core_rst_n's bound (7 cells added 13 nets rerouted 0 banned); clos_sch_1ghz --record SIGNOFF FAIL clock pin slew 60.5 ps at TT (setup +50.7 hold +5.1 ps); the grade's second record run and two ECO routes were OOM-killed; no release run
+023,6e4bb50,metal-only ECO tests (release ECO database before the reset-pin step),,,-0.0010,0,0,,change 1: 1 NAND2 1 INV no spare flop 7 nets 0 violations; sign-off 21 passed and slack failed on the start database's hold/shift/FF -0.96 ps; change 3 stopped for 13 XNOR2 near s5r1 as designed; change 2 only on the development database (stopped at -3.9 ps setup)

@@ -3,36 +3,36 @@ clos_sch,bench_backlog_grants_per_cell_time,64
 clos_sch,bench_match_interval_cycles,16
 clos_sch,bench_peak_grants,63
 clos_sch,bench_uncontended_latency_cycles,32
-clos_sch,cell_area_um2,11251.3
+clos_sch,cell_area_um2,11369.9
 clos_sch,core_area_um2,24223.2
 clos_sch,die_area_um2,25615.9
 clos_sch,excepted_endpoints,744
 clos_sch,exceptions,15
-clos_sch,hold_slack_ns,0.000186
+clos_sch,hold_slack_ns,0.00239
 clos_sch,max_delays_ns,15.666
 clos_sch,period_ns,1.111
-clos_sch,power_mw,75.4124
-clos_sch,setup_slack_ns,0.03003
+clos_sch,power_mw,75.4165
+clos_sch,setup_slack_ns,0.009201
 clos_sch,synth_cells,68080
 clos_sch,timed_endpoints,48130
-clos_sch,wire_length_um,633579
+clos_sch,wire_length_um,633495
 clos_sch_1ghz,bench_backlog_grants_per_cell_time,64
 clos_sch_1ghz,bench_match_interval_cycles,16
 clos_sch_1ghz,bench_peak_grants,63
 clos_sch_1ghz,bench_uncontended_latency_cycles,32
-clos_sch_1ghz,cell_area_um2,11445.4
+clos_sch_1ghz,cell_area_um2,11544.7
 clos_sch_1ghz,core_area_um2,24223.2
 clos_sch_1ghz,die_area_um2,25615.9
 clos_sch_1ghz,excepted_endpoints,744
 clos_sch_1ghz,exceptions,15
-clos_sch_1ghz,hold_slack_ns,0.004295
+clos_sch_1ghz,hold_slack_ns,0.005053
 clos_sch_1ghz,max_delays_ns,15.555
 clos_sch_1ghz,period_ns,1
-clos_sch_1ghz,power_mw,84.7948
-clos_sch_1ghz,setup_slack_ns,0.036157
+clos_sch_1ghz,power_mw,84.8439
+clos_sch_1ghz,setup_slack_ns,0.050655
 clos_sch_1ghz,synth_cells,68080
 clos_sch_1ghz,timed_endpoints,48130
-clos_sch_1ghz,wire_length_um,643361
+clos_sch_1ghz,wire_length_um,644003
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
 clos_sch_eco,bench_peak_grants,63

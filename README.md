@@ -11,13 +11,28 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.1 of the block, at commit 59d2da7. It holds three configurations, and all three are **signed
-off**: the 900 MHz frozen design (signoff/clos_sch.toml), its kit-update ECO (signoff/clos_sch_eco.toml) and the
-1 GHz speed grade (signoff/clos_sch_1ghz.toml). From a clean checkout of that commit, `make -j3 -k signoff
-SIGNOFF_FLAGS="--record -j 8"` rebuilt every stage of the product, its ECO and the grade and ran our own scripts,
-which passed, and the sign-off command gave SIGNOFF PASS for all three. `signoff run signoff/NAME.toml --release` on
-the same build gave SIGNOFF PASS for each, with no open item in `signoff/pending` (runs/021). The product's figures
-equal those of release 1.0 (commit f4fdd3b, runs/014).
+This is release 1.2 of the block. It adds 37 spare-cell modules of 26 cells to every configuration, so that a
+functional fix after tape-out costs only metal masks, and a metal-only ECO stage that maps a changed RTL onto them
+(`make metal-eco`). The RTL, the testbench, the limits, the die, the macros, the pins and the pin order are release
+1.1's. Release 1.2 is **not signed off as a whole**. From one checkout of commit 7d04342, built in a clean build
+folder (runs/022):
+
+- the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run, after the routed
+  repair gained a step for the raw reset pin's shift-mode hold, which the spares' placement had left at -4.6 ps;
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF FAIL** on one item: the core_rst_n pin's 555 ps
+  bound misses setup at SS by 0.2 ps, because the kit update's 10% wire capacitance takes about 10 ps from a path
+  that the frozen design's new reset-pin buffer left with 9.2 ps. The miss stands in signoff/pending;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF FAIL** on one check: the clock pins of the core reset
+  synchronizer, on the grade's early clock net, have 60.5 ps of slew at TT against 60 ps (release 1.1: 49.2 ps).
+  The miss stands in signoff/pending;
+- no release run (`signoff run --release`) was made, for want of time and memory on the machine: three sign-off and
+  router runs were killed by the kernel's out-of-memory killer in this run.
+
+Every register lies within 25 um of a spare module in every configuration (24.7 um at most). The metal-only stage
+mapped its first planted change onto one NAND2 and one inverter with 7 nets rerouted, and stopped as designed on the
+third; the sign-off run of the first change passed every check but one, the reset pin's shift hold that its start
+database carried (runs/023). The planted change that adds a register was not run on this release's database.
+Release 1.1 (commit 59d2da7, runs/021) remains the last release whose three configurations are all signed off.
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
 product with its supplies hidden.
@@ -26,40 +41,42 @@ product with its supplies hidden.
 
 The second picture colours the routed cells by unit (specification, section Floorplan): the eight SRAMs along the
 north edge, the intakes around them, the dispatchers in two rows across the middle, the CM stages along the south
-edge, the two pass-through columns at the west and east edges and the ring node's fence in the south-east.
+edge, the two pass-through columns at the west and east edges and the ring node's fence in the south-east. Each
+diamond marks a spare-cell module (specification, section Spare cells).
 
 ## 1 GHz speed grade
 
-The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is **signed off** in release 1.1. It is built on the
-updated kit from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order, and needs
-no ECO. Its core clock closes at 1.000 ns with +36.2 ps at SS. The raw core_rst_n pin's 555 ps bound has +135.5 ps,
-since the reset synchronizer's first stage takes the early clock of its second stage and the pin needs no hold buffer
-(runs/020), and the grade's routed repair aims 6 ps above zero for hold, which left +4.3 ps at FF once the repaired
-nets were routed again and extracted (runs/021).
+The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) was **signed off** in release 1.1 and is **not
+signed off** in release 1.2, which misses the clock pin slew limit at two pins by 0.5 ps. It is built on the updated
+kit from synthesis on, from the release 1.0 RTL, in the product's die, macros, pins and pin order, and needs no ECO.
+The raw core_rst_n pin takes no hold buffer, since the reset synchronizer's first stage takes the early clock of its
+second stage (runs/020), and the grade's routed repair aims 6 ps above zero for hold (runs/021).
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-Figures of the grade's recorded sign-off run (`signoff run signoff/clos_sch_1ghz.toml --record -j 8`, runs/021) on
-the database that the clean checkout built: SIGNOFF PASS, 30 checks passed. Its release run also passed (runs/021).
+Release 1.2's figures come from the grade's recorded sign-off run on the build of runs/022 (`signoff run
+signoff/clos_sch_1ghz.toml --record -j 8`, SIGNOFF FAIL, 29 checks passed, clocks failed) and from the flow's stage
+reports. That run's full report was lost when a second run, made to record it against the pending row, was killed by
+the out-of-memory killer, so IR drop, port-register distance and the per-corner slacks of release 1.2 were not kept
+and are marked "not kept". Release 1.1's figures are runs/021's.
 
-| target | limit | 1 GHz grade |
-|---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0 in every mode and corner; core_rst_n bound +0.135 ns in the flow's extracted timing |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0043 ns at FF, +0.0102 ns at TT, +0.0138 ns at SS; TNS 0 |
-| port budgets | 500 ps north, 400 ps south, 550 ps pass-through, 4 ns ring | met (sdc, constrained and exceptions pass) |
-| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0; coverage 99.6% of lines, 98.3% of branches; mutants 28 of 30 and 19 of 20, the same three survivors as the product |
-| cells | ceiling 100,000 | 68,080 at synthesis (the product's netlist), 84,244 placed, 6,581 of them hold buffers |
-| SLVT share | at most 25% | 18.1% (23.5% at synthesis) |
-| cells banned by the kit update | none, from synthesis on | 0 in the synthesized and the final netlist |
-| die, macros, pins, pin order | the product's | the same: sign-off's comparison with the product's database (ports, pins, pin order, outline) passes; macros placed by the same rule, checked by the floorplan check |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.63%, at slice 6's SRAM |
-| power | (reported) | 84.8 mW at TT on the workload, 61.9 mW in the SRAMs, 8.7 mW in the clock network |
-| utilization | (reported) | 55.4% |
-| port registers near the mean clock arrival | 5% of the period (50 ps) in func, 500 ps in shift | 48.6 ps at SS in func; 120.7 ps in shift (the reset synchronizer's first stage) |
-| clock pin slew | 60 ps at TT | 49.2 ps (the first stage, on its upper tree net) |
-| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.284 ns at SS) |
-| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass |
+| target | limit | release 1.2 (with spares) | release 1.1 |
+|---|---|---|---|
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0507 ns (worst mode and corner); flow's extracted timing +50.7 ps at SS; other corners not kept | +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | +0.0051 ns (worst mode and corner), the flow's +5.1 ps at FF | func and shift +0.0043 ns at FF, +0.0102 ns at TT, +0.0138 ns at SS |
+| clock pin slew | 60 ps at TT | **60.5 ps, missed** (the reset synchronizer's two stages) | 49.2 ps |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | passed (ir check); figures not kept | VDD 2.87%, VSS 2.63% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | passed (clocks check); figures not kept | 48.6 ps at SS in func |
+| power | (reported) | 84.8 mW at TT on the workload | 84.8 mW |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0 (bench passed) | 16, 64, 32, 64.0 |
+| cells | ceiling 100,000 | 68,080 at synthesis, 85,068 placed, 7,436 of them hold buffers, 962 spares | 84,244 placed, 7,563 hold buffers |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.2 um placed, 24.3 um final | none |
+| cells banned by the kit update | none | 0 in the synthesized and the final netlist | 0 |
+| die, macros, pins, pin order | the product's | frozen comparison passed | the same |
+| routing, DRC, LVS | clean | drc, lvs and routing passed | clean |
+
+The hold-cell counts include the cells inside units. Release 1.1's README gave 6,581, which counted only those at the
+top level of the netlist (runs/022).
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -69,37 +86,34 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Figures come from the sign-off runs of release 1.1 (runs/021), on the databases that `make signoff` rebuilt from a
-clean checkout, and equal those of release 1.0 (runs/014):
-the frozen design before the kit update, and the ECO after it, timed with the update's extraction rules (10% more
-capacitance on M2 to M5). Stage reports give the figures that sign-off does not.
+Release 1.2's figures come from the recorded sign-off runs of runs/022: the frozen design (SIGNOFF PASS, 29 checks)
+and the ECO (SIGNOFF FAIL on one slack item), timed with the update's extraction rules (10% more capacitance on M2 to
+M5). Release 1.1's figures, in brackets, are runs/021's. Stage reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.030 ns at SS, +0.183 ns at TT, +0.267 ns at FF; shift +4.93 ns; TNS 0 | setup WNS +0.011 ns at SS, +0.171 ns at TT, +0.258 ns at FF; shift +4.89 ns; TNS 0 |
-| hold | every corner, 8 ps uncertainty | func +0.0017 ns at FF, +0.0058 ns at TT, +0.0139 ns at SS; shift +0.0002 ns at FF (reset pin) | func and shift +0.0022 ns at FF, +0.0062 ns at TT, +0.0132 ns at SS |
-| match interval | 16 cycles | 16 | 16 |
-| grants in one cell time | 64 | 64 | 64 |
-| uncontended latency | at most 37 edges | 32 | 32 |
-| grants per cell time under full backlog | at least 62 | 64.0 | 64.0 |
-| cells | planned 68,000, ceiling 100,000 | 68,080 at synthesis (CLASSES = 2), 80,270 placed after port buffers, the tree and repair | 80,278 placed |
-| SLVT share | at most 25% of cells | 19.0% (22.7% at synthesis) | 19.0% |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0092 ns at SS (core_rst_n bound), +0.169 ns at TT, +0.255 ns at FF; shift +4.92 ns; TNS 0 [+0.030, +0.183, +0.267; shift +4.93] | **-0.0002 ns at SS** on the core_rst_n bound, 1 endpoint [+0.011 at SS, +0.171 at TT, +0.258 at FF] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0024 ns at FF, +0.0044 ns at TT, +0.0063 ns at SS; core_rst_n in shift +5.0 ps at FF in the flow [func +0.0017 at FF; shift +0.0002 at FF on core_rst_n] | passed at every corner [+0.0022 at FF] |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 | bench passed |
+| cells | ceiling 100,000 | 68,080 at synthesis, 81,304 placed (962 spares) [80,270] | 81,311 (7 added) |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.9 um placed, 24.7 um final | 24.7 um |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% of the frozen logic cells | | 0.012%: 8 added, 1 resized (and turned), none removed; 18 nets rerouted |
-| starting utilization | 47% | 47.12%; 54.6% after port buffers, the tree, its hold cells and repair | 54.6% |
-| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um (25,616 um2), core 191.70 x 126.36 um | unchanged, no macro or pin moved |
-| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37%, both at slice 6's SRAM | VDD 2.59%, VSS 2.37% |
-| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW of it in the SRAMs, 7.7 mW in the clock network | 75.7 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network |
-| port registers near the mean clock arrival | 5% of the period (55.6 ps) | 45.2 ps at SS | 45.6 ps at SS |
-| clock pin slew | 60 ps at TT | 38.1 ps | 40.6 ps |
-| slew and capacitance | Liberty and SDC limits | no pin over at any corner (worst slew 0.287 ns at SS) | no pin over at any corner (worst slew 0.287 ns at SS) |
-| port buffers | one at each switching port | every switching port, the 32 scan ports included | the same |
-| routing, DRC, LVS | clean | 0 router violations; DRC clean on 56 of 280 windows (no rule beyond the stock blocks'); no short, no open | the same |
-| antennas | clean | the kit states no antenna rules | the same |
+| cells changed by the ECO | at most 5% | | 0.01%: 7 added, none resized or removed; 13 nets rerouted |
+| starting utilization | 47% | 47.12% (before spares); 55.06% final [54.57%] | 55.1% |
+| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged (frozen check passed) |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | ir check passed |
+| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4, 55.8, 7.7] | power check passed |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 44.0 ps at SS in both modes [45.2 func, 49.2 shift] | clocks check passed |
+| clock pin slew | 60 ps at TT | 38.5 ps [38.1] | clocks check passed |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.286 ns at SS | electrical check passed |
+| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The bench figures come from the bench runs of both sign-off runs.
-Paths through an SRAM rest on its typical-only timing model, so their SS and FF figures are estimates.
+The frozen design's setup at SS fell from +30.0 to +9.2 ps because the new BUFx2 ahead of core_rst_n's first
+synchronizer stage takes about 20 ps of that pin's bound, which is what the ECO then misses. The port-register
+distance of run 020 (49.2 / 49.7 ps) was the shift-mode figure read against the functional one, not a change of the
+design (runs/022). Paths through an SRAM rest on its typical-only timing model, so their SS and FF figures are
+estimates.
 
 ## Planned size
 
@@ -119,7 +133,8 @@ self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branc
 of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
-published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade and release 1.1.
+published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade and release 1.1, whose three configurations
+were signed off at commit 59d2da7.
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -130,14 +145,30 @@ path, with the recorded and release runs of all three configurations from a clea
 setting lives in one file that each stage's stamp reads, so any change to it, even one for the routed repair alone,
 builds the grade again from the floorplan (about two hours).
 
-Open, and not blocking the release: three mutants still survive the bench (runs/bench_mutants.rst). Hold margins are
-thin at FF: +0.2 ps on the core_rst_n pin in shift mode in the frozen design, which the ECO raises by moving the pin's
-input buffer to RVT (runs/012), about +2 ps on the closest functional path in both, and +4.3 ps in the grade. The
-grade's port registers lie 48.6 ps from the mean clock arrival against a limit of 50 ps, and its IR drop is 2.87% of
-3%, so the grade has little room left for a change of its tree or its grid. The kit update cost the
-frozen design no failing endpoint, so its ECO is small and does not show how the stage copes with a large repair.
-The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231); they then route
-again in a new session, which on run 009's database cost a second round of 34 minutes.
+Release 1.2 (runs/022 and runs/023): spare-cell modules in every configuration (flow/clos_sch/spares.tcl), placed
+at the registers after global placement, the stitch and the repairs, and checked against the 25 um bound on every
+placed and final database (`make spare-distance`, `make spare-distance-final`, with a failing case in CI); unused
+spare flops left out of the stitch, the floorplan check and the scan flush, and the floorplan check now following
+every chain in the database (with a failing case); the reset-pin step in the routed repair; the hold-cell report
+by path group (`make hold-cells`); the metal-only ECO stage and its sign-off configuration
+(signoff/clos_sch_metal.toml, `make metal-eco`, `make metal-eco-test`).
+
+Open (signoff/pending lists the misses):
+- The ECO misses the core_rst_n bound by 0.2 ps at SS, and the grade the clock pin slew limit by 0.5 ps at the two
+  reset synchronizer stages. Both come from the reset synchronizer's place in the tree after the spares moved the
+  placement. The fix named for both is the grade's early clock for the product's synchronizer stages (which frees
+  the pin of delay cells) and a stronger driver on the grade's early net; neither was built.
+- The metal-only stage's first planted change failed its sign-off run on one item, the reset pin's shift hold
+  (-0.96 ps), which the start database carried: the change was made on this release's ECO database before the
+  reset-pin step was added to the routed repair. Every other check of the run passed, equiv, frozen (base layers,
+  pins, pin order, outline), rtl, lvs and drc among them. The second planted change (a new register on a spare flop)
+  ran only on a development database, where the stage stopped on its own timing check (-3.9 ps on the reset tree);
+  the stage was changed for that and not run again. `make metal-eco-test` has not run end to end.
+- No release run was made for release 1.2, and the grade's recorded report was lost (runs/022).
+- The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
+- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF (+2.4 ps in the
+  product). The grade's port registers lay 48.6 ps from the mean in release 1.1; release 1.2's figure was not kept.
+- The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231).
 
 Flat timing across levels does not apply: the block is one flat level.
 
