@@ -37,17 +37,17 @@ clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
 clos_sch_eco,bench_peak_grants,63
 clos_sch_eco,bench_uncontended_latency_cycles,32
-clos_sch_eco,cell_area_um2,11252.5
+clos_sch_eco,cell_area_um2,11371.6
 clos_sch_eco,core_area_um2,24223.2
 clos_sch_eco,die_area_um2,25615.9
-clos_sch_eco,eco_changed_pct,0.012458
+clos_sch_eco,eco_changed_pct,0.00860966
 clos_sch_eco,excepted_endpoints,744
 clos_sch_eco,exceptions,15
-clos_sch_eco,hold_slack_ns,0.002248
+clos_sch_eco,hold_slack_ns,0.002786
 clos_sch_eco,max_delays_ns,15.666
 clos_sch_eco,period_ns,1.111
-clos_sch_eco,power_mw,75.6949
-clos_sch_eco,setup_slack_ns,0.010799
+clos_sch_eco,power_mw,75.6979
+clos_sch_eco,setup_slack_ns,-0.000217
 clos_sch_eco,synth_cells,68080
 clos_sch_eco,timed_endpoints,48130
-clos_sch_eco,wire_length_um,633476
+clos_sch_eco,wire_length_um,633539

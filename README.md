@@ -92,19 +92,19 @@ M5). Release 1.1's figures, in brackets, are runs/021's. Stage reports give the 
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0092 ns at SS (core_rst_n bound), +0.169 ns at TT, +0.255 ns at FF; shift +4.92 ns; TNS 0 [+0.030, +0.183, +0.267; shift +4.93] | **-0.0002 ns at SS** on the core_rst_n bound, 1 endpoint [+0.011 at SS, +0.171 at TT, +0.258 at FF] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0024 ns at FF, +0.0044 ns at TT, +0.0063 ns at SS; core_rst_n in shift +5.0 ps at FF in the flow [func +0.0017 at FF; shift +0.0002 at FF on core_rst_n] | passed at every corner [+0.0022 at FF] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0092 ns at SS (core_rst_n bound), +0.169 ns at TT, +0.255 ns at FF; shift +4.92 ns; TNS 0 [+0.030, +0.183, +0.267; shift +4.93] | **-0.0002 ns at SS** on the core_rst_n bound, 1 endpoint; +0.162 ns at TT, +0.250 ns at FF; shift +4.89 ns [+0.011 at SS, +0.171 at TT, +0.258 at FF] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0024 ns at FF, +0.0044 ns at TT, +0.0063 ns at SS; core_rst_n in shift +5.0 ps at FF in the flow [func +0.0017 at FF; shift +0.0002 at FF on core_rst_n] | func and shift +0.0028 ns at FF, +0.0062 ns at TT, +0.0098 ns at SS [+0.0022 at FF] |
 | match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 | bench passed |
 | cells | ceiling 100,000 | 68,080 at synthesis, 81,304 placed (962 spares) [80,270] | 81,311 (7 added) |
 | spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.9 um placed, 24.7 um final | 24.7 um |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
 | cells changed by the ECO | at most 5% | | 0.01%: 7 added, none resized or removed; 13 nets rerouted |
-| starting utilization | 47% | 47.12% (before spares); 55.06% final [54.57%] | 55.1% |
+| starting utilization | 47% | 47.12% (before spares); 55.06% final [54.57%] | 55.07% |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged (frozen check passed) |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | ir check passed |
-| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4, 55.8, 7.7] | power check passed |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 44.0 ps at SS in both modes [45.2 func, 49.2 shift] | clocks check passed |
-| clock pin slew | 60 ps at TT | 38.5 ps [38.1] | clocks check passed |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | VDD 2.59% (worst rail) [2.59%] |
+| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4, 55.8, 7.7] | 75.7 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network [75.7] |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 44.0 ps at SS in both modes [45.2 func, 49.2 shift] | 44.3 ps at SS [45.6 func] |
+| clock pin slew | 60 ps at TT | 38.5 ps [38.1] | 41.0 ps [40.6] |
 | slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.286 ns at SS | electrical check passed |
 | routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
