@@ -115,9 +115,10 @@ foreach inst [insts_under $sram_path] {
 # above its leaf, so that it launches earlier by the delay of those levels. The grade uses this for
 # the core reset synchronizer's second stage, whose reset net reaches about 2,900 endpoints through
 # seven or eight buffers, the bitmap clock-gate enables among them. Its only inputs come from the
-# first stage and the scan chain, which keep most of a cycle. It also clocks the first stage one
-# level up, which eases that stage's shift-mode hold from the raw reset pin. early_clock_registers
-# pairs each pattern with its number of levels.
+# first stage and the scan chain, which keep most of a cycle. Both configurations clock the first
+# stage some levels up, which eases that stage's shift-mode hold from the raw reset pin at no cost
+# to the pin's bound. The scan path from the first stage to the second then gets hold buffers from
+# the repairs. early_clock_registers pairs each pattern with its number of levels.
 foreach {pattern levels} $early_clock_registers {
     foreach inst [insts_under $pattern] {
         set clock_pin [$inst findITerm CLK]

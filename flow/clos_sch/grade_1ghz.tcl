@@ -8,18 +8,21 @@ set core_rows 468
 # Clock tree
 # The sections Clock tree and Speed grade at 1 GHz of the specification give the reasons. Each
 # pattern is clocked the given number of tree levels above its leaf. Both stages of the core reset
-# synchronizer are clocked four levels up. For the second stage this launches the reset tree early.
-# For the first stage it serves the core_rst_n pin: its bound of 555 ps ignores the capture clock's
-# latency, so the earlier clock costs that path nothing, while its shift-mode hold at FF gains the
-# four levels' delay. With the first stage at its leaf the repairs put five hold buffers on the pin
-# and the bound missed by 22.4 ps (runs/019); one level up still took four, and the bound stood at
-# +3.1 ps after the global-route repair (runs/020). The first stage is no port register in the
-# sign-off's sense, since the pin is an asynchronous input under set_max_delay (run 019's sign-off
-# does not list it among the functional mode's port registers), so the 50 ps bound on port
-# registers' clock arrival does not apply to it.
+# synchronizer are clocked five levels up, on the first net below the register tree's root buffer.
+# For the second stage this launches the reset tree early. For the first stage it serves the
+# core_rst_n pin: its bound of 555 ps ignores the capture clock's latency, so the earlier clock
+# costs that path nothing, while its shift-mode hold at FF gains the levels' delay. With the first
+# stage at its leaf the repairs put five hold buffers on the pin and the bound missed by 22.4 ps
+# (runs/019); one level up still took four, and the bound stood at +3.1 ps after the global-route
+# repair (runs/020). Releases 1.0 and 1.1 took four levels up. With the spares of release 1.2 that
+# net's driver stood 88 um from the two stages, and their clock pins had 60.5 ps of slew at TT,
+# over the 60 ps limit; the net one level higher has its driver 55 um away (runs/024). The first
+# stage is no port register in the sign-off's sense, since the pin is an asynchronous input under
+# set_max_delay (run 019's sign-off does not list it among the functional mode's port registers),
+# so the 50 ps bound on port registers' clock arrival does not apply to it.
 set early_clock_registers {
-    u_core_reset.first_stage* 4
-    u_core_reset.second_stage* 4
+    u_core_reset.first_stage* 5
+    u_core_reset.second_stage* 5
 }
 
 # The notice entry gates, whose enables come from the notice pins, drive their eight registers
