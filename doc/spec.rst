@@ -552,7 +552,13 @@ needs.
 
 The core_clk tree starts at the south middle of the core and uses LVT buffers. The SRAM clock pins are balanced with
 the intake registers. The tree aims the port registers at 30 ps of the mean clock arrival, inside the 55.6 ps
-limit. ring_clk enters at the
+limit. The core reset synchronizer's first stage takes its clock two tree levels above its leaf. Its D input is the
+raw core_rst_n pin, which in shift mode is a tester input whose hold at FF is the closest in the design, while the
+pin's 555 ps bound ignores the first stage's clock latency. With the stage on its leaf, release 1.2's first build
+needed a delay buffer on the pin for that hold, which left the bound 9 ps at SS, less than the kit update takes
+there (runs/022). One level up, the net drives 17 loads and its slew at the stage was higher; two levels up, its
+buffer drives two tree buffers and the stage (runs/024). The scan path from the first stage to the second then takes
+hold buffers from the repairs. ring_clk enters at the
 north end of the east edge, and its small tree stands in the south-east of the core, inside the ring node's fence
 with the registers it clocks.
 
@@ -628,9 +634,12 @@ own, set in flow/clos_sch/grade_1ghz.tcl:
 ==================================  ===============================================================================
 class                               step
 ==================================  ===============================================================================
-reset tree (the core reset          The second stage of the core reset synchronizer takes its clock four tree levels
-synchronizer to about 2,900         above its leaf, about 180 ps early. Its inputs are the first stage and the scan
-endpoints, bitmap gate enables)     chain, both with most of a cycle to spare.
+reset tree (the core reset          The second stage of the core reset synchronizer takes its clock five tree levels
+synchronizer to about 2,900         above its leaf, on the first net below the register tree's root buffer. Its
+endpoints, bitmap gate enables)     inputs are the first stage and the scan chain, both with most of a cycle to
+                                    spare. Releases 1.0 and 1.1 took four levels, about 180 ps early; with the spares
+                                    that net's driver stood 88 um from the stages and their clock pins had 60.5 ps
+                                    of slew at TT, over the 60 ps limit (runs/022, runs/024).
 notice port to entry-gate enable    The 64 notice entry gates lose the buffers under them and drive their eight
                                     registers themselves as ICGx3. Each takes its clock from the net one level
                                     above the register leaves whose buffer stands nearest, so the gate sees the edge
@@ -670,7 +679,8 @@ synchronizer stage, and in shift mode the same pin is a tester input whose hold 
 the first stage at its leaf. At 1 GHz the repairs put five buffers on it for that hold, and the bound was missed by
 22.5 ps. Because the bound ignores the clock latency at the first stage, the first stage now takes the early clock of
 the second stage, four tree levels above its leaf: the pin needs no hold buffer, and the bound has +135 ps on the
-routed database (runs/020). One level up was tried first and still took four buffers. In the functional mode the
+routed database (runs/020). One level up was tried first and still took four buffers. Release 1.2 moves both stages
+one level further up, for the clock pin slew given in the table above (runs/024). In the functional mode the
 first stage is no port register (the pin is asynchronous), so the 50 ps bound on port registers' clock arrival does
 not hold it; in shift mode it is one, under that mode's bound of 500 ps.
 
@@ -798,7 +808,7 @@ product's locked limits, the changed design file, the new synthesis as files.syn
 ECO database with base layers, pins, pin order and outline kept. It runs the logic, timing, layout and decks groups,
 since an open, a short or hold lost on a rerouted net shows only there.
 
-The three planted changes are in tests/cases (``make metal-eco-test``, runs/023):
+The three planted changes are in tests/cases (``make metal-eco-test``, runs/023 and runs/024):
 
 =========================  ==================================================================  =====================
 patch                      change                                                              expected
