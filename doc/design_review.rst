@@ -186,27 +186,27 @@ entries name a flow stage or the reference model.
      - Spares are created after the stitch. The stitch, the floorplan check and the scan flush leave out a flop named
        ``spare_`` whose clock is on a tie net and report their count apart. The floorplan check now follows every
        chain in the database, so a functional flop off its chain still fails.
-     - floorplan check and scan flush on every configuration (runs/022); the floorplan check's failing copy with one
-       flop of chain 7 taken off its chain, and the flush's copy with chain 7 cut
+     - floorplan check and scan flush on every configuration (runs/022, runs/024); the floorplan check's failing
+       copy with one flop of chain 7 taken off its chain, and the flush's copy with chain 7 cut
    * - M2
      - Registers matched by name between the released and the changed synthesis would not match after a reset-value
        change, because the name carries the cell type (``global_en$_SDFF_PP1_`` becomes ``global_en$_SDFF_PP0_``).
        The stage would build a new register on a spare flop instead of rewiring one gate.
      - serious
      - Registers are matched with the suffix from ``$_`` on removed. The synthesis script stays as released.
-     - the metal-only stage's planted change 1 maps to rewiring and no spare flop (runs/023)
+     - the metal-only stage's planted change 1 maps to rewiring and no spare flop (runs/023, runs/024)
    * - M3
      - Judged on the logic group alone, the stage's test would fail rtl, which compares with the released RTL, and
        would pass an open, a short or hold lost on a rewired net unseen.
      - serious
      - The stage's configuration has its own design file with the changed RTL, and the test runs the logic, timing,
        layout and decks groups.
-     - the sign-off runs of the planted changes (runs/023)
+     - the sign-off runs of the planted changes (runs/023; both passed on the release database, runs/024)
    * - M4
      - One module beside each 62 um pass-through column leaves its end flops 31 to 39 um away, over the 25 um bound.
      - minor
      - Two modules inside each column's fence, at a quarter and three quarters of its height, 37 modules in all.
-     - the distance report of each configuration, with its largest value and register (runs/022)
+     - the distance report of each configuration, with its largest value and register (runs/022, runs/024)
    * - M5
      - "Stitch into the nearest chain" could put a core-clock spare flop onto the ring_clk chain or between a
        synchronizer's two stages, and the new hop from QN to SI has no delay where the closest hold paths at FF
@@ -214,4 +214,4 @@ entries name a flow stage or the reference model.
      - serious
      - A used spare flop joins the nearest chain on its own clock, never between a synchronizer's stages, with a
        spare buffer ahead of its scan input where shift hold needs it.
-     - the planted change that adds a register: its chain report, the scan flush and the sign-off run (runs/023)
+     - the planted change that adds a register: its chain report, the scan flush and the sign-off run (runs/024)

@@ -134,3 +134,84 @@ databases (run 022's grade: 7,436).
 Largest register distance to a spare module (scripts/spare_distance.tcl): product 23.9 um placed and 24.7 um final,
 ECO 24.7 um, grade 23.2 um placed and 24.1 um final. The placements equal run 022's; the grade's final figure fell
 from 24.3 um with the routed repair's changes.
+
+Release runs
+============
+
+``signoff run signoff/NAME.toml --release -j 8 --out build/release/NAME`` on the same build, with signoff/pending
+empty (commit aa28459, which changes nothing after 21e28e7 but that list):
+
+==============  ============  ===================================================================================
+configuration   started       verdict
+==============  ============  ===================================================================================
+clos_sch        07:57         SIGNOFF PASS, 30 passed (record 19 of 19); not applicable: frozen, antenna, levels,
+                              faults
+clos_sch_1ghz   08:34         SIGNOFF PASS, 31 passed (record 19 of 19); not applicable: antenna, levels, faults
+clos_sch_eco    09:07         SIGNOFF PASS, 31 passed (record 20 of 20); not applicable: antenna, levels, faults
+==============  ============  ===================================================================================
+
+Memory
+======
+
+A sign-off run took up to about 18 GB here (9 to 10 GB in its own process and the rest in the tools it starts), and
+a metal-only route about 13 GB, on a machine of 47 GB. Two routes beside one sign-off run, or one route beside two
+sign-off runs, ran out of memory: the kernel's out-of-memory killer took the router of the metal-only change 1 at
+07:26 and again at 08:04 (its score had been raised so that it, and not a sign-off run, would be taken). The runs
+above were then started two at a time.
+
+Metal-only tests on this release's ECO database
+===============================================
+
+Each ran as its make target in the clone (``make metal-eco-test-register``, ``-enable`` and ``-short``), on
+build/clos_sch/eco/7_eco.odb of this build, which the stage reads and does not write, with 4 threads.
+
+Change 2, a new register (metal_change_register). From patch.rpt and 8_metal.rpt::
+
+    changed cones:    1
+      reg u_timer.notice_ready$_SDFFE_PP0P_ D
+    added registers:  1
+      u_timer.sweep_seen clocked from port core_clk on core_clk
+    gates:    8 new, flops 1 new, sinks 2 rewired
+    spares:   3 inv, 2 nor2, 3 nand2, 1 sdfh
+    flop:     u_timer.sweep_seen on spare_s5r2_sdfh_1, clock clknet_leaf_178_core_clk_regs, chain 9 (core_clk)
+              after g_slice\[6\].u_intake/pending_issued\[4\]$_SDFFE_PP0P_
+    hold:     spare_s5r2_sdfh_1/SI 24.3 ps (shift, FF, estimated)
+    hold:     g_slice\[6\].u_intake/pending_valid\[1\]$_SDFFE_PP0P_/SI 15.4 ps (shift, FF, estimated)
+    reroute:  24 nets in 1 rounds, router violations 0
+    kept:     cells added, moved or resized 0, removed 0
+
+Both scan inputs next to the new flop kept more than the stage's 10 ps, so no spare buffer went ahead of either.
+Five of the eight gates and the flop came from module s5r2; the others from s6r1, s4r2 and s6r0. The stage's own
+timing on the extracted result: setup +29.6 ps at SS, hold +2.3 ps (func) and +3.7 ps (shift) at FF. The scan flush
+with the stage's chain report passed: 16 chains, 781 shifts, 10,811 scan flops on the chains, 73 unused spare flops
+left out; the chain report gives chain 9 on core_clk, now 701 flops long. ``signoff run signoff/clos_sch_metal.toml
+-D change=metal_change_register --only logic,timing,layout,decks --out build/signoff/metal_change_register -j 4``
+gave SIGNOFF PARTIAL (the word for a run with --only) with 22 checks passed and none failed: frozen (base layers,
+pins, pin order, outline) 4 of 4, equiv 6 of 6, rtl 6 of 6, lvs 7 of 7, slack 36 of 36, drc 3 of 3, clocks 16 of
+16, crossings, power, ir, routing, structure, placement, grid, macros, parasitics, electrical, corners, exceptions,
+constrained and sdc; antenna is not applicable.
+
+Change 3, more spares than lie within reach (metal_change_parity): the stage stopped as designed, and the target's
+check of the message passed::
+
+    metal eco: the change needs 13 xnor2 spares, and gate g11 at (120.58, 38.48) um (nearest module s5r1) finds no
+    free xnor2 within 25 um, where 2 lay free before the change
+
+Change 1, the reset value of an enable register (metal_change_enable), on its third start, at 09:14, after the two
+out-of-memory kills above. The register u_ring.u_core.global_en$_SDFF_PP1_ was matched by name without its type
+suffix and kept its released flop (added registers: 0); its D cone took spare_ring_nand2_2 and spare_s6r0_inv_2, one
+sink was rewired and 7 nets were rerouted with 0 router violations; no cell was added, moved, resized or removed. The
+stage's own timing: setup +29.4 ps at SS, hold +2.3 ps (func) and +3.7 ps (shift) at FF. Its sign-off run (the same
+command with -D change=metal_change_enable) gave SIGNOFF PARTIAL with 22 checks passed and none failed, frozen,
+equiv, rtl, lvs, slack (36 of 36) and drc among them. The core_rst_n shift hold that failed this change's run 023 on
+the older database is no longer the closest hold path.
+
+Open
+====
+
+- The recorded runs of the ECO and the grade failed on their stale pending rows and were not made again; their
+  figures stand in runs/signoff.csv and passed the release runs' record check (20 of 20 and 19 of 19).
+- ``make metal-eco-test`` ran as its three targets, side by side, not as the one target; its recipes are those.
+- The grade's tree-stage hold repair put seven BUFx2 on the second synchronizer stage's output ahead of the branch
+  to its scan path, about 200 ps of the reset tree at SS; the grade still closes with +56.2 ps.
+- The spare modules are not locked after placement.

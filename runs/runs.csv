@@ -41,3 +41,6 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 022r,7d04342,routed repair (product: BUFx2 SLVT ahead of core_rst_n's first stage),0.0101,0,0.0024,0,0,11370,reset pin hold -4.8 to +5.0 ps and bound +28.0 to +8.6 ps at SS in the flow; 22 cells 41 nets 0 violations; frozen --record SIGNOFF PASS 29 passed (setup +9.2 ps at SS on the core_rst_n bound; hold +2.4 ps at FF)
 022p,7d04342,sign-off (release 1.2: frozen design and ECO; grade from 64148ec),0.0092,0,0.0024,0,0,11370,clos_sch --record SIGNOFF PASS 29 passed; clos_sch_eco --record SIGNOFF FAIL setup/func/SS -0.2 ps on core_rst_n's bound (7 cells added 13 nets rerouted 0 banned); clos_sch_1ghz --record SIGNOFF FAIL clock pin slew 60.5 ps at TT (setup +50.7 hold +5.1 ps); the grade's second record run and two ECO routes were OOM-killed; no release run
 023,6e4bb50,metal-only ECO tests (release ECO database before the reset-pin step),,,-0.0010,0,0,,change 1: 1 NAND2 1 INV no spare flop 7 nets 0 violations; sign-off 21 passed and slack failed on the start database's hold/shift/FF -0.96 ps; change 3 stopped for 13 XNOR2 near s5r1 as designed; change 2 only on the development database (stopped at -3.9 ps setup)
+024,21e28e7,routed (reset synchronizer clock: product first stage two levels up; grade both stages five levels up; clean checkout),0.0379,0,0.0026,0,0,11371,product tree +35.6/+4.1 global route +20.3/+2.7 routed repair 28 cells 51 nets final +37.9/+2.6 with no reset-pin buffer; grade tree +39.7/+3.9 global route +27.2/+5.0 routed repair 379 cells 755 nets final +56.2/+3.9; ECO +29.3/+2.3 in its own timing 7 cells added 14 nets
+024p,aa28459,sign-off (release 1.2: frozen design ECO and grade from one clean checkout),0.0294,0,0.0021,0,0,11371,--record: clos_sch SIGNOFF PASS 29 passed; clos_sch_eco and clos_sch_1ghz SIGNOFF FAIL only on their stale pending rows (recorded at 21e28e7); --release at aa28459: SIGNOFF PASS 30 / 31 / 31 passed with record 19/20/19 of 19/20/19; ECO setup +29.4 ps at SS; grade clock slew 41.4 ps
+024m,aa28459,metal-only ECO tests (release ECO database),,,0.0023,0,0,,change 1: 1 NAND2 1 INV 7 nets; change 2: 1 SDFH 8 gates 24 nets chain 9 flush passed; both sign-off runs SIGNOFF PARTIAL 22 passed 0 failed with frozen base layers; change 3 stopped for 13 XNOR2 near s5r1 as designed
