@@ -59,6 +59,7 @@ module clos_sch (
   logic [14:0]  reg_addr;
   logic [15:0]  reg_wdata;
   logic         reg_ack;
+  logic         reg_error;
   logic [15:0]  reg_rdata;
 
   ring_node u_ring (
@@ -80,6 +81,7 @@ module clos_sch (
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
     .reg_ack       (reg_ack),
+    .reg_error     (reg_error),
     .reg_rdata     (reg_rdata)
   );
 
@@ -109,6 +111,7 @@ module clos_sch (
   logic [63:0]  lo_valid;
   logic [191:0] lo_im;
   logic [7:0]   intake_ack;
+  logic [7:0]   intake_error;
   logic [127:0] intake_rdata;
 
   for (genvar k = 0; k < 8; k++) begin : g_slice
@@ -139,6 +142,7 @@ module clos_sch (
       .reg_addr    (reg_addr),
       .reg_wdata   (reg_wdata),
       .reg_ack     (intake_ack[k]),
+      .reg_error   (intake_error[k]),
       .reg_rdata   (intake_rdata[16*k +: 16])
     );
 
@@ -224,6 +228,7 @@ module clos_sch (
   // Each counter address has exactly one responder, and idle responders drive zero.
   always_comb begin
     reg_ack = config_ack;
+    reg_error = |intake_error;
     reg_rdata = config_rdata;
     for (int k = 0; k < 8; k++) begin
       reg_ack = reg_ack | intake_ack[k];

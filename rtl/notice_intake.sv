@@ -1,8 +1,9 @@
 // The intake of one input module keeps an occupancy counter per port, OM and class in its SRAM.
-// Notices wait in a two-entry buffer per port, and every cycle one event (a register-bus counter read,
-// a pending grant decrement or an arrival) enters a three-edge read-modify-write of that SRAM, with a
-// bypass for the word written on its read edge. The write edge also updates the nonempty and plural
-// bitmaps, which give the dispatcher its view of waiting cells and the class select its choice.
+// Notices wait in a two-entry buffer per port, and every cycle one event (a pending grant decrement or an
+// arrival) enters a three-edge read-modify-write of that SRAM, with a bypass for the word written on its
+// read edge. The write edge also updates the nonempty and plural bitmaps, which give the dispatcher its
+// view of waiting cells and the class select its choice. A register-bus counter read only takes a cycle
+// that no event needs, or the count written by an event of its word, so it never delays a notice.
 module notice_intake #(
   parameter int IM = 0,
   parameter int CLASSES = clos_pkg::CLASSES
@@ -25,6 +26,7 @@ module notice_intake #(
   input  logic [14:0] reg_addr,
   input  logic [15:0] reg_wdata,
   output logic        reg_ack,
+  output logic        reg_error,
   output logic [15:0] reg_rdata
 );
   localparam int COUNT_BITS = clos_pkg::COUNT_BITS;
@@ -110,10 +112,14 @@ module notice_intake #(
   logic drop_access;
   logic saturation_access;
   logic occupancy_access;
+  logic class_access;
+  logic missing_class_access;
 
   assign drop_access = bus_req & (bus_addr == 15'(16 + IM));
   assign saturation_access = bus_req & (bus_addr == 15'(24 + IM));
   assign occupancy_access = bus_req & (bus_addr[14:8] == {4'b1000, 3'(IM)});
+  assign class_access = int'(bus_addr[1:0]) < CLASSES;
+  assign missing_class_access = occupancy_access & ~class_access;
 
   // Event selection signals
   logic       pick_read;
@@ -196,9 +202,10 @@ module notice_intake #(
   assign decrement_pick = first_set(decrement_request);
   assign arrival_pick = first_from(buffer_nonempty, arrival_pointer);
 
-  assign pick_read = sweep_done & read_waiting;
-  assign pick_decrement = sweep_done & ~read_waiting & (decrement_request != '0);
-  assign pick_arrival = sweep_done & ~read_waiting & (decrement_request == '0) & (buffer_nonempty != '0);
+  // A counter read takes only a cycle in which no event waits
+  assign pick_decrement = sweep_done & (decrement_request != '0);
+  assign pick_arrival = sweep_done & (decrement_request == '0) & (buffer_nonempty != '0);
+  assign pick_read = sweep_done & read_waiting & (decrement_request == '0) & (buffer_nonempty == '0);
   assign arrival_pop = arrival_pick & {8{pick_arrival}};
 
   logic [2:0]            decrement_port;
@@ -469,7 +476,7 @@ module notice_intake #(
 
   clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (occupancy_access),
+    .enable     (occupancy_access & class_access),
     .test_enable(scan_en),
     .gclk       (read_clk)
   );
@@ -479,13 +486,58 @@ module notice_intake #(
     read_class <= bus_addr[1:0];
   end
 
+  // A waiting read also ends when an event of its word leaves stage 2, and answers with the count that
+  // the event wrote. Under a full notice load no cycle may be free, so a read that finds neither within
+  // READ_WAIT cycles ends with the error flag instead of taking an event's cycle.
+  localparam int READ_WAIT = 32;
+
+  logic       read_snoop;
+  logic       read_timeout;
+  logic [$clog2(READ_WAIT)-1:0] read_age;
+  logic       snoop_answer;
+  logic       timeout_answer;
+  logic       missing_answer;
+
+  assign read_snoop = read_waiting & ~pick_read & s2_write & (s2_address == read_address);
+  assign read_timeout = read_waiting & ~pick_read & ~read_snoop & (read_age == $bits(read_age)'(READ_WAIT - 1));
+
   always_ff @(posedge clk) begin
     if (rst)
       read_waiting <= 1'b0;
-    else if (occupancy_access)
+    else if (occupancy_access & class_access)
       read_waiting <= 1'b1;
-    else if (pick_read)
+    else if (pick_read | read_snoop | read_timeout)
       read_waiting <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~read_waiting | ~sweep_done)
+      read_age <= '0;
+    else
+      read_age <= read_age + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snoop_answer <= 1'b0;
+      timeout_answer <= 1'b0;
+      missing_answer <= 1'b0;
+    end else begin
+      snoop_answer <= read_snoop;
+      timeout_answer <= read_timeout;
+      missing_answer <= missing_class_access;
+    end
+  end
+
+  // Count of the read's class in the word that the snooped event wrote
+  logic [COUNT_BITS-1:0] snoop_count;
+
+  always_comb begin
+    snoop_count = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (int'(read_class) == c)
+        snoop_count = last_written[c*COUNT_BITS +: COUNT_BITS];
+    end
   end
 
   // Event pulses, counted a cycle later
@@ -553,16 +605,20 @@ module notice_intake #(
       saturation_count <= saturation_count + 16'd1;
   end
 
-  // Register bus response. An occupancy read answers as its READ event leaves stage 2.
+  // Register bus response. An occupancy read answers as its READ event leaves stage 2, a cycle after
+  // its snoop, or at its time-out. A read of a class that the block does not have answers 0 at once.
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_ack <= 1'b0;
+      reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack <= drop_access | saturation_access | s2_read;
+      reg_ack <= drop_access | saturation_access | s2_read | snoop_answer | timeout_answer | missing_answer;
+      reg_error <= timeout_answer;
       reg_rdata <= (drop_count & {16{drop_access}})
                  | (saturation_count & {16{saturation_access}})
-                 | (16'(field) & {16{s2_read}});
+                 | (16'(field) & {16{s2_read}})
+                 | (16'(snoop_count) & {16{snoop_answer}});
     end
   end
 endmodule

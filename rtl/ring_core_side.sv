@@ -1,8 +1,8 @@
 // Core side of the register ring node (core_clk)
 //
 // A change of the enables request toggle loads the whole master copy into the core copy of the enables in one step.
-// A change of the access request toggle puts the held request on the core register bus, and the responder's data is
-// kept in the answer register. Every request is answered by copying its toggle back. During a core reset, and while
+// A change of the access request toggle puts the held request on the core register bus, and the responder's data and
+// error flag are kept in the answer register. Every request is answered by copying its toggle back. During a core reset, and while
 // the ring is seen in reset, a request is answered at once with the error flag and does nothing, so neither side
 // waits through a reset.
 module ring_core_side (
@@ -31,6 +31,7 @@ module ring_core_side (
   output logic [14:0] reg_addr,
   output logic [15:0] reg_wdata,
   input  logic        reg_ack,
+  input  logic        reg_error,
   input  logic [15:0] reg_rdata
 );
 
@@ -58,8 +59,8 @@ module ring_core_side (
   );
 
   // Hold after the core reset
-  // A request that the ring side started just before it saw the core reset can land here a few cycles after the
-  // reset ends, and the ring side ends it with the error flag. We therefore keep answering without acting for eight
+  // A counter access that the ring side started just before it saw the core reset can land here a few cycles after
+  // the reset ends, and the ring side ends it with the error flag. We therefore keep answering without acting for eight
   // cycles after the reset. The earliest refresh lands about twenty cycles after it, so it is never caught.
   logic [3:0] release_count;
 
@@ -74,14 +75,17 @@ module ring_core_side (
   // Register bus answer stage
   // Answers come back across the die from the intakes, so they are registered before any use.
   logic        bus_ack;
+  logic        bus_error;
   logic [15:0] bus_rdata;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       bus_ack <= 1'b0;
+      bus_error <= 1'b0;
       bus_rdata <= '0;
     end else begin
       bus_ack <= reg_ack;
+      bus_error <= reg_error;
       bus_rdata <= reg_rdata;
     end
   end
@@ -125,7 +129,7 @@ module ring_core_side (
 
   always_ff @(posedge clk) begin
     if (enables_new | skip_access | finish_access) begin
-      answer_error <= hold;
+      answer_error <= hold | (finish_access & bus_error);
     end
   end
 

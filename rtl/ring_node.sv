@@ -23,6 +23,7 @@ module ring_node (
   output logic [14:0] reg_addr,
   output logic [15:0] reg_wdata,
   input  logic        reg_ack,
+  input  logic        reg_error,
   input  logic [15:0] reg_rdata
 );
 
@@ -91,6 +92,7 @@ module ring_node (
     .reg_addr       (reg_addr),
     .reg_wdata      (reg_wdata),
     .reg_ack        (reg_ack),
+    .reg_error      (reg_error),
     .reg_rdata      (reg_rdata)
   );
 
