@@ -1,8 +1,8 @@
 // Ring side of the register ring node (ring_clk)
 //
 // Each request word is decoded in the cycle after it is sampled. Enable reads are answered at once from the master
-// copy of the enables, and enable writes and counter accesses start a transfer that is answered when the core side
-// toggles its answer back. Only one transfer is outstanding at a time, and any other request that needs the core
+// copy of the enables, or from the old word while a write of that word waits for the core, and enable writes and
+// counter accesses start a transfer that is answered when the core side toggles its answer back. Only one transfer is outstanding at a time, and any other request that needs the core
 // meanwhile, or during a refresh or a core reset, gets the error flag. After either reset the whole enable set is sent
 // to the core again (refresh).
 module ring_port (
@@ -143,16 +143,18 @@ module ring_port (
     core_data <= answer_data;
   end
 
-  // A core reset ends the outstanding access at once with the error flag. Its late answer is then dropped.
+  // A core reset ends an outstanding counter access at once with the error flag, and its late answer is then dropped.
+  // An enable write always waits for its answer, because the core may have taken the new word just before the reset,
+  // and only the answer says whether it did.
   logic finish;
   logic finish_error;
   logic held_is_enable;
   logic revert;
   logic refresh_done;
 
-  assign finish = waiting & (landed | core_in_reset) & ~ring_rst;
-  assign finish_error = ~landed | core_error;
   assign held_is_enable = (access_address[14:4] == '0);
+  assign finish = waiting & (landed | (core_in_reset & ~held_is_enable)) & ~ring_rst;
+  assign finish_error = ~landed | core_error;
   assign revert = finish & finish_error & held_is_enable;
   assign refresh_done = refreshing & landed;
 
@@ -265,16 +267,24 @@ module ring_port (
   end
 
   // Response words
+  // The master copy holds a written word from the start of its write, so until the core has taken it a read of that
+  // word gets the old one, which the write puts back if it ends with the error flag.
   logic [31:0] immediate_word;
   logic [31:0] finish_word;
   logic [15:0] immediate_data;
   logic [15:0] finish_data;
+  logic        word_unsettled;
+
+  assign word_unsettled = waiting & held_is_enable & (access_address[3:0] == request_address[3:0])
+                        & ~(landed & ~core_error);
 
   always_comb begin
     if (request_write) begin
       immediate_data = request_wdata;
     end else if (immediate_error) begin
       immediate_data = '0;
+    end else if (word_unsettled) begin
+      immediate_data = undo_word;
     end else begin
       immediate_data = enable_word;
     end
