@@ -98,15 +98,18 @@ $(BUILD)/kit_cells_final.rpt: $(BUILD)/6_final.odb scripts/kit_cells.py
 kit-report-final: $(BUILD)/kit_cells_final.rpt
 
 # The kit update: banned cells and the scaled RC estimates and extraction rules, derived from the
-# installed kit, and the comparison's failure on a copy with one M6 value scaled too
+# installed kit, and the comparison's failure on a copy with one M6 value scaled too and on one
+# with the signal wire estimate left as the kit's
 KIT_UPDATE_DIR ?= $(BUILD)/kit_update
 
-$(KIT_UPDATE_DIR)/kit_update.rpt: scripts/kit_update.py tests/cases/rcx_scale_m6.py
+$(KIT_UPDATE_DIR)/kit_update.rpt: scripts/kit_update.py tests/cases/rcx_scale_m6.py tests/cases/rc_signal_unscaled.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/kit_update.py --out $(KIT_UPDATE_DIR) > $(KIT_UPDATE_DIR)/derive.log \
 		|| { cat $(KIT_UPDATE_DIR)/derive.log; exit 1; }
 	$(PYTHON) tests/cases/rcx_scale_m6.py $(KIT_UPDATE_DIR) $(KIT_UPDATE_DIR)/bad
 	$(PYTHON) scripts/kit_update.py --check --out $(KIT_UPDATE_DIR)/bad --expect-fail
+	$(PYTHON) tests/cases/rc_signal_unscaled.py $(KIT_UPDATE_DIR) $(KIT_UPDATE_DIR)/bad_signal
+	$(PYTHON) scripts/kit_update.py --check --out $(KIT_UPDATE_DIR)/bad_signal --expect-fail
 	@cat $@
 
 $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules: $(KIT_UPDATE_DIR)/kit_update.rpt

@@ -3,8 +3,10 @@
 
 # What is scaled
 # The update adds 10% to the wire capacitance of M2 to M5. In setRC.tcl that is the -capacitance of
-# the set_layer_rc lines of those four layers. The averaged set_wire_rc lines, the vias and every
-# resistance are left as they are.
+# the set_layer_rc lines of those four layers and of the averaged set_wire_rc lines for signal and
+# clock wires. The placement estimate of every signal net uses the averaged signal line, and most of
+# those wires lie on M2 to M5, so it takes the full 10%. The vias and every resistance are left as
+# they are.
 # In the OpenRCX rules each table belongs to the wire on the metal named in its header, and its rows
 # read spacing, coupling to the neighbour at that spacing, fringe (ground) capacitance and
 # resistance. The coupling and fringe columns of the OVER, UNDER, DIAGUNDER and OVERUNDER tables of
@@ -257,6 +259,8 @@ NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 RULES_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s*$")
 RULES_TABLE = re.compile(r"^Metal (\d+) (RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\b")
 LAYER_RC = re.compile(rf"^(set_layer_rc\s+-layer\s+M(\d+)\b.*-capacitance\s+)({NUMBER})(.*)$")
+WIRE_RC = re.compile(rf"^(set_wire_rc\s+-(signal|clock)\b.*-capacitance\s+)({NUMBER})(.*)$")
+WIRE_KINDS = ("signal", "clock")
 
 
 def scale_rc(kit_text):
@@ -264,6 +268,9 @@ def scale_rc(kit_text):
     for line in kit_text.splitlines(keepends=True):
         found = LAYER_RC.match(line.rstrip("\n"))
         if found and int(found.group(2)) in SCALED_METALS:
+            line = f"{found.group(1)}{float(found.group(3)) * SCALE:.5E}{found.group(4)}\n"
+        found = WIRE_RC.match(line.rstrip("\n"))
+        if found:
             line = f"{found.group(1)}{float(found.group(3)) * SCALE:.5E}{found.group(4)}\n"
         lines.append(line)
     return "".join(lines)
@@ -365,12 +372,15 @@ def compare_rc(kit_text, new_text, layers):
             raise ValueError(f"setRC.tcl line {index + 1} differs: {kit_line!r} / {new_line!r}")
         layer_name = kit_words[kit_words.index("-layer") + 1] if "-layer" in kit_words[:-1] else None
         metal = int(layer_name[1:]) if layer_name and re.fullmatch(r"M\d+", layer_name) else None
+        wire = WIRE_RC.match(kit_line)
+        if wire:
+            metal = wire.group(2)
         layer = layers.setdefault(metal, Layer())
         for position, (kit_word, new_word) in enumerate(zip(kit_words, new_words)):
             if re.fullmatch(NUMBER, kit_word) and re.fullmatch(NUMBER, new_word):
                 is_capacitance = position > 0 and kit_words[position - 1] == "-capacitance"
                 compare_value(layer, f"setRC.tcl line {index + 1}", kit_word, new_word, is_capacitance,
-                              metal in SCALED_METALS)
+                              metal in SCALED_METALS or metal in WIRE_KINDS)
             elif kit_word != new_word:
                 raise ValueError(f"setRC.tcl line {index + 1} differs: {kit_line!r} / {new_line!r}")
 
@@ -378,16 +388,16 @@ def compare_rc(kit_text, new_text, layers):
 def layer_lines(name, layers):
     lines = []
     faults = []
-    for metal in sorted(layers, key=lambda key: (key is None, key)):
+    for metal in sorted(layers, key=lambda key: (key is None, isinstance(key, str), str(key).zfill(2))):
         layer = layers[metal]
-        label = f"M{metal}" if metal is not None else "other"
+        label = f"M{metal}" if isinstance(metal, int) else (metal or "other")
         ratio = ""
         if layer.ratios:
             ratio = f", ratio {min(layer.ratios):.5f} to {max(layer.ratios):.5f}"
-        lines.append(f"{name:<6} {label:<5} {layer.scaled:>4} of {layer.capacitances:>4} capacitances scaled"
+        lines.append(f"{name:<6} {label:<6} {layer.scaled:>4} of {layer.capacitances:>4} capacitances scaled"
                      f"{ratio}, {layer.other_changed} other values changed")
-        if metal in SCALED_METALS and layer.capacitances and not layer.scaled:
-            faults.append(f"{name} M{metal}: no capacitance scaled")
+        if (metal in SCALED_METALS or metal in WIRE_KINDS) and layer.capacitances and not layer.scaled:
+            faults.append(f"{name} {label}: no capacitance scaled")
         faults += [f"{name} {label}: {fault}" for fault in layer.faults]
     return lines, faults
 
@@ -414,7 +424,8 @@ def compare(kit, folder):
         lines += file_lines
         faults += file_faults
     if not faults and not unreadable:
-        lines.append(f"PASS: capacitance x{SCALE} on M2 to M5 within rounding, nothing else changed")
+        lines.append(f"PASS: capacitance x{SCALE} on M2 to M5 and on the averaged signal and clock wires "
+                     "within rounding, nothing else changed")
     lines += [f"FAIL: {problem}" for problem in unreadable]
     for fault in faults[:20]:
         lines.append(f"FAIL: {fault}")
