@@ -20,8 +20,8 @@ set block [ord::get_db_block]
 remove_fillers
 
 # Updated kit
-# The scaled layer RC goes in before the placement estimate, so that the nets which the repair
-# changes are estimated with the new capacitance. The SPEF of the frozen database, extracted with
+# The scaled estimates (the M2 to M5 layers and the averaged signal wire) go in before the placement
+# estimate, so that the nets which the repair changes are estimated with the new capacitance. The SPEF of the frozen database, extracted with
 # the scaled rules in a session of its own, then replaces the estimate of every other net.
 source $kit_update_dir/setRC.tcl
 set_wire_rc -clock -layer M5
