@@ -171,8 +171,12 @@ unmapped. A request to an unmapped address, or a write to a read-only one, gets 
 For example, fencing port 9 clears bit 9 of 0x0001, and fencing LO(3, 5) (index 29) clears bit 13 of 0x0006. The
 counter of IM 2, port 5, OM 7, class 1 is at 0x42BD.
 
-An occupancy read is served as a READ event in the counter pipeline of its IM. Its value includes all events picked
-before it. The event counters are cleared by a core reset, and the enables return to their reset values only when both
+An occupancy read waits in the counter pipeline of its IM for a cycle in which no notice or grant decrement waits, and
+is served there as a READ event, whose value includes all events picked before it. If an event of the same counter
+word (any class) is written first, the read ends with the count of its class after that event. A read that finds
+neither within 32 core cycles gets the error flag. Reads therefore never delay or drop a notice, and at the full
+notice rate, where no cycle is free, a read returns a count only if its counter word sees an event. Reads of the
+event counters do not wait. The event counters are cleared by a core reset, and the enables return to their reset values only when both
 resets are asserted together.
 
 Error responses
@@ -185,8 +189,13 @@ A request that gets the error flag has no effect. These cases give it:
 - A counter read or an enable write arrives while the ring side sees the core in reset, or during a refresh.
 - A counter read is outstanding when the ring side sees a core reset begin. This response is the error and not a value
   from after the reset.
+- An occupancy read finds no free pipeline cycle and no event of its counter word within 32 core cycles.
+- An enable write reaches the core while the core is in reset. A write that the core took before its reset is
+  answered without the flag and keeps its value.
 
-Enable reads are answered from the ring copy in all of these states.
+Enable reads are answered from the ring copy in all of these states. While an enable write waits for the core, a
+read of the same register returns the value from before the write, so a write that gets the error flag is never seen
+by a read.
 
 
 Where requests meet
@@ -207,8 +216,9 @@ a decrement and an arrival wait in one IM              the decrement goes first 
 an arrival and a decrement on one counter word         both apply in the order picked, one cycle apart or more. The final count is
                                                        exact, and the bitmaps follow each write. Consecutive events on one word
                                                        meet through the bypass
-a ring read and an event on one counter word           the read goes first if both wait, and returns the count after all events
-                                                       picked before it
+a ring read and an event on one counter word           the event goes first. The read returns the count after all events picked
+                                                       before its READ, or the count written by an event of its word while it
+                                                       waits, or the error flag after 32 core cycles without either
 notices of several ports of an IM in one cycle         all are buffered and written to the SRAM one per cycle, round robin from
                                                        the arrival pointer
 a second notice for a port in one cell time            accepted if the buffer holds fewer than two entries after that edge's pop
@@ -220,6 +230,11 @@ a ring request during a ring reset                     ignored, with no response
                                                        A counter clear sent in the last ring cycles before the reset, whose
                                                        response is lost, may or may not take effect
 a counter read or enable write during a core reset     error flag, no effect. Enable reads are answered
+an enable write whose transfer meets a core reset      the order is free. Either the core took the word (no error flag, the
+                                                       value is kept) or it did not (error flag, no effect)
+an enable read while a write of that register waits    the value from before the write. A read after the write's response
+                                                       returns the written value, or the old one if the write got the error
+                                                       flag
 a ring request during a refresh                        error flag for counter reads and enable writes, enable reads answered
 a request while a core access is outstanding           error flag, no effect, for counter reads and enable writes
 a core reset during a counter read                     the response carries the value from before the reset or the error flag

@@ -99,12 +99,16 @@ Event selection
 
 Each IM does exactly one read-modify-write per cycle. In cycle E the arbiter picks one event, in this order:
 
-1. a ring read of one of its counters, if one is waiting (a READ, which changes nothing),
-2. else a pending decrement that has not been issued yet, lowest port number first,
-3. else an arrival from the first port at or after the arrival pointer whose FIFO is not empty. That FIFO's head pops
-   at edge E + 1 and the arrival pointer moves to one past the port.
+1. a pending decrement that has not been issued yet, lowest port number first,
+2. else an arrival from the first port at or after the arrival pointer whose FIFO is not empty. That FIFO's head pops
+   at edge E + 1 and the arrival pointer moves to one past the port,
+3. else a ring read of one of its counters, if one is waiting (a READ, which changes nothing).
 
-Nothing is picked while the clear sweep runs.
+Nothing is picked while the clear sweep runs. A waiting read never takes a cycle that a decrement or an arrival needs,
+so reads cannot delay a notice. It also ends when an event of its counter word leaves S2 (a snoop), and is then
+answered with the count of its class that this event wrote. A read that gets neither within 32 cycles of the end of
+the sweep is answered with the error flag. A read of a class that the block does not have (c of CLASSES or more) does
+not wait and is answered 0 at once.
 
 RMW pipeline
 ------------
@@ -305,9 +309,15 @@ core-side holding register for read data and its acknowledge are outside the cor
 loads only on a new request. The register map, the word formats and the error rules are in the interface
 specification.
 
+An enable write lands in the master copy when it starts, because the enables channel carries only that copy, and
+the write is answered when the core has taken the word or refused it. Until then a read of that register is answered
+with the word held from before the write, and a write that the core refused puts that word back, so a refused write
+is never seen. A write waits for the core's answer even when the ring side sees a core reset begin, since the core
+may have taken the word just before its reset, and only the answer tells.
+
 In the core, the ring node's side drives a register bus to the eight intakes and to ``config_builder``. The bus runs
 across the whole core width, so each receiver registers the request before it decodes the address, and the ring
-node registers the OR of the answers before it uses them. A counter access therefore takes two core cycles more
+node registers the OR of the answers (acknowledge, error flag and data) before it uses them. A counter access therefore takes two core cycles more
 than its decode alone, which is still a small part of one ring cycle.
 
 
@@ -346,8 +356,8 @@ reset                         effect
 core reset alone              clears the phase, the pointers, the match state, the notice buffers, the pending
                               decrements, the bitmaps, the starvation and event counters and the output valids, then
                               sweeps the counter SRAMs (64 cycles). The pass-through keeps forwarding. The core copy of
-                              the enables is kept, and a refresh follows. The ring side ends an outstanding core access
-                              with the error flag.
+                              the enables is kept, and a refresh follows. The ring side ends an outstanding counter access
+                              with the error flag, and an outstanding enable write with the core's answer.
 ring reset alone              clears the ring-side control and its response buffer. The ring copy of the enables is
                               kept. The core keeps scheduling, and a refresh follows.
 both resets                   as above, and both copies of the enables return to all enabled
@@ -386,14 +396,15 @@ SRAM bandwidth
 
 Per cell time an IM sees at most 8 arrivals (one per port) and 8 decrements (one per matched port). These 16 events
 use all 16 RMW slots of the cell time. The arbiter must not idle while work waits. A ring read of an occupancy counter
-takes one slot, and the notice FIFOs absorb that with one spare entry per port, about 8 events per IM. Under a
-sustained full load the lag that a read leaves lasts until a lighter cell time, so polling occupancy counters at full
-load can end in (counted) drops.
+therefore gets only a slot that no event needs, and at the full notice rate there is none. Such a read is served by the
+next event of its counter word (the snoop), or gets the error flag after its 32-cycle wait. For example, with every
+port sending one notice per cell time for OM h and every port granted in each cell time, a read of (port h, OM h) is
+answered within a cell time with a count, a read of (port h, OM j) for j other than h gets the error flag, and no
+notice is lost in either case. Software that polls occupancy counters at full load retries on the error flag.
 
 The 8 decrements of a match are picked in the cycles of phases 14, 15 and 0 to 5 and are written by the edge ending
 phase 7 of the next cell time. The next class select at phase 13 therefore finds all pending decrements free, with
-6 cycles of margin, less one for each ring read that falls in between. This is why one pending decrement per port is
-enough.
+6 cycles of margin. This is why one pending decrement per port is enough.
 
 Modify cycle
 ------------
