@@ -105,12 +105,17 @@ resets. The chip must observe these rules:
 - ring_rst_n must also stay low for at least three ring_clk cycles, so that its synchronizer cannot miss it.
 - To return the enables to all enabled, as at power-up, both resets must be low together for at least four ring_clk
   cycles (40 ns). Each domain sees the other's reset through two synchronizers in series, which takes up to three
-  ring cycles and three core cycles.
+  ring cycles and three core cycles. Resets of both domains that overlap by less than four ring_clk cycles, or miss
+  each other by less than three, either keep the enables or return them to all enabled, in both copies alike. A reset
+  counts as alone only when the other pin is high from three ring_clk cycles before it to three after it.
 - Either reset may be pulsed alone at any time in traffic. A core reset alone keeps the enables and the pass-through
   running, and a ring reset alone keeps scheduling. No order between the two resets is required.
 - After a core reset is released, notice_ready stays 0 for at least 64 cycles (the counter sweep) and until the enables
-  have been sent to the core again. The sender of notices must watch notice_ready, because notices are ignored while it
+  have been sent to the core again. While the ring side runs, notice_ready rises 80 cycles after the first phase-0
+  cycle that follows the release. The sender of notices must watch notice_ready, because notices are ignored while it
   is 0.
+- A counter read or clear, or an enable write, sent in the first ten ring_clk cycles after either reset pin rises may
+  fall into the refresh and get the error flag.
 - In test_mode the raw pins drive the internal resets directly, for scan test.
 
 Responses to ring requests that were not yet sent when a ring reset is asserted are lost. The ring master must not
@@ -142,8 +147,8 @@ scan_in[15], scan_out[15]              ring_clk   4 ns (5.967 ns)     4 ns (5.96
 all ports in shift mode                both       4 ns (5.967 ns)     4 ns (5.967 ns)
 =====================================  =========  ==================  ==================  =========================
 
-The raw reset pins core_rst_n and ring_rst_n have no budget of their own. The block bounds the wire from each to its
-first synchronizer stage at 555 ps in both grades, and the paths between the two clocks at one core period (1.111 ns
+The raw reset pins core_rst_n and ring_rst_n have no budget of their own. The block bounds the wire from core_rst_n to
+its first synchronizer stage at 555 ps in both grades, and from ring_rst_n at 4 ns, and the paths between the two clocks at one core period (1.111 ns
 and 1.000 ns).
 
 Inputs are driven by a BUFx4_ASAP7_75t_R and each output drives 5 fF. Hold is checked with no outside delay. The

@@ -62,6 +62,8 @@ with j in entry p of notice_om and c in entry p of notice_class, and it is taken
 notice_ready is 1. Notices of all 64 ports can come in the same cycle. Each port may send one notice per cell time on
 average, which is what the counter bandwidth is sized for.
 
+The block has two classes, 0 and 1. A notice of class 2 or 3 is dropped and counted.
+
 An accepted notice adds one to the occupancy counter of (IM i, port h, OM j, class c). A notice is dropped, and
 counted by the drop counter of its IM, when its port's two-entry buffer is full after the buffer's pop at that edge,
 or when its class is CLASSES or more. While notice_ready is 0, notice_valid is ignored and nothing is counted.
@@ -91,8 +93,8 @@ Grants and crossbar configuration
 The grant and configuration registers are loaded once per cell time, at the edge ending phase 14, and are visible from
 the phase-15 cycle on. In the phase-15 cycle, cfg_strobe = 1 and grant_valid shows the grants of this match. Both are
 0 in the other 15 cycles of the cell time. grant_om, grant_class, cfg_im_valid, cfg_im_port, cfg_cm_valid and
-cfg_cm_im hold their values for 16 cycles, until the next load. The data fields of an entry whose valid bit is 0 are
-zero.
+cfg_cm_im hold their values for 16 cycles, until the next load. The data fields of an entry whose valid bit is 0 in
+the phase-15 cycle are zero for the whole cell time.
 
 A grant to port p = 8i + h means that the port sends one cell of (grant_om, grant_class) in the configuration just
 emitted. The class is the highest-priority class (lowest number) in which the port still holds a cell for that OM. The
@@ -143,10 +145,11 @@ bits     response word (ring_out_data)
 15:0     read data for a read (0 with the error flag), the write data echoed for a write
 =======  ========================================================================================
 
-Responses can leave out of request order, and the echoed address tells them apart. The node buffers up to two
-responses. Reads of the enables are answered by the ring node itself, while counter reads and enable writes wait for
-the core through the crossing. The response time is therefore not fixed. An enable write is answered only after the
-core copy holds the new value.
+Responses can leave out of request order, and the echoed address tells apart requests of different addresses.
+Responses to two requests of one address can leave in either order. The node buffers up to two responses. Reads of the
+enables are answered by the ring node itself, while counter reads and clears and enable writes wait for the core
+through the crossing. The response time is therefore not fixed. An enable write is answered only after the core copy
+holds the new value, or with the error flag if the core refused it.
 
 Register map
 ------------
@@ -165,7 +168,9 @@ address                                        access     reset           conten
 
 Access "r, w0" means that a read returns the count and a write of any data clears it. The event counters count up to
 0xFFFF and stay there. An occupancy read returns the 14-bit count in bits 13:0 with bits 15:14 at 0. With CLASSES
-below 4 the addresses with c of CLASSES or more are mapped and read as 0. All other addresses in 0x0000 to 0x7FFF are
+below 4 the addresses with c of CLASSES or more are mapped and read as 0 without waiting for the counter pipeline,
+and are otherwise counter reads. An event is in its counter within three core cycles, and a cell time's grants within
+three cycles of their phase-15 cycle. All other addresses in 0x0000 to 0x7FFF are
 unmapped. A request to an unmapped address, or a write to a read-only one, gets the error flag.
 
 For example, fencing port 9 clears bit 9 of 0x0001, and fencing LO(3, 5) (index 29) clears bit 13 of 0x0006. The
@@ -185,8 +190,9 @@ Error responses
 A request that gets the error flag has no effect. These cases give it:
 
 - The address is unmapped, or the request writes a read-only register.
-- A counter read or an enable write arrives while another counter read or enable write is still waiting for the core.
-- A counter read or an enable write arrives while the ring side sees the core in reset, or during a refresh.
+- A counter read or clear, or an enable write, arrives while another one is still waiting for the core.
+- A counter read or clear, or an enable write, arrives while the ring side sees the core in reset, or during a
+  refresh.
 - A counter read is outstanding when the ring side sees a core reset begin. This response is the error and not a value
   from after the reset.
 - An occupancy read finds no free pipeline cycle and no event of its counter word within 32 core cycles.
@@ -229,20 +235,26 @@ an enable write while a match runs                     takes effect from the nex
 a ring request during a ring reset                     ignored, with no response. Responses not yet sent are lost
                                                        A counter clear sent in the last ring cycles before the reset, whose
                                                        response is lost, may or may not take effect
-a counter read or enable write during a core reset     error flag, no effect. Enable reads are answered
+a counter read, clear or enable write in a core reset  error flag, no effect. Enable reads are answered
 an enable write whose transfer meets a core reset      the order is free. Either the core took the word (no error flag, the
                                                        value is kept) or it did not (error flag, no effect)
 an enable read while a write of that register waits    the value from before the write. A read after the write's response
                                                        returns the written value, or the old one if the write got the error
                                                        flag
-a ring request during a refresh                        error flag for counter reads and enable writes, enable reads answered
-a request while a core access is outstanding           error flag, no effect, for counter reads and enable writes
+a ring request during a refresh                        error flag for counter reads and clears and enable writes, enable reads
+                                                       answered
+a request while a core access is outstanding           error flag, no effect, for counter reads and clears and enable writes
+two requests of one address                            the responses can leave in either order, and the echoed address does not
+                                                       tell them apart
 a core reset during a counter read                     the response carries the value from before the reset or the error flag
                                                        (the order is free), not a later value, and is always sent
 a ring reset during the refresh after a core reset,    the enables stay as they were. A refresh follows the later reset, and
 or a core reset during the refresh after a ring reset  neither side hangs
-resets of both domains that overlap by a few ns        no access is replayed and neither side hangs. The enables are either kept
-                                                       in both copies or returned to all enabled in both, never mixed
+resets of both domains close together                  resets that overlap by less than four ring_clk cycles, or miss each
+                                                       other by less than three. No access is replayed and neither side hangs.
+                                                       The enables are either kept or returned to all enabled, in both copies
+                                                       alike. A reset counts as alone only when the other pin is high from
+                                                       three ring_clk cycles before it to three after it
 =====================================================  ===========================================================================
 
 
@@ -263,12 +275,15 @@ grant_valid, cfg_strobe      0 during the reset. cfg_strobe pulses again from   
 cfg_* valids, grant data     valids 0 during the reset                             unchanged
 bp_link                      no effect during the reset                            taken as usual
 pt_in, pt_out                forwarded as usual                                    forwarded as usual
-ring_in, ring_out            counter reads and enable writes get the error flag    ring_in ignored, ring_out_valid = 0
+ring_in, ring_out            counter reads and clears and enable writes get the    ring_in ignored, ring_out_valid = 0
+                             error flag
 enables                      kept, sent again to the core after the release        kept, sent again after the release
 counters                     occupancy swept to 0, event counters cleared          kept
 ===========================  ====================================================  ========================================
 
 Only a reset of both domains together returns the enables to all enabled. The first access after a reset ends is
-served normally, with two exceptions. notice_ready stays 0 until the sweep and refresh are done, and a ring write in the
-first ring cycles after either reset may fall into the refresh and get the error flag. An enable read in the first ring
+served normally, with two exceptions. notice_ready stays 0 until the sweep and refresh are done, and while the ring
+side runs it rises 80 cycles after the first phase-0 cycle that follows the release. A counter read or clear, or an
+enable write, sent in the first ten ring_clk cycles after either reset pin rises may fall into the refresh and get the
+error flag. An enable read in the first ring
 cycle after a ring reset returns the kept values.

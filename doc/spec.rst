@@ -14,7 +14,7 @@ CM r, OM j, the link LI(i, r) from IM i to CM r and the link LO(r, j) from CM r 
 number p = 8i + h, and LO(r, j) has the index 8r + j. In a bus with w bits per entry, entry k is bits w*k + w - 1
 down to w*k (so grant_om of port 10 is grant_om[32:30]).
 
-The package clos_pkg holds the parameters that the modules share: CLASSES (2 to 4, default 4), COUNT_BITS = 14,
+The package clos_pkg holds the parameters that the modules share: CLASSES = 2 (2 to 4 allowed), COUNT_BITS = 14,
 STARVE_LIMIT and the four pointer reset functions. The ports and registers that the rest of the chip sees are given
 in the interface specification, and the chip-level rules in the integration notes.
 
@@ -104,7 +104,7 @@ Each IM does exactly one read-modify-write per cycle. In cycle E the arbiter pic
    at edge E + 1 and the arrival pointer moves to one past the port,
 3. else a ring read of one of its counters, if one is waiting (a READ, which changes nothing).
 
-Nothing is picked while the clear sweep runs. A waiting read never takes a cycle that a decrement or an arrival needs,
+The arrival pointer resets to port 0. Nothing is picked while the clear sweep runs. A waiting read never takes a cycle that a decrement or an arrival needs,
 so reads cannot delay a notice. It also ends when an event of its counter word leaves S2 (a snoop), and is then
 answered with the count of its class that this event wrote. A read that gets neither within 32 cycles of the end of
 the sweep is answered with the error flag. A read of a class that the block does not have (c of CLASSES or more) does
@@ -713,28 +713,28 @@ masks. The spares come in 37 identical modules of 26 cells, about 3 um2 each. Ev
 ``spare_<module>_<kind>_<n>`` (``spare_s3r2_nand2_1``), and the flow's and our own scripts find the spares by that
 prefix.
 
-===========  ==================  =====  =======================================================================
-kind         master              count  why
-===========  ==================  =====  =======================================================================
-inv          INVx2_ASAP7_75t_L   4      a polarity fix is the most common patch, and the QN-only flops put an
-                                        inverter behind most registers already; x2 drives a group of about
-                                        eight register inputs across the module's reach
-buf          BUFx2_ASAP7_75t_L   1      the grade's hold cell, and the delay ahead of a used spare flop's scan
-                                        input where shift hold at FF needs it
-buf          BUFx4_ASAP7_75t_L   1      a rerouted net of up to two reaches, or a register group's enable
-nand2        NAND2x1_ASAP7_75t_L 4      any function decomposes into NAND2, NOR2 and inverters; x1 is the
-nor2         NOR2x1_ASAP7_75t_L  4      smallest size that the flow uses (the xp sizes are kept out)
-aoi21        AOI21x1_ASAP7_75t_L 2      the enable and reset forms that synthesis makes of next-state logic
-oai21        OAI21x1_ASAP7_75t_L 2      (D = reset ? value : enable ? data : Q)
-aoi22        AOI22x1_ASAP7_75t_L 1      a two-way select
-oai22        OAI22x1_ASAP7_75t_L 1
-xor2         XOR2x1_ASAP7_75t_L  1      a counter or compare bit; the kit update bans the xp5 size
-xnor2        XNOR2x1_ASAP7_75t_L 1
-sdfh         SDFHx1_ASAP7_75t_L  2      a fix that adds a state bit; the design's scan flop, LVT since the
-                                        kit update bans SLVT flops
-tiehi        TIEHIx1_ASAP7_75t_L 1      the module's inputs
-tielo        TIELOx1_ASAP7_75t_L 1
-===========  ==================  =====  =======================================================================
+===========  ====================  =====  =======================================================================
+kind         master                count  why
+===========  ====================  =====  =======================================================================
+inv          INVx2_ASAP7_75t_L     4      a polarity fix is the most common patch, and the QN-only flops put an
+                                          inverter behind most registers already; x2 drives a group of about
+                                          eight register inputs across the module's reach
+buf          BUFx2_ASAP7_75t_L     1      the grade's hold cell, and the delay ahead of a used spare flop's scan
+                                          input where shift hold at FF needs it
+buf          BUFx4_ASAP7_75t_L     1      a rerouted net of up to two reaches, or a register group's enable
+nand2        NAND2x1_ASAP7_75t_L   4      any function decomposes into NAND2, NOR2 and inverters; x1 is the
+nor2         NOR2x1_ASAP7_75t_L    4      smallest size that the flow uses (the xp sizes are kept out)
+aoi21        AOI21x1_ASAP7_75t_L   2      the enable and reset forms that synthesis makes of next-state logic
+oai21        OAI21x1_ASAP7_75t_L   2      (D = reset ? value : enable ? data : Q)
+aoi22        AOI22x1_ASAP7_75t_L   1      a two-way select
+oai22        OAI22x1_ASAP7_75t_L   1
+xor2         XOR2x1_ASAP7_75t_L    1      a counter or compare bit; the kit update bans the xp5 size
+xnor2        XNOR2x1_ASAP7_75t_L   1
+sdfh         SDFHx1_ASAP7_75t_L    2      a fix that adds a state bit; the design's scan flop, LVT since the
+                                          kit update bans SLVT flops
+tiehi        TIEHIx1_ASAP7_75t_L   1      the module's inputs
+tielo        TIELOx1_ASAP7_75t_L   1
+===========  ====================  =====  =======================================================================
 
 Every master is LVT, since a fix will most often land on a path that already has little slack, and none is a cell
 that the kit update bans, so the kit-update ECO swaps no spare. The NAND2 and AOI inputs sit on the module's tie-high
@@ -824,7 +824,7 @@ The three planted changes are in tests/cases (``make metal-eco-test``, runs/023 
 =========================  ==================================================================  =====================
 patch                      change                                                              expected
 =========================  ==================================================================  =====================
-metal_change_enable        global_en resets to 0, and loads only while the ring is out of     rewiring and spare
+metal_change_enable        global_en resets to 0, and loads only while the ring is out of      rewiring and spare
                            reset                                                               gates, no spare flop
 metal_change_register      the cell timer registers sweep_done_all once before notice_ready    a spare flop clocked,
                                                                                                stitched and timed
