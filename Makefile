@@ -201,7 +201,7 @@ hold-cells-bad: $(BUILD)/6_final.odb
 SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 function-check:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # The 1 GHz grade's lock and its bench at 1.0 ns. The configuration names the grade's scaled extraction
 # rules, which must exist even for these checks.

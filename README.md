@@ -193,7 +193,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants`, the 1 GHz grade's lock and its bench at 1.0 ns, synthesis,
+It runs `signoff run --only lock,design,bench,coverage,mutants` (the RTL is frozen, so coverage is judged on every
+landing), the 1 GHz grade's lock and its bench at 1.0 ns, synthesis,
 the kit-update cell report, the
 four-state reset check, the flow through placement, `signoff run --early` on the placed database, the
 floorplan check, the spare-distance check with its failing case and the check of the pin order table script. `make place` builds the placed database alone,
