@@ -8,7 +8,8 @@ fixed. Rows R1 to R11 come from that review. Rows C1 to C5 were found when the c
 were worked through in the same way. Rows S1 to S5 come from the review of the plan for the 1 GHz speed grade, made
 on the recorded runs of the product before the grade had a flow of its own. Rows M1 to M5 come from the review of
 the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
-own help. A test named in the last column is a run of the top-level testbench. Other
+own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
+failing case and mended in release 1.3. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -215,3 +216,29 @@ entries name a flow stage or the reference model.
      - A used spare flop joins the nearest chain on its own clock, never between a synchronizer's stages, with a
        spare buffer ahead of its scan input where shift hold needs it.
      - the planted change that adds a register: its chain report, the scan flush and the sign-off run (runs/024)
+   * - B1
+     - At one notice per port per cell time every intake needs all 16 RMW cycles of a cell time, and a waiting ring
+       read took one ahead of the decrements and arrivals. Each read left one arrival behind for good, so after
+       eight reads the notice buffers were full, and 24 reads of one IM's counters, real classes or missing ones,
+       dropped 16 notices whose cells were never granted.
+     - serious
+     - A read takes only a cycle that no event needs, or ends on an event of its word with that event's count, and
+       gets the error flag after 32 cycles without either. A read of a missing class answers 0 at once.
+     - ring (24 reads of words with traffic, of missing classes and of words without traffic at the full notice rate,
+       drop counters 0 and 64 grants in every cell time)
+   * - B2
+     - The ring side wrote the master copy of the enables when a write started and answered reads from it, so a read
+       in the next ring cycle returned the new word while a core reset then ended the write with the error flag and
+       the old word was put back.
+     - serious
+     - A read of the word being written gets the held old word until the core's answer says the write succeeded, and
+       an enable write waits for that answer through a core reset, since only the answer says whether the core took
+       the word.
+     - core_reset (an enable write and a read of it in the next ring cycle, with the core reset swept over 41
+       points across the write)
+   * - B3
+     - The kit update scaled only the layer capacitances of M2 to M5, while the placement estimate of every signal
+       net uses the averaged signal wire, so the ECO's and the grade's repairs closed against the old capacitance.
+     - minor
+     - The averaged signal and clock wire capacitances take the 10% too, and the derivation's comparison requires it.
+     - make kit-update, with the comparison failing on a copy whose signal wire is the kit's

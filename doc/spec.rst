@@ -928,6 +928,11 @@ the first full layout run. Every change to rtl/ after it must give its reason in
 sign-off report, a review finding or a failing test. The sign-off checks rtl and equiv compare the final netlist with
 this RTL and with its synthesized netlist.
 
+Release 1.3 changes two units, with the reasons in commits 57d6c35 and ca615ae: the intake's event selection
+(occupancy reads no longer take a cycle from a waiting event) and the ring side's enable writes (a written word is
+seen only once the core has taken it). The register bus gains an error flag from the intakes. Every configuration is
+built again from this RTL.
+
 
 References
 ==========
