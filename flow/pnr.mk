@@ -1,6 +1,6 @@
 # clos_sch floorplan and placement
 
-.PHONY: floorplan place floorplan-check congestion cts grt route repair finish gds spare-distance spare-distance-final
+.PHONY: floorplan place floorplan-check congestion cts grt route repair route-fix finish gds spare-distance spare-distance-final
 
 PNR_SETUP := flow/clos_sch/setup.tcl flow/lib/kit.tcl $(GRADE_FILES)
 FLOORPLAN_FILES := flow/clos_sch/floorplan.tcl flow/clos_sch/scan_swap.tcl flow/clos_sch/pdn.tcl flow/clos_sch/pins.tcl \
@@ -120,9 +120,19 @@ $(BUILD)/5_3_repair.odb: $(BUILD)/5_3_repair.sha256
 
 repair: $(BUILD)/5_3_repair.odb
 
+# Nets of any router violation that the repair's reroute left, routed again
+$(BUILD)/5_4_fix.sha256: $(BUILD)/5_3_repair.odb FORCE
+	$(call stamp,$(BUILD)/5_3_repair.sha256 flow/clos_sch/route_fix.tcl flow/clos_sch/route_details.tcl \
+		$(BACKEND_SETUP),threads $(ROUTE_THREADS))
+
+$(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.sha256
+	$(call openroad_stage,5_4_fix,flow/clos_sch/route_fix.tcl,THREADS=$(ROUTE_THREADS))
+
+route-fix: $(BUILD)/5_4_fix.odb
+
 # Fill, final database, netlist, DEF and SPEF
-$(BUILD)/6_final.sha256: $(BUILD)/5_3_repair.odb FORCE
-	$(call stamp,$(BUILD)/5_3_repair.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
+$(BUILD)/6_final.sha256: $(BUILD)/5_4_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_4_fix.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
 	$(call openroad_stage,6_final,flow/clos_sch/finish.tcl)
