@@ -56,3 +56,22 @@ reset gets the error flag would differ, which the specification leaves free.
 Still not covered: the grant counter's saturation (about 1,024 full cell times) and the saturation-event counter
 staying at 0xFFFF (about 80,000 cycles), both too long for the 40 s budget; the same saturating logic is checked on the
 drop counter.
+
+Release 1.3
+===========
+
+The RTL changes of release 1.3 (occupancy reads that wait for a free cycle or snoop their word, and enable reads that
+see a written word only once the core has taken it) drew new mutants. The recorded sign-off runs of runs/025 caught 90%
+of all and 95% of control mutants, with survivor 24 new: the snoop's class select of IM 5 inverted
+(``rtl/notice_intake.sv``, ``int'(read_class) == c`` in ``snoop_count``). The ring run read only IM 3's counters at
+the full notice rate, and all its traffic was class 0, so a snoop of the wrong class went unseen in the other IMs.
+The run now gives the odd ports of every IM but IM 3 five class-1 cells before the class-0 backlog and, during the
+full load, reads class 0 and class 1 of an even and an odd port in every IM, with class 1 compared exactly and one
+read of a word without traffic that must get the error flag. With the class select inverted in IM 5 alone, exactly
+those four reads fail::
+
+    full-load read of port 42, OM 2, class 1 returned 25 (scoreboard 0)
+    full-load read of port 43, OM 3, class 1 returned 25 (scoreboard 5)
+
+The mutants group (``--only mutants``, commit ed322c1) then leaves the three known survivors, 7, 19 and 101 in this
+release's numbering, which are the refresh start, the dispatcher's part-select and the ring reset copy above.
