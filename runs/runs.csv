@@ -44,3 +44,5 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 024,21e28e7,routed (reset synchronizer clock: product first stage two levels up; grade both stages five levels up; clean checkout),0.0379,0,0.0026,0,0,11371,product tree +35.6/+4.1 global route +20.3/+2.7 routed repair 28 cells 51 nets final +37.9/+2.6 with no reset-pin buffer; grade tree +39.7/+3.9 global route +27.2/+5.0 routed repair 379 cells 755 nets final +56.2/+3.9; ECO +29.3/+2.3 in its own timing 7 cells added 14 nets
 024p,aa28459,sign-off (release 1.2: frozen design ECO and grade from one clean checkout),0.0294,0,0.0021,0,0,11371,--record: clos_sch SIGNOFF PASS 29 passed; clos_sch_eco and clos_sch_1ghz SIGNOFF FAIL only on their stale pending rows (recorded at 21e28e7); --release at aa28459: SIGNOFF PASS 30 / 31 / 31 passed with record 19/20/19 of 19/20/19; ECO setup +29.4 ps at SS; grade clock slew 41.4 ps
 024m,aa28459,metal-only ECO tests (release ECO database),,,0.0023,0,0,,change 1: 1 NAND2 1 INV 7 nets; change 2: 1 SDFH 8 gates 24 nets chain 9 flush passed; both sign-off runs SIGNOFF PARTIAL 22 passed 0 failed with frozen base layers; change 3 stopped for 13 XNOR2 near s5r1 as designed
+025,1542021,routed (release 1.3: occupancy reads and enable writes mended in the RTL; kit update scales the signal wire estimate; route fix stage; clean checkout),0.0222,0,0.0019,0,0,11421,product tree +21.0/+4.1 global route +0.9/+5.0 routed repair 43 cells 84 nets final +22.2/+1.9; grade tree +31.8/+4.5 global route +20.4/+5.1 routed repair 586 cells 1165 nets left 2 router violations cleared by the route fix (33 nets) final +26.3/+1.5; ECO +12.9/+2.1 in its own timing 10 cells added 18 nets
+025p,0d14e3b,sign-off (release 1.3: frozen design ECO and grade from one clean checkout),0.0129,0,0.0015,0,0,11421,--record at 1542021: SIGNOFF PASS 29 / 30 / 30 passed; --release at 0d14e3b: SIGNOFF PASS 30 / 31 / 31 with record 19/20/19; product setup +22.2 ps ECO +12.9 ps grade +26.3 ps at SS (core reset tree); hold +1.9 / +2.1 / +1.5 ps at FF

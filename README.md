@@ -11,28 +11,24 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.2 of the block. It adds 37 spare-cell modules of 26 cells to every configuration, so that a
-functional fix after tape-out costs only metal masks, and a metal-only ECO stage that maps a changed RTL onto them
-(`make metal-eco`). The RTL, the testbench, the limits, the die, the macros, the pins and the pin order are release
-1.1's. From one checkout of commit 21e28e7, built in a clean build folder (runs/024):
+This is release 1.3 of the block. It mends three faults of release 1.2. Occupancy reads over the ring took an RMW
+cycle from the notices, so at the full notice rate each read left an arrival behind and 24 reads dropped 16 notices;
+a read now takes only a cycle that no event needs, or the count written by an event of its word, and gets the error
+flag after 32 cycles without either. An enable read in the ring cycle after an enable write could return the new word
+of a write that a core reset then refused; the word is now seen only once the core has taken it. And the kit
+update now scales the averaged signal wire estimate as well as the layer capacitances of M2 to M5, so the ECO's and
+the grade's repairs close against the updated capacitance. The limits, the die, the macros, the pins and the pin
+order are release 1.2's. From one checkout of commit 1a99ba5, built in a clean build folder with the route fix stage of
+commit 1542021 (runs/025):
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its release run;
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its release run.
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run and in its release run.
 
-The recorded runs of the ECO and the grade gave SIGNOFF FAIL, each only on its own pending rows from run 022, which
-no longer failed ("nothing fails under the pending row: remove the row"); every other item passed. The rows were
-removed (commit aa28459) before the release runs. The release runs were made on the same build at that commit, each passing its check against the
-recorded figures.
+The recorded runs were made at commit 1542021 and the release runs at commit 0d14e3b on the same build, each passing
+its check against the recorded figures; 0d14e3b adds the recorded figures and a bench check of the occupancy reads of
+every IM. The metal-only stage's planted changes were run on this release's ECO database too (runs/025).
 
-The reset synchronizer's first stage now takes the clock two tree levels above its leaf in the product, so the
-core_rst_n pin needs no delay buffer and keeps 29.4 ps of its bound in the ECO (run 022: -0.2 ps), and both of the
-grade's synchronizer stages take it five levels up, nearer their driver, so their clock pins have 41.4 ps of slew at
-TT (run 022: 60.5 ps, over the 60 ps limit). Every register lies within 25 um of a spare module in every
-configuration (24.7 um at most). On this release's ECO database the metal-only stage mapped
-its first planted change onto one NAND2 and one inverter (7 nets rerouted) and its second onto a spare flop, eight
-spare gates and 24 rerouted nets, whose chain flushed; both sign-off runs with base layers frozen passed every check
-they ran (22), and the third change stopped as designed for want of XNOR2 spares (runs/024).
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
 product with its supplies hidden.
@@ -47,37 +43,37 @@ diamond marks a spare-cell module (specification, section Spare cells).
 ## 1 GHz speed grade
 
 The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is built on the updated kit from synthesis on, from
-the release 1.0 RTL, in the product's die, macros, pins and pin order, and needs no ECO. Both stages of the core reset
+the same RTL as the product, in the product's die, macros, pins and pin order, and needs no ECO. Both stages of the core reset
 synchronizer take their clock five tree levels above their leaf (four in releases 1.0 and 1.1), so the raw core_rst_n
 pin takes no hold buffer, and the grade's routed repair aims 6 ps above zero for hold (runs/021, runs/024).
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-Release 1.2's figures come from the grade's recorded sign-off run of runs/024 (`signoff run
+Release 1.3's figures come from the grade's recorded sign-off run of runs/025 (`signoff run
 signoff/clos_sch_1ghz.toml --record -j 8`) and, for the hold cells, from `make GRADE=1ghz hold-cells` on the same
-build. Release 1.1's figures are runs/021's.
+build. Release 1.2's figures are runs/024's.
 
-| target | limit | release 1.2 (with spares) | release 1.1 |
+| target | limit | release 1.3 | release 1.2 |
 |---|---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0562 ns at SS, +0.210 ns at TT, +0.266 ns at FF; shift +5.12 ns; TNS 0 | +0.0362 ns at SS, +0.213 ns at TT, +0.274 ns at FF; shift +5.10 ns; TNS 0 |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0039 ns at FF, +0.0107 ns at TT, +0.0187 ns at SS | func and shift +0.0043 ns at FF, +0.0102 ns at TT, +0.0138 ns at SS |
-| clock pin slew | 60 ps at TT | 41.4 ps (the reset synchronizer's first stage) | 49.2 ps |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.63% | VDD 2.87%, VSS 2.63% |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 45.8 ps at SS in func; 166 ps in shift (the synchronizer's first stage) | 48.6 ps at SS in func |
-| power | (reported) | 84.9 mW at TT on the workload | 84.8 mW |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0263 ns at SS, +0.216 ns at TT, +0.280 ns at FF; shift +5.01 ns; TNS 0 | +0.0562 ns at SS, +0.210 ns at TT, +0.266 ns at FF; shift +5.12 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0015 ns at FF, +0.0076 ns at TT, +0.0166 ns at SS | func and shift +0.0039 ns at FF, +0.0107 ns at TT, +0.0187 ns at SS |
+| clock pin slew | 60 ps at TT | 42.1 ps | 41.4 ps |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.86%, VSS 2.62% | VDD 2.87%, VSS 2.63% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 44.6 ps at SS in func; 178 ps in shift (the synchronizer's first stage) | 45.8 ps at SS in func; 166 ps in shift |
+| power | (reported) | 85.1 mW at TT on the workload | 84.9 mW |
 | bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0 (bench passed) | 16, 64, 32, 64.0 |
-| cells | ceiling 100,000 | 68,080 at synthesis, 85,361 placed, 7,713 of them hold buffers, 962 spares | 84,244 placed, 7,563 hold buffers |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.2 um placed, 24.1 um final | none |
-| utilization | (reported) | 55.87% | 55.37% |
+| cells | ceiling 100,000 | 68,871 at synthesis, 84,788 placed, 6,346 of them hold buffers, 962 spares | 68,080 at synthesis, 85,361 placed, 7,713 hold buffers |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 24.2 um placed, 24.3 um final | 23.2 um placed, 24.1 um final |
+| utilization | (reported) | 55.79% | 55.87% |
 | cells banned by the kit update | none | 0 in the synthesized and the final netlist | 0 |
 | die, macros, pins, pin order | the product's | frozen comparison passed | the same |
-| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | clean |
+| routing, DRC, LVS | clean | 0 router violations after the route fix stage; drc, lvs and routing passed | clean |
 
-The hold-cell counts include the cells inside units: of the grade's 7,713, 4,020 serve port inputs (2,236 on pt_in),
-2,474 scan paths from QN to SI and 1,219 functional paths; release 1.1's README gave 6,581, which counted only those
-at the top level (runs/022, runs/024). The grade's setup at SS rose from +36.2 to +56.2 ps with no change of its
-steps but the synchronizer's clock, because the spares moved the placement and the global-route repair left more
-margin (runs/024).
+Of the grade's 6,346 hold cells, 3,313 serve port inputs, 2,330 scan paths from QN to SI and 703 functional paths.
+The grade's placement and repairs now estimate signal wires at the updated capacitance. The grade has 1,367 fewer
+hold cells than release 1.2 and +26.3 ps of setup at SS (release 1.2: +56.2 ps); no run separated the effect of the
+estimate from that of the RTL change. Its detailed route left two end-of-line markers at slice 7's SRAM pins, which the route fix
+stage cleared (runs/025).
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -87,35 +83,34 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.2's figures come from the recorded sign-off runs of runs/024: the frozen design (SIGNOFF PASS, 29 checks)
-and the ECO (29 checks passed; slack failed only on its stale pending row), timed with the update's extraction rules
-(10% more capacitance on M2 to M5). Release 1.1's figures, in brackets, are runs/021's. Stage reports give the
-figures that sign-off does not.
+Release 1.3's figures come from the recorded sign-off runs of runs/025: the frozen design (SIGNOFF PASS, 29 checks)
+and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
+Release 1.2's figures, in brackets, are runs/024's. Stage reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0365 ns at SS (core_rst_n bound), +0.190 ns at TT, +0.269 ns at FF; shift +4.99 ns; TNS 0 [+0.030, +0.183, +0.267; shift +4.93] | +0.0294 ns at SS (core_rst_n bound), +0.184 ns at TT, +0.266 ns at FF; shift +4.97 ns [+0.011 at SS, +0.171 at TT, +0.258 at FF] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0021 ns at FF, +0.0066 ns at TT, +0.0111 ns at SS [func +0.0017 at FF; shift +0.0002 at FF on core_rst_n] | func and shift +0.0023 ns at FF, +0.0049 ns at TT, +0.0076 ns at SS [+0.0022 at FF] |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 | bench passed |
-| cells | ceiling 100,000 | 68,080 at synthesis, 81,320 placed (962 spares, 3,051 hold cells) [80,270] | 81,327 (7 added) [80,278] |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.9 um placed, 24.7 um final | 24.7 um |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0222 ns at SS, +0.196 ns at TT, +0.280 ns at FF; shift +4.99 ns; TNS 0 [+0.0365, +0.190, +0.269; shift +4.99] | +0.0129 ns at SS, +0.191 ns at TT, +0.276 ns at FF; shift +4.99 ns [+0.0294 at SS, +0.184 at TT, +0.266 at FF] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0019 ns at FF, +0.0066 ns at TT, +0.0137 ns at SS [+0.0021 at FF] | func and shift +0.0021 ns at FF, +0.0066 ns at TT, +0.0141 ns at SS [+0.0023 at FF] |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 | 16, 64, 32, 64.0 |
+| cells | ceiling 100,000 | 68,871 at synthesis, 81,974 placed (962 spares, 2,907 hold cells) [68,080, 81,320] | 81,984 (10 added) [81,327] |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.2 um final [23.9, 24.7] | 23.2 um [24.7] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 7 added, none resized or removed; 16 nets rerouted [8 added, 1 resized, 1 moved; 18 nets] |
-| starting utilization | 47% | 47.12% (before spares); 55.06% final [54.57%] | 55.07% [54.57%] |
+| cells changed by the ECO | at most 5% | | 0.01%: 10 added, none resized, moved or removed; 18 nets rerouted [7 added; 16 nets] |
+| starting utilization | 47% | 47.33% (before spares); 55.27% final [47.12%, 55.06%] | 55.28% [55.07%] |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged (frozen check passed) |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | VDD 2.59%, VSS 2.37% [2.59%, 2.37%] |
-| power | (reported) | 75.4 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4, 55.8, 7.7] | 75.7 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network [75.7] |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 42.2 ps at SS in func; 47.5 ps in shift (the synchronizer's first stage) [45.2 func, 49.2 shift] | 42.5 ps at SS in func; 47.7 ps in shift [45.6 func] |
-| clock pin slew | 60 ps at TT | 37.2 ps [38.1] | 39.6 ps [40.6] |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.285 ns at SS | no pin over; worst slew 0.293 ns at SS |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.36% [2.58%, 2.37%] | VDD 2.58%, VSS 2.36% [2.59%, 2.37%] |
+| power | (reported) | 75.3 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4] | 75.5 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network [75.7] |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 41.0 ps at SS in func; 71.0 ps in shift [42.2 func, 47.5 shift] | 42.1 ps at SS in func; 71.7 ps in shift [42.5 func] |
+| clock pin slew | 60 ps at TT | 27.1 ps [37.2] | 28.9 ps [39.6] |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.286 ns at SS | no pin over |
 | routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The frozen design's worst setup path at SS is still core_rst_n's 555 ps bound, now at +36.5 ps (run 022: +9.2 ps
-with a delay buffer on the pin; release 1.1: +30.0 ps), since the first synchronizer stage's earlier clock gives the
-pin its shift-mode hold. The ECO's kit update takes 7 ps of it. The port-register distance of run 020 (49.2 / 49.7 ps)
-was the shift-mode figure read against the functional one, not a change of the design (runs/022). Paths through an
-SRAM rest on its typical-only timing model, so their SS and FF figures are estimates.
+The worst setup path at SS of all three configurations is now the core reset tree, from the synchronizer's second
+stage to the clock-gate enables of the bitmaps and the dispatchers' OM choice (the enable is the reset or the write), at
++22.2 ps in the frozen design, +12.9 ps in the ECO and +26.3 ps in the grade. core_rst_n's 555 ps bound, the worst path
+of release 1.2, keeps +165 ps, +154 ps and +140 ps. Paths through an SRAM rest on its typical-only timing model, so
+their SS and FF figures are estimates.
 
 ## Planned size
 
@@ -123,21 +118,25 @@ The block is planned at about 68,000 cells under a ceiling of 100,000. The first
 first synthesis counted 67,961 cells at CLASSES = 2 and more at three or four classes, mostly in the dispatchers and
 in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080 cells of the frozen RTL are now the
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
-80,270 cells.
+80,270 cells. Release 1.3's RTL changes add 791 cells at synthesis (68,871), and its routed product has 81,974 with
+the spares and the hold cells.
 
 ## Status
 
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
-report, a review finding or a failing test, in its commit message.
+report, a review finding or a failing test, in its commit message. Release 1.3 changed the intake's event selection
+(57d6c35) and the ring side's enable writes (ca615ae).
 
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
-self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, mutants caught 28 of 30 and 19
-of 20, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
+self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, 90% of all and 95% of control
+mutants caught in the recorded runs of runs/025, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
 published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade, release 1.1, whose three configurations
-were signed off at commit 59d2da7, and release 1.2, whose three configurations were signed off from the build of
-commit 21e28e7 (recorded runs at 21e28e7, release runs at aa28459, runs/024).
+were signed off at commit 59d2da7, release 1.2, whose three configurations were signed off from the build of
+commit 21e28e7 (recorded runs at 21e28e7, release runs at aa28459, runs/024), and release 1.3, whose three
+configurations were signed off from the build of commit 1a99ba5 with the route fix stage of 1542021 (recorded runs
+at 1542021, release runs at 0d14e3b, runs/025).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -158,17 +157,27 @@ finds nothing to do on this release's databases; the hold-cell report by path gr
 metal-only ECO stage and its sign-off configuration (signoff/clos_sch_metal.toml, `make metal-eco`,
 `make metal-eco-test`).
 
+Release 1.3 (runs/025): occupancy reads that take only a free RMW cycle or the count of an event of their word, with
+a 32-cycle bound and the error flag carried on the register bus; enable reads that see a written word only once the
+core has taken it; the kit update's averaged signal and clock wire capacitance scaled, with a failing case; a route
+fix stage after the routed repair (flow/clos_sch/route_fix.tcl); the bench's full-load occupancy reads in every IM
+and its enable write swept by a core reset; coverage in make ci.
+
 Open:
-- `make metal-eco-test` ran as its three targets side by side, not as the one target (runs/024).
-- The recorded runs of the ECO and the grade failed on their stale pending rows and were not made again after
-  the rows were removed; their figures stand in runs/signoff.csv and passed the release runs' record check.
+- The uncontended latency limit (37 edges) holds for eight notices of one IM only while that IM's grant pointers are
+  distinct, as after reset. After other traffic the last of the eight can wait about 61 edges (specification,
+  section Latency), and the bench's latency run measures such groups from reset only, so its 32 is not the block's
+  worst case.
+- The metal-only stage's planted changes ran on release 1.2's ECO database (commit aa28459, runs/024), not on this
+  release's; their patches in tests/cases still apply to this RTL. `make metal-eco-test` also ran there as its three
+  targets side by side, not as the one target.
+- The recorded runs were made at 1542021; the bench of the release runs (0d14e3b) adds the snoop reads of every IM.
+- The core reset tree is the worst setup path of every configuration, with +12.9 ps in the ECO.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
-- The grade's tree-stage hold repair put seven BUFx2 on the second synchronizer stage's output, ahead of the branch to
-  its scan path, which cost the reset tree about 200 ps at SS; it still has +39.7 ps at the tree and is not the
-  grade's worst path at sign-off (runs/024).
-- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF (+2.1 ps in the
-  product).
-- The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231).
+- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF (+1.5 ps in the grade,
+  +1.9 ps in the product).
+- The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
+  stage covers end-of-line markers at a macro's pin edge, the only kind seen so far.
 
 Flat timing across levels does not apply: the block is one flat level.
 
@@ -215,7 +224,9 @@ with, is built (`make signoff-1ghz` alone). `make eco-test` runs the
 ECO stage on a copy of the frozen database with banned cells planted in it (runs/018).
 
 After detailed route, `make repair` repairs slew, setup and hold on the extracted parasitics and routes only the nets
-that the repair changed (runs/010). `make kit-update` derives the kit update (banned cells, and RC estimates and
+that the repair changed (runs/010). `make route-fix` then routes again the nets of any router violation that the repair's reroute
+left, with their neighbours at a macro's pins and with a guide over the macro's pin edge moved one gcell out, and
+stops if a violation remains (runs/025). `make kit-update` derives the kit update (banned cells, and RC estimates and
 extraction rules with 10% more capacitance on M2 to M5) from the installed kit into build/clos_sch/kit_update, and
 `make kit-report-final` counts banned cells on the final netlist. `make eco-timing` times the frozen database with
 the kit's and the scaled rules and the ECO database with the scaled rules, at every corner in both modes.
@@ -225,7 +236,9 @@ The detailed route, the routed repair and the ECO run their router on 12 threads
 1 h 22 min on 15 cores in run 014 (2 h 9 min on the slower machine of run 013), the ECO and the views about 50
 minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minutes. With the grade built beside the
 product, all three configurations took 2 h 55 min from a clean checkout to the last recorded sign-off run (runs/021),
-and about 3 h 35 min from the floorplan on in run 024, where synthesis was reused by its stamp. A sign-off run takes up to
+and about 3 h 35 min from the floorplan on in run 024, where synthesis was reused by its stamp. In run 025 the three
+back ends ran side by side (`make -j2 -k gds eco grade-build`) and took 1 h 5 min from an empty build folder to the
+ECO's database, synthesis included, and each sign-off run 26 to 30 minutes, two at a time. A sign-off run takes up to
 about 18 GB and a metal-only route about 13 GB, so no more than two of them should run at once on 47 GB
 (runs/024).
 
