@@ -24,15 +24,15 @@ The bench's ring run now reads IM 3's counters at the full notice rate (every po
 grants in every cell time) and the core_reset run sweeps a core reset over an enable write and a read of it. On the
 release 1.2 RTL (ed0d044):
 
-======================================================  ===================================  ==================
-check                                                   release 1.2                          this run
-======================================================  ===================================  ==================
-drops after 24 reads of words with traffic              16                                   0
-drops after 24 more reads of classes 2 and 3            40 (24 more)                         0
-reads of words without traffic at full load             8 answered 0 without the flag        8 error flags
-read beside an enable write cut by a core reset         new word returned at 34 of 41 points  old word at all 41
-writes ending with the error flag / taken               31 / 10                              25 / 16
-======================================================  ===================================  ==================
+======================================================  ======================================  ==================
+check                                                   release 1.2                             this run
+======================================================  ======================================  ==================
+drops after 24 reads of words with traffic              16                                      0
+drops after 24 more reads of classes 2 and 3            40 (24 more)                            0
+reads of words without traffic at full load             8 answered 0 without the flag           8 error flags
+read beside an enable write cut by a core reset         new word returned at 34 of 41 points    old word at all 41
+writes ending with the error flag / taken               31 / 10                                 25 / 16
+======================================================  ======================================  ==================
 
 Synthesis counts 68,871 cells, 791 more than release 1.2 (the wait counter, the snoop compare and the answers).
 
