@@ -119,6 +119,28 @@ extraction to +12.9 ps with 10 added cells (0.01%) and 18 rerouted nets, and lef
 within 25 um of a spare module (23.2, 23.2 and 24.3 um on the final databases). The mutants group caught 90% of all and
 95% of control mutants; the new survivor (the snoop's class select) got a better test before the release runs.
 
+Metal-only tests
+================
+
+``make metal-eco-test`` ran as one target on this release's ECO database, beside the ECO's release run, with 4
+threads. The planted patches still apply to this RTL.
+
+=================  ================================================================  =====================================
+change             result                                                            sign-off (logic, timing, layout, decks)
+=================  ================================================================  =====================================
+enable             one spare NOR2 (spare_ring_nor2_3), 5 nets rerouted, no flop,     SIGNOFF PARTIAL, 22 passed, 0 failed
+                   0 router violations, nothing added, moved or resized
+register           spare_s4r2_sdfh_1 on chain 8 (core_clk), 8 spare gates, 24 nets   SIGNOFF PARTIAL, 22 passed, 0 failed
+                   rerouted, scan-input hold estimates 23.9 and 12.1 ps, flush
+                   passed with 73 unused spare flops left out
+parity             stopped as designed: "the change needs 13 xnor2 spares, and gate
+                   g13 at (105.51, 54.39) um (nearest module s4r1) finds no free
+                   xnor2 within 25 um"
+=================  ================================================================  =====================================
+
+Release 1.2 mapped the first change onto a NAND2 and an inverter; this RTL's next-state logic of global_en has
+another shape, and one NOR2 now serves.
+
 What was not run
 ================
 

@@ -46,3 +46,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 024m,aa28459,metal-only ECO tests (release ECO database),,,0.0023,0,0,,change 1: 1 NAND2 1 INV 7 nets; change 2: 1 SDFH 8 gates 24 nets chain 9 flush passed; both sign-off runs SIGNOFF PARTIAL 22 passed 0 failed with frozen base layers; change 3 stopped for 13 XNOR2 near s5r1 as designed
 025,1542021,routed (release 1.3: occupancy reads and enable writes mended in the RTL; kit update scales the signal wire estimate; route fix stage; clean checkout),0.0222,0,0.0019,0,0,11421,product tree +21.0/+4.1 global route +0.9/+5.0 routed repair 43 cells 84 nets final +22.2/+1.9; grade tree +31.8/+4.5 global route +20.4/+5.1 routed repair 586 cells 1165 nets left 2 router violations cleared by the route fix (33 nets) final +26.3/+1.5; ECO +12.9/+2.1 in its own timing 10 cells added 18 nets
 025p,0d14e3b,sign-off (release 1.3: frozen design ECO and grade from one clean checkout),0.0129,0,0.0015,0,0,11421,--record at 1542021: SIGNOFF PASS 29 / 30 / 30 passed; --release at 0d14e3b: SIGNOFF PASS 30 / 31 / 31 with record 19/20/19; product setup +22.2 ps ECO +12.9 ps grade +26.3 ps at SS (core reset tree); hold +1.9 / +2.1 / +1.5 ps at FF
+025m,0d14e3b,metal-only ECO tests (release 1.3 ECO database; make metal-eco-test as one target),,,,0,0,,change 1: 1 NOR2 5 nets; change 2: 1 SDFH on chain 8 and 8 gates 24 nets scan flush passed; both sign-off runs SIGNOFF PARTIAL 22 passed 0 failed with frozen base layers; change 3 stopped for 13 XNOR2 near s4r1 as designed

@@ -27,7 +27,10 @@ commit 1542021 (runs/025):
 
 The recorded runs were made at commit 1542021 and the release runs at commit 0d14e3b on the same build, each passing
 its check against the recorded figures; 0d14e3b adds the recorded figures and a bench check of the occupancy reads of
-every IM. The metal-only stage's planted changes were run on this release's ECO database too (runs/025).
+every IM. On this release's ECO database `make metal-eco-test` passed as one target: the first planted change took
+one spare NOR2 (5 nets rerouted), the second a spare flop and eight spare gates (24 nets) whose chain flushed, both
+sign-off runs with the base layers frozen passed every check they ran (22), and the third stopped as designed for
+want of XNOR2 spares (runs/025).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -168,9 +171,6 @@ Open:
   distinct, as after reset. After other traffic the last of the eight can wait about 61 edges (specification,
   section Latency), and the bench's latency run measures such groups from reset only, so its 32 is not the block's
   worst case.
-- The metal-only stage's planted changes ran on release 1.2's ECO database (commit aa28459, runs/024), not on this
-  release's; their patches in tests/cases still apply to this RTL. `make metal-eco-test` also ran there as its three
-  targets side by side, not as the one target.
 - The recorded runs were made at 1542021; the bench of the release runs (0d14e3b) adds the snoop reads of every IM.
 - The core reset tree is the worst setup path of every configuration, with +12.9 ps in the ECO.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
