@@ -230,50 +230,60 @@ CMs (requests at ACC, grants and A at CEN) are registered at both ends.
 Pointers
 --------
 
-All pointers are flops. The grant, accept and CM pointers move only in the first iteration, and the OM pointer as the
-table says. "One past x" means (x + 1) mod 8.
+Each IM has a rotation R, a 3-bit flop. It sets the grant pointer of LI(i, r) to (R + r) mod 8 and the accept
+pointer of port h to (h - R) mod 8, so link r offers first to port R + r and that port prefers link r. We call link
+(h - R) mod 8 the home link of port h. Each port and the CMs keep their own OM and CM pointers. All of them are flops,
+and R and the CM pointers move only in the first iteration. "One past x" means (x + 1) mod 8.
 
 ================================  ======================  ===================================================================
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
-grant pointer of LI(i, r)         edge ending phase 4     to one past h on every first-iteration accept (h, r), whether or not
-                                                          the CM grants it. If port h is starving, only if the CM grants it
-accept pointer of port h          edge ending phase 4     to one past r, under the same condition
+rotation R of IM i                edge ending phase 4     to (h - r + 1) mod 8, where (h, r) is the first-iteration accept on
+                                                          the lowest-numbered link, whether or not the CM grants it. It holds
+                                                          if a starving port's first-iteration accept was refused by the CM
 OM pointer of port h              edge ending phase 4, 8  to one past j when port h is matched to OM j at that edge and its
                                   or 12                   first-iteration accept named the same j
 CM pointer of LO(r, j)            edge ending phase 4     to one past the granted IM, on a first-iteration CM grant
 ================================  ======================  ===================================================================
 
-We move the grant and accept pointers even when the CM refuses the accept. Moving them only on a CM grant, as
-concurrent round-robin dispatching does, keeps the eight dispatchers in step under full backlog, far below 64 grants
-per cell time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in
-iterations 1 and 2 still moves on to its other OMs.
+The rotation bounds the latency of a full IM. Every port that requests in an iteration requests its home link if
+that link is unmatched and has some free LO(r, j) for one of its OMs. The home link then offers to that port, because
+the port is first at or after the link's grant pointer, and the port accepts it, because the link is first at or
+after its accept pointer. So, without contention at the CMs, every port is matched in the first iteration that sees
+its notice, whatever the earlier traffic. With eight pointers of each kind moving on their own (releases up to 1.3),
+one port that had used every link in turn left all grant pointers of its IM at the same port, and eight notices
+arriving together were then matched three per cell time (52 edges for the last, see the pointer study).
+
+When the eight ports are matched to their home links, every pair gives the same new R, which is R + 1, so the home
+links turn by one each cell time. When few ports compete for one link, R moves to one past the port that the link
+offered to, which is the round robin of the link's own grant pointer. We move R even when the CM refuses the accept.
+Moving the pointers only on a CM grant, as concurrent round-robin dispatching does, keeps the eight dispatchers in
+step under full backlog, far below 64 grants per cell time. The OM pointer rule lets a grant in a later iteration
+count, so that a port matched only in iterations 1 and 2 still moves on to its other OMs.
 
 Starvation guard
 ----------------
 
 Each port has a saturating counter of cell times in which its first-iteration accept was refused by the CM and the
 port ended the cell time unmatched. At the edge ending phase 12 it counts up in such a cell time, clears if the port
-is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. A starving port's
-accept pointer and its link's grant pointer then move only on a CM grant, so the port keeps its claim on the link
-until the CM serves it.
+is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. While a starving
+port's first-iteration accept is refused, its IM's rotation holds, so the port keeps its claim on the link until the
+CM serves it.
 
 Pointer reset values
 --------------------
 
-The reset value of each pointer is a function of its indices in clos_pkg (``grant_ptr_reset(i, r)``,
-``accept_ptr_reset(i, h)``, ``om_ptr_reset(i, h)``, ``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there.
-They are chosen on the reference model over the loads of the pointer study below.
+The reset values are functions of their indices in clos_pkg (``rotation_reset(i)``, ``om_ptr_reset(i, h)``,
+``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there. They are chosen on the reference model over the loads
+of the pointer study below.
 
 .. list-table:: Pointer reset values and starvation limit
    :header-rows: 1
 
    * - item
      - value
-   * - grant_ptr_reset(i, r)
-     - r
-   * - accept_ptr_reset(i, h)
-     - h
+   * - rotation_reset(i)
+     - 0
    * - om_ptr_reset(i, h)
      - h
    * - cm_ptr_reset(r, j)
@@ -382,8 +392,9 @@ loaded 14 edges after that, at the edge ending phase 14. The worst uncontended l
 leaves 6 edges after that, 10 edges in all.
 
 When all eight ports of one IM send a notice in the same cycle, the notices take turns in the RMW pipeline, and the
-last one sets its bitmap 7 cycles after the first. Its worst case is 32 edges. The requirement is at most 37, which
-leaves 12 edges of margin for one notice and 5 for a full IM.
+last one sets its bitmap 7 cycles after the first. Each port is matched in the first iteration that sees its bitmap
+(see Pointers), so the last grant leaves at most 3 + 7 + 8 + 14 = 32 edges after the notices, after any earlier
+traffic. The requirement is at most 37, which leaves 12 edges of margin for one notice and 5 for a full IM.
 
 Throughput
 ----------
@@ -881,45 +892,48 @@ Study results
 -------------
 
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
-and was measured over the last 600. We first screened 128 sets of reset functions with STARVE_LIMIT = 1. A set had to
-grant eight notices of one IM arriving together within 32 edges and give at least 62 grants per cell time under full
-backlog. Sets with all IM pointers at zero score best on the permutations but take 61 edges for eight notices of one IM,
-because their grant pointers all name the same port, so they fail the latency limit. Among the passing sets the one in
-the table above ranked first by its weakest load.
+and was measured over the last 600. We first screened 60 sets of reset functions (rotation, OM and CM pointers) with
+STARVE_LIMIT = 1. A set had to grant eight notices of one IM arriving together within 32 edges, from reset and after
+other traffic, and give at least 62 grants per cell time under full backlog. Every set passes, because the latency
+bound comes from the rotation and not from the reset values. 39 sets tie for the best rank at 64 grants per cell time
+on every screened load. The set in use is one of them, and it gives the same pointers at reset as releases up to 1.3
+(grant pointer r, accept pointer h).
 
-With those reset values and STARVE_LIMIT = 1:
+With those reset values and STARVE_LIMIT = 1, and the same loads with every grant and accept pointer moving on its own
+as in releases up to 1.3:
 
-==================================  ============  ===================  ===========================
-load                                mean grants   backlog growth (1)   longest wait, cell times
-==================================  ============  ===================  ===========================
-full backlog                        64.00         0                    13
-rotating                            62.70         779                  21
-uniform 90%                         57.60         -7                   18
-uniform 100%                        62.01         1197                 20
-port h to OM h in every IM          64.00         0                    4
-IM i to OM i                        64.00         0                    1
-port h of IM i to OM (h + i)        64.00         0                    4
-port h of IM i to OM (h + 3i)       64.00         0                    4
-port h of IM i to OM (7 - h)        64.00         0                    4
-three random permutations           54.1 to 54.4  about 5,900          5
-case (a), one open LO of OM 0       1.00          1200                 5
-case (b), OM 1 cell behind OM 0     3.00          0                    1
-==================================  ============  ===================  ===========================
+==================================  ============  ===================  ===========================  ===============
+load                                mean grants   backlog growth (1)   longest wait, cell times     pointers alone
+==================================  ============  ===================  ===========================  ===============
+full backlog                        64.00         0                    12                           64.00
+rotating                            64.00         0                    15                           62.33
+uniform 90%                         57.58         7                    19                           57.58
+uniform 100%                        62.67         798                  17                           62.27
+port h to OM h in every IM          64.00         0                    6                            62.00
+IM i to OM i                        64.00         0                    1                            64.00
+port h of IM i to OM (h + i)        64.00         0                    1                            64.00
+port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00
+port h of IM i to OM (7 - h)        64.00         0                    6                            62.00
+three random permutations           52.2 to 54.7  5,600 to 7,100       5                            54.3 to 54.5
+case (a), one open LO of OM 0       1.00          1200                 5                            1.00
+case (b), OM 1 cell behind OM 0     3.00          0                    1                            3.00
+==================================  ============  ===================  ===========================  ===============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
 time, so its mean is the offered load.
 
-A larger STARVE_LIMIT lowers some permutations (port h to OM h drops to 56 at a limit of 2, and the (h + 3i) load to 53
-at limits of 3 and more), while full backlog stays at 64 for every limit. With the guard switched off, port 1 of case
-(a) is never served. Case (b) did not starve in the model with the OM-pointer rule on or off, for any of the 256 reset
-sets tried, so the rule is kept as the plan's second review asked but its benefit is not shown.
+Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the rotation. With
+the pointers moving on their own the same traffic gives 52 edges, and 13 of 56 groups exceed 37.
 
-The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (about 54,
-with the backlog growing about 10 cells per cell time), uniform load at 100% (62, growing about 2 cells per cell time)
-and the rotating load (62.7). Eight notices of one IM arriving together are granted within 32 edges only while that
-IM's grant pointers are distinct, as they are after reset. After arbitrary traffic the last of the eight can wait up to
-three cell times (about 61 edges), which is outside the uncontended latency limit; the latency bench run therefore
-measures the eight-port groups from reset.
+A larger STARVE_LIMIT lengthens the longest waits (case (a) waits 7, 9 and 11 cell times at limits of 2, 3 and 4)
+and changes no load's mean by more than 2.5 grants per cell time. With the guard switched off, port h to OM h and port h to OM (7 - h)
+fall to 26 grants per cell time, and case (a) and the random permutations leave pairs that are never served. Case (b)
+did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second review asked but its
+benefit is not shown.
+
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (52 to 55,
+with the backlog growing about 10 cells per cell time). Uniform load at 100% reaches 62.7 with its backlog growing
+about 1.3 cells per cell time.
 
 
 RTL freeze

@@ -13,12 +13,8 @@ FIELD_MASK = (1 << COUNT_BITS) - 1
 
 # Pointer reset values and the starvation limit (clos_pkg)
 
-def grant_ptr_reset(i, r):
-    return r
-
-
-def accept_ptr_reset(i, h):
-    return h
+def rotation_reset(i):
+    return 0
 
 
 def om_ptr_reset(i, h):
@@ -35,16 +31,18 @@ STARVE_LIMIT = 1
 class Rules:
     """Pointer reset functions and rule switches; the defaults are the specification's."""
 
-    def __init__(self, grant_reset=grant_ptr_reset, accept_reset=accept_ptr_reset, om_reset=om_ptr_reset,
-                 cm_reset=cm_ptr_reset, starve_limit=STARVE_LIMIT, om_rule=True):
-        self.grant_reset = grant_reset
-        self.accept_reset = accept_reset
+    def __init__(self, rotation_reset=rotation_reset, om_reset=om_ptr_reset, cm_reset=cm_ptr_reset,
+                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True):
+        self.rotation_reset = rotation_reset
         self.om_reset = om_reset
         self.cm_reset = cm_reset
         # None switches the starvation guard off
         self.starve_limit = starve_limit
         # False: the OM pointer moves only on a first-iteration CM grant
         self.om_rule = om_rule
+        # False: every grant and accept pointer moves on its own (release 1.3 and earlier), starting from the
+        # pointers that the rotation gives at reset
+        self.rotation = rotation
 
 
 # Round-robin pick: first set bit of an 8-bit mask at or after a pointer
@@ -314,8 +312,9 @@ class ImDispatcher:
         self.im = im
         self.rules = rules
         self.v = [0] * PORTS
-        self.grant_ptr = [rules.grant_reset(im, r) for r in range(PORTS)]
-        self.accept_ptr = [rules.accept_reset(im, h) for h in range(PORTS)]
+        self.rotation = rules.rotation_reset(im)
+        self.grant_ptr = [(self.rotation + r) % 8 for r in range(PORTS)]
+        self.accept_ptr = [(h - self.rotation) % 8 for h in range(PORTS)]
         self.om_ptr = [rules.om_reset(im, h) for h in range(PORTS)]
         self.starve = [0] * PORTS
         self.clear_match()
@@ -333,6 +332,14 @@ class ImDispatcher:
     def starving(self, h):
         limit = self.rules.starve_limit
         return limit is not None and self.starve[h] >= limit
+
+    # The grant pointer of link r and the accept pointer of port h derive from the IM's rotation, so link r
+    # offers first to port (rotation + r) and that port prefers link r.
+    def grant_pointer(self, r):
+        return (self.rotation + r) % 8 if self.rules.rotation else self.grant_ptr[r]
+
+    def accept_pointer(self, h):
+        return (h - self.rotation) % 8 if self.rules.rotation else self.accept_ptr[h]
 
     def snapshot(self, v_raw, port_enable):
         self.v = [v_raw[h] if port_enable[h] else 0 for h in range(PORTS)]
@@ -354,7 +361,7 @@ class ImDispatcher:
             for h in range(PORTS):
                 if self.request[h][r] is not None:
                     mask |= 1 << h
-            self.link_grant[r] = first_at(mask, self.grant_ptr[r]) if mask else None
+            self.link_grant[r] = first_at(mask, self.grant_pointer(r)) if mask else None
 
     def acc(self, first_iteration):
         self.to_cm = [None] * PORTS
@@ -364,7 +371,7 @@ class ImDispatcher:
                 if self.link_grant[r] == h:
                     mask |= 1 << r
             if mask:
-                r = first_at(mask, self.accept_ptr[h])
+                r = first_at(mask, self.accept_pointer(h))
                 j = self.request[h][r]
                 self.to_cm[r] = (h, j)
                 if first_iteration:
@@ -384,8 +391,17 @@ class ImDispatcher:
             elif self.rules.om_rule and first is not None and first[1] == j:
                 self.om_ptr[h] = (j + 1) % 8
 
-        # grant and accept pointers
-        if first_iteration:
+        # rotation: one past the accepted pair on the lowest accepted link, held by a starving port that the
+        # CM refused
+        if first_iteration and self.rules.rotation:
+            pairs = sorted((self.first_accept[h][0], h) for h in range(PORTS) if self.first_accept[h] is not None)
+            held = [h for r, h in pairs if not self.first_granted[h] and self.starving(h)]
+            if pairs and not held:
+                r, h = pairs[0]
+                self.rotation = (h - r + 1) % 8
+
+        # grant and accept pointers without the rotation
+        elif first_iteration:
             for h in range(PORTS):
                 if self.first_accept[h] is None:
                     continue

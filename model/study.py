@@ -180,23 +180,78 @@ def eight_together(rules, i):
     return worst
 
 
+class LatencyProbe:
+    """Drives the model and books, per notice, the edges from its sampling edge to the edge launching its grant."""
+
+    def __init__(self, rules):
+        self.model = ClosSch(4, rules)
+        self.cycle = 0
+        self.arrivals = {}
+        self.waits = []
+
+    def edge(self, notices=()):
+        for port, om, cls in notices:
+            self.arrivals.setdefault(port, []).append(self.cycle)
+        self.model.edge(Stimulus(notices, 0))
+        self.cycle += 1
+        if self.model.timer.phase == 15:
+            for port in range(64):
+                if self.model.config.grant[port] is not None and self.arrivals.get(port):
+                    self.waits.append((port, self.cycle - 1 - self.arrivals[port].pop(0)))
+
+    def idle_to(self, phase):
+        while self.model.timer.phase != phase:
+            self.edge()
+
+    def group(self, i, phase, oms):
+        """Eight notices of IM i sampled together at the edge ending the phase; returns the last one's wait."""
+        self.idle_to(phase)
+        start = len(self.waits)
+        self.edge([(8 * i + h, oms[h], 0) for h in range(PORTS)])
+        for cycle in range(16 * 6):
+            self.edge()
+        waits = [wait for port, wait in self.waits[start:] if port // 8 == i]
+        return max(waits) if len(waits) == 8 else None
+
+
+def eight_after_traffic(rules, seed=1, groups=48):
+    """Eight notices of one IM arriving together after other traffic: a port that has used every link in turn,
+    then random light traffic. Returns the worst wait and the groups over 37 edges."""
+    results = []
+    for i in range(MODULES):
+        probe = LatencyProbe(rules)
+        for om in range(MODULES):
+            probe.idle_to(10)
+            probe.edge([(8 * i + 7, om, 0)])
+        for cycle in range(40):
+            probe.edge()
+        results.append(probe.group(i, 10, list(range(8))))
+    rng = random.Random(seed)
+    probe = LatencyProbe(rules)
+    for k in range(groups):
+        for cycle in range(16 * 6):
+            probe.edge([(rng.randrange(64), rng.randrange(8), 0)] if rng.random() < 0.05 else [])
+        for cycle in range(16 * 4):
+            probe.edge()
+        results.append(probe.group(rng.randrange(8), rng.randrange(16), [rng.randrange(8) for h in range(PORTS)]))
+    if None in results:
+        return None, None
+    return max(results), sum(wait > 37 for wait in results)
+
+
 # Candidate pointer reset functions
 
-GRANT = {
-    "0": lambda i, r: 0,
-    "r": lambda i, r: r,
-    "(i + r) % 8": lambda i, r: (i + r) % 8,
-    "(r - i) % 8": lambda i, r: (r - i) % 8,
-}
-ACCEPT = {
-    "0": lambda i, h: 0,
-    "h": lambda i, h: h,
-    "(h - i) % 8": lambda i, h: (h - i) % 8,
-    "(h + i) % 8": lambda i, h: (h + i) % 8,
+ROTATION = {
+    "0": lambda i: 0,
+    "i": lambda i: i,
+    "2i": lambda i: (2 * i) % 8,
+    "3i": lambda i: (3 * i) % 8,
+    "-i": lambda i: (-i) % 8,
 }
 OM = {
     "0": lambda i, h: 0,
     "h": lambda i, h: h,
+    "(h + i) % 8": lambda i, h: (h + i) % 8,
 }
 CM = {
     "0": lambda r, j: 0,
@@ -209,10 +264,13 @@ CM = {
 def in_use():
     """The reset functions of the model (and clos_pkg), named as in the tables above."""
     found = []
-    for table, function, args in ((GRANT, clos_model.grant_ptr_reset, "ir"), (ACCEPT, clos_model.accept_ptr_reset, "ih"),
-                                  (OM, clos_model.om_ptr_reset, "ih"), (CM, clos_model.cm_ptr_reset, "rj")):
+    for table, function, args in ((ROTATION, clos_model.rotation_reset, 1), (OM, clos_model.om_ptr_reset, 2),
+                                  (CM, clos_model.cm_ptr_reset, 2)):
         for name, candidate in table.items():
-            if all(candidate(x, y) == function(x, y) for x in range(8) for y in range(8)):
+            if args == 1 and all(candidate(x) == function(x) for x in range(8)):
+                found.append(name)
+                break
+            if args == 2 and all(candidate(x, y) == function(x, y) for x in range(8) for y in range(8)):
                 found.append(name)
                 break
         else:
@@ -220,9 +278,9 @@ def in_use():
     return tuple(found)
 
 
-def make_rules(choice, starve_limit, om_rule=True):
-    grant, accept, om, cm = choice
-    return Rules(GRANT[grant], ACCEPT[accept], OM[om], CM[cm], starve_limit, om_rule)
+def make_rules(choice, starve_limit, om_rule=True, rotation=True):
+    rot, om, cm = choice
+    return Rules(ROTATION[rot], OM[om], CM[cm], starve_limit, om_rule, rotation)
 
 
 SCREEN_LOADS = [(name, timing) for name in permutation_loads() if not name.startswith("random")
@@ -236,14 +294,22 @@ def screen_job(args):
     means = [run(loads[name](), rules, cells, window, timing)["mean"] for name, timing in SCREEN_LOADS]
     backlog = run(FullBacklog(), rules, 100, 64)["bench"]
     latency = eight_together(rules, 0)
+    after, over = eight_after_traffic(rules)
+    if latency is not None and after is not None:
+        latency = max(latency, after)
     return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
 
 
 def full_job(args):
-    load_name, limit, om_rule, cells, window = args
+    load_name, limit, om_rule, rotation, cells, window = args
     loads = dict(load_table(), **STARVATION_LOADS)
-    rules = Rules(starve_limit=limit, om_rule=om_rule)
+    rules = Rules(starve_limit=limit, om_rule=om_rule, rotation=rotation)
     return args, run(loads[load_name](), rules, cells, window)
+
+
+def latency_job(rotation):
+    rules = Rules(rotation=rotation)
+    return rotation, eight_together(rules, 0), eight_after_traffic(rules)
 
 
 def main():
@@ -253,7 +319,7 @@ def main():
     parser.add_argument("--screen-cells", type=int, default=400)
     parser.add_argument("--cells", type=int, default=1200)
     args = parser.parse_args()
-    pool = multiprocessing.Pool(min(args.workers, 2))
+    pool = multiprocessing.Pool(args.workers)
     lines = []
 
     def say(text=""):
@@ -264,9 +330,24 @@ def main():
     say("Generated by python3 model/study.py from the cycle-level model in model/clos_model.py; do not edit by hand.")
     say()
 
+    # eight notices of one IM, with the rotation and without it
+    latency = dict((rotation, rest) for rotation, *rest in pool.map(latency_job, (True, False)))
+    say("Eight notices of one IM arriving together")
+    say()
+    say("Worst edges from the sampling edge to the edge that launches the last grant, with the reset values in use:")
+    say("from reset in each of the 16 phases, and after traffic (for every IM, port 7 first sends one notice to each OM")
+    say("in turn and the eight arrive 40 cycles later; then 48 groups of random OMs in random phases, each after six cell")
+    say("times of light random traffic and four idle ones). The last column counts the groups over 37 edges.")
+    say()
+    say(f"  {'pointers':38} {'from reset':>10} {'after traffic':>13} {'over 37':>7}")
+    for rotation, name in ((True, "IM rotation (in use)"), (False, "every pointer on its own")):
+        reset, (after, over) = latency[rotation]
+        say(f"  {name:38} {reset:10d} {after:13d} {over:7d}")
+    say()
+
     # screening of the reset functions
     limit = clos_model.STARVE_LIMIT
-    choices = list(itertools.product(GRANT, ACCEPT, OM, CM))
+    choices = list(itertools.product(ROTATION, OM, CM))
     cells, window = args.screen_cells, args.screen_cells // 2
     screen = {}
     for (choice, *rest), result in pool.imap_unordered(screen_job, [(c, limit, cells, window) for c in choices]):
@@ -282,34 +363,35 @@ def main():
     say()
     say(f"All {len(choices)} combinations below were run with STARVE_LIMIT = {limit}. Each ran the deterministic")
     say(f"permutations (two arrival timings each) and the rotating load for {cells} cell times from reset, measured over")
-    say(f"the last {window}. A set passes when eight notices of IM 0, arriving together just after reset in any phase, are")
-    say("all granted within 32 edges, and when full backlog from reset gives at least 62 grants per cell time over cell times 36 to 99")
-    say("(the window of the testbench's backlog run). Passing sets are ranked by the weakest load, then by the mean.")
+    say(f"the last {window}. A set passes when eight notices of IM 0 arriving together are all granted within 32 edges,")
+    say("from reset in any phase and after the traffic above, and when full backlog from reset gives at least 62 grants")
+    say("per cell time over cell times 36 to 99 (the window of the testbench's backlog run). Passing sets are ranked by")
+    say("the weakest load, then by the mean.")
     say()
-    say(f"  {'grant LI(i, r)':14} {'accept h':12} {'OM h':5} {'CM LO(r, j)':12} {'pass':>4} {'latency':>7} "
+    say(f"  {'rotation of IM i':16} {'OM h':12} {'CM LO(r, j)':12} {'pass':>4} {'latency':>7} "
         f"{'backlog':>7} {'weakest':>7} {'mean':>6}")
-    shown = ranked[:16] + [choice for choice in ranked[16:] if choice[0] == "0"][:4] + ranked[-4:]
-    for choice in shown:
+    for choice in ranked:
         res = screen[choice]
-        latency = "-" if res["latency"] is None else str(res["latency"])
-        say(f"  {choice[0]:14} {choice[1]:12} {choice[2]:5} {choice[3]:12} {'yes' if rank(choice)[0] else 'no':>4} "
-            f"{latency:>7} {res['backlog']:7.2f} {res['min']:7.2f} {res['mean']:6.2f}")
+        shown_latency = "-" if res["latency"] is None else str(res["latency"])
+        say(f"  {choice[0]:16} {choice[1]:12} {choice[2]:12} {'yes' if rank(choice)[0] else 'no':>4} "
+            f"{shown_latency:>7} {res['backlog']:7.2f} {res['min']:7.2f} {res['mean']:6.2f}")
     say()
-    say(f"In use (clos_model and clos_pkg): grant {in_use()[0]}, accept {in_use()[1]}, OM {in_use()[2]}, "
-        f"CM {in_use()[3]}; best ranked: grant {ranked[0][0]}, accept {ranked[0][1]}, OM {ranked[0][2]}, "
-        f"CM {ranked[0][3]}.")
+    tied = [choice for choice in ranked if rank(choice) == rank(ranked[0])]
+    say(f"In use (clos_model and clos_pkg): rotation {in_use()[0]}, OM {in_use()[1]}, CM {in_use()[2]}; "
+        f"{len(tied)} sets tie for the best rank, and the set in use is {'' if in_use() in tied else 'not '}among them.")
     say()
 
     # full runs with the functions in use
     limits = [1, 2, 3, 4, 8, None]
     loads = list(load_table()) + list(STARVATION_LOADS)
-    jobs = [(load, lim, True, args.cells, args.cells // 2) for lim in limits for load in loads]
-    jobs += [(load, limit, False, args.cells, args.cells // 2) for load in loads]
+    jobs = [(load, lim, True, True, args.cells, args.cells // 2) for lim in limits for load in loads]
+    jobs += [(load, limit, False, True, args.cells, args.cells // 2) for load in loads]
+    jobs += [(load, limit, True, False, args.cells, args.cells // 2) for load in loads]
     final = {}
-    for (load, lim, om_rule, *rest), result in pool.imap_unordered(full_job, jobs):
-        final[lim, om_rule, load] = result
+    for (load, lim, om_rule, rotation, *rest), result in pool.imap_unordered(full_job, jobs):
+        final[lim, om_rule, rotation, load] = result
     window = args.cells // 2
-    say("STARVE_LIMIT and the OM-pointer rule")
+    say("STARVE_LIMIT, the OM-pointer rule and the rotation")
     say()
     say(f"Each load ran {args.cells} cell times from reset with the reset functions in use. Columns: grants in the first")
     say(f"cell time with work, mean and minimum grants per cell time over the last {window}, backlog growth over those")
@@ -318,20 +400,21 @@ def main():
     say("each notice with probability 0.9); full backlog starts with 64 cells in every counter.")
     say()
     for lim in limits:
-        for om_rule in (True, False):
-            if (lim, om_rule, loads[0]) not in final:
+        for om_rule, rotation in ((True, True), (False, True), (True, False)):
+            if (lim, om_rule, rotation, loads[0]) not in final:
                 continue
             rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
+            rule += ", IM rotation" if rotation else ", every grant and accept pointer on its own"
             say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
             say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
             for load in loads:
-                res = final[lim, om_rule, load]
+                res = final[lim, om_rule, rotation, load]
                 say(f"  {load:34} {res['first']:5d} {res['mean']:6.2f} {res['min']:4d} {res['growth']:7d} "
                     f"{res['max_wait']:9d}" + ("  never served" if res["still_waiting"] else ""))
             say()
 
-    weak = [f"{load} ({final[limit, True, load]['mean']:.2f})" for load in load_table()
-            if final[limit, True, load]["growth"] > window / 10]
+    weak = [f"{load} ({final[limit, True, True, load]['mean']:.2f})" for load in load_table()
+            if final[limit, True, True, load]["growth"] > window / 10]
     say(f"Loads whose backlog keeps growing with STARVE_LIMIT = {limit} (mean grants per cell time): " + ", ".join(weak) + ".")
 
     with open(args.out, "w") as f:
