@@ -27,15 +27,9 @@ package clos_pkg;
     return index;
   endfunction
 
-  // Pointer reset values, chosen on the reference model over the loads of the pointer study.
-  // Distinct grant and accept pointers within an IM keep eight simultaneous notices inside the
-  // latency limit; the IM index is unused.
-  function automatic logic [2:0] grant_ptr_reset(int i, int r);
-    return 3'(r);
-  endfunction
-
-  function automatic logic [2:0] accept_ptr_reset(int i, int h);
-    return 3'(h);
+  // Pointer reset values, chosen on the reference model over the loads of the pointer study
+  function automatic logic [2:0] rotation_reset(int i);
+    return 3'd0;
   endfunction
 
   function automatic logic [2:0] om_ptr_reset(int i, int h);

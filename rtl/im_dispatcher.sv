@@ -42,8 +42,7 @@ module im_dispatcher #(
 
   logic [7:0]  port_matched;
   logic [7:0]  link_matched;
-  logic [23:0] grant_ptr;
-  logic [23:0] accept_ptr;
+  logic [2:0]  rotation;
   logic [23:0] om_ptr;
 
   // V snapshot
@@ -83,7 +82,7 @@ module im_dispatcher #(
 
     rr_arbiter u_grant (
       .request(candidates),
-      .pointer(grant_ptr[3*r +: 3]),
+      .pointer(rotation + 3'(r)),
       .grant  (offer[8*r +: 8])
     );
   end
@@ -104,7 +103,7 @@ module im_dispatcher #(
 
     rr_arbiter u_accept (
       .request(offers),
-      .pointer(accept_ptr[3*h +: 3]),
+      .pointer(3'(h) - rotation),
       .grant  (accept_onehot[8*h +: 8])
     );
   end
@@ -225,19 +224,24 @@ module im_dispatcher #(
       starving[h] = starve_count[STARVE_BITS*h +: STARVE_BITS] >= STARVE_BITS'(STARVE_LIMIT);
   end
 
-  // first-iteration accepts and the grant and accept pointers
-  // A starving port moves these pointers only when its CM grants, so it keeps its place until served.
+  // first-iteration accepts and the rotation
+  // Link r offers first to port rotation + r, and that port prefers link r, so every requesting port of an
+  // uncontended IM is matched in its first iteration. The rotation moves to one past the pair on the lowest
+  // accepted link. A starving port that the CM refused holds it, so the port keeps its link until served.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
-  logic [7:0]  port_moves;
-  logic [7:0]  link_moves;
+  logic        rotation_moves;
+  logic [2:0]  rotation_next;
+
+  assign rotation_moves = |accept_port_valid & ~|(accept_port_valid & starving & ~port_granted);
 
   always_comb begin
-    for (int h = 0; h < 8; h++)
-      port_moves[h] = accept_port_valid[h] & (~starving[h] | port_granted[h]);
-    for (int r = 0; r < 8; r++)
-      link_moves[r] = accept_link_valid[r] & (~starving[accept_link_port[3*r +: 3]] | link_granted[r]);
+    rotation_next = rotation;
+    for (int r = 7; r >= 0; r--) begin
+      if (accept_link_valid[r])
+        rotation_next = accept_link_port[3*r +: 3] - 3'(r) + 3'd1;
+    end
   end
 
   clock_gate u_first_gate (
@@ -253,17 +257,10 @@ module im_dispatcher #(
   end
 
   always_ff @(posedge first_clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (rst) begin
-        grant_ptr[3*k +: 3] <= grant_ptr_reset(IM, k);
-        accept_ptr[3*k +: 3] <= accept_ptr_reset(IM, k);
-      end else begin
-        if (link_moves[k])
-          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + 3'd1;
-        if (port_moves[k])
-          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + 3'd1;
-      end
-    end
+    if (rst)
+      rotation <= rotation_reset(IM);
+    else if (rotation_moves)
+      rotation <= rotation_next;
   end
 
   // OM pointers
