@@ -9,7 +9,7 @@ were worked through in the same way. Rows S1 to S5 come from the review of the p
 on the recorded runs of the product before the grade had a flow of its own. Rows M1 to M5 come from the review of
 the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
-failing case and mended in release 1.3. A test named in the last column is a run of the top-level testbench. Other
+failing case and mended in release 1.3, and row B4 is such a fault found after release 1.3 and mended in release 1.4. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -98,8 +98,8 @@ entries name a flow stage or the reference model.
        backlog from reset settled at 13 grants per cell time, because the IMs kept naming OM 0 on link 0 in step.
        The locked figures would still have passed.
      - serious
-     - Grant and accept pointers move on every first-iteration accept, and the pointer reset values and the OM choice
-       are chosen on the cycle-level model over a stated set of loads. A throughput goal of 62 grants per cell time
+     - The IM pointers (since release 1.4 one rotation per IM) move on every first-iteration accept, and the pointer
+       reset values and the OM choice are chosen on the cycle-level model over a stated set of loads. A throughput goal of 62 grants per cell time
        under full backlog was added to the limits.
      - backlog, pointer study on the reference model
    * - C1
@@ -107,8 +107,8 @@ entries name a flow stage or the reference model.
        LO(0, 0) free and ports 0 and 1 of IM 0 and port 0 of IM 1 backlogged for OM 0, the turns of port 1 at LI(0, 0)
        can fall, cell time after cell time, exactly when LO(0, 0) goes to IM 1.
      - serious
-     - Starvation guard. After STARVE_LIMIT refused cell times, a port's accept pointer and its link's grant pointer
-       move only on a CM grant.
+     - Starvation guard. After STARVE_LIMIT refused cell times, a port's refused first-iteration accept holds its IM's
+       rotation, so the port keeps its link until the CM serves it.
      - starvation (case (a), exact comparison; the model fails the vectors' own wait bound of 8 cell times with the
        guard off), pointer study case (a)
    * - C2
@@ -242,3 +242,13 @@ entries name a flow stage or the reference model.
      - minor
      - The averaged signal and clock wire capacitances take the 10% too, and the derivation's comparison requires it.
      - make kit-update, with the comparison failing on a copy whose signal wire is the kit's
+   * - B4
+     - Each grant and accept pointer moved on its own, so traffic could leave all grant pointers of an IM at one port.
+       After port 7 of an IM had sent one notice to each OM in turn, eight notices of that IM arriving together were
+       matched three per cell time and the last grant left 52 edges after its notice, against the 37 of the latency
+       requirement. The bench measured such groups only from reset, where the pointers are distinct.
+     - serious
+     - One rotation R per IM sets the grant pointer of LI(i, r) to R + r and the accept pointer of port h to h - R, so
+       every requesting port of an uncontended IM is matched in its first iteration (32 edges for the last of eight).
+     - latency (eight-port groups of every IM after traffic as well as from reset), pointer study (52 edges with the
+       pointers moving on their own)

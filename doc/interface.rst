@@ -214,8 +214,9 @@ either outcome is correct and the testbench must accept both.
 case                                                   outcome
 =====================================================  ===========================================================================
 several ports of an IM request one LI(i, r)            the link grants the first requesting port at or after its grant pointer
-several links grant one port                           the port accepts the first at or after its accept pointer. The other links
-                                                       stay free for the next iteration
+                                                       (R + r) mod 8, where R is the IM's rotation
+several links grant one port                           the port accepts the first at or after its accept pointer (h - R) mod 8.
+                                                       The other links stay free for the next iteration
 two or more IMs ask for one LO(r, j)                   the CM grants the first IM at or after the LO's pointer. The others' ports
                                                        and links stay unmatched, and their next iteration sees A(r, j) = 0
 a decrement and an arrival wait in one IM              the decrement goes first (lowest port first among decrements)

@@ -15,7 +15,7 @@ number p = 8i + h, and LO(r, j) has the index 8r + j. In a bus with w bits per e
 down to w*k (so grant_om of port 10 is grant_om[32:30]).
 
 The package clos_pkg holds the parameters that the modules share: CLASSES = 2 (2 to 4 allowed), COUNT_BITS = 14,
-STARVE_LIMIT and the four pointer reset functions. The ports and registers that the rest of the chip sees are given
+STARVE_LIMIT and the three pointer reset functions. The ports and registers that the rest of the chip sees are given
 in the interface specification, and the chip-level rules in the integration notes.
 
 
@@ -189,7 +189,7 @@ phase  step          registered at the edge ending the phase
 1      REQ 0         requests of unmatched ports to unmatched links
 2      GNT 0         one grant per link LI(i, r)
 3      ACC 0         one accept per port, sent to the CM as (valid, j)
-4      CEN 0         one IM per LO(r, j), the match recorded, grant, accept and CM pointers, V for iteration 1
+4      CEN 0         one IM per LO(r, j), the match recorded, rotation and CM pointers, V for iteration 1
 5-8    iteration 1   REQ 1, GNT 1, ACC 1 and CEN 1, with V for iteration 2 at the edge ending phase 8
 9-12   iteration 2   REQ 2, GNT 2, ACC 2 and CEN 2, with the starvation counters at the edge ending phase 12
 13     class         class of each matched port chosen, pending decrements set
