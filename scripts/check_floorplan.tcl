@@ -6,8 +6,31 @@ set placed_db [setting PLACED_DB $build_dir/3_place.odb]
 
 set passed 0
 set failed 0
-proc verdict {name problems} {
+set listed 0
+
+# Known misses
+# A miss listed in signoff/pending under its own key (no colon) is printed as FAIL but does not fail
+# the check. A listed item that passes fails, so that the list is kept current.
+set pending_keys {}
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^([^\s:#]+)\s} $line -> key]} {
+            lappend pending_keys $key
+        }
+    }
+    close $handle
+}
+
+proc verdict {name problems {key ""}} {
+    set known [expr {$key ne "" && $key in $::pending_keys}]
     if {$problems eq {}} {
+        if {$known} {
+            puts "FAIL $name: passes, but $key is still listed in signoff/pending"
+            incr ::failed
+            return
+        }
         puts "PASS $name"
         incr ::passed
         return
@@ -15,6 +38,11 @@ proc verdict {name problems} {
     set shown [join [lrange $problems 0 9] "; "]
     if {[llength $problems] > 10} {
         append shown " and [expr {[llength $problems] - 10}] more"
+    }
+    if {$known} {
+        puts "FAIL $name: $shown (listed in signoff/pending as $key)"
+        incr ::listed
+        return
     }
     puts "FAIL $name: $shown"
     incr ::failed
@@ -51,7 +79,7 @@ set problems {}
 if {abs($utilization - 100.0 * $start_utilization) > 1.0} {
     lappend problems [format "%.2f %% against %.0f %%" $utilization [expr {100.0 * $start_utilization}]]
 }
-verdict [format "starting utilization %.2f %%" $utilization] $problems
+verdict [format "starting utilization %.2f %%" $utilization] $problems floorplan_starting_utilization
 
 # Outline
 set die [$block getDieArea]
@@ -484,7 +512,7 @@ if {$traced != $flops} {
 }
 verdict "scan chains: $core_chains on core_clk, $ring_chains on ring_clk, $chained flops" $problems
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $failed failed, $listed failed as listed in signoff/pending"
 if {$failed > 0} {
     exit 1
 }

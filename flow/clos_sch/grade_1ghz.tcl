@@ -1,10 +1,5 @@
 # clos_sch 1 GHz grade: the settings that differ from the 900 MHz product
 
-# Floorplan
-# The grade stands in the product's place in the chip, so it keeps the product's 468 rows instead of
-# a height derived from its own netlist's area. The width, the macros and the pins follow from it.
-set core_rows 468
-
 # Clock tree
 # The sections Clock tree and Speed grade at 1 GHz of the specification give the reasons. Each
 # pattern is clocked the given number of tree levels above its leaf. Both stages of the core reset

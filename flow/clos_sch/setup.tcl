@@ -37,6 +37,9 @@ set site_width 0.054
 set start_utilization 0.47
 set die_aspect 1.5
 set core_margin 2.16
+# The outline was sized from the first synthesis at the starting utilization. It is now fixed at 468
+# rows, because the chip's bump map and both neighbours' pin order are built around it.
+set core_rows 468
 set slice_count 8
 set sram_path {g_slice\[*\].u_intake.u_ram.u_sram}
 
@@ -85,7 +88,6 @@ set cell_padding 1
 
 # Speed grade
 # These defaults are the 900 MHz product's. A grade's own file sets what differs.
-set core_rows 0
 set resizable_flops {}
 # The core reset synchronizer's first stage takes its clock two tree levels above its leaf (see
 # Early clock in cts.tcl). Its D input is the raw core_rst_n pin, whose shift-mode hold at FF and
