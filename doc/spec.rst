@@ -189,7 +189,7 @@ phase  step          registered at the edge ending the phase
 1      REQ 0         requests of unmatched ports to unmatched links
 2      GNT 0         one grant per link LI(i, r)
 3      ACC 0         one accept per port, sent to the CM as (valid, j)
-4      CEN 0         one IM per LO(r, j), the match recorded, rotation and CM pointers, V for iteration 1
+4      CEN 0         one IM per LO(r, j), the match recorded, the pointers and the rotation, V for iteration 1
 5-8    iteration 1   REQ 1, GNT 1, ACC 1 and CEN 1, with V for iteration 2 at the edge ending phase 8
 9-12   iteration 2   REQ 2, GNT 2, ACC 2 and CEN 2, with the starvation counters at the edge ending phase 12
 13     class         class of each matched port chosen, pending decrements set
@@ -230,52 +230,68 @@ CMs (requests at ACC, grants and A at CEN) are registered at both ends.
 Pointers
 --------
 
-Each IM has a rotation R, a 3-bit flop. It sets the grant pointer of LI(i, r) to (R + r) mod 8 and the accept
-pointer of port h to (h - R) mod 8, so link r offers first to port R + r and that port prefers link r. We call link
-(h - R) mod 8 the home link of port h. Each port and the CMs keep their own OM and CM pointers. All of them are flops,
-and R and the CM pointers move only in the first iteration. "One past x" means (x + 1) mod 8.
+Each link LI(i, r) has a grant pointer and each port h an accept pointer, as in round-robin request-grant-accept.
+Each IM also has a rotation R, which pairs link r with the home port (R + r) mod 8, so the home link of port h is
+(h - R) mod 8. A home pair comes before the pointers:
+
+- GNT: link r grants its home port if that port requests it, unless the port that the grant pointer names is
+  starving and requests the link. Otherwise it grants the first requesting port at or after its grant pointer.
+- ACC: port h accepts its home link if that link grants it, unless the port is starving and the link that its
+  accept pointer names grants it too. Otherwise it accepts the first granting link at or after its accept pointer.
+
+All pointers are flops. "One past x" means (x + 1) mod 8.
 
 ================================  ======================  ===================================================================
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
-rotation R of IM i                edge ending phase 4     to (h - r + 1) mod 8, where (h, r) is the first-iteration accept on
-                                                          the lowest-numbered link, whether or not the CM grants it. It holds
-                                                          if a starving port's first-iteration accept was refused by the CM
+grant pointer of LI(i, r)         edge ending phase 4     to one past h on every first-iteration accept (h, r), whether or not
+                                                          the CM grants it. If port h is starving and the CM refused it, to h
+accept pointer of port h          edge ending phase 4     to one past r, or to r, under the same conditions
+rotation R of IM i                edge ending phase 4     one step if the CM refused any first-iteration accept of the IM
+                                  edge ending phase 0     one step if the match that just ended had a first-iteration accept
 OM pointer of port h              edge ending phase 4, 8  to one past j when port h is matched to OM j at that edge and its
                                   or 12                   first-iteration accept named the same j
 CM pointer of LO(r, j)            edge ending phase 4     to one past the granted IM, on a first-iteration CM grant
 ================================  ======================  ===================================================================
 
-The rotation bounds the latency of a full IM. Every port that requests in an iteration requests its home link if
-that link is unmatched and has some free LO(r, j) for one of its OMs. The home link then offers to that port, because
-the port is first at or after the link's grant pointer, and the port accepts it, because the link is first at or
-after its accept pointer. So, without contention at the CMs, every port is matched in the first iteration that sees
-its notice, whatever the earlier traffic. With eight pointers of each kind moving on their own (releases up to 1.3),
-one port that had used every link in turn left all grant pointers of its IM at the same port, and eight notices
-arriving together were then matched three per cell time (52 edges for the last, see the pointer study).
+The IM registers the CM grants of each iteration and applies them one edge after CEN (the edges ending phases 5, 9
+and 13), before the next GNT. The pointer and rotation updates that the table places at the edge ending phase 4 take
+effect there, at the edge ending phase 5, and the first GNT that uses them is GNT 1.
 
-When the eight ports are matched to their home links, every pair gives the same new R, which is R + 1, so the home
-links turn by one each cell time. When few ports compete for one link, R moves to one past the port that the link
-offered to, which is the round robin of the link's own grant pointer. We move R even when the CM refuses the accept.
-Moving the pointers only on a CM grant, as concurrent round-robin dispatching does, keeps the eight dispatchers in
-step under full backlog, far below 64 grants per cell time. The OM pointer rule lets a grant in a later iteration
-count, so that a port matched only in iterations 1 and 2 still moves on to its other OMs.
+The home pairs bound the latency of a full IM. Without contention no CM refuses an accept, so R holds for the whole
+match. A port that requests in an iteration then requests its home link, which is unmatched because every port
+matched so far in the match sits on its own home link, and which has a free LO(r, j) for its OM. The link grants the
+port and the port accepts the link. So every port is matched in the first iteration that sees its notice, whatever
+the earlier traffic, and eight notices of one IM arriving together are granted within 32 edges (see Latency). With
+the grant and accept pointers alone (releases up to 1.3), one port that had used every link in turn left all grant
+pointers of its IM at the same port, and eight notices arriving together were then matched three per cell time, the
+last after 52 edges.
+
+R steps once per match, so each port is the home port of every link once in eight matches, and the round-robin
+pointers share a link among the other ports. Under load the CMs refuse some first-iteration accepts, and the extra
+step moves the IM's later iterations onto other CMs, which keeps the eight IMs from repeating the same conflict. We
+move the grant and accept pointers even when the CM refuses the accept. Moving them only on a CM grant, as concurrent
+round-robin dispatching does, keeps the eight dispatchers in step under full backlog, far below 64 grants per cell
+time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
+2 still moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves
+without one.
 
 Starvation guard
 ----------------
 
 Each port has a saturating counter of cell times in which its first-iteration accept was refused by the CM and the
 port ended the cell time unmatched. At the edge ending phase 12 it counts up in such a cell time, clears if the port
-is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. While a starving
-port's first-iteration accept is refused, its IM's rotation holds, so the port keeps its claim on the link until the
-CM serves it.
+is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. When a starving
+port's first-iteration accept is refused, its link's grant pointer is set to the port and the port's accept pointer
+to the link. The two then choose each other ahead of any home pair until the CM serves the port.
 
 Pointer reset values
 --------------------
 
 The reset values are functions of their indices in clos_pkg (``rotation_reset(i)``, ``om_ptr_reset(i, h)``,
-``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there. They are chosen on the reference model over the loads
-of the pointer study below.
+``cm_ptr_reset(r, j)``), and STARVE_LIMIT is a parameter there. The grant pointer of LI(i, r) resets to its home port
+and the accept pointer of port h to its home link. They are chosen on the reference model over the loads of the
+pointer study below.
 
 .. list-table:: Pointer reset values and starvation limit
    :header-rows: 1
@@ -285,7 +301,7 @@ of the pointer study below.
    * - rotation_reset(i)
      - 0
    * - om_ptr_reset(i, h)
-     - h
+     - 0
    * - cm_ptr_reset(r, j)
      - 0
    * - STARVE_LIMIT
@@ -395,6 +411,11 @@ When all eight ports of one IM send a notice in the same cycle, the notices take
 last one sets its bitmap 7 cycles after the first. Each port is matched in the first iteration that sees its bitmap
 (see Pointers), so the last grant leaves at most 3 + 7 + 8 + 14 = 32 edges after the notices, after any earlier
 traffic. The requirement is at most 37, which leaves 12 edges of margin for one notice and 5 for a full IM.
+
+Decrements of earlier grants go ahead of arrivals in the RMW pipeline (see Event selection). When every port of an IM
+sends a notice in every cell time, the eight decrements of each match take eight cycles from phase 14 on, and an
+arrival picked after them can miss the V load at the edge ending phase 8. Such a notice waits up to 40 edges, over
+the requirement. The pointer study gives the figure, and it is an open limit of this release.
 
 Throughput
 ----------
@@ -884,9 +905,11 @@ Pointer study
 
 The pointer reset values and STARVE_LIMIT are chosen on the reference model over these loads: full backlog from reset,
 a rotating load (port p to OM (p + t) mod 8 at cell time t), uniform random load at 90% and 100%, and at least four
-fixed permutations, among them every IM sending port h to OM h. Two further cases check starvation: a single free link
-LO(0, 0) shared by three backlogged ports, and a port served only in later iterations that also holds a cell for a
-second OM. Each rule is also run switched off, to show its effect.
+fixed permutations, among them every IM sending port h to OM h. Five further cases check starvation: (a) a single
+free link LO(0, 0) shared by three backlogged ports, (b) a port served only in later iterations that also holds a
+cell for a second OM, (c) only LO(0, 0) and LO(5, 1) free, each wanted by two ports of IM 0, (d) only CMs 0 and 5
+free, with four backlogged ports of IM 0, and (e) two ports of IM 0 that starve in turn at CMs 4 and 5 while two
+others share link 0. Each rule is also run switched off, to show its effect.
 
 Study results
 -------------
@@ -894,46 +917,51 @@ Study results
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
 and was measured over the last 600. We first screened 60 sets of reset functions (rotation, OM and CM pointers) with
 STARVE_LIMIT = 1. A set had to grant eight notices of one IM arriving together within 32 edges, from reset and after
-other traffic, and give at least 62 grants per cell time under full backlog. Every set passes, because the latency
-bound comes from the rotation and not from the reset values. 39 sets tie for the best rank at 64 grants per cell time
-on every screened load. The set in use is one of them, and it gives the same pointers at reset as releases up to 1.3
-(grant pointer r, accept pointer h).
+other traffic, and give at least 62 grants per cell time under full backlog. Every set passes the latency test,
+because the bound comes from the home pairs and not from the reset values. The set in use ranks first by its weakest
+load (62.58 grants per cell time, the rotating load), tied with one other set.
 
-With those reset values and STARVE_LIMIT = 1, and the same loads with every grant and accept pointer moving on its own
-as in releases up to 1.3:
+With those reset values and STARVE_LIMIT = 1, and the same loads without the home pairs (the pointer rules of releases
+up to 1.3):
 
 ==================================  ============  ===================  ===========================  ===============
-load                                mean grants   backlog growth (1)   longest wait, cell times     pointers alone
+load                                mean grants   backlog growth (1)   longest wait, cell times     no home pairs
 ==================================  ============  ===================  ===========================  ===============
-full backlog                        64.00         0                    12                           64.00
-rotating                            64.00         0                    15                           62.33
-uniform 90%                         57.58         7                    19                           57.58
-uniform 100%                        62.67         798                  17                           62.27
-port h to OM h in every IM          64.00         0                    6                            62.00
+full backlog                        64.00         0                    13                           64.00
+rotating                            62.86         685                  19                           62.76
+uniform 90%                         57.58         6                    17                           57.60
+uniform 100%                        62.19         1086                 20                           62.17
+port h to OM h in every IM          64.00         0                    4                            62.00
 IM i to OM i                        64.00         0                    1                            64.00
 port h of IM i to OM (h + i)        64.00         0                    1                            64.00
 port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00
-port h of IM i to OM (7 - h)        64.00         0                    6                            62.00
-three random permutations           52.2 to 54.7  5,600 to 7,100       5                            54.3 to 54.5
-case (a), one open LO of OM 0       1.00          1200                 5                            1.00
-case (b), OM 1 cell behind OM 0     3.00          0                    1                            3.00
+port h of IM i to OM (7 - h)        64.00         0                    4                            62.00
+three random permutations           54.6 to 55.9  4,800 to 5,600       4                            54.3 to 54.5
+cases (a) to (e)                    1 to 3        (2)                  at most 7                    the same
 ==================================  ============  ===================  ===========================  ===============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
-time, so its mean is the offered load.
+time, so its mean is the offered load. (2) The cases offer more cells than their open links carry, so their counters
+grow, but every port is served.
 
-Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the rotation. With
-the pointers moving on their own the same traffic gives 52 edges, and 13 of 56 groups exceed 37.
+Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs.
+Without them the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400 groups of two to eight notices
+of one IM on distinct cycles after light traffic, no notice with the home pairs waited longer than a lone notice of
+its phase, against 61 of 2,033 without them.
 
 A larger STARVE_LIMIT lengthens the longest waits (case (a) waits 7, 9 and 11 cell times at limits of 2, 3 and 4)
-and changes no load's mean by more than 2.5 grants per cell time. With the guard switched off, port h to OM h and port h to OM (7 - h)
-fall to 26 grants per cell time, and case (a) and the random permutations leave pairs that are never served. Case (b)
-did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second review asked but its
-benefit is not shown.
+and leaves the random permutations between 53.2 and 56.0. With the guard switched off, the random permutations
+leave pairs that are never served. Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as
+the plan's second review asked but its benefit is not shown.
 
-The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (52 to 55,
-with the backlog growing about 10 cells per cell time). Uniform load at 100% reaches 62.7 with its backlog growing
-about 1.3 cells per cell time.
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (about
+55, with the backlog growing about 9 cells per cell time). The rotating load and uniform load at 100% reach 62.9 and
+62.2 with their backlogs growing about 1.1 and 1.8 cells per cell time.
+
+When every port of one IM sends a notice in every cell time, the eight decrements of each match take the RMW port
+ahead of the next arrivals, and a notice can wait up to 40 edges (model, every phase tried). The requirement's 37
+edges are met for notices that do not queue behind decrements of the IM's earlier grants. This is listed as an open
+limit of the design.
 
 
 RTL freeze

@@ -18,7 +18,7 @@ def rotation_reset(i):
 
 
 def om_ptr_reset(i, h):
-    return h
+    return 0
 
 
 def cm_ptr_reset(r, j):
@@ -40,8 +40,8 @@ class Rules:
         self.starve_limit = starve_limit
         # False: the OM pointer moves only on a first-iteration CM grant
         self.om_rule = om_rule
-        # False: every grant and accept pointer moves on its own (release 1.3 and earlier), starting from the
-        # pointers that the rotation gives at reset
+        # False: no home pairing, and a refused starving port leaves its pointers where they are (releases up
+        # to 1.3); the pointers still start where the rotation puts them
         self.rotation = rotation
 
 
@@ -333,13 +333,10 @@ class ImDispatcher:
         limit = self.rules.starve_limit
         return limit is not None and self.starve[h] >= limit
 
-    # The grant pointer of link r and the accept pointer of port h derive from the IM's rotation, so link r
-    # offers first to port (rotation + r) and that port prefers link r.
-    def grant_pointer(self, r):
-        return (self.rotation + r) % 8 if self.rules.rotation else self.grant_ptr[r]
-
-    def accept_pointer(self, h):
-        return (h - self.rotation) % 8 if self.rules.rotation else self.accept_ptr[h]
+    def advance_rotation(self):
+        """At the load that starts a match: the rotation moves on once per match with a first-iteration accept."""
+        if self.rules.rotation and any(first is not None for first in self.first_accept):
+            self.rotation = (self.rotation + 1) % 8
 
     def snapshot(self, v_raw, port_enable):
         self.v = [v_raw[h] if port_enable[h] else 0 for h in range(PORTS)]
@@ -361,7 +358,17 @@ class ImDispatcher:
             for h in range(PORTS):
                 if self.request[h][r] is not None:
                     mask |= 1 << h
-            self.link_grant[r] = first_at(mask, self.grant_pointer(r)) if mask else None
+            if not mask:
+                self.link_grant[r] = None
+                continue
+            # the home port first, unless a starving port holds the link's pointer
+            home = (self.rotation + r) % 8
+            pointer = self.grant_ptr[r]
+            claimed = mask >> pointer & 1 and self.starving(pointer)
+            if self.rules.rotation and mask >> home & 1 and not claimed:
+                self.link_grant[r] = home
+            else:
+                self.link_grant[r] = first_at(mask, pointer)
 
     def acc(self, first_iteration):
         self.to_cm = [None] * PORTS
@@ -371,7 +378,14 @@ class ImDispatcher:
                 if self.link_grant[r] == h:
                     mask |= 1 << r
             if mask:
-                r = first_at(mask, self.accept_pointer(h))
+                # the home link first, unless the port is starving and its own link offers
+                home = (h - self.rotation) % 8
+                pointer = self.accept_ptr[h]
+                kept = mask >> pointer & 1 and self.starving(h)
+                if self.rules.rotation and mask >> home & 1 and not kept:
+                    r = home
+                else:
+                    r = first_at(mask, pointer)
                 j = self.request[h][r]
                 self.to_cm[r] = (h, j)
                 if first_iteration:
@@ -391,17 +405,15 @@ class ImDispatcher:
             elif self.rules.om_rule and first is not None and first[1] == j:
                 self.om_ptr[h] = (j + 1) % 8
 
-        # rotation: one past the accepted pair on the lowest accepted link, held by a starving port that the
-        # CM refused
+        # a refused first-iteration accept moves the rotation for the later iterations
         if first_iteration and self.rules.rotation:
-            pairs = sorted((self.first_accept[h][0], h) for h in range(PORTS) if self.first_accept[h] is not None)
-            held = [h for r, h in pairs if not self.first_granted[h] and self.starving(h)]
-            if pairs and not held:
-                r, h = pairs[0]
-                self.rotation = (h - r + 1) % 8
+            if any(first is not None and not self.first_granted[h] for h, first in enumerate(self.first_accept)):
+                self.rotation = (self.rotation + 1) % 8
 
-        # grant and accept pointers without the rotation
-        elif first_iteration:
+        # grant and accept pointers
+        # With the rotation, a starving port that the CM refused gets both pointers set to itself and its
+        # link. Without it, as in releases up to 1.3, they stay where they are.
+        if first_iteration:
             for h in range(PORTS):
                 if self.first_accept[h] is None:
                     continue
@@ -409,6 +421,9 @@ class ImDispatcher:
                 if self.first_granted[h] or not self.starving(h):
                     self.grant_ptr[r] = (h + 1) % 8
                     self.accept_ptr[h] = (r + 1) % 8
+                elif self.rules.rotation:
+                    self.grant_ptr[r] = h
+                    self.accept_ptr[h] = r
 
     def update_starvation(self):
         limit = self.rules.starve_limit
@@ -483,6 +498,7 @@ class ClosSch:
                         row |= 1 << j
                 cm.load(row)
             for disp in self.dispatchers:
+                disp.advance_rotation()
                 disp.clear_match()
 
         # V snapshot

@@ -79,6 +79,45 @@ class OtherOm(Load):
         return [(p, 0, 0) for p in (0, 8, 16)]
 
 
+def closed_except(open_links):
+    """bp_link mask with every LO(r, j) closed except the (r, j) pairs given."""
+    return ((1 << 64) - 1) & ~sum(1 << (8 * r + j) for r, j in open_links)
+
+
+class TwoLinks(Load):
+    """Case (c): only LO(0, 0) and LO(5, 1) are open; IM 0 ports 0 and 1 hold cells for OM 0, ports 2 and 3
+    for OM 1, so links 0 and 5 each serve two ports."""
+    bp = closed_except([(0, 0), (5, 1)])
+    watched = [(0, 0), (1, 0), (2, 1), (3, 1)]
+    start_cells = [(p, j, 0, 4) for p, j in watched]
+
+    def notices(self, cell):
+        return [(p, j, 0) for p, j in self.watched]
+
+
+class TwoCentral(Load):
+    """Case (d): only CMs 0 and 5 are open; IM 0 ports 0 to 3 hold cells for OMs 0 to 3."""
+    bp = closed_except([(r, j) for r in (0, 5) for j in range(MODULES)])
+    watched = [(p, p) for p in range(4)]
+    start_cells = [(p, j, 0, 4) for p, j in watched]
+
+    def notices(self, cell):
+        return [(p, j, 0) for p, j in self.watched]
+
+
+class TwoStarving(Load):
+    """Case (e): only LO(0, 0), LO(4, 4) and LO(5, 5) are open. IM 0 ports 0 and 1 hold cells for OM 0, port 4
+    for OM 4 and port 5 for OM 5; port 4 of IMs 1 to 7 holds cells for OM 4, and from cell time 3 port 5 of
+    IMs 1 to 7 for OM 5, so ports 4 and 5 of IM 0 starve in turn."""
+    bp = closed_except([(0, 0), (4, 4), (5, 5)])
+    watched = [(0, 0), (1, 0), (4, 4), (5, 5)]
+    start_cells = [(p, j, 0, 4) for p, j in watched] + [(8 * i + 4, 4, 0, 4) for i in range(1, 8)]
+
+    def notices(self, cell):
+        late = [(8 * i + 5, 5, 0) for i in range(1, 8)] if cell >= 3 else []
+        return [(p, j, 0) for p, j in self.watched] + [(8 * i + 4, 4, 0) for i in range(1, 8)] + late
+
+
 def permutation_loads():
     loads = {
         "port h to OM h": lambda p: p % 8,
@@ -109,6 +148,9 @@ def load_table():
 STARVATION_LOADS = {
     "(a) one open LO of OM 0": lambda: LoneCentralLink(),
     "(b) OM 1 cell behind OM 0": lambda: OtherOm(),
+    "(c) two open LOs, two ports each": lambda: TwoLinks(),
+    "(d) CMs 0 and 5 open, four ports": lambda: TwoCentral(),
+    "(e) two starving ports in one IM": lambda: TwoStarving(),
 }
 
 
@@ -239,6 +281,70 @@ def eight_after_traffic(rules, seed=1, groups=48):
     return max(results), sum(wait > 37 for wait in results)
 
 
+def lone_waits(rules):
+    """Wait of a lone notice of port 0, by the phase of the edge that samples it."""
+    waits = {}
+    for phase in range(16):
+        probe = LatencyProbe(rules)
+        probe.idle_to(phase)
+        probe.edge([(0, 0, 0)])
+        for cycle in range(16 * 4):
+            probe.edge()
+        waits[phase] = probe.waits[0][1]
+    return waits
+
+
+def first_iteration_misses(rules, seed=2, groups=400):
+    """Groups of notices of one IM on distinct cycles of one cell time, so that none queues in the intake, after
+    light random traffic. A notice counts as a miss when it waits longer than a lone notice of its phase, that is,
+    when it is not matched in the first iteration that sees it."""
+    lone = lone_waits(rules)
+    rng = random.Random(seed)
+    probe = LatencyProbe(rules)
+    misses = 0
+    notices = 0
+    for k in range(groups):
+        for cycle in range(16 * 3):
+            probe.edge([(rng.randrange(64), rng.randrange(8), 0)] if rng.random() < 0.05 else [])
+        for cycle in range(16 * 4):
+            probe.edge()
+        i = rng.randrange(8)
+        ports = rng.sample(range(PORTS), rng.randrange(2, 9))
+        cycles = sorted(rng.sample(range(16), len(ports)))
+        start = len(probe.waits)
+        phases = {}
+        probe.idle_to(0)
+        for cycle in range(16):
+            here = [(8 * i + ports[n], rng.randrange(8), 0) for n in range(len(ports)) if cycles[n] == cycle]
+            for port, om, cls in here:
+                phases[port] = probe.model.timer.phase
+            probe.edge(here)
+        for cycle in range(16 * 4):
+            probe.edge()
+        for port, wait in probe.waits[start:]:
+            if port in phases:
+                notices += 1
+                misses += wait > lone[phases[port]]
+    return misses, notices
+
+
+def steady_rate(rules):
+    """Every port of IM 0 sends one notice per cell time, port h to OM h, all sampled at the edge ending one phase.
+    Returns the worst wait over the 16 phases, measured after the first 8 cell times."""
+    worst = 0
+    for phase in range(16):
+        probe = LatencyProbe(rules)
+        for cell in range(24):
+            probe.idle_to(phase)
+            if cell == 8:
+                start = len(probe.waits)
+            probe.edge([(h, h, 0) for h in range(PORTS)])
+        for cycle in range(16 * 4):
+            probe.edge()
+        worst = max(worst, max(wait for port, wait in probe.waits[start:]))
+    return worst
+
+
 # Candidate pointer reset functions
 
 ROTATION = {
@@ -309,7 +415,8 @@ def full_job(args):
 
 def latency_job(rotation):
     rules = Rules(rotation=rotation)
-    return rotation, eight_together(rules, 0), eight_after_traffic(rules)
+    return rotation, eight_together(rules, 0), eight_after_traffic(rules), first_iteration_misses(rules), \
+        steady_rate(rules)
 
 
 def main():
@@ -340,9 +447,19 @@ def main():
     say("times of light random traffic and four idle ones). The last column counts the groups over 37 edges.")
     say()
     say(f"  {'pointers':38} {'from reset':>10} {'after traffic':>13} {'over 37':>7}")
-    for rotation, name in ((True, "IM rotation (in use)"), (False, "every pointer on its own")):
-        reset, (after, over) = latency[rotation]
+    for rotation, name in ((True, "home pairs (in use)"), (False, "no home pairs")):
+        reset, (after, over), misses, steady = latency[rotation]
         say(f"  {name:38} {reset:10d} {after:13d} {over:7d}")
+    say()
+    say("Notices of one IM on distinct cycles of one cell time (2 to 8 ports, 400 groups after light random traffic),")
+    say("counted when they wait longer than a lone notice sampled in the same phase, so were not matched in the")
+    say("first iteration that saw them; and the worst wait when every port of IM 0 sends one notice per cell time")
+    say("(port h to OM h, all in one phase, each of the 16 phases tried).")
+    say()
+    say(f"  {'pointers':38} {'late notices':>16} {'full rate':>9}")
+    for rotation, name in ((True, "home pairs (in use)"), (False, "no home pairs")):
+        reset, (after, over), (misses, notices), steady = latency[rotation]
+        say(f"  {name:38} {misses:7d} of {notices:5d} {steady:9d}")
     say()
 
     # screening of the reset functions
@@ -391,7 +508,7 @@ def main():
     for (load, lim, om_rule, rotation, *rest), result in pool.imap_unordered(full_job, jobs):
         final[lim, om_rule, rotation, load] = result
     window = args.cells // 2
-    say("STARVE_LIMIT, the OM-pointer rule and the rotation")
+    say("STARVE_LIMIT, the OM-pointer rule and the home pairs")
     say()
     say(f"Each load ran {args.cells} cell times from reset with the reset functions in use. Columns: grants in the first")
     say(f"cell time with work, mean and minimum grants per cell time over the last {window}, backlog growth over those")
@@ -404,7 +521,7 @@ def main():
             if (lim, om_rule, rotation, loads[0]) not in final:
                 continue
             rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
-            rule += ", IM rotation" if rotation else ", every grant and accept pointer on its own"
+            rule += ", home pairs" if rotation else ", no home pairs"
             say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
             say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
             for load in loads:

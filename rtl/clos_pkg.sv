@@ -33,7 +33,7 @@ package clos_pkg;
   endfunction
 
   function automatic logic [2:0] om_ptr_reset(int i, int h);
-    return 3'(h);
+    return 3'd0;
   endfunction
 
   function automatic logic [2:0] cm_ptr_reset(int r, int j);

@@ -1,8 +1,10 @@
 // Input-module dispatcher: request, grant and accept between the eight ports and the eight links of one IM.
 // Each iteration runs REQ, GNT and ACC here in three registered cycles, and the accepted pair goes to its CM with
-// the OM that the port names. We pick that OM in the ACC cycle, for the one port each link offers to, because V,
-// A and the OM pointers of unmatched ports do not change inside an iteration. The CM grant arrives registered and
-// is folded into the match state one edge after the CEN edge, before any GNT or pointer reads it.
+// the OM that the port names. The rotation pairs each link with a home port for a whole match, and a home pair
+// wins over the round-robin pointers, so an uncontended port is matched in the first iteration that sees it.
+// We pick the OM in the ACC cycle, for the one port each link offers to, because V, A and the OM pointers of
+// unmatched ports do not change inside an iteration. The CM grant arrives registered and is folded into the
+// match state one edge after the CEN edge, before any GNT or pointer reads it.
 module im_dispatcher #(
   parameter int IM = 0
 ) (
@@ -43,6 +45,8 @@ module im_dispatcher #(
   logic [7:0]  port_matched;
   logic [7:0]  link_matched;
   logic [2:0]  rotation;
+  logic [23:0] grant_ptr;
+  logic [23:0] accept_ptr;
   logic [23:0] om_ptr;
 
   // V snapshot
@@ -71,20 +75,39 @@ module im_dispatcher #(
         request_q[8*r + h] <= |(v_q[8*h +: 8] & lo_free[8*r +: 8]);
   end
 
+  // starvation guard
+  logic [STARVE_BITS*8-1:0] starve_count;
+  logic [7:0]               starving;
+
+  always_comb begin
+    for (int h = 0; h < 8; h++)
+      starving[h] = starve_count[STARVE_BITS*h +: STARVE_BITS] >= STARVE_BITS'(STARVE_LIMIT);
+  end
+
   // GNT
+  // The home port wins unless a starving port that the link's pointer names is requesting.
   logic [63:0] offer;
   logic [63:0] offer_q;
 
   for (genvar r = 0; r < 8; r++) begin : g_link
     logic [7:0] candidates;
+    logic [7:0] round_robin;
+    logic [2:0] home;
+    logic [2:0] pointer;
+    logic       home_wins;
 
     assign candidates = request_q[8*r +: 8] & ~port_matched & {8{~link_matched[r]}};
+    assign home = rotation + 3'(r);
+    assign pointer = grant_ptr[3*r +: 3];
+    assign home_wins = candidates[home] & ~(candidates[pointer] & starving[pointer]);
 
     rr_arbiter u_grant (
       .request(candidates),
-      .pointer(rotation + 3'(r)),
-      .grant  (offer[8*r +: 8])
+      .pointer(pointer),
+      .grant  (round_robin)
     );
+
+    assign offer[8*r +: 8] = home_wins ? 8'(1) << home : round_robin;
   end
 
   always_ff @(posedge clk) begin
@@ -94,18 +117,29 @@ module im_dispatcher #(
   // ACC
   logic [63:0] accept_onehot;
 
+  // The home link wins unless the port is starving and the link its pointer names offers too.
   for (genvar h = 0; h < 8; h++) begin : g_port
     logic [7:0] offers;
+    logic [7:0] round_robin;
+    logic [2:0] home;
+    logic [2:0] pointer;
+    logic       home_wins;
 
     for (genvar r = 0; r < 8; r++) begin : g_offer
       assign offers[r] = offer_q[8*r + h];
     end
 
+    assign home = 3'(h) - rotation;
+    assign pointer = accept_ptr[3*h +: 3];
+    assign home_wins = offers[home] & ~(offers[pointer] & starving[h]);
+
     rr_arbiter u_accept (
       .request(offers),
-      .pointer(3'(h) - rotation),
-      .grant  (accept_onehot[8*h +: 8])
+      .pointer(pointer),
+      .grant  (round_robin)
     );
+
+    assign accept_onehot[8*h +: 8] = home_wins ? 8'(1) << home : round_robin;
   end
 
   // OM named by each offered pair
@@ -215,33 +249,20 @@ module im_dispatcher #(
   assign link_valid = link_matched;
   assign link_port = accept_link_port;
 
-  // starvation guard
-  logic [STARVE_BITS*8-1:0] starve_count;
-  logic [7:0]               starving;
-
-  always_comb begin
-    for (int h = 0; h < 8; h++)
-      starving[h] = starve_count[STARVE_BITS*h +: STARVE_BITS] >= STARVE_BITS'(STARVE_LIMIT);
-  end
-
-  // first-iteration accepts and the rotation
-  // Link r offers first to port rotation + r, and that port prefers link r, so every requesting port of an
-  // uncontended IM is matched in its first iteration. The rotation moves to one past the pair on the lowest
-  // accepted link. A starving port that the CM refused holds it, so the port keeps its link until served.
+  // first-iteration accepts and the grant and accept pointers
+  // A starving port that the CM refused sets both pointers to itself and its link, so that it keeps its claim
+  // on the link until the CM serves it.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
-  logic        rotation_moves;
-  logic [2:0]  rotation_next;
-
-  assign rotation_moves = |accept_port_valid & ~|(accept_port_valid & starving & ~port_granted);
+  logic [7:0]  port_keeps;
+  logic [7:0]  link_keeps;
 
   always_comb begin
-    rotation_next = rotation;
-    for (int r = 7; r >= 0; r--) begin
-      if (accept_link_valid[r])
-        rotation_next = accept_link_port[3*r +: 3] - 3'(r) + 3'd1;
-    end
+    for (int h = 0; h < 8; h++)
+      port_keeps[h] = starving[h] & ~port_granted[h];
+    for (int r = 0; r < 8; r++)
+      link_keeps[r] = starving[accept_link_port[3*r +: 3]] & ~link_granted[r];
   end
 
   clock_gate u_first_gate (
@@ -252,15 +273,37 @@ module im_dispatcher #(
   );
 
   always_ff @(posedge first_clk) begin
-    first_valid <= accept_port_valid;
+    first_valid <= accept_port_valid & {8{~rst}};
     first_om <= accept_port_om;
   end
 
   always_ff @(posedge first_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst) begin
+        grant_ptr[3*k +: 3] <= rotation_reset(IM) + 3'(k);
+        accept_ptr[3*k +: 3] <= 3'(k) - rotation_reset(IM);
+      end else begin
+        if (accept_link_valid[k])
+          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + {2'b00, ~link_keeps[k]};
+        if (accept_port_valid[k])
+          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + {2'b00, ~port_keeps[k]};
+      end
+    end
+  end
+
+  // rotation
+  // It steps at the load after a match with a first-iteration accept, and also for the later iterations when
+  // the CM refused a first-iteration accept. Without contention it holds for the whole match, which keeps every
+  // matched port on its home link.
+  logic rotation_steps;
+
+  assign rotation_steps = (phase_strobe[0] & |first_valid) | (phase_strobe[5] & |(accept_port_valid & ~port_granted));
+
+  always_ff @(posedge clk) begin
     if (rst)
       rotation <= rotation_reset(IM);
-    else if (rotation_moves)
-      rotation <= rotation_next;
+    else if (rotation_steps)
+      rotation <= rotation + 3'd1;
   end
 
   // OM pointers
