@@ -9,7 +9,9 @@ were worked through in the same way. Rows S1 to S5 come from the review of the p
 on the recorded runs of the product before the grade had a flow of its own. Rows M1 to M5 come from the review of
 the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
-failing case and mended in release 1.3, and row B4 is such a fault found after release 1.3 and mended in release 1.4. A test named in the last column is a run of the top-level testbench. Other
+failing case and mended in release 1.3, and row B4 is such a fault found after release 1.3 and mended in release 1.4.
+Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
+the home pairs of the specification's Pointers section. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -248,7 +250,62 @@ entries name a flow stage or the reference model.
        matched three per cell time and the last grant left 52 edges after its notice, against the 37 of the latency
        requirement. The bench measured such groups only from reset, where the pointers are distinct.
      - serious
-     - One rotation R per IM sets the grant pointer of LI(i, r) to R + r and the accept pointer of port h to h - R, so
-       every requesting port of an uncontended IM is matched in its first iteration (32 edges for the last of eight).
+     - Home pairs. A rotation R per IM pairs link r with port R + r, and a requesting home pair comes before the
+       round-robin pointers, so every requesting port of an uncontended IM is matched in its first iteration (32
+       edges for the last of eight).
      - latency (eight-port groups of every IM after traffic as well as from reset), pointer study (52 edges with the
        pointers moving on their own)
+   * - D1
+     - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
+       of IM 0 on each, link 0 moved the rotation between two values at which link 5's pointer always named port 2.
+       Port 3 was never offered a link, so its starvation counter never counted.
+     - serious
+     - Each link and port keeps its own round-robin pointer, and the home pair only comes first.
+     - pointer study case (c), never served with the bare rotation and served every cell time now
+   * - D2
+     - The bare rotation held for the whole IM while a refused port was starving. With ports 4 and 5 of IM 0 starving
+       in turn at CMs 4 and 5, it never moved again, and port 1 of IM 0, which shared link 0 with port 0, was never
+       served.
+     - serious
+     - No IM-wide hold. A refused starving port sets its link's grant pointer to itself and its accept pointer to the
+       link, and the two choose each other ahead of any home pair.
+     - pointer study case (e), port 1 never served with the bare rotation and within 7 cell times now
+   * - D3
+     - When every port of an IM sends one notice per cell time, the eight decrements of each match go ahead of the
+       arrivals. A notice sampled at the edge ending phase 6 is picked last, misses the V load at phase 8 and waits
+       40 edges, over the 37 of the latency requirement.
+     - serious
+     - None in this release. Letting arrivals pass decrements changes the event order on which the pending decrement
+       and the plural bits rely, so it needs its own review and model run. Listed as an open limit.
+     - pointer study, full-rate figure (40 edges)
+   * - D4
+     - A rotation that moved at the edge ending phase 4 could give a port, seen at the phase-8 load, a home link that
+       a port of an earlier iteration already held, so the port waited a cell time more (28 edges instead of 12).
+     - minor
+     - Without a CM refusal the rotation holds for the whole match and steps at the next load.
+     - pointer study, notices of one IM on distinct cycles (0 of 2,033 late)
+   * - D5
+     - The OM pointer moves at the edges ending phases 8 and 12, while the requirements let pointers move only on
+       first-iteration accepts.
+     - minor
+     - None. It moves only when a later iteration matches the port to the OM that its first-iteration accept named
+       (row C2), so no pointer moves without a first-iteration accept. The specification says so.
+     - starvation (case (b), exact comparison)
+   * - D6
+     - Flop counts, scan chain lengths and dispatcher sizes in the specification came from the release 1.3 netlist.
+     - minor
+     - Restated from this release's synthesis.
+     - synthesis and scan reports of runs/026
+   * - D7
+     - The plan let the IM use a CM grant at the same edge at which CEN registers it, which needs a round trip from
+       the IM to the CM and back in one cycle, although the exchange is registered at both ends.
+     - minor
+     - The specification states that the IM applies each CM grant, and the pointer updates, one edge after CEN.
+     - the exact-comparison bench runs, whose vectors come from the reference model
+   * - D8
+     - The rotation's value without a first-iteration accept was not given, the phase table still named the old
+       pointers and the package section counted four reset functions.
+     - minor
+     - The text says that the rotation steps only after a match with a first-iteration accept, and the tables name
+       the rotation.
+     - none (wording)

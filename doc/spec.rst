@@ -977,9 +977,9 @@ Release 1.3 changes two units, with the reasons in commits 57d6c35 and ca615ae: 
 seen only once the core has taken it). The register bus gains an error flag from the intakes. Every configuration is
 built again from this RTL.
 
-Release 1.4 changes the dispatcher's pointers (commit eb76bb7): one rotation per IM sets the grant and accept
-pointers, so that eight notices of one IM meet the latency requirement after any traffic. Every configuration is
-built again from this RTL.
+Release 1.4 changes the dispatcher's pointers (commits eb76bb7 and 1b53cb3): home pairs from a rotation per IM
+come before the round-robin pointers, so that eight notices of one IM meet the latency requirement after any traffic.
+Every configuration is built again from this RTL.
 
 
 References
