@@ -74,6 +74,10 @@ tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan
 synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
+Release 1.4's home pairs (see Pointers) add about 680 cells to each dispatcher, which now has 4,560 to 4,580. With
+the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 74,403 cells and 10,907 flops
+(runs/026).
+
 
 Notice intake and occupancy counters
 ====================================
@@ -471,8 +475,9 @@ bp register, phase counter, synchronizers                                  90
 total                                                                      13,600
 =========================================================================  ==========
 
-The synthesized netlist at CLASSES = 2 has 10,810 flops. Two classes take 2,048 registers out of the bitmaps, and the
-first synthesis counted 13,244 flops at four classes against the 13,600 above.
+The synthesized netlist of the frozen RTL at CLASSES = 2 has 10,810 flops (10,907 in release 1.4). Two classes take
+2,048 registers out of the bitmaps, and the first synthesis counted 13,244 flops at four classes against the 13,600
+above.
 
 The core is sized from the synthesized netlist, whose cells are given under Planned size. As scan flops (SDFHx1,
 0.3645 um2) the 10,810 flops take 3,940 um2, and the other 57,270 cells add 5,602 um2 (about 0.098 um2 each), for
@@ -481,6 +486,10 @@ core needs (9,542 + 1,873) / 0.47 = 24,290 um2. On the row and site grid this be
 (24,223 um2, 47.12%) in a 3:2 die of 196.02 x 130.68 um, and each of the eight slices is 23.96 um wide. By the same
 rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not a flop, gave a core of about
 22,800 um2 (185 x 123 um).
+
+The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
+within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,165 um2 at scan size, so the same core starts at
+49.70%, outside the 47% target. No 3:2 die within the limit starts below about 49.5%, and the miss is listed as open.
 
 Pins
 ----
@@ -503,8 +512,8 @@ one per 240 nm on each layer.
 Scan
 ----
 
-The 10,810 flops of the two-class netlist form 16 chains: 15 on core_clk of 700 or 701 flops and one of 307 on
-ring_clk. One load takes about 7.0 us at the 100 MHz shift clock.
+The 10,907 flops of release 1.4's netlist form 16 chains: 15 on core_clk of 706 or 707 flops and one of 307 on
+ring_clk. One load takes about 7.1 us at the 100 MHz shift clock.
 
 
 Floorplan
@@ -813,7 +822,8 @@ and report the count apart (74). A functional flop off its chain still fails: th
 in the database from its scan_in pin to its scan_out pin and fails on a copy with one flop of chain 7 taken off, and
 the scan flush fails on a copy with chain 7's scan input cut.
 
-The starting utilization is measured on the floorplan, before spares and placement, and stays 47.12%.
+The starting utilization is measured on the floorplan, before spares and placement. It was 47.12% at RTL freeze
+and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 49.70% (see Registers and area).
 
 
 
