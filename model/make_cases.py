@@ -14,6 +14,12 @@ RING_READ_CYCLES = 60
 ZERO_SAMPLES = 8
 STARVE_WAIT_MAX = 8
 
+# Latency run: worst uncontended waits in edges (specification, Latency), light traffic ahead of each group
+LONE_WORST = 25
+GROUP_WORST = 32
+LONE_SPACING = 26
+LIGHT_NOTICES = 4
+
 
 def idle(cycles, bp=0):
     for k in range(cycles):
@@ -52,6 +58,11 @@ def workload(model, rng, classes):
     yield from closing_cell()
 
 
+def idle_to(model, phase):
+    while model.cycle % 16 != phase:
+        yield Stimulus((), 0)
+
+
 def latency(model, rng, classes):
     yield from idle(16)
     gap_cells = 4
@@ -72,6 +83,33 @@ def latency(model, rng, classes):
         yield Stimulus([notice], 0)
         yield from idle(16 * gap_cells - phase - 1)
 
+    # port 7 of one IM through every OM in turn, then eight ports of that IM together
+    for i in range(MODULES):
+        for om in range(MODULES):
+            yield from idle_to(model, 10)
+            yield Stimulus([(8 * i + 7, om, om % classes)], 0)
+        yield from idle(40)
+        yield from idle_to(model, 10)
+        yield Stimulus([(8 * i + h, h, h % classes) for h in range(PORTS)], 0)
+        yield from idle(16 * gap_cells)
+
+    # eight ports of one IM together after light traffic, in every arrival phase
+    # Single notices stand at least LONE_SPACING lines apart, so each is granted before the next is sampled.
+    phases = list(range(16))
+    rng.shuffle(phases)
+    for k, phase in enumerate(phases):
+        i = k % MODULES
+        for n in range(LIGHT_NOTICES):
+            port = 8 * i + rng.randrange(PORTS) if n == LIGHT_NOTICES - 1 else rng.randrange(64)
+            yield Stimulus([(port, rng.randrange(8), rng.randrange(classes))], 0)
+            yield from idle(LONE_SPACING - 1 + rng.randrange(16))
+        yield from idle_to(model, phase)
+        oms = list(range(MODULES))
+        rng.shuffle(oms)
+        yield Stimulus([(8 * i + h, oms[h], rng.randrange(classes)) for h in range(PORTS)], 0)
+        yield from idle(16 * gap_cells)
+
+    yield from idle_to(model, 0)
     yield from closing_cell()
 
 
@@ -298,10 +336,70 @@ def starvation(model, rng, classes):
 
 # Checks that the vectors exercise what their case is for
 
+def uncontended_wait(phase, later):
+    """Edges from the sampling edge, which ends the phase, to the grant of a notice whose bitmap is written
+    later cycles after the first one of its line."""
+    written = phase + 3 + later
+
+    # first V load after the write, in phase 0, 4 or 8
+    load = (written // 4 + 1) * 4
+    if load % 16 == 12:
+        load += 4
+    return 16 * (load // 16) + 14 - phase
+
+
 def check_latency(run):
-    lone = [wait for wait, together in run.latencies() if together == 1]
-    if max(lone) != 25:
-        raise AssertionError(f"latency: lone notices wait at most {max(lone)} edges, not 25")
+    waits = run.latencies()
+    sent = sum(len(stim.notices) for stim in run.stim)
+    if len(waits) != sent:
+        raise AssertionError(f"latency: {sent - len(waits)} notices never granted")
+
+    lone = [wait for wait, line in waits if len(run.stim[line].notices) == 1]
+    if max(lone) != LONE_WORST:
+        raise AssertionError(f"latency: lone notices wait at most {max(lone)} edges, not {LONE_WORST}")
+
+    # groups, and those that follow single notices of their own IM
+    seen = set()
+    groups = {}
+    after = {}
+    for wait, line in waits:
+        notices = run.stim[line].notices
+        ims = {port // 8 for port, om, cls in notices}
+        if len(notices) == 1:
+            seen |= ims
+        elif len(notices) == PORTS and len(ims) == 1:
+            groups[line] = max(groups.get(line, 0), wait)
+            if ims <= seen:
+                after[line] = max(after.get(line, 0), wait)
+    if not after:
+        raise AssertionError("latency: no group of eight arrives after other traffic")
+    missing = set(range(MODULES)) - {run.stim[line].notices[0][0] // 8 for line in after}
+    if missing:
+        raise AssertionError(f"latency: no group after traffic in IMs {sorted(missing)}")
+    phases = {line % 16 for line in after}
+    if len(phases) != 16:
+        raise AssertionError(f"latency: groups after traffic arrive in {len(phases)} phases, not 16")
+    for kind, worst in (("group", max(groups.values())), ("group after traffic", max(after.values()))):
+        if worst != GROUP_WORST:
+            raise AssertionError(f"latency: the slowest {kind} waits {worst} edges, not {GROUP_WORST}")
+
+    # every line as uncontended, its last bitmap written one cycle after another
+    slowest = {}
+    for wait, line in waits:
+        slowest[line] = max(slowest.get(line, 0), wait)
+    for line, wait in slowest.items():
+        expected = uncontended_wait(line % 16, len(run.stim[line].notices) - 1)
+        if wait != expected:
+            raise AssertionError(f"latency: line {line} waits {wait} edges, not {expected}")
+
+    # Each notice line must have every match that can see it to itself, or the figure would include contention.
+    # A line is visible from the match whose last V load follows its first bitmap write.
+    owner = {}
+    for wait, line in waits:
+        last = (line + wait - 14) // 16
+        for cell in range((line + 11) // 16, last + 1):
+            if owner.setdefault(cell, line) != line:
+                raise AssertionError(f"latency: lines {owner[cell]} and {line} meet in cell time {cell}")
 
 
 def check_saturation(run):
@@ -464,7 +562,7 @@ class CaseRun:
     # Figures as the testbench prints them
 
     def latencies(self):
-        """Edges from the sampling edge of each notice to the edge that launches its grant."""
+        """Per notice, the edges from its sampling edge to the edge that launches its grant, and its line."""
         grants = [[] for p in range(64)]
         for m, line in enumerate(self.expect):
             for p in range(64):
@@ -477,13 +575,13 @@ class CaseRun:
                 while queue and queue[0] <= k + 1:
                     queue.pop(0)
                 if queue:
-                    waits.append((queue.pop(0) - (k + 1), len(stim.notices)))
+                    waits.append((queue.pop(0) - (k + 1), k))
         return waits
 
     def figures(self):
         counts = self.grant_counts()
         tail = counts[-64:]
-        waits = [wait for wait, together in self.latencies()]
+        waits = [wait for wait, line in self.latencies()]
         return {
             "peak_grants": max(counts),
             "backlog_grants_per_cell_time": sum(tail) / len(tail),
