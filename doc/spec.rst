@@ -890,7 +890,8 @@ ring and the resets are outside the model, and the bench checks them as properti
 bench run      checks
 =============  ====================================================================================================
 workload       saturating random traffic with light backpressure (exact), match interval and peak grants
-latency        single notices over all 16 phases and eight ports of one IM together, worst uncontended latency
+latency        single notices over all 16 phases, eight ports of one IM together from reset and after traffic
+               (one port through every OM, then light traffic) in every IM and phase, worst uncontended latency
 backlog        full backlog, then one notice per port per cell time, grants per cell time over the last 64
 permutation    fixed permutations held until a cell time gives 64 grants
 priority_bp    strict class priority, bp_link changing in the middle of a match
