@@ -327,6 +327,7 @@ class ImDispatcher:
         self.port_om = [None] * PORTS
         self.link_port = [None] * PORTS
         self.first_accept = [None] * PORTS
+        self.first_home = [False] * PORTS
         self.first_granted = [False] * PORTS
 
     def starving(self, h):
@@ -390,6 +391,7 @@ class ImDispatcher:
                 self.to_cm[r] = (h, j)
                 if first_iteration:
                     self.first_accept[h] = (r, j)
+                    self.first_home[h] = self.rules.rotation and r == home
 
     def cen(self, granted_links, first_iteration):
         """granted_links: links r whose request CM r granted at this edge."""
@@ -411,16 +413,18 @@ class ImDispatcher:
                 self.rotation = (self.rotation + 1) % 8
 
         # grant and accept pointers
-        # With the rotation, a starving port that the CM refused gets both pointers set to itself and its
-        # link. Without it, as in releases up to 1.3, they stay where they are.
+        # A home pair leaves them where they are, so that the ports that only the pointers serve keep their
+        # turns. With the rotation, a starving port that the CM refused gets both pointers set to itself and
+        # its link. Without it, as in releases up to 1.3, they stay where they are.
         if first_iteration:
             for h in range(PORTS):
                 if self.first_accept[h] is None:
                     continue
                 r, j = self.first_accept[h]
                 if self.first_granted[h] or not self.starving(h):
-                    self.grant_ptr[r] = (h + 1) % 8
-                    self.accept_ptr[h] = (r + 1) % 8
+                    if not self.first_home[h]:
+                        self.grant_ptr[r] = (h + 1) % 8
+                        self.accept_ptr[h] = (r + 1) % 8
                 elif self.rules.rotation:
                     self.grant_ptr[r] = h
                     self.accept_ptr[h] = r
