@@ -11,7 +11,7 @@ the plan for spare cells and the metal-only ECO stage, made against the released
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
 failing case and mended in release 1.3, and row B4 is such a fault found after release 1.3 and mended in release 1.4.
 Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
-the home pairs of the specification's Pointers section. A test named in the last column is a run of the top-level testbench. Other
+the home pairs of the specification's Pointers section, and rows E1 to E5 from a second review of the home pairs. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
 
 .. list-table::
@@ -100,8 +100,9 @@ entries name a flow stage or the reference model.
        backlog from reset settled at 13 grants per cell time, because the IMs kept naming OM 0 on link 0 in step.
        The locked figures would still have passed.
      - serious
-     - The IM pointers (since release 1.4 one rotation per IM) move on every first-iteration accept, and the pointer
-       reset values and the OM choice are chosen on the cycle-level model over a stated set of loads. A throughput goal of 62 grants per cell time
+     - The IM grant and accept pointers move on every first-iteration accept that they made (since release 1.4 a
+       home pair leaves them), whether or not the CM grants it, and the pointer reset values and the OM choice are
+       chosen on the cycle-level model over a stated set of loads. A throughput goal of 62 grants per cell time
        under full backlog was added to the limits.
      - backlog, pointer study on the reference model
    * - C1
@@ -109,8 +110,9 @@ entries name a flow stage or the reference model.
        LO(0, 0) free and ports 0 and 1 of IM 0 and port 0 of IM 1 backlogged for OM 0, the turns of port 1 at LI(0, 0)
        can fall, cell time after cell time, exactly when LO(0, 0) goes to IM 1.
      - serious
-     - Starvation guard. After STARVE_LIMIT refused cell times, a port's refused first-iteration accept holds its IM's
-       rotation, so the port keeps its link until the CM serves it.
+     - Starvation guard. After STARVE_LIMIT refused cell times, a port's refused first-iteration accept sets its
+       link's grant pointer to the port and its accept pointer to the link, so the port keeps its link until the CM
+       serves it.
      - starvation (case (a), exact comparison; the model fails the vectors' own wait bound of 8 cell times with the
        guard off), pointer study case (a)
    * - C2

@@ -248,33 +248,41 @@ All pointers are flops. "One past x" means (x + 1) mod 8.
 ================================  ======================  ===================================================================
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
-grant pointer of LI(i, r)         edge ending phase 4     to one past h on every first-iteration accept (h, r), whether or not
-                                                          the CM grants it. If port h is starving and the CM refused it, to h
-accept pointer of port h          edge ending phase 4     to one past r, or to r, under the same conditions
-rotation R of IM i                edge ending phase 4     one step if the CM refused any first-iteration accept of the IM
+grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r) made by the pointers, to one past h,
+                                                          whether or not the CM grants it. A home pair leaves it. If port h is
+                                                          starving and the CM refused it, to h
+accept pointer of port h          edge ending phase 5     to one past r, to r, or unchanged, under the same conditions
+rotation R of IM i                edge ending phase 5     one step if the CM refused any first-iteration accept of the IM
                                   edge ending phase 0     one step if the match that just ended had a first-iteration accept
-OM pointer of port h              edge ending phase 4, 8  to one past j when port h is matched to OM j at that edge and its
-                                  or 12                   first-iteration accept named the same j
+OM pointer of port h              edge ending phase 5, 9  to one past j when port h is matched to OM j at that edge and its
+                                  or 13                   first-iteration accept named the same j
 CM pointer of LO(r, j)            edge ending phase 4     to one past the granted IM, on a first-iteration CM grant
 ================================  ======================  ===================================================================
 
 The IM registers the CM grants of each iteration and applies them one edge after CEN (the edges ending phases 5, 9
-and 13), before the next GNT. The pointer and rotation updates that the table places at the edge ending phase 4 take
-effect there, at the edge ending phase 5, and the first GNT that uses them is GNT 1.
+and 13), before the next GNT, so its pointer and rotation updates sit at those edges. The first GNT that sees the
+first iteration's updates is GNT 1.
 
-The home pairs bound the latency of a full IM. Without contention no CM refuses an accept, so R holds for the whole
+The home pairs bound the latency of a full IM. Without contention, that is with every LO(r, j) that the notices name
+open and no other cell waiting in the IM, no CM refuses an accept and no port is starving, so R holds for the whole
 match. A port that requests in an iteration then requests its home link, which is unmatched because every port
 matched so far in the match sits on its own home link, and which has a free LO(r, j) for its OM. The link grants the
 port and the port accepts the link. So every port is matched in the first iteration that sees its notice, whatever
 the earlier traffic, and eight notices of one IM arriving together are granted within 32 edges (see Latency). With
 the grant and accept pointers alone (releases up to 1.3), one port that had used every link in turn left all grant
 pointers of its IM at the same port, and eight notices arriving together were then matched three per cell time, the
-last after 52 edges.
+last after 52 edges. Contention can still delay a group, as under the earlier rules. With LO(0, 0) held off, port 0
+of a group sent port h to OM h waits a cell time more (41 edges), and ports of the IM that starve on an OM that the
+OMs hold off can claim other ports' home links (38 edges in the case of design review row E1, 41 under the rules of
+release 1.3).
 
-R steps once per match, so each port is the home port of every link once in eight matches, and the round-robin
-pointers share a link among the other ports. Under load the CMs refuse some first-iteration accepts, and the extra
-step moves the IM's later iterations onto other CMs, which keeps the eight IMs from repeating the same conflict. We
-move the grant and accept pointers even when the CM refuses the accept. Moving them only on a CM grant, as concurrent
+Without refusals R steps once per match, so each port is the home port of every link once in eight matches. Under
+load the CMs refuse some first-iteration accepts, and the extra step moves the IM's later iterations onto other
+CMs, which keeps the eight IMs from repeating the same conflict, but R can then skip values, and a port can miss its
+home turns on a link for a long time. So a home pair leaves the grant and accept pointers where they are, and only a
+match that the pointers made moves them. The pointers then share each link among the ports that the home pairs pass
+over, in round-robin order as in releases up to 1.3. We move the grant and accept pointers even when the CM refuses
+the accept. Moving them only on a CM grant, as concurrent
 round-robin dispatching does, keeps the eight dispatchers in step under full backlog, far below 64 grants per cell
 time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
 2 still moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves
@@ -284,10 +292,13 @@ Starvation guard
 ----------------
 
 Each port has a saturating counter of cell times in which its first-iteration accept was refused by the CM and the
-port ended the cell time unmatched. At the edge ending phase 12 it counts up in such a cell time, clears if the port
+port ended the cell time unmatched. At the edge ending phase 13 it counts up in such a cell time, clears if the port
 is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. When a starving
 port's first-iteration accept is refused, its link's grant pointer is set to the port and the port's accept pointer
 to the link. The two then choose each other ahead of any home pair until the CM serves the port.
+
+The guard counts per port, and a match to any OM clears it, so it cannot hold a place for one (port, OM) pair while
+the port is matched for another OM. Case (g) of the pointer study is such a load.
 
 Pointer reset values
 --------------------

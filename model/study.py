@@ -118,6 +118,42 @@ class TwoStarving(Load):
         return [(p, j, 0) for p, j in self.watched] + [(8 * i + 4, 4, 0) for i in range(1, 8)] + late
 
 
+class SharedLink(Load):
+    """Case (f): only LO(5, 3) and LO(5, 6) are open. IM 0 ports 1, 2 and 7 and IM 7 port 7 hold cells for OM 3,
+    and IM 0 port 3 for OM 6, so five ports share link 5 of IM 0 and of IM 7."""
+    bp = closed_except([(5, 3), (5, 6)])
+    watched = [(1, 3), (2, 3), (7, 3), (63, 3), (3, 6)]
+    start_cells = [(p, j, 0, 2000) for p, j in watched]
+
+
+class PairBehindOther(Load):
+    """Case (g): only LO(5, 2) and LO(7, 5) are open. IM 0 ports 1, 2 and 3 hold cells for OM 2, and ports 3 and 7
+    of IM 0, port 4 of IM 1 and port 5 of IM 4 for OM 5, so port 3's OM 5 cells need CM 7 while its OM 2 cells
+    keep it matched."""
+    bp = closed_except([(5, 2), (7, 5)])
+    watched = [(1, 2), (2, 2), (3, 2), (3, 5), (7, 5), (12, 5), (37, 5)]
+    start_cells = [(p, j, 0, 2000) for p, j in watched]
+
+
+class SparseLinks(Load):
+    """A random load of the sparse-link table: 1 to 11 LOs open, and 2 to 13 (port, OM) pairs, most of them in
+    IM 0, each holding cells for an OM that an open LO reaches."""
+    def __init__(self, seed):
+        super().__init__(seed)
+        rng = self.rng
+        opened = set()
+        for k in range(rng.randrange(1, 12)):
+            opened.add((rng.randrange(8), rng.randrange(8)))
+        oms = sorted({j for r, j in opened})
+        pairs = set()
+        for k in range(rng.randrange(2, 14)):
+            i = 0 if rng.random() < 0.6 else rng.randrange(8)
+            pairs.add((8 * i + rng.randrange(8), rng.choice(oms)))
+        self.bp = closed_except(opened)
+        self.watched = sorted(pairs)
+        self.start_cells = [(p, j, 0, 2000) for p, j in self.watched]
+
+
 def permutation_loads():
     loads = {
         "port h to OM h": lambda p: p % 8,
@@ -151,6 +187,8 @@ STARVATION_LOADS = {
     "(c) two open LOs, two ports each": lambda: TwoLinks(),
     "(d) CMs 0 and 5 open, four ports": lambda: TwoCentral(),
     "(e) two starving ports in one IM": lambda: TwoStarving(),
+    "(f) five ports on one link": lambda: SharedLink(),
+    "(g) one pair behind another OM": lambda: PairBehindOther(),
 }
 
 
@@ -230,11 +268,12 @@ class LatencyProbe:
         self.cycle = 0
         self.arrivals = {}
         self.waits = []
+        self.bp = 0
 
     def edge(self, notices=()):
         for port, om, cls in notices:
             self.arrivals.setdefault(port, []).append(self.cycle)
-        self.model.edge(Stimulus(notices, 0))
+        self.model.edge(Stimulus(notices, self.bp))
         self.cycle += 1
         if self.model.timer.phase == 15:
             for port in range(64):
@@ -279,6 +318,36 @@ def eight_after_traffic(rules, seed=1, groups=48):
     if None in results:
         return None, None
     return max(results), sum(wait > 37 for wait in results)
+
+
+HELD_LINK_OMS = list(range(8))
+CLAIM_SENDERS = [1, 3, 4, 6, 17, 20, 24, 27, 28, 36, 38, 40, 46, 48, 49, 54, 58, 62]
+CLAIM_OMS = [5, 3, 5, 3, 3, 6, 1, 3]
+
+
+def contended_groups(rules):
+    """Eight notices of IM 0 under two kinds of contention, worst wait over the 16 arrival phases. Held link:
+    LO(0, 0) held off and port h sending to OM h. Claims: 18 ports, among them ports 1, 3, 4 and 6 of IM 0, send
+    one notice to OM 4 in each of five cell times, bp_link then holds LO(r, 4) of every CM, so some ports of IM 0
+    starve, and the group goes to other OMs."""
+    held = []
+    claims = []
+    for phase in range(16):
+        probe = LatencyProbe(rules)
+        probe.bp = 1
+        for cycle in range(32):
+            probe.edge()
+        held.append(probe.group(0, phase, HELD_LINK_OMS))
+
+        # The OM 4 cells stay held, so only the group's notices are booked.
+        probe = LatencyProbe(rules)
+        for cycle in range(96):
+            if cycle == 82:
+                probe.bp = sum(1 << (8 * r + 4) for r in range(MODULES))
+            probe.edge([(p, 4, 0) for p in CLAIM_SENDERS] if cycle in (16, 32, 48, 64, 80) else [])
+        probe.arrivals = {}
+        claims.append(probe.group(0, phase, CLAIM_OMS))
+    return max(held), max(claims)
 
 
 def lone_waits(rules):
@@ -406,17 +475,33 @@ def screen_job(args):
     return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
 
 
+def release_rules(rotation, **settings):
+    """Without the home pairs, the rules of release 1.3, whose OM pointers started at h."""
+    if rotation:
+        return Rules(rotation=True, **settings)
+    return Rules(om_reset=lambda i, h: h, rotation=False, **settings)
+
+
 def full_job(args):
     load_name, limit, om_rule, rotation, cells, window = args
     loads = dict(load_table(), **STARVATION_LOADS)
-    rules = Rules(starve_limit=limit, om_rule=om_rule, rotation=rotation)
+    rules = release_rules(rotation, starve_limit=limit, om_rule=om_rule)
     return args, run(loads[load_name](), rules, cells, window)
 
 
+SPARSE_LOADS = 300
+SPARSE_CELLS = 200
+
+
+def sparse_job(args):
+    seed, rotation = args
+    return args, run(SparseLinks(seed), release_rules(rotation), SPARSE_CELLS, SPARSE_CELLS // 2)["max_wait"]
+
+
 def latency_job(rotation):
-    rules = Rules(rotation=rotation)
+    rules = release_rules(rotation)
     return rotation, eight_together(rules, 0), eight_after_traffic(rules), first_iteration_misses(rules), \
-        steady_rate(rules)
+        steady_rate(rules), contended_groups(rules)
 
 
 def main():
@@ -447,8 +532,8 @@ def main():
     say("times of light random traffic and four idle ones). The last column counts the groups over 37 edges.")
     say()
     say(f"  {'pointers':38} {'from reset':>10} {'after traffic':>13} {'over 37':>7}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "no home pairs")):
-        reset, (after, over), misses, steady = latency[rotation]
+    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
+        reset, (after, over), misses, steady, contended = latency[rotation]
         say(f"  {name:38} {reset:10d} {after:13d} {over:7d}")
     say()
     say("Notices of one IM on distinct cycles of one cell time (2 to 8 ports, 400 groups after light random traffic),")
@@ -457,9 +542,19 @@ def main():
     say("(port h to OM h, all in one phase, each of the 16 phases tried).")
     say()
     say(f"  {'pointers':38} {'late notices':>16} {'full rate':>9}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "no home pairs")):
-        reset, (after, over), (misses, notices), steady = latency[rotation]
+    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
+        reset, (after, over), (misses, notices), steady, contended = latency[rotation]
         say(f"  {name:38} {misses:7d} of {notices:5d} {steady:9d}")
+    say()
+    say("Eight notices of IM 0 under contention, worst edges over the 16 arrival phases: with LO(0, 0) held off by")
+    say("bp_link (port h to OM h, 32 cycles after reset), and after ports 1, 3, 4 and 6 of IM 0 and 14 ports of other")
+    say("IMs sent one notice to OM 4 at cycles 16, 32, 48, 64 and 80 while bp_link holds every LO(r, 4) from cycle 82")
+    say("(ports of IM 0 starve, and the group goes to OMs 5, 3, 5, 3, 3, 6, 1 and 3 between cycles 96 and 111).")
+    say()
+    say(f"  {'pointers':38} {'held link':>9} {'claims':>6}")
+    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
+        held, claims = latency[rotation][-1]
+        say(f"  {name:38} {held:9d} {claims:6d}")
     say()
 
     # screening of the reset functions
@@ -521,7 +616,7 @@ def main():
             if (lim, om_rule, rotation, loads[0]) not in final:
                 continue
             rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
-            rule += ", home pairs" if rotation else ", no home pairs"
+            rule += ", home pairs" if rotation else ", release 1.3 rules"
             say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
             say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
             for load in loads:
@@ -533,6 +628,24 @@ def main():
     weak = [f"{load} ({final[limit, True, True, load]['mean']:.2f})" for load in load_table()
             if final[limit, True, True, load]["growth"] > window / 10]
     say(f"Loads whose backlog keeps growing with STARVE_LIMIT = {limit} (mean grants per cell time): " + ", ".join(weak) + ".")
+    say()
+
+    # sparse open links
+    waits = {True: [], False: []}
+    jobs = [(seed, rotation) for seed in range(SPARSE_LOADS) for rotation in (True, False)]
+    for (seed, rotation), wait in pool.imap(sparse_job, jobs):
+        waits[rotation].append(wait)
+    say("Sparse open links")
+    say()
+    say(f"{SPARSE_LOADS} random loads, each with 1 to 11 LOs open and 2 to 13 (port, OM) pairs (about 60% of them in IM 0)")
+    say(f"that hold cells for an OM an open LO reaches, ran {SPARSE_CELLS} cell times from reset. Columns: loads in which")
+    say("some pair waited longer than 40 cell times, and 190 or more, and the mean over the loads of the longest wait.")
+    say()
+    say(f"  {'pointers':38} {'over 40':>7} {'190 or more':>11} {'mean':>6}")
+    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
+        values = waits[rotation]
+        say(f"  {name:38} {sum(w > 40 for w in values):7d} {sum(w >= 190 for w in values):11d} "
+            f"{sum(values) / len(values):6.1f}")
 
     with open(args.out, "w") as f:
         f.write("\n".join(lines) + "\n")
