@@ -74,8 +74,8 @@ tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan
 synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
-Release 1.4's home pairs (see Pointers) add about 680 cells to each dispatcher, which now has 4,560 to 4,580. With
-the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 74,403 cells and 10,907 flops
+Release 1.4's home pairs (see Pointers) add about 800 cells to each dispatcher, which now has 4,663 to 4,750. With
+the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,111 cells and 10,907 flops
 (runs/026).
 
 
@@ -425,7 +425,9 @@ leaves 6 edges after that, 10 edges in all.
 When all eight ports of one IM send a notice in the same cycle, the notices take turns in the RMW pipeline, and the
 last one sets its bitmap 7 cycles after the first. Each port is matched in the first iteration that sees its bitmap
 (see Pointers), so the last grant leaves at most 3 + 7 + 8 + 14 = 32 edges after the notices, after any earlier
-traffic. The requirement is at most 37, which leaves 12 edges of margin for one notice and 5 for a full IM.
+traffic. The requirement is at most 37, which leaves 12 edges of margin for one notice and 5 for a full IM. The
+bound needs the IM without contention, with every LO that the notices name open and no other cell waiting in the
+IM. A held-off LO or a starving port's claim can cost a port one cell time (41 edges, see Pointers).
 
 Decrements of earlier grants go ahead of arrivals in the RMW pipeline (see Event selection). When every port of an IM
 sends a notice in every cell time, the eight decrements of each match take eight cycles from phase 14 on, and an
@@ -499,8 +501,8 @@ rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not 
 22,800 um2 (185 x 123 um).
 
 The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
-within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,165 um2 at scan size, so the same core starts at
-49.70%, outside the 47% target. No 3:2 die within the limit starts below about 49.5%, and the miss is listed as open.
+within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,215 um2 at scan size, so the same core starts at
+49.90%, outside the 47% target. No 3:2 die within the limit starts below about 49.7%, and the miss is listed as open.
 
 Pins
 ----
@@ -834,7 +836,7 @@ in the database from its scan_in pin to its scan_out pin and fails on a copy wit
 the scan flush fails on a copy with chain 7's scan input cut.
 
 The starting utilization is measured on the floorplan, before spares and placement. It was 47.12% at RTL freeze
-and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 49.70% (see Registers and area).
+and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 49.90% (see Registers and area).
 
 
 
@@ -940,45 +942,58 @@ The study is ``model/study.py``, and its full output is ``model/study.txt``. Eve
 and was measured over the last 600. We first screened 60 sets of reset functions (rotation, OM and CM pointers) with
 STARVE_LIMIT = 1. A set had to grant eight notices of one IM arriving together within 32 edges, from reset and after
 other traffic, and give at least 62 grants per cell time under full backlog. Every set passes the latency test,
-because the bound comes from the home pairs and not from the reset values. The set in use ranks first by its weakest
-load (62.58 grants per cell time, the rotating load), tied with one other set.
+because the bound comes from the home pairs and not from the reset values. The sets differ little on the screen's
+loads. The set in use (all zero) gives 61.97 grants per cell time on its weakest load, the rotating one, and the two
+best sets (rotation 3i, CM (j - r) mod 8) give 62.22. We kept the set in use, with which the RTL of this release was
+built, because the difference is 0.4% on a 200-cell-time window.
 
-With those reset values and STARVE_LIMIT = 1, and the same loads without the home pairs (the pointer rules of releases
-up to 1.3):
+With those reset values and STARVE_LIMIT = 1, and the same loads under the rules of release 1.3 (no home pairs, OM
+pointers reset to h):
 
 ==================================  ============  ===================  ===========================  ===============
-load                                mean grants   backlog growth (1)   longest wait, cell times     no home pairs
+load                                mean grants   backlog growth (1)   longest wait, cell times     release 1.3
 ==================================  ============  ===================  ===========================  ===============
 full backlog                        64.00         0                    13                           64.00
-rotating                            62.86         685                  19                           62.76
-uniform 90%                         57.58         6                    17                           57.60
-uniform 100%                        62.19         1086                 20                           62.17
-port h to OM h in every IM          64.00         0                    4                            62.00
+rotating                            62.09         1,147                21                           62.33
+uniform 90%                         57.58         8                    16                           57.58
+uniform 100%                        61.69         1,388                21                           62.27
+port h to OM h in every IM          64.00         0                    3                            62.00
 IM i to OM i                        64.00         0                    1                            64.00
 port h of IM i to OM (h + i)        64.00         0                    1                            64.00
 port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00
-port h of IM i to OM (7 - h)        64.00         0                    4                            62.00
-three random permutations           54.6 to 55.9  4,800 to 5,600       4                            54.3 to 54.5
+port h of IM i to OM (7 - h)        64.00         0                    3                            62.00
+three random permutations           54.2 to 54.5  5,700 to 5,900       5                            54.3 to 54.5
 cases (a) to (e)                    1 to 3        (2)                  at most 7                    the same
+case (f)                            1.50          (3)                  9                            8
+case (g)                            2.00          (3)                  15                           never served
 ==================================  ============  ===================  ===========================  ===============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
 time, so its mean is the offered load. (2) The cases offer more cells than their open links carry, so their counters
-grow, but every port is served.
+grow, but every port is served. (3) Cases (f) and (g) start with 2,000 cells per pair and get no notices.
 
 Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs.
-Without them the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400 groups of two to eight notices
-of one IM on distinct cycles after light traffic, no notice with the home pairs waited longer than a lone notice of
-its phase, against 61 of 2,033 without them.
+Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400 groups of two to
+eight notices of one IM on distinct cycles after light traffic, no notice with the home pairs waited longer than a
+lone notice of its phase, against 61 of 2,033 under release 1.3's rules. Under contention the home pairs do no
+worse than release 1.3: with LO(0, 0) held off a group waits 41 edges under both, and with starving ports claiming
+links 38 against 41.
 
-A larger STARVE_LIMIT lengthens the longest waits (case (a) waits 7, 9 and 11 cell times at limits of 2, 3 and 4)
-and leaves the random permutations between 53.2 and 56.0. With the guard switched off, the random permutations
-leave pairs that are never served. Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as
-the plan's second review asked but its benefit is not shown.
+The home pairs cost about half a grant per cell time on the rotating and the uniform 100% loads, where the home
+ports take matches that the pointers would have spread more evenly, and gain two on the permutations that send port
+h of every IM to one OM. On sparse open links they starve fewer ports. In 300 random loads with 1 to 11 open LOs and
+preloaded pairs, run 200 cell times, some pair waited 190 cell times or more in 10 loads with the home pairs and in
+33 under release 1.3's rules (20 and 38 loads over 40 cell times). Neither rule set serves every pair on such loads,
+and this is listed as an open limit.
+
+A larger STARVE_LIMIT lengthens the longest waits (case (a) waits 7, 9 and 11 cell times at limits of 2, 3 and 4,
+case (f) 11, 16 and 18) and leaves the random permutations between 53.6 and 58.1. With the guard switched off case (f)
+is never served. Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second
+review asked but its benefit is not shown.
 
 The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (about
-55, with the backlog growing about 9 cells per cell time). The rotating load and uniform load at 100% reach 62.9 and
-62.2 with their backlogs growing about 1.1 and 1.8 cells per cell time.
+54, with the backlog growing about 10 cells per cell time), and the uniform load at 100% (61.7, growing about 2.3
+cells per cell time). The rotating load reaches 62.1 with its backlog growing about 1.9 cells per cell time.
 
 When every port of one IM sends a notice in every cell time, the eight decrements of each match take the RMW port
 ahead of the next arrivals, and a notice can wait up to 40 edges (model, every phase tried). The requirement's 37
