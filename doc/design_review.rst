@@ -311,3 +311,46 @@ entries name a flow stage or the reference model.
      - The text says that the rotation steps only after a match with a first-iteration accept, and the tables name
        the rotation.
      - none (wording)
+   * - E1
+     - Ports of IM 0 that starve on OM 4 while every LO(r, 4) is held off keep their claims on links. Eight notices
+       of IM 0 to other OMs then lose home links to the claims, and the last grant leaves 41 edges after the notices
+       with the first form of the home pairs. The specification claimed 32 edges after any traffic.
+     - minor
+     - None in the RTL. Cells waiting in the IM are contention, and release 1.3's rules give 41 edges too. The
+       specification states the conditions of the 32-edge bound (every named LO open, no other cell waiting in the
+       IM). With the pointer rule of row E3 the case gives 38 edges.
+     - pointer study, contended groups (held link 41 and claims 38 edges, release 1.3's rules 41 and 41)
+   * - E2
+     - With LO(0, 0) held off, port 0 of a group sent port h to OM h takes no link in the first iteration, and only
+       link 0 is left for the later ones. It waits 41 edges, as under release 1.3's rules.
+     - minor
+     - None. A held-off LO is contention, and the specification says so in its Pointers and Latency sections.
+     - pointer study, contended groups
+   * - E3
+     - Every home-pair match moved the link's grant pointer past the home port. With only LO(5, 3) and LO(5, 6)
+       open and ports 1, 2 and 7 of IM 0 on OM 3, the pointer kept naming port 1 or 7 ahead of port 2, whose only
+       home turn went to port 1's claim. Port 2 got 4 grants in 1,200 cell times and waited up to 1,178, and it never
+       had a first-iteration accept for the starvation guard to count.
+     - serious
+     - A home pair leaves the grant and accept pointers where they are, so the pointers share each link among the
+       ports that the home pairs pass over (commit 0e0a6e8).
+     - pointer study case (f), 9 cell times at most, and the sparse-open-links table (10 of 300 loads with a pair
+       waiting 190 cell times or more, 33 under release 1.3's rules)
+   * - E4
+     - The starvation guard counts per port and a match to any OM clears it. With only LO(5, 2) and LO(7, 5) open,
+       port 3 of IM 0 is matched for OM 2 almost every cell time while CM 7 refuses its OM 5 cells, and the guard
+       never holds a place for them. Under release 1.3's rules that pair is never served.
+     - minor
+     - None in the guard. With the pointer rule of row E3 the pair is served within 15 cell times, but the guard
+       itself still cannot protect a pair, and random loads on sparse open links still leave pairs unserved. Listed
+       as an open limit.
+     - pointer study case (g) and the sparse-open-links table
+   * - E5
+     - Text that still gave the bare rotation: the interface's Where requests meet, rows R11 and C1, update edges one
+       phase early in the specification's pointer table and starvation guard, the README's latency figure, and a
+       study comparison whose OM pointers did not start where release 1.3's did. The bench's latency run still
+       measured eight-port groups only from reset.
+     - minor
+     - The documents give the home-pair rules and the RTL's update edges, the study compares with release 1.3's
+       rules as released, and the latency run measures groups after traffic in every IM and phase.
+     - latency (the model with release 1.3's rules gives 52 edges on its vectors and fails its check)
