@@ -1014,9 +1014,9 @@ Release 1.3 changes two units, with the reasons in commits 57d6c35 and ca615ae: 
 seen only once the core has taken it). The register bus gains an error flag from the intakes. Every configuration is
 built again from this RTL.
 
-Release 1.4 changes the dispatcher's pointers (commits eb76bb7 and 1b53cb3): home pairs from a rotation per IM
-come before the round-robin pointers, so that eight notices of one IM meet the latency requirement after any traffic.
-Every configuration is built again from this RTL.
+Release 1.4 changes the dispatcher's pointers (commits eb76bb7, 1b53cb3 and 0e0a6e8): home pairs from a rotation per
+IM come before the round-robin pointers, so that eight notices of one IM meet the latency requirement after any
+traffic, and a home pair leaves the pointers where they are. Every configuration is built again from this RTL.
 
 
 References
