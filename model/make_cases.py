@@ -12,7 +12,10 @@ ALL_LINKS = (1 << 64) - 1
 QUIET_CYCLES = 64
 RING_READ_CYCLES = 60
 ZERO_SAMPLES = 8
+
+# Starvation run: longest waits of a backlogged (port, OM) pair in cell times, parts (a) and (b), then part (c)
 STARVE_WAIT_MAX = 8
+SHARED_WAIT_MAX = 12
 
 # Latency run: worst uncontended waits in edges (specification, Latency), light traffic ahead of each group
 LONE_WORST = 25
@@ -289,6 +292,9 @@ LONE_LINK_PORTS = (0, 1, 8)
 LONE_LINK_CELLS = range(2, 42)
 OTHER_OM_PORTS = (0, 8, 16)
 OTHER_OM_CELLS = range(48, 60)
+SHARED_LINK_BP = ALL_LINKS & ~sum(1 << (8 * r + j) for r, j in ((5, 3), (5, 6)))
+SHARED_LINK_PAIRS = ((1, 3), (2, 3), (7, 3), (63, 3), (3, 6))
+SHARED_LINK_CELLS = range(67, 187)
 
 
 def starvation(model, rng, classes):
@@ -330,7 +336,23 @@ def starvation(model, rng, classes):
             notices = [(p, 0, cell % classes) for p in OTHER_OM_PORTS if phase == 5 + p // 8]
             yield Stimulus(notices, 0)
 
-    yield from drain(6)
+    # drain, then close the fabric while (c) loads
+    yield from drain(5)
+    yield from idle(16, ALL_LINKS)
+    if model.cycle != 16 * (SHARED_LINK_CELLS[0] - 1) or model.occupancy():
+        raise AssertionError("starvation: part (c) does not start as laid out")
+
+    # (c) only LO(5, 3) and LO(5, 6) open. IM 0 ports 1, 2 and 7 and IM 7 port 7 send cells for OM 3 and IM 0
+    # port 3 for OM 6, so link 5 of IM 0 carries four ports' cells. Two cells per pair are loaded, then one
+    # notice per pair and cell time keeps every pair backlogged.
+    for phase in range(16):
+        notices = [(p, j, 0) for p, j in SHARED_LINK_PAIRS if phase < 2]
+        yield Stimulus(notices, SHARED_LINK_BP)
+    for cell in SHARED_LINK_CELLS:
+        for phase in range(16):
+            notices = [(p, j, cell % classes) for p, j in SHARED_LINK_PAIRS if phase == 2 + p % 8]
+            yield Stimulus(notices, SHARED_LINK_BP)
+
     yield from closing_cell()
 
 
@@ -436,9 +458,20 @@ def check_starvation(run):
         raise AssertionError("starvation: the OM 1 cell of IM 0 port 0 is not granted in part (b)")
     if any(intake.drops for intake in run.model.intakes):
         raise AssertionError("starvation: notices dropped")
-    longest = run.longest_wait()
+    waits = run.waits()
+    longest = max(max(waiting.values(), default=0) for waiting in waits[:SHARED_LINK_CELLS[0]])
     if longest > STARVE_WAIT_MAX:
         raise AssertionError(f"starvation: a backlogged (port, OM) pair waits {longest} cell times")
+
+    # part (c), every pair served in turn
+    for m in SHARED_LINK_CELLS:
+        for p, j in SHARED_LINK_PAIRS:
+            if not run.held[m][p] >> j & 1:
+                raise AssertionError(f"starvation: port {p} ran dry for OM {j} in cell time {m}")
+    wait, (p, j) = max((waits[m].get(pair, 0), pair) for m in SHARED_LINK_CELLS for pair in SHARED_LINK_PAIRS)
+    if wait > SHARED_WAIT_MAX:
+        raise AssertionError(f"starvation: port {p} waits {wait} cell times for OM {j} in part (c), "
+                             f"more than {SHARED_WAIT_MAX}")
 
 
 CASES = [
