@@ -910,7 +910,7 @@ permutation    fixed permutations held until a cell time gives 64 grants
 priority_bp    strict class priority, bp_link changing in the middle of a match
 saturation     a counter driven to 16383, third notices dropped, drop and saturation counters
 hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
-starvation     one open LO(0, 0) shared by three backlogged ports, and a second OM's cell behind a backlog
+starvation     three ports on one open LO(0, 0), a second OM's cell behind a backlog, and five ports on one link
 ring           each register of the map, error responses, one response per request, occupancy reads at the full
                notice rate (no drop, error flag only on words without traffic)
 core_reset     core reset alone in mid-traffic, the pass-through, a ring read cut by the reset, fenced enables kept,
