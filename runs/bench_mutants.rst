@@ -75,3 +75,24 @@ those four reads fail::
 
 The mutants group (``--only mutants``, commit ed322c1) then leaves the three known survivors, 7, 19 and 101 in this
 release's numbering, which are the refresh start, the dispatcher's part-select and the ring reset copy above.
+
+
+Release 1.4
+===========
+
+The dispatcher's home pairs (commits 1b53cb3 and 0e0a6e8) change most exact-comparison vectors, which were
+regenerated from the model. Two bench runs got new parts, each shown to fail on the fault it is for, with the fault
+put into a scratch copy of the model only:
+
+- The latency run measures eight-port groups after traffic in every IM and arrival phase, besides those from reset.
+  Under release 1.3's pointer rules its check stops with ``latency: the slowest group waits 52 edges, not 32``.
+- The starvation run has a part (c) with only LO(5, 3) and LO(5, 6) open and five ports on link 5 of IMs 0 and 7
+  (case (f) of the pointer study). With the first form of the home pairs, whose matches moved the pointers past the
+  home port, its check stops with ``starvation: port 2 waits 99 cell times for OM 3 in part (c), more than 12``. The
+  model now gives 9 cell times at most.
+
+``signoff run signoff/clos_sch.toml --only lock,design,bench,coverage,mutants -j 4`` on commit 0e0a6e8 passed with
+16 of 16 bench items, 99.6% of lines and 98.4% of branches covered, and 28 of 30 mutants (93.3%) and 19 of 20 control
+mutants (95%) caught. The same groups on the commit that adds part (c) gave the same figures. The survivors are the
+three known ones, numbered 7, 20 and 101 in this release's draw: the refresh start, the dispatcher's part-select
+and the ring reset copy.
