@@ -33,6 +33,7 @@ module im_dispatcher #(
   logic first_load;
   logic om_load;
   logic starve_load;
+  logic rotation_load;
 
   assign snapshot_load = phase_strobe[0] | phase_strobe[4] | phase_strobe[8];
   assign accept_load = phase_strobe[3] | phase_strobe[7] | phase_strobe[11];
@@ -41,6 +42,7 @@ module im_dispatcher #(
   assign first_load = rst | phase_strobe[5];
   assign om_load = rst | fold_edge;
   assign starve_load = rst | phase_strobe[13];
+  assign rotation_load = rst | phase_strobe[0] | phase_strobe[5];
 
   logic [7:0]  port_matched;
   logic [7:0]  link_matched;
@@ -302,11 +304,21 @@ module im_dispatcher #(
   // It steps at the load after a match with a first-iteration accept, and also for the later iterations when
   // the CM refused a first-iteration accept. Without contention it holds for the whole match, which keeps every
   // matched port on its home link.
+  // R sits on a gated clock like the registers that its GNT and ACC logic feeds. On the plain clock its leaf came
+  // 60 to 150 ps after theirs, which the ACC path into accept_link_om could not spare.
+  logic rotation_clk;
   logic rotation_steps;
+
+  clock_gate u_rotation_gate (
+    .clk        (clk),
+    .enable     (rotation_load),
+    .test_enable(scan_en),
+    .gclk       (rotation_clk)
+  );
 
   assign rotation_steps = (phase_strobe[0] & |first_valid) | (phase_strobe[5] & |(accept_port_valid & ~port_granted));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotation_clk) begin
     if (rst)
       rotation <= rotation_reset(IM);
     else if (rotation_steps)
