@@ -74,8 +74,8 @@ tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan
 synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
-Release 1.4's home pairs (see Pointers) add about 800 cells to each dispatcher, which now has 4,663 to 4,750. With
-the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,111 cells and 10,907 flops
+Release 1.4's home pairs (see Pointers) add about 800 cells to each dispatcher, which now has 4,688 to 4,753. With
+the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,644 cells and 10,907 flops
 (runs/026).
 
 
@@ -501,8 +501,8 @@ rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not 
 22,800 um2 (185 x 123 um).
 
 The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
-within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,215 um2 at scan size, so the same core starts at
-49.90%, outside the 47% target. No 3:2 die within the limit starts below about 49.7%, and the miss is listed as open.
+within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,280 um2 at scan size, so the same core starts at
+50.17%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%, and the miss is listed as open.
 
 Pins
 ----
@@ -836,7 +836,7 @@ in the database from its scan_in pin to its scan_out pin and fails on a copy wit
 the scan flush fails on a copy with chain 7's scan input cut.
 
 The starting utilization is measured on the floorplan, before spares and placement. It was 47.12% at RTL freeze
-and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 49.90% (see Registers and area).
+and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 50.17% (see Registers and area).
 
 
 

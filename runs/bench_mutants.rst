@@ -93,6 +93,7 @@ put into a scratch copy of the model only:
 
 ``signoff run signoff/clos_sch.toml --only lock,design,bench,coverage,mutants -j 4`` on commit 0e0a6e8 passed with
 16 of 16 bench items, 99.6% of lines and 98.4% of branches covered, and 28 of 30 mutants (93.3%) and 19 of 20 control
-mutants (95%) caught. The same groups on the commit that adds part (c) gave the same figures. The survivors are the
+mutants (95%) caught. The same groups on the commit that adds part (c), and on 32bca96, which puts the rotation on
+a gated clock, gave the same figures. The survivors are the
 three known ones, numbered 7, 20 and 101 in this release's draw: the refresh start, the dispatcher's part-select
 and the ring reset copy.

@@ -1,0 +1,84 @@
+=====================================================
+Run 026: release 1.4, home pairs in the dispatchers
+=====================================================
+
+Release 1.3 measured eight notices of one IM arriving together only from reset, where the IM's grant pointers are
+distinct. After port 7 of an IM had sent one notice to each OM in turn, every grant pointer of that IM named port 0,
+eight notices arriving together were matched three per cell time, and the last grant left 52 edges after its notice,
+against the 37 of requirement 2 (design review row B4). This run changes the dispatcher so that the bound holds after
+any traffic, adds such groups to the bench, and builds and signs off the three configurations again from one clean
+checkout.
+
+The changes
+===========
+
+The RTL went through four commits, each answering a case on the model or a report of the flow:
+
+=========  ==========================================================  ===============================================
+commit     change                                                      reason
+=========  ==========================================================  ===============================================
+eb76bb7    the grant and accept pointers set by a rotation per IM      first plan for B4
+1b53cb3    each link and port keeps its pointer, and the rotation's    review rows D1 to D8: with the bare rotation a
+           home pair (link r, port R + r) comes first unless a         port was never offered a link (case (c)) and a
+           starving port holds the pointers                            starving port froze the rotation (case (e))
+0e0a6e8    a home pair leaves the grant and accept pointers            review row E3: with only LO(5, 3) and LO(5, 6)
+                                                                       open, port 2 of IM 0 got 4 grants in 1,200
+                                                                       cell times (case (f))
+32bca96    the rotation on a gated clock                               the build of 0e0a6e8: the path from the
+                                                                       rotation to accept_link_om was the worst of
+                                                                       both grades after global route
+=========  ==========================================================  ===============================================
+
+On the model the home pairs grant eight notices of one IM within 32 edges from reset and after traffic, against 52
+under release 1.3's rules, and no notice of 2,033 in groups on distinct cycles waits longer than a lone notice of its
+phase (61 under release 1.3's rules). The pointer study's other loads are in the specification, section Study
+results, and in model/study.txt. The bench's latency run measures groups after traffic in every IM and phase, and its
+starvation run got case (f) (runs/bench_mutants.rst).
+
+Size and starting utilization
+=============================
+
+================================  ===========  ===========  ===========  ===========
+synthesis                         release 1.3  1b53cb3      0e0a6e8      32bca96
+================================  ===========  ===========  ===========  ===========
+cells                             68,871       74,403       75,111       75,644
+cells of one dispatcher           3,893-3,900  4,560-4,580  4,663-4,750  4,688-4,753
+cell area at scan size, um2       9,680        10,165       10,215       10,280
+starting utilization              47.33%       49.70%       49.90%       50.17%
+================================  ===========  ===========  ===========  ===========
+
+The first build of eb76bb7 (65,852 cells) sized a smaller die from its area, whose M9 grid no longer fitted
+(PDN-0185), and which would have moved the pins and the bump feed points, so the outline is now fixed at release
+1.2's 468 rows in both grades (c2059be). The floorplan check then reports 50.17% against the 47% target::
+
+    FAIL starting utilization 50.17 %: 50.17 % against 47 % (listed in signoff/pending as floorplan_starting_utilization)
+
+The die is within 84 um2 of the 25,700 um2 limit, so no 3:2 outline inside the limit starts below about 50.0%. The
+gated rotation clock itself adds eight clock gates. The other 525 of the 533 cells that 32bca96 adds to 0e0a6e8 come
+from the mapping of the changed dispatcher, which we did not take apart. We
+tried to make the home pairs cheaper. One dispatcher synthesized alone with the flow's speed script gave 476 um2 for
+release 1.3, 542 um2 for 1b53cb3, and 559 um2 when the home pair was fed to the arbiter as its pointer instead of
+muxed after it, since that put the choice in front of the arbiter. With Yosys's area-oriented mapping the same two
+RTL versions gave 455 and 529 um2, so the growth is in the logic itself and not in the mapping. The miss is listed
+in signoff/pending.
+
+The first build
+===============
+
+The build of 0e0a6e8 (``make -j2 -k gds eco grade-build`` in an empty build folder) was stopped after global route.
+Its worst setup path in both grades ran from the rotation, a plain-clock flop, through about 100 loads of buffering
+into the ACC logic and accept_link_om or accept_link_port. The rotation's clock came 62 ps (product) and 154 ps
+(grade) after the gated accept registers' clock::
+
+    464.8  464.8   clock network delay (propagated)
+           464.8 ^ g_slice[5].u_disp/rotation[0]$_SDFFE_PP0P_/CLK (SDFHx3_ASAP7_75t_L)
+    ...
+    310.5 1310.5   clock network delay (propagated)
+                              -2.2   slack (VIOLATED)
+
+The product kept +9.2 ps after its global-route repair and the grade -2.2 ps. The rotation now sits behind its own
+clock gate, which opens at reset and at the edges ending phases 0 and 5, the only edges at which it can step
+(32bca96). The product's global-route repair also left hold at -19.1 ps at FF, on scan paths in slice 6's dispatcher
+and on slice 5's configuration registers, after legalization moved its hold buffers by up to 20 um.
+
+@@BUILD@@

@@ -11,26 +11,14 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.3 of the block. It mends three faults of release 1.2. Occupancy reads over the ring took an RMW
-cycle from the notices, so at the full notice rate each read left an arrival behind and 24 reads dropped 16 notices;
-a read now takes only a cycle that no event needs, or the count written by an event of its word, and gets the error
-flag after 32 cycles without either. An enable read in the ring cycle after an enable write could return the new word
-of a write that a core reset then refused; the word is now seen only once the core has taken it. And the kit
-update now scales the averaged signal wire estimate as well as the layer capacitances of M2 to M5, so the ECO's and
-the grade's repairs close against the updated capacitance. The limits, the die, the macros, the pins and the pin
-order are release 1.2's. From one checkout of commit 1a99ba5, built in a clean build folder with the route fix stage of
-commit 1542021 (runs/025):
-
-- the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run and in its release run.
-
-The recorded runs were made at commit 1542021 and the release runs at commit 0d14e3b on the same build, each passing
-its check against the recorded figures; 0d14e3b adds the recorded figures and a bench check of the occupancy reads of
-every IM. On this release's ECO database `make metal-eco-test` passed as one target: the first planted change took
-one spare NOR2 (5 nets rerouted), the second a spare flop and eight spare gates (24 nets) whose chain flushed, both
-sign-off runs with the base layers frozen passed every check they ran (22), and the third stopped as designed for
-want of XNOR2 spares (runs/025).
+This is release 1.4 of the block. It mends one fault of release 1.3: after traffic had left all grant pointers of an
+IM at one port, eight notices of that IM arriving together were matched three per cell time, and the last grant left
+52 edges after its notice against the requirement's 37. Each IM now pairs its links with home ports through a
+rotation, and a requesting home pair comes before the round-robin pointers, so every port of an uncontended IM is
+matched in the first iteration that sees its notice (32 edges for the last of eight, after any traffic). The bench's
+latency run now measures such groups after traffic in every IM and phase. The limits, the die, the macros, the pins
+and the pin order are release 1.2's. The larger dispatchers start the fixed outline at 50.17% utilization against
+the 47% target, which is listed as open (signoff/pending). @@SIGNOFF_SUMMARY@@
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -121,18 +109,19 @@ The block is planned at about 68,000 cells under a ceiling of 100,000. The first
 first synthesis counted 67,961 cells at CLASSES = 2 and more at three or four classes, mostly in the dispatchers and
 in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080 cells of the frozen RTL are now the
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
-80,270 cells. Release 1.3's RTL changes add 791 cells at synthesis (68,871), and its routed product has 81,974 with
-the spares and the hold cells.
+80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
+about 800 to each dispatcher (75,644 at synthesis). Its routed product has @@P_PLACED@@ cells with the spares and the
+hold cells.
 
 ## Status
 
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
 report, a review finding or a failing test, in its commit message. Release 1.3 changed the intake's event selection
-(57d6c35) and the ring side's enable writes (ca615ae).
+(57d6c35) and the ring side's enable writes (ca615ae), and release 1.4 the dispatcher's pointers (1b53cb3, 0e0a6e8).
 
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
-self-checking testbench (twelve runs, coverage 99.6% of lines and 98.3% of branches, 90% of all and 95% of control
-mutants caught in the recorded runs of runs/025, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
+self-checking testbench (twelve runs, coverage 99.6% of lines and 98.4% of branches, 93% of all and 95% of control
+mutants caught on this release's RTL, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
 published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade, release 1.1, whose three configurations
@@ -166,16 +155,26 @@ core has taken it; the kit update's averaged signal and clock wire capacitance s
 fix stage after the routed repair (flow/clos_sch/route_fix.tcl); the bench's full-load occupancy reads in every IM
 and its enable write swept by a core reset; coverage in make ci.
 
+Release 1.4 (runs/026): the dispatcher's home pairs, with the reference model, the pointer study (cases (f) and (g),
+sparse open links, contended groups) and the design review rows D1 to D8 and E1 to E5 of its two reviews; the bench's
+latency run with eight-port groups after traffic and its starvation run with five ports on one link, each seen to
+fail on the fault it covers; the outline kept at 468 rows for both grades, and the floorplan check printing a miss
+listed in signoff/pending without failing on it.
+
 Open:
-- The uncontended latency limit (37 edges) holds for eight notices of one IM only while that IM's grant pointers are
-  distinct, as after reset. After other traffic the last of the eight can wait about 61 edges (specification,
-  section Latency), and the bench's latency run measures such groups from reset only, so its 32 is not the block's
-  worst case.
-- The recorded runs were made at 1542021; the bench of the release runs (0d14e3b) adds the snoop reads of every IM.
-- The core reset tree is the worst setup path of every configuration, with +12.9 ps in the ECO.
+- The starting utilization is 50.17% against the 47% target. The home pairs add about 800 cells to each dispatcher,
+  the outline stays the one fixed at RTL freeze, and no 3:2 die within the 25,700 um2 limit starts below about 50.0%
+  (specification, section Registers and area). The floorplan check prints the miss and signoff/pending lists it,
+  so the design is not signed off on this target.
+- The 37-edge latency holds for an uncontended IM. When every port of an IM sends a notice in every cell time, a
+  notice queued behind the decrements of the earlier grants can wait 40 edges (design review row D3), and a held-off
+  LO or a starving port's claim can delay a group to 41 or 38 edges, as under release 1.3's rules (rows E1 and E2).
+- Neither the home pairs nor release 1.3's rules serve every (port, OM) pair when only a few LOs are open: in 300
+  random such loads of the pointer study a pair waited 190 cell times or more in 10 (33 under release 1.3's rules).
+  The starvation guard counts per port and cannot hold a place for one pair (row E4).
+- @@OPEN_TIMING@@
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
-- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF (+1.5 ps in the grade,
-  +1.9 ps in the product).
+- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
   stage covers end-of-line markers at a macro's pin edge, the only kind seen so far.
 
