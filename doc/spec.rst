@@ -929,11 +929,13 @@ Pointer study
 
 The pointer reset values and STARVE_LIMIT are chosen on the reference model over these loads: full backlog from reset,
 a rotating load (port p to OM (p + t) mod 8 at cell time t), uniform random load at 90% and 100%, and at least four
-fixed permutations, among them every IM sending port h to OM h. Five further cases check starvation: (a) a single
+fixed permutations, among them every IM sending port h to OM h. Seven further cases check starvation: (a) a single
 free link LO(0, 0) shared by three backlogged ports, (b) a port served only in later iterations that also holds a
 cell for a second OM, (c) only LO(0, 0) and LO(5, 1) free, each wanted by two ports of IM 0, (d) only CMs 0 and 5
-free, with four backlogged ports of IM 0, and (e) two ports of IM 0 that starve in turn at CMs 4 and 5 while two
-others share link 0. Each rule is also run switched off, to show its effect.
+free, with four backlogged ports of IM 0, (e) two ports of IM 0 that starve in turn at CMs 4 and 5 while two
+others share link 0, (f) only LO(5, 3) and LO(5, 6) free, with five ports on link 5 of IMs 0 and 7, and (g) only
+LO(5, 2) and LO(7, 5) free, where port 3 of IM 0 holds cells for both OMs. A table of 300 random loads on sparse
+open links and eight-port groups under contention follow. Each rule is also run switched off, to show its effect.
 
 Study results
 -------------
