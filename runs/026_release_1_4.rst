@@ -81,4 +81,48 @@ clock gate, which opens at reset and at the edges ending phases 0 and 5, the onl
 (32bca96). The product's global-route repair also left hold at -19.1 ps at FF, on scan paths in slice 6's dispatcher
 and on slice 5's configuration registers, after legalization moved its hold buffers by up to 20 um.
 
-@@BUILD@@
+The build
+=========
+
+The clone of 32bca96 was built with ``make -j2 -k gds eco grade-build`` in an empty build folder, synthesis included,
+in about 1 h 55 min (a CI dry run and the bench runs shared the machine for the first half of it). Later commits change
+documents, the pointer study and signoff/pending only.
+
+Flow figures, in ps, setup WNS at SS / hold WNS at FF after each stage's repair, beside run 025:
+
+================  ==================  ==================  ==================  ==================
+stage             product             product, run 025    grade               grade, run 025
+================  ==================  ==================  ==================  ==================
+placement         +157.6 (ideal)                          +22.0 (ideal)
+clock tree        +58.4 / +4.1        +21.0 / +4.1        +21.6 / -1.8        +31.8 / +4.5
+global route      +38.3 / +1.9        +0.9 / +5.0         +21.1 / +4.1        +20.4 / +5.1
+routed, before    +57.8 / -10.2       +22.5 / -4.1        +14.7 / -7.9        +32.1 / -5.3
+its repair
+final, extracted  +49.2 / +2.1        +22.2 / +1.9        +14.2 / +2.3        +26.3 / +1.5
+================  ==================  ==================  ==================  ==================
+
+The product's routed repair changed 17 cells and rerouted 34 nets, the grade's 388 cells and 773 nets, both with no
+router violation, so the route fix stage had nothing to do. The kit-update ECO found no banned cell and added 8 cells
+(0.01%) with 15 nets rerouted.
+
+The product's worst path is now a notice input to an entry clock gate of slice 4's intake. The dispatcher's path from
+the rotation to accept_link_om, which the gated clock lifted, keeps +62.8 ps in the product and is the ECO's worst
+(+38.1 ps). The grade lost 12 ps on its worst path, the core reset tree from the synchronizer's second stage to a
+bitmap clock gate of slice 5's intake, as in release 1.3. The denser core also spreads the grade's clock tree: its
+clock pin slew rose from 42.1 to 50.6 ps and its port registers from 44.6 to 48.1 ps from the mean arrival, both
+under their limits (60 and 50 ps).
+
+The spare-cell distance check passes in the product (24.7 um placed, 24.8 um final) and fails in the grade by
+0.1 um, on the placed and the final database::
+
+    registers: 10907, largest distance to a module 25.1 um, g_slice\[3\].u_disp/accept_ptr\[13\]$_SDFFE_PP0P_ at (70.7, 36.6) to module s2r0
+    FAIL 1 registers lie more than 25.0 um from every spare module
+
+The placement stage's own search ended at 24.45 um from the modules' points; legalization then moved s2r0's cells,
+and the check measures from their mean. The miss is listed in signoff/pending. The fix, a search that measures from
+the legalized cells, changes the placement of both grades and was not built in this run.
+
+Sign-off
+========
+
+@@SIGNOFF@@

@@ -47,3 +47,6 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 025,1542021,routed (release 1.3: occupancy reads and enable writes mended in the RTL; kit update scales the signal wire estimate; route fix stage; clean checkout),0.0222,0,0.0019,0,0,11421,product tree +21.0/+4.1 global route +0.9/+5.0 routed repair 43 cells 84 nets final +22.2/+1.9; grade tree +31.8/+4.5 global route +20.4/+5.1 routed repair 586 cells 1165 nets left 2 router violations cleared by the route fix (33 nets) final +26.3/+1.5; ECO +12.9/+2.1 in its own timing 10 cells added 18 nets
 025p,0d14e3b,sign-off (release 1.3: frozen design ECO and grade from one clean checkout),0.0129,0,0.0015,0,0,11421,--record at 1542021: SIGNOFF PASS 29 / 30 / 30 passed; --release at 0d14e3b: SIGNOFF PASS 30 / 31 / 31 with record 19/20/19; product setup +22.2 ps ECO +12.9 ps grade +26.3 ps at SS (core reset tree); hold +1.9 / +2.1 / +1.5 ps at FF
 025m,0d14e3b,metal-only ECO tests (release 1.3 ECO database; make metal-eco-test as one target),,,,0,0,,change 1: 1 NOR2 5 nets; change 2: 1 SDFH on chain 8 and 8 gates 24 nets scan flush passed; both sign-off runs SIGNOFF PARTIAL 22 passed 0 failed with frozen base layers; change 3 stopped for 13 XNOR2 near s4r1 as designed
+026a,0e0a6e8,global route (home pairs; build stopped after global route),0.0092,0,-0.0191,0,,12103,product placed +96.8 (ideal) tree +25.0/+3.4 global route +9.2/-19.1 after repair (legalization moved hold buffers up to 20 um); grade placed +34.5 tree +17.2/+4.1 global route -2.2/+4.0; worst path of both from the plain-clock rotation to accept_link_om (launch clock 62 ps and 154 ps after capture)
+026,32bca96,routed (release 1.4: home pairs with the rotation on a gated clock; clean checkout),0.0494,0,0.0021,0,0,12124,start utilization 50.17%; product tree +58.4/+4.1 global route +38.3/+1.9 routed repair 17 cells 34 nets final +49.2/+2.1; grade tree +21.6/-1.8 global route +21.1/+4.1 routed repair 388 cells 773 nets final +14.2/+2.3; ECO +38.2/+2.0 in its own timing 8 cells added 15 nets; grade spare distance 25.1 um
+026r,1442157,sign-off recorded (release 1.4: frozen design ECO and grade from one clean checkout of 32bca96),0.0142,0,0.0020,0,0,12124,--record: SIGNOFF PASS 29 / 30 / 30 passed; product setup +49.4 ps ECO +38.1 ps grade +14.2 ps at SS; hold +2.1 / +2.0 / +2.3 ps at FF; grade clock pin slew 50.6 ps and port registers 48.1 ps

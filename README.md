@@ -40,31 +40,30 @@ pin takes no hold buffer, and the grade's routed repair aims 6 ps above zero for
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-Release 1.3's figures come from the grade's recorded sign-off run of runs/025 (`signoff run
-signoff/clos_sch_1ghz.toml --record -j 8`) and, for the hold cells, from `make GRADE=1ghz hold-cells` on the same
-build. Release 1.2's figures are runs/024's.
+Release 1.4's figures come from the grade's recorded sign-off run of runs/026 (`signoff run
+signoff/clos_sch_1ghz.toml --record -j 8`) and, for the hold cells and the spare distance, from `make GRADE=1ghz
+hold-cells spare-distance-final` on the same build. Release 1.3's figures are runs/025's.
 
-| target | limit | release 1.3 | release 1.2 |
+| target | limit | release 1.4 | release 1.3 |
 |---|---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0263 ns at SS, +0.216 ns at TT, +0.280 ns at FF; shift +5.01 ns; TNS 0 | +0.0562 ns at SS, +0.210 ns at TT, +0.266 ns at FF; shift +5.12 ns; TNS 0 |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0015 ns at FF, +0.0076 ns at TT, +0.0166 ns at SS | func and shift +0.0039 ns at FF, +0.0107 ns at TT, +0.0187 ns at SS |
-| clock pin slew | 60 ps at TT | 42.1 ps | 41.4 ps |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.86%, VSS 2.62% | VDD 2.87%, VSS 2.63% |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 44.6 ps at SS in func; 178 ps in shift (the synchronizer's first stage) | 45.8 ps at SS in func; 166 ps in shift |
-| power | (reported) | 85.1 mW at TT on the workload | 84.9 mW |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0142 ns at SS, +0.218 ns at TT, +0.278 ns at FF; shift +4.96 ns; TNS 0 | +0.0263 ns at SS, +0.216 ns at TT, +0.280 ns at FF; shift +5.01 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0023 ns at FF, +0.0111 ns at TT, +0.0183 ns at SS | func and shift +0.0015 ns at FF, +0.0076 ns at TT, +0.0166 ns at SS |
+| clock pin slew | 60 ps at TT | 50.6 ps | 42.1 ps |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.62% | VDD 2.86%, VSS 2.62% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 48.1 ps at SS in func; 191 ps in shift (the synchronizer's first stage) | 44.6 ps at SS in func; 178 ps in shift |
+| power | (reported) | 85.3 mW at TT on the workload | 85.1 mW |
 | bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0 (bench passed) | 16, 64, 32, 64.0 |
-| cells | ceiling 100,000 | 68,871 at synthesis, 84,788 placed, 6,346 of them hold buffers, 962 spares | 68,080 at synthesis, 85,361 placed, 7,713 hold buffers |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 24.2 um placed, 24.3 um final | 23.2 um placed, 24.1 um final |
-| utilization | (reported) | 55.79% | 55.87% |
+| cells | ceiling 100,000 | 75,644 at synthesis, 91,276 placed, 6,144 of them hold buffers, 962 spares | 68,871 at synthesis, 84,788 placed, 6,346 hold buffers |
+| spare cells | every register within 25 um of a module | **25.1 um placed and final, missed** by one register of slice 3's dispatcher (listed in signoff/pending); 37 modules, 962 cells, 112.2 um2 | 24.2 um placed, 24.3 um final |
+| utilization | (reported) | 58.56% | 55.79% |
 | cells banned by the kit update | none | 0 in the synthesized and the final netlist | 0 |
 | die, macros, pins, pin order | the product's | frozen comparison passed | the same |
-| routing, DRC, LVS | clean | 0 router violations after the route fix stage; drc, lvs and routing passed | clean |
+| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | 0 after the route fix stage |
 
-Of the grade's 6,346 hold cells, 3,313 serve port inputs, 2,330 scan paths from QN to SI and 703 functional paths.
-The grade's placement and repairs now estimate signal wires at the updated capacitance. The grade has 1,367 fewer
-hold cells than release 1.2 and +26.3 ps of setup at SS (release 1.2: +56.2 ps); no run separated the effect of the
-estimate from that of the RTL change. Its detailed route left two end-of-line markers at slice 7's SRAM pins, which the route fix
-stage cleared (runs/025).
+Of the grade's 6,144 hold cells, 3,024 serve port inputs, 2,490 scan paths from QN to SI and 630 functional paths.
+Its worst setup path is the core reset tree, from the synchronizer's second stage to a bitmap clock gate of slice 5's
+intake (+14.2 ps, +26.3 ps in release 1.3), and the larger dispatchers leave the clock pins at 50.6 ps of slew
+against 60 and the port registers 48.1 ps from the mean clock arrival against 50.
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -74,34 +73,34 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.3's figures come from the recorded sign-off runs of runs/025: the frozen design (SIGNOFF PASS, 29 checks)
+Release 1.4's figures come from the recorded sign-off runs of runs/026: the frozen design (SIGNOFF PASS, 29 checks)
 and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
-Release 1.2's figures, in brackets, are runs/024's. Stage reports give the figures that sign-off does not.
+Release 1.3's figures, in brackets, are runs/025's. Stage reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0222 ns at SS, +0.196 ns at TT, +0.280 ns at FF; shift +4.99 ns; TNS 0 [+0.0365, +0.190, +0.269; shift +4.99] | +0.0129 ns at SS, +0.191 ns at TT, +0.276 ns at FF; shift +4.99 ns [+0.0294 at SS, +0.184 at TT, +0.266 at FF] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0019 ns at FF, +0.0066 ns at TT, +0.0137 ns at SS [+0.0021 at FF] | func and shift +0.0021 ns at FF, +0.0066 ns at TT, +0.0141 ns at SS [+0.0023 at FF] |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 | 16, 64, 32, 64.0 |
-| cells | ceiling 100,000 | 68,871 at synthesis, 81,974 placed (962 spares, 2,907 hold cells) [68,080, 81,320] | 81,984 (10 added) [81,327] |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.2 um final [23.9, 24.7] | 23.2 um [24.7] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0494 ns at SS, +0.200 ns at TT, +0.283 ns at FF; shift +5.05 ns; TNS 0 [+0.0222, +0.196, +0.280; shift +4.99] | +0.0381 ns at SS, +0.195 ns at TT, +0.280 ns at FF; shift +5.02 ns [+0.0129 at SS, +0.191 at TT, +0.276 at FF] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0021 ns at FF, +0.0083 ns at TT, +0.0170 ns at SS [+0.0019 at FF] | func and shift +0.0020 ns at FF, +0.0077 ns at TT, +0.0173 ns at SS [+0.0021 at FF] |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 (latency now also after traffic) | 16, 64, 32, 64.0 |
+| cells | ceiling 100,000 | 75,644 at synthesis, 88,528 placed (962 spares, 3,059 hold cells) [68,871, 81,974] | 88,536 (8 added) [81,984] |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 24.7 um placed, 24.8 um final [23.0, 23.2] | 24.8 um [23.2] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 10 added, none resized, moved or removed; 18 nets rerouted [7 added; 16 nets] |
-| starting utilization | 47% | 47.33% (before spares); 55.27% final [47.12%, 55.06%] | 55.28% [55.07%] |
+| cells changed by the ECO | at most 5% | | 0.01%: 8 added, none resized, moved or removed; 15 nets rerouted [10 added; 18 nets] |
+| starting utilization | 47% | **50.17%, missed** (before spares, listed in signoff/pending); 57.78% final [47.33%, 55.27%] | 57.79% [55.28%] |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged (frozen check passed) |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.36% [2.58%, 2.37%] | VDD 2.58%, VSS 2.36% [2.59%, 2.37%] |
-| power | (reported) | 75.3 mW at TT on the workload, 55.8 mW in the SRAMs, 7.7 mW in the clock network [75.4] | 75.5 mW, 55.8 mW in the SRAMs, 7.8 mW in the clock network [75.7] |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 41.0 ps at SS in func; 71.0 ps in shift [42.2 func, 47.5 shift] | 42.1 ps at SS in func; 71.7 ps in shift [42.5 func] |
-| clock pin slew | 60 ps at TT | 27.1 ps [37.2] | 28.9 ps [39.6] |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.286 ns at SS | no pin over |
+| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37% [2.58%, 2.36%] | VDD 2.59%, VSS 2.37% [2.58%, 2.36%] |
+| power | (reported) | 75.9 mW at TT on the workload [75.3] | 76.2 mW [75.5] |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 35.5 ps at SS in func; 64.2 ps in shift [41.0 func, 71.0 shift] | 36.2 ps at SS in func; 65.2 ps in shift [42.1 func, 71.7 shift] |
+| clock pin slew | 60 ps at TT | 24.4 ps [27.1] | 25.9 ps [28.9] |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.288 ns at SS | no pin over |
 | routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The worst setup path at SS of all three configurations is now the core reset tree, from the synchronizer's second
-stage to the clock-gate enables of the bitmaps and the dispatchers' OM choice (the enable is the reset or the write), at
-+22.2 ps in the frozen design, +12.9 ps in the ECO and +26.3 ps in the grade. core_rst_n's 555 ps bound, the worst path
-of release 1.2, keeps +165 ps, +154 ps and +140 ps. Paths through an SRAM rest on its typical-only timing model, so
-their SS and FF figures are estimates.
+The worst setup path at SS of the frozen design is a notice input to an entry clock gate of slice 4's intake
+(+49.4 ps). In the ECO it is the dispatcher's path from the rotation to accept_link_om (+38.1 ps), which the gated
+rotation clock of this release lifted from +9.2 ps after global route in a build with the rotation on the plain
+clock (runs/026). Paths through an SRAM rest on its typical-only timing model, so their SS and FF
+figures are estimates.
 
 ## Planned size
 
@@ -110,7 +109,7 @@ first synthesis counted 67,961 cells at CLASSES = 2 and more at three or four cl
 in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080 cells of the frozen RTL are now the
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
-about 800 to each dispatcher (75,644 at synthesis). Its routed product has @@P_PLACED@@ cells with the spares and the
+about 800 to each dispatcher (75,644 at synthesis). Its routed product has 88,528 cells with the spares and the
 hold cells.
 
 ## Status
@@ -172,7 +171,10 @@ Open:
 - Neither the home pairs nor release 1.3's rules serve every (port, OM) pair when only a few LOs are open: in 300
   random such loads of the pointer study a pair waited 190 cell times or more in 10 (33 under release 1.3's rules).
   The starvation guard counts per port and cannot hold a place for one pair (row E4).
-- @@OPEN_TIMING@@
+- The spare-cell target misses by 0.1 um in the grade: one register of slice 3's dispatcher lies 25.1 um from its
+  nearest module after legalization moved the module's cells (runs/026).
+- The grade's margins are thinner than release 1.3's: setup +14.2 ps at SS on the core reset tree, clock pin slew
+  50.6 ps against 60, port registers 48.1 ps from the mean against 50.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
@@ -237,7 +239,8 @@ minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minu
 product, all three configurations took 2 h 55 min from a clean checkout to the last recorded sign-off run (runs/021),
 and about 3 h 35 min from the floorplan on in run 024, where synthesis was reused by its stamp. In run 025 the three
 back ends ran side by side (`make -j2 -k gds eco grade-build`) and took 1 h 5 min from an empty build folder to the
-ECO's database, synthesis included, and each sign-off run 26 to 30 minutes, two at a time. A sign-off run takes up to
+ECO's database, synthesis included, and each sign-off run 26 to 30 minutes, two at a time. In run 026, with a CI dry
+run sharing the machine at first, the back ends took about 1 h 55 min and the recorded sign-off runs 25 to 40 minutes. A sign-off run takes up to
 about 18 GB and a metal-only route about 13 GB, so no more than two of them should run at once on 47 GB
 (runs/024).
 
