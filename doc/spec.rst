@@ -282,9 +282,8 @@ CMs, which keeps the eight IMs from repeating the same conflict, but R can then 
 home turns on a link for a long time. So a home pair leaves the grant and accept pointers where they are, and only a
 match that the pointers made moves them. The pointers then share each link among the ports that the home pairs pass
 over, in round-robin order as in releases up to 1.3. We move the grant and accept pointers even when the CM refuses
-the accept. Moving them only on a CM grant, as concurrent
-round-robin dispatching does, keeps the eight dispatchers in step under full backlog, far below 64 grants per cell
-time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
+the accept. Moving them only on a CM grant, as concurrent round-robin dispatching does, keeps the eight dispatchers
+in step under full backlog, far below 64 grants per cell time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
 2 still moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves
 without one.
 

@@ -125,4 +125,37 @@ the legalized cells, changes the placement of both grades and was not built in t
 Sign-off
 ========
 
-@@SIGNOFF@@
+The three configurations were signed off from this build with ``--record -j 8`` at commit 32bca96, and again as
+releases (``--release -j 8``, each with its own ``--out``) at commit 1442157, which adds the recorded figures, the
+pictures and the grade's pending row::
+
+    SIGNOFF PASS clos_sch: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS clos_sch_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS clos_sch_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+
+The release runs::
+
+    SIGNOFF PASS clos_sch: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS clos_sch_1ghz: 31 passed; not applicable: antenna, levels, faults
+@@ECO_REL@@
+Figures of the recorded runs (ps unless marked), beside run 025:
+
+=========================================  ====================  ====================  ====================
+figure                                     frozen                ECO                   grade
+=========================================  ====================  ====================  ====================
+setup WNS at SS / TT / FF, func            +49.4 / +200 / +283   +38.1 / +195 / +280   +14.2 / +218 / +278
+  run 025                                  +22.2 / +196 / +280   +12.9 / +191 / +276   +26.3 / +216 / +280
+hold WNS at SS / TT / FF                   +17.0 / +8.3 / +2.1   +17.3 / +7.7 / +2.0   +18.3 / +11.1 / +2.3
+  run 025                                  +13.7 / +6.6 / +1.9   +14.1 / +6.6 / +2.1   +16.6 / +7.6 / +1.5
+IR drop VDD / VSS, %                       2.59 / 2.37           2.59 / 2.37           2.87 / 2.62
+clock pin slew at TT                       24.4                  25.9                  50.6
+port registers at SS, func / shift         35.5 / 64.2           36.2 / 65.2           48.1 / 191
+placed cells / hold cells                  88,528 / 3,059        88,536                91,276 / 6,144
+power at TT, mW                            75.9                  76.2                  85.3
+=========================================  ====================  ====================  ====================
+
+Our own checks on this build: the floorplan check (12 passed, starting utilization listed), the four-state reset
+check, the scan flush on the placed and the final netlists, the kit-update cell reports and the spare distance pass
+in the product, each with its failing case. In the grade the same checks pass except the spare distance above.
+@@METAL_RUN@@
+@@VIEWS@@

@@ -18,7 +18,18 @@ rotation, and a requesting home pair comes before the round-robin pointers, so e
 matched in the first iteration that sees its notice (32 edges for the last of eight, after any traffic). The bench's
 latency run now measures such groups after traffic in every IM and phase. The limits, the die, the macros, the pins
 and the pin order are release 1.2's. The larger dispatchers start the fixed outline at 50.17% utilization against
-the 47% target, which is listed as open (signoff/pending). @@SIGNOFF_SUMMARY@@
+the 47% target, which is listed as open (signoff/pending). From one checkout of commit 32bca96, built in a clean
+build folder (runs/026):
+
+- the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run@@ECO_RELEASE@@;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run and in its release run.
+
+The recorded runs were made at commit 32bca96 and the release runs at commit 1442157 on the same build, each passing
+its check against the recorded figures; 1442157 adds the recorded figures, the pictures and the grade's pending row.
+The design as a whole is not signed off, because two of our own checks miss, each listed in signoff/pending: the
+floorplan check's starting utilization (50.17% against 47%) and the grade's spare-cell distance (25.1 um against
+25 um for one register). @@METAL@@
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -127,7 +138,9 @@ published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade, release 1
 were signed off at commit 59d2da7, release 1.2, whose three configurations were signed off from the build of
 commit 21e28e7 (recorded runs at 21e28e7, release runs at aa28459, runs/024), and release 1.3, whose three
 configurations were signed off from the build of commit 1a99ba5 with the route fix stage of 1542021 (recorded runs
-at 1542021, release runs at 0d14e3b, runs/025).
+at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configurations give SIGNOFF PASS from the build
+of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
+and listed (see Open).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
