@@ -137,7 +137,11 @@ The release runs::
 
     SIGNOFF PASS clos_sch: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS clos_sch_1ghz: 31 passed; not applicable: antenna, levels, faults
-@@ECO_REL@@
+    SIGNOFF PASS clos_sch_eco: 31 passed; not applicable: antenna, levels, faults
+
+each with ``PASS record`` (19 of 19, 19 of 19 and 20 of 20 items). The product's and the grade's release runs ran side
+by side, then the ECO's beside the metal-only tests.
+
 Figures of the recorded runs (ps unless marked), beside run 025:
 
 =========================================  ====================  ====================  ====================
@@ -157,5 +161,11 @@ power at TT, mW                            75.9                  76.2           
 Our own checks on this build: the floorplan check (12 passed, starting utilization listed), the four-state reset
 check, the scan flush on the placed and the final netlists, the kit-update cell reports and the spare distance pass
 in the product, each with its failing case. In the grade the same checks pass except the spare distance above.
-@@METAL_RUN@@
-@@VIEWS@@
+
+``make metal-eco-test`` on this release's ECO database was started after the product's release run, beside the
+ECO's. Its first planted change (an enable in rtl/ring_core_side.sv) took one spare NOR2, added and removed no
+register, and was routed, finished and extracted; its sign-off run with the base layers frozen (``--only
+logic,timing,layout,decks``) had not ended when this record was written, and changes 2 and 3 were not reached. The
+metal-only stage is therefore not shown to work on this release's database.
+``make views`` wrote the ECO's hand-off views and ``make GRADE=1ghz views`` the grade's on this build, both without
+error. No run compared them with a neighbour's integration.

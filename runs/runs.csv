@@ -50,3 +50,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 026a,0e0a6e8,global route (home pairs; build stopped after global route),0.0092,0,-0.0191,0,,12103,product placed +96.8 (ideal) tree +25.0/+3.4 global route +9.2/-19.1 after repair (legalization moved hold buffers up to 20 um); grade placed +34.5 tree +17.2/+4.1 global route -2.2/+4.0; worst path of both from the plain-clock rotation to accept_link_om (launch clock 62 ps and 154 ps after capture)
 026,32bca96,routed (release 1.4: home pairs with the rotation on a gated clock; clean checkout),0.0494,0,0.0021,0,0,12124,start utilization 50.17%; product tree +58.4/+4.1 global route +38.3/+1.9 routed repair 17 cells 34 nets final +49.2/+2.1; grade tree +21.6/-1.8 global route +21.1/+4.1 routed repair 388 cells 773 nets final +14.2/+2.3; ECO +38.2/+2.0 in its own timing 8 cells added 15 nets; grade spare distance 25.1 um
 026r,1442157,sign-off recorded (release 1.4: frozen design ECO and grade from one clean checkout of 32bca96),0.0142,0,0.0020,0,0,12124,--record: SIGNOFF PASS 29 / 30 / 30 passed; product setup +49.4 ps ECO +38.1 ps grade +14.2 ps at SS; hold +2.1 / +2.0 / +2.3 ps at FF; grade clock pin slew 50.6 ps and port registers 48.1 ps
+026p,1442157,sign-off release runs (release 1.4: frozen design ECO and grade from the build of 32bca96),0.0142,0,0.0020,0,0,12124,--release: SIGNOFF PASS 30 / 31 / 31 passed with record 19/20/19 of 19/20/19; metal-only ECO test started beside the ECO's release run and not finished (change 1: 1 spare NOR2 routed and extracted; its sign-off and changes 2 and 3 not reached)

@@ -22,14 +22,16 @@ the 47% target, which is listed as open (signoff/pending). From one checkout of 
 build folder (runs/026):
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run@@ECO_RELEASE@@;
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
 - the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run and in its release run.
 
 The recorded runs were made at commit 32bca96 and the release runs at commit 1442157 on the same build, each passing
 its check against the recorded figures; 1442157 adds the recorded figures, the pictures and the grade's pending row.
 The design as a whole is not signed off, because two of our own checks miss, each listed in signoff/pending: the
 floorplan check's starting utilization (50.17% against 47%) and the grade's spare-cell distance (25.1 um against
-25 um for one register). @@METAL@@
+25 um for one register). `make metal-eco-test` on this release's ECO database
+was started after the release runs and had not finished when this release was recorded: its first planted change
+took one spare NOR2 and was routed, extracted and under sign-off (runs/026), and changes 2 and 3 were not reached.
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -188,6 +190,7 @@ Open:
   nearest module after legalization moved the module's cells (runs/026).
 - The grade's margins are thinner than release 1.3's: setup +14.2 ps at SS on the core reset tree, clock pin slew
   50.6 ps against 60, port registers 48.1 ps from the mean against 50.
+- The metal-only ECO test did not finish on this release's ECO database (runs/026).
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
