@@ -108,7 +108,8 @@ Each IM does exactly one read-modify-write per cycle. In cycle E the arbiter pic
    at edge E + 1 and the arrival pointer moves to one past the port,
 3. else a ring read of one of its counters, if one is waiting (a READ, which changes nothing).
 
-The arrival pointer resets to port 0. Nothing is picked while the clear sweep runs. A waiting read never takes a cycle that a decrement or an arrival needs,
+In the cycles of phases 14, 15 and 0 the first two swap, and a waiting arrival goes ahead of the decrements. The
+arrival pointer resets to port 0. Nothing is picked while the clear sweep runs. A waiting read never takes a cycle that a decrement or an arrival needs,
 so reads cannot delay a notice. It also ends when an event of its counter word leaves S2 (a snoop), and is then
 answered with the count of its class that this event wrote. A read that gets neither within 32 cycles of the end of
 the sweep is answered with the error flag. A read of a class that the block does not have (c of CLASSES or more) does
@@ -248,9 +249,9 @@ All pointers are flops. "One past x" means (x + 1) mod 8.
 ================================  ======================  ===================================================================
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
-grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r) made by the pointers, to one past h,
-                                                          whether or not the CM grants it. A home pair leaves it. If port h is
-                                                          starving and the CM refused it, to h
+grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r), a home pair too, to one past h,
+                                                          whether or not the CM grants it. If port h is starving and the CM
+                                                          refused it, to h
 accept pointer of port h          edge ending phase 5     to one past r, to r, or unchanged, under the same conditions
 rotation R of IM i                edge ending phase 5     one step if the CM refused any first-iteration accept of the IM
                                   edge ending phase 0     one step if the match that just ended had a first-iteration accept
@@ -279,9 +280,12 @@ release 1.3).
 Without refusals R steps once per match, so each port is the home port of every link once in eight matches. Under
 load the CMs refuse some first-iteration accepts, and the extra step moves the IM's later iterations onto other
 CMs, which keeps the eight IMs from repeating the same conflict, but R can then skip values, and a port can miss its
-home turns on a link for a long time. So a home pair leaves the grant and accept pointers where they are, and only a
-match that the pointers made moves them. The pointers then share each link among the ports that the home pairs pass
-over, in round-robin order as in releases up to 1.3. We move the grant and accept pointers even when the CM refuses
+home turns on a link for a long time. The starvation guard covers such a port (see Starvation guard). Every
+first-iteration accept moves the grant and accept pointers one past its pair, a home pair too, so after a home pair
+the link's pointer names the port that the next rotation makes its home port. In release 1.4 a home pair left the
+pointers where they were. Pointers that stand still while the home pairs serve their ports spread the matches less
+evenly under load, and cost about half a grant per cell time on the rotating and uniform loads (see Pointer study).
+We move the grant and accept pointers even when the CM refuses
 the accept. Moving them only on a CM grant, as concurrent round-robin dispatching does, keeps the eight dispatchers
 in step under full backlog, far below 64 grants per cell time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
 2 still moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves
@@ -319,7 +323,7 @@ pointer study below.
    * - cm_ptr_reset(r, j)
      - 0
    * - STARVE_LIMIT
-     - 1
+     - 2
 
 Class select and outputs
 ------------------------
@@ -428,10 +432,15 @@ traffic. The requirement is at most 37, which leaves 12 edges of margin for one 
 bound needs the IM without contention, with every LO that the notices name open and no other cell waiting in the
 IM. A held-off LO or a starving port's claim can cost a port one cell time (41 edges, see Pointers).
 
-Decrements of earlier grants go ahead of arrivals in the RMW pipeline (see Event selection). When every port of an IM
-sends a notice in every cell time, the eight decrements of each match take eight cycles from phase 14 on, and an
-arrival picked after them can miss the V load at the edge ending phase 8. Such a notice waits up to 40 edges, over
-the requirement. The pointer study gives the figure, and it is an open limit of this release.
+At the full notice rate of one IM, every port sending one notice per cell time in a phase of its own, the eight
+decrements of each match share the RMW pipeline with the eight arrivals. Decrements go first from phase 1 to phase 13
+and arrivals in phases 14, 15 and 0 (see Event selection). Take a notice sampled at the edge ending phase s. For s of
+8 or less, the 21 - s cycles up to phase 5 of the next cell time hold at most 8 - s decrements of the last match and 5
+of the new one, which leaves 8 cycles for arrivals. The notice is then seen by the V load ending phase 8 and leaves at
+most 30 - s edges after it. For s of 9 or more, the decrements of phases 1 to 8 can hold it past phase 5, and it
+leaves in the match after that, at most 46 - s edges after the notice. The worst case is 37 edges, at s = 9, which
+meets the requirement with no margin. With decrements always first, as up to release 1.4, a notice sampled in phase
+6 waited 40 edges. The pointer study measures both.
 
 Throughput
 ----------
@@ -450,9 +459,10 @@ port sending one notice per cell time for OM h and every port granted in each ce
 answered within a cell time with a count, a read of (port h, OM j) for j other than h gets the error flag, and no
 notice is lost in either case. Software that polls occupancy counters at full load retries on the error flag.
 
-The 8 decrements of a match are picked in the cycles of phases 14, 15 and 0 to 5 and are written by the edge ending
-phase 7 of the next cell time. The next class select at phase 13 therefore finds all pending decrements free, with
-6 cycles of margin. This is why one pending decrement per port is enough.
+The 8 decrements of a match are picked from phase 14 on. Arrivals can take the cycles of phases 14, 15 and 0, and
+from phase 1 the decrements go first, so the last is picked by phase 8 and written by the edge ending phase 10 of
+the next cell time. The next class select at phase 13 therefore finds all pending decrements free, with 3 cycles of
+margin. This is why one pending decrement per port is enough.
 
 Modify cycle
 ------------
@@ -1018,6 +1028,11 @@ built again from this RTL.
 Release 1.4 changes the dispatcher's pointers (commits eb76bb7, 1b53cb3 and 0e0a6e8): home pairs from a rotation per
 IM come before the round-robin pointers, so that eight notices of one IM meet the latency requirement after any
 traffic, and a home pair leaves the pointers where they are. Every configuration is built again from this RTL.
+
+Release 1.5 changes the intake's event selection and the dispatcher's pointers, with the reasons in their commit:
+arrivals go ahead of the decrements in phases 14, 15 and 0, so that the full notice rate of one IM meets the latency
+requirement, and every first-iteration accept moves the pointers, a home pair too, with STARVE_LIMIT at 2, which
+restores the throughput of the rotating and uniform loads. Every configuration is built again from this RTL.
 
 
 References

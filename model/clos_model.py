@@ -25,14 +25,14 @@ def cm_ptr_reset(r, j):
     return 0
 
 
-STARVE_LIMIT = 1
+STARVE_LIMIT = 2
 
 
 class Rules:
     """Pointer reset functions and rule switches; the defaults are the specification's."""
 
     def __init__(self, rotation_reset=rotation_reset, om_reset=om_ptr_reset, cm_reset=cm_ptr_reset,
-                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True):
+                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True, home_moves=True, arrival_first=True):
         self.rotation_reset = rotation_reset
         self.om_reset = om_reset
         self.cm_reset = cm_reset
@@ -43,6 +43,10 @@ class Rules:
         # False: no home pairing, and a refused starving port leaves its pointers where they are (releases up
         # to 1.3); the pointers still start where the rotation puts them
         self.rotation = rotation
+        # False: a home pair leaves the grant and accept pointers where they are (release 1.4)
+        self.home_moves = home_moves
+        # False: a pending decrement always goes ahead of an arrival (releases up to 1.4)
+        self.arrival_first = arrival_first
 
 
 # Round-robin pick: first set bit of an 8-bit mask at or after a pointer
@@ -75,6 +79,8 @@ POINTER_PHASE = 4
 STARVE_PHASE = 12
 CLASS_PHASE = 13
 OUTPUT_PHASE = 14
+# phases in which a waiting arrival goes ahead of the pending decrements
+ARRIVAL_FIRST_PHASES = (14, 15, 0)
 
 
 class CellTimer:
@@ -128,6 +134,7 @@ class NoticeIntake:
         self.classes = classes
         self.fifo = [deque() for h in range(PORTS)]
         self.arrival_ptr = 0
+        self.arrival_first = True
         self.pending = [None] * PORTS
         self.s1 = None
         self.s2 = None
@@ -175,7 +182,13 @@ class NoticeIntake:
 
     # One core edge
 
-    def select_event(self):
+    def select_event(self, phase):
+        if self.arrival_first and phase in ARRIVAL_FIRST_PHASES:
+            for step in range(PORTS):
+                h = (self.arrival_ptr + step) % PORTS
+                if self.fifo[h]:
+                    om, cls = self.fifo[h][0]
+                    return Event("arrival", h, om, cls)
         for h in range(PORTS):
             pend = self.pending[h]
             if pend is not None and not pend.issued:
@@ -208,7 +221,7 @@ class NoticeIntake:
         word = (word & ~(FIELD_MASK << shift)) | (count << shift)
         return word & ((1 << 56) - 1), count
 
-    def edge(self, notices, pending_set):
+    def edge(self, notices, pending_set, phase):
         # modify stage writes back
         write_address = None
         write_word = 0
@@ -228,7 +241,7 @@ class NoticeIntake:
         self.s2 = self.s1
 
         # event selection
-        event = self.select_event()
+        event = self.select_event(phase)
         popped = None
         if event is not None:
             if event.kind == "decrement":
@@ -391,7 +404,7 @@ class ImDispatcher:
                 self.to_cm[r] = (h, j)
                 if first_iteration:
                     self.first_accept[h] = (r, j)
-                    self.first_home[h] = self.rules.rotation and r == home
+                    self.first_home[h] = self.rules.rotation and r == home and not self.rules.home_moves
 
     def cen(self, granted_links, first_iteration):
         """granted_links: links r whose request CM r granted at this edge."""
@@ -413,9 +426,9 @@ class ImDispatcher:
                 self.rotation = (self.rotation + 1) % 8
 
         # grant and accept pointers
-        # A home pair leaves them where they are, so that the ports that only the pointers serve keep their
-        # turns. With the rotation, a starving port that the CM refused gets both pointers set to itself and
-        # its link. Without it, as in releases up to 1.3, they stay where they are.
+        # Every first-iteration accept moves them one past its pair (in release 1.4 a home pair left them). With
+        # the rotation, a starving port that the CM refused gets both pointers set to itself and its link.
+        # Without it, as in releases up to 1.3, they stay where they are.
         if first_iteration:
             for h in range(PORTS):
                 if self.first_accept[h] is None:
@@ -476,6 +489,8 @@ class ClosSch:
         self.rules = rules or Rules()
         self.timer = CellTimer()
         self.intakes = [NoticeIntake(i, classes) for i in range(MODULES)]
+        for intake in self.intakes:
+            intake.arrival_first = self.rules.arrival_first
         self.dispatchers = [ImDispatcher(i, self.rules) for i in range(MODULES)]
         self.cms = [CmStage(r, self.rules) for r in range(MODULES)]
         self.config = ConfigBuilder()
@@ -558,7 +573,7 @@ class ClosSch:
         for port, om, cls in stim.notices:
             notices[port // 8].append((port % 8, om, cls))
         for i, intake in enumerate(self.intakes):
-            intake.edge(notices[i], pending_set[i])
+            intake.edge(notices[i], pending_set[i], phase)
 
         self.bp_q = stim.bp
         self.timer.advance()

@@ -136,6 +136,7 @@ module clos_sch (
       .match_valid (match_valid[8*k +: 8]),
       .match_om    (match_om[24*k +: 24]),
       .class_load  (phase_strobe[13]),
+      .arrival_first(phase_strobe[14] | phase_strobe[15] | phase_strobe[0]),
       .match_class (match_class[16*k +: 16]),
       .reg_req     (reg_req),
       .reg_write   (reg_write),

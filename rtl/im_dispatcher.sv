@@ -252,26 +252,20 @@ module im_dispatcher #(
   assign link_port = accept_link_port;
 
   // first-iteration accepts and the grant and accept pointers
-  // A home pair leaves both pointers where they are, so that a port that only the pointers serve keeps its turn.
-  // A starving port that the CM refused sets both pointers to itself and its link, so that it keeps its claim
-  // on the link until the CM serves it.
+  // Every first-iteration accept moves both pointers one past its pair, a home pair too. A starving port that the
+  // CM refused sets both pointers to itself and its link instead, so that it keeps its claim on the link until the
+  // CM serves it.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
   logic [7:0]  port_keeps;
   logic [7:0]  link_keeps;
-  logic [7:0]  port_moves;
-  logic [7:0]  link_moves;
 
   always_comb begin
-    for (int h = 0; h < 8; h++) begin
+    for (int h = 0; h < 8; h++)
       port_keeps[h] = starving[h] & ~port_granted[h];
-      port_moves[h] = accept_port_valid[h] & (port_keeps[h] | (accept_port_link[3*h +: 3] != 3'(h) - rotation));
-    end
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 8; r++)
       link_keeps[r] = starving[accept_link_port[3*r +: 3]] & ~link_granted[r];
-      link_moves[r] = accept_link_valid[r] & (link_keeps[r] | (accept_link_port[3*r +: 3] != rotation + 3'(r)));
-    end
   end
 
   clock_gate u_first_gate (
@@ -292,9 +286,9 @@ module im_dispatcher #(
         grant_ptr[3*k +: 3] <= rotation_reset(IM) + 3'(k);
         accept_ptr[3*k +: 3] <= 3'(k) - rotation_reset(IM);
       end else begin
-        if (link_moves[k])
+        if (accept_link_valid[k])
           grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + {2'b00, ~link_keeps[k]};
-        if (port_moves[k])
+        if (accept_port_valid[k])
           accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + {2'b00, ~port_keeps[k]};
       end
     end

@@ -1,7 +1,7 @@
 // The intake of one input module keeps an occupancy counter per port, OM and class in its SRAM.
 // Notices wait in a two-entry buffer per port, and every cycle one event (a pending grant decrement or an
 // arrival) enters a three-edge read-modify-write of that SRAM, with a bypass for the word written on its
-// read edge. The write edge also updates the nonempty and plural bitmaps, which give the dispatcher its
+// read edge. Arrivals go first in phases 14, 15 and 0 and decrements in the other phases. The write edge also updates the nonempty and plural bitmaps, which give the dispatcher its
 // view of waiting cells and the class select its choice. A register-bus counter read only takes a cycle
 // that no event needs, or the count written by an event of its word, so it never delays a notice.
 module notice_intake #(
@@ -20,6 +20,7 @@ module notice_intake #(
   input  logic [7:0]  match_valid,
   input  logic [23:0] match_om,
   input  logic        class_load,
+  input  logic        arrival_first,
   output logic [15:0] match_class,
   input  logic        reg_req,
   input  logic        reg_write,
@@ -202,9 +203,15 @@ module notice_intake #(
   assign decrement_pick = first_set(decrement_request);
   assign arrival_pick = first_from(buffer_nonempty, arrival_pointer);
 
-  // A counter read takes only a cycle in which no event waits
-  assign pick_decrement = sweep_done & (decrement_request != '0);
-  assign pick_arrival = sweep_done & (decrement_request == '0) & (buffer_nonempty != '0);
+  // A counter read takes only a cycle in which no event waits.
+  // Arrivals go ahead of the decrements in phases 14, 15 and 0, so a notice sampled in phases 6 to 8 still sets
+  // its bitmap before the V load ending phase 8. The decrements then take at most phases 1 to 8 and are written
+  // by the edge ending phase 10, three cycles before the next class select.
+  logic arrival_wins;
+
+  assign arrival_wins = arrival_first & (buffer_nonempty != '0);
+  assign pick_decrement = sweep_done & (decrement_request != '0) & ~arrival_wins;
+  assign pick_arrival = sweep_done & (buffer_nonempty != '0) & ((decrement_request == '0) | arrival_first);
   assign pick_read = sweep_done & read_waiting & (decrement_request == '0) & (buffer_nonempty == '0);
   assign arrival_pop = arrival_pick & {8{pick_arrival}};
 
