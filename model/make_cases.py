@@ -670,22 +670,33 @@ def main():
 
     command = f"python3 model/make_cases.py --out {args.out} --classes {args.classes}"
     os.makedirs(args.out, exist_ok=True)
-    print(f"{'case':12} {'peak':>5} {'last64':>7} {'latency':>8} {'wait':>5} {'stim':>6} {'reads':>6} {'cycles':>7}")
+    print(f"{'case':14} {'peak':>5} {'last64':>7} {'latency':>8} {'wait':>5} {'stim':>6} {'reads':>6} {'cycles':>7}")
+    failed = []
     for name, builder, seed in CASES:
         if args.only and name not in args.only:
             continue
         run = CaseRun(name, builder, seed, args.classes)
-        if name in CHECKS:
-            CHECKS[name](run)
+
+        # The vectors are written even when a check fails, so that the bench shows the failure on the RTL too
         run.write(args.out, command)
+        if name in CHECKS:
+            try:
+                CHECKS[name](run)
+            except AssertionError as error:
+                failed.append(str(error))
         fig = run.figures()
         latency = fig["uncontended_latency_cycles"]
         wait = fig["longest_wait_cells"]
-        print(f"{name:12} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
+        print(f"{name:14} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
               f"{'-' if latency is None else latency:>8} {'-' if wait is None else wait:>5} "
               f"{fig['stim_lines']:6d} {fig['counter_lines']:6d} "
               f"{fig['core_cycles']:7d}")
         sys.stdout.flush()
+
+    for message in failed:
+        print(f"FAILED {message}", file=sys.stderr)
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
