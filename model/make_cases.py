@@ -23,6 +23,10 @@ GROUP_WORST = 32
 LONE_SPACING = 26
 LIGHT_NOTICES = 4
 
+# Latency run, last part: every port of one IM sends a notice in every cell time, in each arrival phase
+FULL_RATE_CELLS = 10
+LATENCY_LIMIT = 37
+
 
 def idle(cycles, bp=0):
     for k in range(cycles):
@@ -110,6 +114,16 @@ def latency(model, rng, classes):
         oms = list(range(MODULES))
         rng.shuffle(oms)
         yield Stimulus([(8 * i + h, oms[h], rng.randrange(classes)) for h in range(PORTS)], 0)
+        yield from idle(16 * gap_cells)
+
+    # every port of one IM once per cell time, one OM each, from idle in every arrival phase
+    for phase in range(16):
+        i = phase % MODULES
+        shift = (3 * phase + 1) % MODULES
+        yield from idle_to(model, phase)
+        for cell in range(FULL_RATE_CELLS):
+            yield Stimulus([(8 * i + h, (h + shift) % MODULES, 0) for h in range(PORTS)], 0)
+            yield from idle(15)
         yield from idle(16 * gap_cells)
 
     yield from idle_to(model, 0)
@@ -370,11 +384,33 @@ def uncontended_wait(phase, later):
     return 16 * (load // 16) + 14 - phase
 
 
+def full_rate_trains(stim):
+    """Per line of a full-rate train, the train's first line. A train is a run of lines one cell time apart
+    that each hold a notice from every port of one IM."""
+    trains = {}
+    for line, notices in enumerate(stim):
+        ports = {port for port, om, cls in notices.notices}
+        if len(ports) != PORTS or len({port // 8 for port in ports}) != 1:
+            continue
+        before = line - 16
+        if before in trains and ports == {port for port, om, cls in stim[before].notices}:
+            trains[line] = trains[before]
+            continue
+        after = line + 16
+        if after < len(stim) and ports == {port for port, om, cls in stim[after].notices}:
+            trains[line] = line
+    return trains
+
+
 def check_latency(run):
-    waits = run.latencies()
+    all_waits = run.latencies()
     sent = sum(len(stim.notices) for stim in run.stim)
-    if len(waits) != sent:
-        raise AssertionError(f"latency: {sent - len(waits)} notices never granted")
+    if len(all_waits) != sent:
+        raise AssertionError(f"latency: {sent - len(all_waits)} notices never granted")
+
+    # full-rate trains are judged last, against the limit alone
+    trains = full_rate_trains(run.stim)
+    waits = [(wait, line) for wait, line in all_waits if line not in trains]
 
     lone = [wait for wait, line in waits if len(run.stim[line].notices) == 1]
     if max(lone) != LONE_WORST:
@@ -415,13 +451,33 @@ def check_latency(run):
             raise AssertionError(f"latency: line {line} waits {wait} edges, not {expected}")
 
     # Each notice line must have every match that can see it to itself, or the figure would include contention.
-    # A line is visible from the match whose last V load follows its first bitmap write.
+    # A line is visible from the match whose last V load follows its first bitmap write. A train owns its
+    # cell times as one line.
     owner = {}
-    for wait, line in waits:
+    for wait, line in all_waits:
+        key = trains.get(line, line)
         last = (line + wait - 14) // 16
         for cell in range((line + 11) // 16, last + 1):
-            if owner.setdefault(cell, line) != line:
-                raise AssertionError(f"latency: lines {owner[cell]} and {line} meet in cell time {cell}")
+            if owner.setdefault(cell, key) != key:
+                raise AssertionError(f"latency: lines {owner[cell]} and {key} meet in cell time {cell}")
+
+    # full notice rate of one IM, every arrival phase
+    worst = {}
+    cells = {}
+    for wait, line in all_waits:
+        if line in trains:
+            worst[line % 16] = max(worst.get(line % 16, 0), wait)
+            cells.setdefault(trains[line], set()).add(line)
+    if len(worst) != 16:
+        raise AssertionError(f"latency: full-rate trains arrive in {len(worst)} phases, not 16")
+    short = [first for first, lines in cells.items() if len(lines) < FULL_RATE_CELLS]
+    if short:
+        raise AssertionError(f"latency: full-rate trains at lines {short} hold fewer than {FULL_RATE_CELLS} notices "
+                             f"per port")
+    over = {phase: wait for phase, wait in sorted(worst.items()) if wait > LATENCY_LIMIT}
+    if over:
+        listed = ", ".join(f"phase {phase}: {wait}" for phase, wait in over.items())
+        raise AssertionError(f"latency: notices at the full rate wait more than {LATENCY_LIMIT} edges ({listed})")
 
 
 def check_saturation(run):
