@@ -27,6 +27,13 @@ LIGHT_NOTICES = 4
 FULL_RATE_CELLS = 10
 LATENCY_LIMIT = 37
 
+# Backlog run, second part: steady loads of one notice per port and cell time, mean grants over the cell times
+# after the warm-up against floors in hundredths of a grant
+LOAD_CELLS = 3000
+LOAD_WARMUP = 600
+LOAD_DRAIN = 200
+LOAD_FLOORS = (("uniform", 6201), ("rotating", 6270))
+
 
 def idle(cycles, bp=0):
     for k in range(cycles):
@@ -127,6 +134,39 @@ def latency(model, rng, classes):
         yield from idle(16 * gap_cells)
 
     yield from idle_to(model, 0)
+    yield from closing_cell()
+
+
+def load_cells(kind):
+    """First and last cell time (exclusive) of a steady load in the backlog_loads vectors."""
+    first = 1 + [name for name, floor in LOAD_FLOORS].index(kind) * (LOAD_CELLS + LOAD_DRAIN)
+    return first, first + LOAD_CELLS
+
+
+def steady_load(model, rng, classes, kind):
+    phase_of = [rng.randrange(16) for p in range(64)]
+    for cell in range(LOAD_CELLS):
+        for phase in range(16):
+            ports = [p for p in range(64) if phase_of[p] == phase]
+            if kind == "rotating":
+                notices = [(p, (p + cell) % MODULES, 0) for p in ports]
+            else:
+                notices = [(p, rng.randrange(MODULES), rng.randrange(classes)) for p in ports]
+            yield Stimulus(notices, 0)
+
+
+def backlog_loads(model, rng, classes):
+    """Second part of the backlog run, after a core reset: steady loads, each from an empty block."""
+    yield from idle(16)
+
+    for kind, floor in LOAD_FLOORS:
+        if model.cycle != 16 * load_cells(kind)[0] or model.occupancy():
+            raise AssertionError(f"backlog_loads: the {kind} load does not start from an empty block as laid out")
+        yield from steady_load(model, rng, classes, kind)
+        yield from drain(LOAD_DRAIN)
+    if model.occupancy():
+        raise AssertionError(f"backlog_loads: {model.occupancy()} cells left after the last drain")
+
     yield from closing_cell()
 
 
@@ -480,6 +520,19 @@ def check_latency(run):
         raise AssertionError(f"latency: notices at the full rate wait more than {LATENCY_LIMIT} edges ({listed})")
 
 
+def check_backlog_loads(run):
+    if any(intake.drops for intake in run.model.intakes):
+        raise AssertionError("backlog_loads: notices dropped")
+    short = []
+    for kind, floor in LOAD_FLOORS:
+        grants, cells = run.load_grants(kind)
+        if 100 * grants < floor * cells:
+            short.append(f"{kind} {grants / cells:.3f}, floor {floor / 100:.2f}")
+    if short:
+        raise AssertionError(f"backlog_loads: steady loads below their floors in grants per cell time "
+                             f"({'; '.join(short)})")
+
+
 def check_saturation(run):
     if max(intake.saturations for intake in run.model.intakes) != 7:
         raise AssertionError("saturation: expected 7 saturation events")
@@ -534,6 +587,7 @@ CASES = [
     ("workload", workload, 101),
     ("latency", latency, 102),
     ("backlog", backlog, 103),
+    ("backlog_loads", backlog_loads, 203),
     ("permutation", permutation, 104),
     ("priority_bp", priority_bp, 105),
     ("saturation", saturation, 106),
@@ -541,8 +595,8 @@ CASES = [
     ("starvation", starvation, 108),
 ]
 
-CHECKS = {"latency": check_latency, "saturation": check_saturation, "hazard": check_hazard,
-          "starvation": check_starvation}
+CHECKS = {"latency": check_latency, "backlog_loads": check_backlog_loads, "saturation": check_saturation,
+          "hazard": check_hazard, "starvation": check_starvation}
 
 
 # Running a case on the model
@@ -626,6 +680,12 @@ class CaseRun:
 
     def grant_counts(self):
         return [bin(line[0]).count("1") for line in self.expect]
+
+    def load_grants(self, kind):
+        """Grants of a steady load of the backlog run after its warm-up, and the cell times they span."""
+        first, end = load_cells(kind)
+        counts = self.grant_counts()[first + LOAD_WARMUP:end]
+        return sum(counts), len(counts)
 
     def counter_list(self, rng):
         listed = []
@@ -747,6 +807,11 @@ def main():
               f"{'-' if latency is None else latency:>8} {'-' if wait is None else wait:>5} "
               f"{fig['stim_lines']:6d} {fig['counter_lines']:6d} "
               f"{fig['core_cycles']:7d}")
+        if name == "backlog_loads":
+            for kind, floor in LOAD_FLOORS:
+                grants, cells = run.load_grants(kind)
+                print(f"{'':14} {kind} load: {grants / cells:.3f} grants per cell time over {cells} cell times, "
+                      f"floor {floor / 100:.2f}")
         sys.stdout.flush()
 
     for message in failed:
