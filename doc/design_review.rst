@@ -9,7 +9,8 @@ were worked through in the same way. Rows S1 to S5 come from the review of the p
 on the recorded runs of the product before the grade had a flow of its own. Rows M1 to M5 come from the review of
 the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
-failing case and mended in release 1.3, and row B4 is such a fault found after release 1.3 and mended in release 1.4.
+failing case and mended in release 1.3, row B4 is such a fault found after release 1.3 and mended in release 1.4, and
+rows B5 to B7 are faults found after release 1.4, B5 and B6 mended in release 1.5.
 Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
 the home pairs of the specification's Pointers section, and rows E1 to E5 from a second review of the home pairs. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
@@ -257,6 +258,34 @@ entries name a flow stage or the reference model.
        edges for the last of eight).
      - latency (eight-port groups of every IM after traffic as well as from reset), pointer study (52 edges with the
        pointers moving on their own)
+   * - B5
+     - At the full notice rate of one IM (every port one notice per cell time, all sampled at the edge ending phase 6,
+       port h to OM h + s), the eight decrements of each match took phases 14 to 5 ahead of the arrivals, and the
+       last notice of each group set its bitmap after the V load ending phase 8. It was granted 40 edges after its
+       notice (39 at phase 7, 38 at phase 8), against the 37 of the latency requirement. Row D3 had listed this as an
+       open limit, and the bench never sent this load.
+     - serious
+     - Arrivals go ahead of the decrements in phases 14, 15 and 0. The decrements still finish by the edge ending
+       phase 10, three cycles before the class select.
+     - latency (the full notice rate of one IM in every arrival phase), pointer study full-rate figure (37 edges, 40
+       with decrements always first)
+   * - B6
+     - With the home pairs of release 1.4 the uniform load at 100% and the rotating load, sent from empty with every
+       port in a phase of its own, gave 61.84 to 61.99 and 62.09 to 62.23 grants per cell time over eight sets of
+       phases, below the 62.01 and 62.70 that release 1.3 gives and that the specification listed for these loads.
+       A home pair left the pointers where they were, so they spread the matches less evenly.
+     - serious
+     - Every first-iteration accept moves the pointers, a home pair too, and STARVE_LIMIT is 2. The study gives
+       62.82 to 62.88 and 63.32 to 64.00 on the same stimulus, with the eight-port groups still at 32 edges.
+     - backlog (uniform and rotating loads from empty), pointer study throughput table
+   * - B7
+     - The home pairs added about 80 um2 to each dispatcher, and the fixed outline starts at 50.17% utilization
+       against the 47% target. The 1 GHz grade's spare-cell search, measured from the placed cells before
+       legalization, left one register 25.1 um from its module.
+     - minor
+     - Not mended. Release 1.5's dispatcher is about 7 um2 smaller and starts at 50.01%. The outline and die are
+       locked, and the item is listed in signoff/pending.
+     - floorplan check, spare-distance check
    * - D1
      - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
        of IM 0 on each, link 0 moved the rotation between two values at which link 5's pointer always named port 2.
@@ -277,9 +306,8 @@ entries name a flow stage or the reference model.
        arrivals. A notice sampled at the edge ending phase 6 is picked last, misses the V load at phase 8 and waits
        40 edges, over the 37 of the latency requirement.
      - serious
-     - None in this release. Letting arrivals pass decrements changes the event order on which the pending decrement
-       and the plural bits rely, so it needs its own review and model run. Listed as an open limit.
-     - pointer study, full-rate figure (40 edges)
+     - None in release 1.4, where it was listed as an open limit. Mended in release 1.5 (row B5).
+     - pointer study, full-rate figure (40 edges in release 1.4, 37 now)
    * - D4
      - A rotation that moved at the edge ending phase 4 could give a port, seen at the phase-8 load, a home link that
        a port of an earlier iteration already held, so the port waited a cell time more (28 edges instead of 12).
@@ -332,16 +360,17 @@ entries name a flow stage or the reference model.
        home turn went to port 1's claim. Port 2 got 4 grants in 1,200 cell times and waited up to 1,178, and it never
        had a first-iteration accept for the starvation guard to count.
      - serious
-     - A home pair leaves the grant and accept pointers where they are, so the pointers share each link among the
-       ports that the home pairs pass over (commit 0e0a6e8).
-     - pointer study case (f), 9 cell times at most, and the sparse-open-links table (10 of 300 loads with a pair
-       waiting 190 cell times or more, 33 under release 1.3's rules)
+     - In release 1.4 a home pair left the grant and accept pointers where they were (commit 0e0a6e8). Release 1.5
+       moves them again on every accept (row B6), and with STARVE_LIMIT at 2 port 2 is served within 11 cell times.
+       The sparse-open-links table is worse than release 1.4's, 18 of 300 loads with a pair waiting 190 cell times
+       or more against 10 (33 under release 1.3's rules), and stays an open limit.
+     - pointer study case (f), starvation (five ports on one link), and the sparse-open-links table
    * - E4
      - The starvation guard counts per port and a match to any OM clears it. With only LO(5, 2) and LO(7, 5) open,
        port 3 of IM 0 is matched for OM 2 almost every cell time while CM 7 refuses its OM 5 cells, and the guard
        never holds a place for them. Under release 1.3's rules that pair is never served.
      - minor
-     - None in the guard. With the pointer rule of row E3 the pair is served within 15 cell times, but the guard
+     - None in the guard. With release 1.5's rules the pair is served within 7 cell times (15 in release 1.4), but the guard
        itself still cannot protect a pair, and random loads on sparse open links still leave pairs unserved. Listed
        as an open limit.
      - pointer study case (g) and the sparse-open-links table

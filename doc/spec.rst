@@ -913,8 +913,11 @@ bench run      checks
 =============  ====================================================================================================
 workload       saturating random traffic with light backpressure (exact), match interval and peak grants
 latency        single notices over all 16 phases, eight ports of one IM together from reset and after traffic
-               (one port through every OM, then light traffic) in every IM and phase, worst uncontended latency
-backlog        full backlog, then one notice per port per cell time, grants per cell time over the last 64
+               (one port through every OM, then light traffic) in every IM and phase, every port of one IM at the
+               full notice rate for ten cell times in each of the 16 arrival phases, worst uncontended latency
+backlog        full backlog, then one notice per port per cell time, grants per cell time over the last 64; after a
+               core reset, uniform and rotating loads from empty (each port in a random phase of its own, 3,000
+               cell times each), at least 62.01 and 62.70 grants per cell time over cell times 600 to 2,999
 permutation    fixed permutations held until a cell time gives 64 grants
 priority_bp    strict class priority, bp_link changing in the middle of a match
 saturation     a counter driven to 16383, third notices dropped, drop and saturation counters
@@ -929,7 +932,9 @@ enables        port, link and global enables changed in the middle of matches
 =============  ====================================================================================================
 
 The limits hold ``match_interval_cycles`` to 16, ``peak_grants`` to at least 64, ``uncontended_latency_cycles`` to at
-most 37 and ``backlog_grants_per_cell_time`` to at least 62. The measured figures are recorded in runs/ and in the
+most 37 and ``backlog_grants_per_cell_time`` to at least 62. The backlog run's own checks hold
+``uniform_grants_per_cell_time`` and ``rotating_grants_per_cell_time`` to the release 1.3 figures of 62.01 and 62.70,
+and the latency run fails when any of its notices waits more than 37 edges. The measured figures are recorded in runs/ and in the
 README once the runs exist.
 
 
