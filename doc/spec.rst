@@ -955,66 +955,71 @@ Study results
 -------------
 
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
-and was measured over the last 600. We first screened 60 sets of reset functions (rotation, OM and CM pointers) with
-STARVE_LIMIT = 1. A set had to grant eight notices of one IM arriving together within 32 edges, from reset and after
-other traffic, and give at least 62 grants per cell time under full backlog. Every set passes the latency test,
-because the bound comes from the home pairs and not from the reset values. The sets differ little on the screen's
-loads. The set in use (all zero) gives 61.97 grants per cell time on its weakest load, the rotating one, and the two
-best sets (rotation 3i, CM (j - r) mod 8) give 62.22. We kept the set in use, with which the RTL of this release was
-built, because the difference is 0.4% on a 200-cell-time window.
+and was measured over the last 600. It compares the rules in use with those of release 1.4 (a home pair leaves the
+pointers, decrements always ahead of arrivals, STARVE_LIMIT = 1) and of release 1.3 (no home pairs, OM pointers reset
+to h).
 
-With those reset values and STARVE_LIMIT = 1, and the same loads under the rules of release 1.3 (no home pairs, OM
-pointers reset to h):
+We first screened 60 sets of reset functions (rotation, OM and CM pointers) with STARVE_LIMIT = 2. A set had to
+grant eight notices of one IM arriving together within 32 edges, from reset and after other traffic, and give at
+least 62 grants per cell time under full backlog. Every set passes the latency test, because the bound comes from
+the home pairs and not from the reset values. The set in use (all zero) gives 62.83 grants per cell time on its
+weakest load, and 19 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
+use, with which the RTL of this release was built, because the screen's loads run from reset and its advantage
+does not show on the loads below.
 
-==================================  ============  ===================  ===========================  ===============
-load                                mean grants   backlog growth (1)   longest wait, cell times     release 1.3
-==================================  ============  ===================  ===========================  ===============
-full backlog                        64.00         0                    13                           64.00
-rotating                            62.09         1,147                21                           62.33
-uniform 90%                         57.58         8                    16                           57.58
-uniform 100%                        61.69         1,388                21                           62.27
-port h to OM h in every IM          64.00         0                    3                            62.00
-IM i to OM i                        64.00         0                    1                            64.00
-port h of IM i to OM (h + i)        64.00         0                    1                            64.00
-port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00
-port h of IM i to OM (7 - h)        64.00         0                    3                            62.00
-three random permutations           54.2 to 54.5  5,700 to 5,900       5                            54.3 to 54.5
-cases (a) to (e)                    1 to 3        (2)                  at most 7                    the same
-case (f)                            1.50          (3)                  9                            8
-case (g)                            2.00          (3)                  15                           never served
-==================================  ============  ===================  ===========================  ===============
+With those reset values and STARVE_LIMIT = 2, next to the rules of releases 1.4 and 1.3:
+
+==================================  ============  ===================  ===========================  ============  ============
+load                                mean grants   backlog growth (1)   longest wait, cell times     release 1.4   release 1.3
+==================================  ============  ===================  ===========================  ============  ============
+full backlog                        64.00         0                    13                           64.00         64.00
+rotating                            63.11         536                  20                           62.09         62.33
+uniform 90%                         57.65         -32                  19                           57.58         57.58
+uniform 100%                        62.62         831                  17                           61.69         62.27
+port h to OM h in every IM          64.00         0                    5                            64.00         62.00
+IM i to OM i                        64.00         0                    1                            64.00         64.00
+port h of IM i to OM (h + i)        64.00         0                    1                            64.00         64.00
+port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00         64.00
+port h of IM i to OM (7 - h)        64.00         0                    5                            64.00         62.00
+three random permutations           55.7 to 57.1  4,100 to 5,000       5                            54.2 to 54.5  54.3 to 54.5
+cases (a) to (e)                    1 to 3        (2)                  at most 7                    at most 7     at most 7
+case (f)                            1.50          (3)                  11                           9             8
+case (g)                            2.00          (3)                  7                            15            never served
+==================================  ============  ===================  ===========================  ============  ============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
 time, so its mean is the offered load. (2) The cases offer more cells than their open links carry, so their counters
 grow, but every port is served. (3) Cases (f) and (g) start with 2,000 cells per pair and get no notices.
 
-Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs.
-Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400 groups of two to
-eight notices of one IM on distinct cycles after light traffic, no notice with the home pairs waited longer than a
-lone notice of its phase, against 61 of 2,033 under release 1.3's rules. Under contention the home pairs do no
-worse than release 1.3: with LO(0, 0) held off a group waits 41 edges under both, and with starving ports claiming
-links 38 against 41.
+The loads above start every port in the phase of a fixed pattern. The study also runs the uniform load at 100% and
+the rotating load from empty with every port in a random phase of its own, for eight sets of phases, measured over
+2,400 cell times after 600. The rules in use give 62.82 to 62.88 and 63.32 to 64.00 grants per cell time, release
+1.4's 61.84 to 61.99 and 62.09 to 62.23, and release 1.3's 62.12 to 62.80 and 62.51 to 63.48. The bench's backlog
+run measures one such set of phases on the RTL.
 
-The home pairs cost about half a grant per cell time on the rotating and the uniform 100% loads, where the home
-ports take matches that the pointers would have spread more evenly, and gain two on the permutations that send port
-h of every IM to one OM. On sparse open links they starve fewer ports. In 300 random loads with 1 to 11 open LOs and
-preloaded pairs, run 200 cell times, some pair waited 190 cell times or more in 10 loads with the home pairs and in
-33 under release 1.3's rules (20 and 38 loads over 40 cell times). Neither rule set serves every pair on such loads,
-and this is listed as an open limit.
+Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs of
+either release. Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400
+groups of two to eight notices of one IM on distinct cycles after light traffic, no notice with the home pairs waited
+longer than a lone notice of its phase, against 61 of 2,033 under release 1.3's rules. When every port of IM 0 sends
+one notice per cell time in one phase, the worst wait over the 16 phases is 37 edges, 40 under release 1.4's rules
+and 62 under release 1.3's. Under contention a group waits 41 edges with LO(0, 0) held off under all three rule
+sets, and 32 with starving ports claiming links (38 and 41 under the older rules).
 
-A larger STARVE_LIMIT lengthens the longest waits (case (a) waits 7, 9 and 11 cell times at limits of 2, 3 and 4,
-case (f) 11, 16 and 18) and leaves the random permutations between 53.6 and 58.1. With the guard switched off case (f)
-is never served. Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second
-review asked but its benefit is not shown.
+A home pair that leaves the pointers where they are (release 1.4) costs about half a grant per cell time on the
+rotating and the uniform 100% loads. Moving the pointers on every accept, with the starvation guard at 1, gives
+back the throughput (62.84 and 62.10) but never serves cases (f) and (g). At STARVE_LIMIT = 2 both are served, and
+the throughput rises further. Larger limits lengthen the longest waits (case (a) 9 and 11 cell times at 3 and 4, case
+(f) 12 and 17), and with the guard switched off case (f) is never served. Case (b) did not starve with the OM-pointer
+rule on or off, so the rule is kept as the plan's second review asked but its benefit is not shown.
 
-The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (about
-54, with the backlog growing about 10 cells per cell time), and the uniform load at 100% (61.7, growing about 2.3
-cells per cell time). The rotating load reaches 62.1 with its backlog growing about 1.9 cells per cell time.
+On sparse open links no rule set serves every pair. In 300 random loads with 1 to 11 open LOs and preloaded pairs,
+run 200 cell times, some pair waited 190 cell times or more in 18 loads with the rules in use, 10 with release 1.4's
+and 33 with release 1.3's (26, 20 and 38 loads over 40 cell times). The starvation guard counts per port and cannot
+hold a place for one pair, and this is listed as an open limit.
 
-When every port of one IM sends a notice in every cell time, the eight decrements of each match take the RMW port
-ahead of the next arrivals, and a notice can wait up to 40 edges (model, every phase tried). The requirement's 37
-edges are met for notices that do not queue behind decrements of the IM's earlier grants. This is listed as an open
-limit of the design.
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (55.7 to
+57.1, with the backlog growing about 7 to 8 cells per cell time). The uniform load at 100% reaches 62.6 and the
+rotating load 63.1, with their backlogs still growing by about 1.4 and 0.9 cells per cell time.
 
 
 RTL freeze

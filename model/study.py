@@ -475,17 +475,26 @@ def screen_job(args):
     return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
 
 
-def release_rules(rotation, **settings):
-    """Without the home pairs, the rules of release 1.3, whose OM pointers started at h."""
-    if rotation:
-        return Rules(rotation=True, **settings)
-    return Rules(om_reset=lambda i, h: h, rotation=False, **settings)
+# Rule sets compared: the one in use, release 1.4's (home pairs leave the pointers, decrements always first,
+# STARVE_LIMIT 1) and release 1.3's (no home pairs, OM pointers reset to h)
+RULE_SETS = ("in use", "release 1.4", "release 1.3")
+RULE_NAMES = {"in use": "in use", "release 1.4": "release 1.4 rules", "release 1.3": "release 1.3 rules"}
+
+
+def release_rules(rule_set, **settings):
+    if rule_set == "release 1.4":
+        settings = dict(dict(home_moves=False, arrival_first=False, starve_limit=1), **settings)
+    elif rule_set == "release 1.3":
+        settings = dict(dict(om_reset=lambda i, h: h, rotation=False, arrival_first=False, starve_limit=1),
+                        **settings)
+    return Rules(**settings)
 
 
 def full_job(args):
-    load_name, limit, om_rule, rotation, cells, window = args
+    load_name, limit, om_rule, rule_set, cells, window = args
     loads = dict(load_table(), **STARVATION_LOADS)
-    rules = release_rules(rotation, starve_limit=limit, om_rule=om_rule)
+    settings = {"om_rule": om_rule} if limit == "own" else {"om_rule": om_rule, "starve_limit": limit}
+    rules = release_rules(rule_set, **settings)
     return args, run(loads[load_name](), rules, cells, window)
 
 
@@ -494,13 +503,36 @@ SPARSE_CELLS = 200
 
 
 def sparse_job(args):
-    seed, rotation = args
-    return args, run(SparseLinks(seed), release_rules(rotation), SPARSE_CELLS, SPARSE_CELLS // 2)["max_wait"]
+    seed, rule_set = args
+    return args, run(SparseLinks(seed), release_rules(rule_set), SPARSE_CELLS, SPARSE_CELLS // 2)["max_wait"]
 
 
-def latency_job(rotation):
-    rules = release_rules(rotation)
-    return rotation, eight_together(rules, 0), eight_after_traffic(rules), first_iteration_misses(rules), \
+# Throughput from empty: every port one notice per cell time in a random phase of its own, for eight sets of
+# phases, measured over THROUGHPUT_CELLS after THROUGHPUT_WARM cell times
+THROUGHPUT_WARM = 600
+THROUGHPUT_CELLS = 2400
+THROUGHPUT_STARTS = 8
+
+
+def throughput_job(args):
+    kind, rule_set, seed = args
+    rng = random.Random(seed)
+    phase_of = [rng.randrange(16) for p in range(64)]
+    model = ClosSch(2, release_rules(rule_set))
+    for cell in range(THROUGHPUT_WARM + THROUGHPUT_CELLS):
+        if kind == "uniform 100%":
+            notices = [(p, rng.randrange(8), rng.randrange(2)) for p in range(64)]
+        else:
+            notices = [(p, (p + cell) % 8, 0) for p in range(64)]
+        for phase in range(16):
+            model.edge(Stimulus([notice for notice in notices if phase_of[notice[0]] == phase], 0))
+    grants = model.cell_grants[THROUGHPUT_WARM:]
+    return args, sum(grants) / len(grants)
+
+
+def latency_job(rule_set):
+    rules = release_rules(rule_set)
+    return rule_set, eight_together(rules, 0), eight_after_traffic(rules), first_iteration_misses(rules), \
         steady_rate(rules), contended_groups(rules)
 
 
@@ -523,7 +555,7 @@ def main():
     say()
 
     # eight notices of one IM, with the rotation and without it
-    latency = dict((rotation, rest) for rotation, *rest in pool.map(latency_job, (True, False)))
+    latency = dict((rule_set, rest) for rule_set, *rest in pool.map(latency_job, RULE_SETS))
     say("Eight notices of one IM arriving together")
     say()
     say("Worst edges from the sampling edge to the edge that launches the last grant, with the reset values in use:")
@@ -532,8 +564,9 @@ def main():
     say("times of light random traffic and four idle ones). The last column counts the groups over 37 edges.")
     say()
     say(f"  {'pointers':38} {'from reset':>10} {'after traffic':>13} {'over 37':>7}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
-        reset, (after, over), misses, steady, contended = latency[rotation]
+    for rule_set in RULE_SETS:
+        name = RULE_NAMES[rule_set]
+        reset, (after, over), misses, steady, contended = latency[rule_set]
         say(f"  {name:38} {reset:10d} {after:13d} {over:7d}")
     say()
     say("Notices of one IM on distinct cycles of one cell time (2 to 8 ports, 400 groups after light random traffic),")
@@ -542,8 +575,9 @@ def main():
     say("(port h to OM h, all in one phase, each of the 16 phases tried).")
     say()
     say(f"  {'pointers':38} {'late notices':>16} {'full rate':>9}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
-        reset, (after, over), (misses, notices), steady, contended = latency[rotation]
+    for rule_set in RULE_SETS:
+        name = RULE_NAMES[rule_set]
+        reset, (after, over), (misses, notices), steady, contended = latency[rule_set]
         say(f"  {name:38} {misses:7d} of {notices:5d} {steady:9d}")
     say()
     say("Eight notices of IM 0 under contention, worst edges over the 16 arrival phases: with LO(0, 0) held off by")
@@ -552,9 +586,32 @@ def main():
     say("(ports of IM 0 starve, and the group goes to OMs 5, 3, 5, 3, 3, 6, 1 and 3 between cycles 96 and 111).")
     say()
     say(f"  {'pointers':38} {'held link':>9} {'claims':>6}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
-        held, claims = latency[rotation][-1]
+    for rule_set in RULE_SETS:
+        name = RULE_NAMES[rule_set]
+        held, claims = latency[rule_set][-1]
         say(f"  {name:38} {held:9d} {claims:6d}")
+    say()
+
+    # throughput from empty
+    jobs = [(kind, rule_set, seed) for kind in ("uniform 100%", "rotating") for rule_set in RULE_SETS
+            for seed in range(THROUGHPUT_STARTS)]
+    rates = {}
+    for job, rate in pool.imap_unordered(throughput_job, jobs):
+        rates[job] = rate
+    say("Throughput from empty")
+    say()
+    say(f"Every port sends one notice per cell time, each port in a random phase of its own, for {THROUGHPUT_STARTS} sets of")
+    say("phases: uniform (a random OM and class each time) and rotating (port p to OM (p + t) mod 8 in cell time t,")
+    say(f"class 0). Mean grants per cell time over {THROUGHPUT_CELLS} cell times after the first {THROUGHPUT_WARM}: the lowest")
+    say("and highest set and the mean of the sets.")
+    say()
+    say(f"  {'pointers':38} {'uniform 100%':>24} {'rotating':>24}")
+    for rule_set in RULE_SETS:
+        cells = []
+        for kind in ("uniform 100%", "rotating"):
+            values = [rates[kind, rule_set, seed] for seed in range(THROUGHPUT_STARTS)]
+            cells.append(f"{min(values):.2f} to {max(values):.2f} ({sum(values) / len(values):.2f})")
+        say(f"  {RULE_NAMES[rule_set]:38} {cells[0]:>24} {cells[1]:>24}")
     say()
 
     # screening of the reset functions
@@ -596,12 +653,12 @@ def main():
     # full runs with the functions in use
     limits = [1, 2, 3, 4, 8, None]
     loads = list(load_table()) + list(STARVATION_LOADS)
-    jobs = [(load, lim, True, True, args.cells, args.cells // 2) for lim in limits for load in loads]
-    jobs += [(load, limit, False, True, args.cells, args.cells // 2) for load in loads]
-    jobs += [(load, limit, True, False, args.cells, args.cells // 2) for load in loads]
+    jobs = [(load, lim, True, "in use", args.cells, args.cells // 2) for lim in limits for load in loads]
+    jobs += [(load, limit, False, "in use", args.cells, args.cells // 2) for load in loads]
+    jobs += [(load, "own", True, old, args.cells, args.cells // 2) for old in RULE_SETS[1:] for load in loads]
     final = {}
-    for (load, lim, om_rule, rotation, *rest), result in pool.imap_unordered(full_job, jobs):
-        final[lim, om_rule, rotation, load] = result
+    for (load, lim, om_rule, rule_set, *rest), result in pool.imap_unordered(full_job, jobs):
+        final[lim, om_rule, rule_set, load] = result
     window = args.cells // 2
     say("STARVE_LIMIT, the OM-pointer rule and the home pairs")
     say()
@@ -611,30 +668,32 @@ def main():
     say("Uniform and rotating loads and the permutations start empty and get one notice per port per cell time (at 90%")
     say("each notice with probability 0.9); full backlog starts with 64 cells in every counter.")
     say()
-    for lim in limits:
-        for om_rule, rotation in ((True, True), (False, True), (True, False)):
-            if (lim, om_rule, rotation, loads[0]) not in final:
+    for lim in limits + ["own"]:
+        for om_rule, rule_set in ((True, "in use"), (False, "in use"), (True, "release 1.4"), (True, "release 1.3")):
+            if (lim, om_rule, rule_set, loads[0]) not in final:
                 continue
-            rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
-            rule += ", home pairs" if rotation else ", release 1.3 rules"
-            say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
+            if lim == "own":
+                say(f"{RULE_NAMES[rule_set].capitalize()}, STARVE_LIMIT = 1")
+            else:
+                rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
+                say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
             say(f"  {'load':34} {'first':>5} {'mean':>6} {'min':>4} {'growth':>7} {'max wait':>9}")
             for load in loads:
-                res = final[lim, om_rule, rotation, load]
+                res = final[lim, om_rule, rule_set, load]
                 say(f"  {load:34} {res['first']:5d} {res['mean']:6.2f} {res['min']:4d} {res['growth']:7d} "
                     f"{res['max_wait']:9d}" + ("  never served" if res["still_waiting"] else ""))
             say()
 
-    weak = [f"{load} ({final[limit, True, True, load]['mean']:.2f})" for load in load_table()
-            if final[limit, True, True, load]["growth"] > window / 10]
+    weak = [f"{load} ({final[limit, True, 'in use', load]['mean']:.2f})" for load in load_table()
+            if final[limit, True, "in use", load]["growth"] > window / 10]
     say(f"Loads whose backlog keeps growing with STARVE_LIMIT = {limit} (mean grants per cell time): " + ", ".join(weak) + ".")
     say()
 
     # sparse open links
-    waits = {True: [], False: []}
-    jobs = [(seed, rotation) for seed in range(SPARSE_LOADS) for rotation in (True, False)]
-    for (seed, rotation), wait in pool.imap(sparse_job, jobs):
-        waits[rotation].append(wait)
+    waits = {rule_set: [] for rule_set in RULE_SETS}
+    jobs = [(seed, rule_set) for seed in range(SPARSE_LOADS) for rule_set in RULE_SETS]
+    for (seed, rule_set), wait in pool.imap(sparse_job, jobs):
+        waits[rule_set].append(wait)
     say("Sparse open links")
     say()
     say(f"{SPARSE_LOADS} random loads, each with 1 to 11 LOs open and 2 to 13 (port, OM) pairs (about 60% of them in IM 0)")
@@ -642,8 +701,9 @@ def main():
     say("some pair waited longer than 40 cell times, and 190 or more, and the mean over the loads of the longest wait.")
     say()
     say(f"  {'pointers':38} {'over 40':>7} {'190 or more':>11} {'mean':>6}")
-    for rotation, name in ((True, "home pairs (in use)"), (False, "release 1.3 rules")):
-        values = waits[rotation]
+    for rule_set in RULE_SETS:
+        name = RULE_NAMES[rule_set]
+        values = waits[rule_set]
         say(f"  {name:38} {sum(w > 40 for w in values):7d} {sum(w >= 190 for w in values):11d} "
             f"{sum(values) / len(values):6.1f}")
 
