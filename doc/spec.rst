@@ -74,9 +74,9 @@ tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan
 synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
-Release 1.4's home pairs (see Pointers) add about 800 cells to each dispatcher, which now has 4,688 to 4,753. With
-the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,644 cells and 10,907 flops
-(runs/026).
+The home pairs of release 1.4 (see Pointers) add about 800 cells to each dispatcher, which has 4,636 to 4,666 in
+release 1.5. With the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,208 cells
+and 10,971 flops (runs/027).
 
 
 Notice intake and occupancy counters
@@ -497,7 +497,7 @@ bp register, phase counter, synchronizers                                  90
 total                                                                      13,600
 =========================================================================  ==========
 
-The synthesized netlist of the frozen RTL at CLASSES = 2 has 10,810 flops (10,907 in release 1.4). Two classes take
+The synthesized netlist of the frozen RTL at CLASSES = 2 has 10,810 flops (10,971 in release 1.5). Two classes take
 2,048 registers out of the bitmaps, and the first synthesis counted 13,244 flops at four classes against the 13,600
 above.
 
@@ -510,8 +510,8 @@ rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not 
 22,800 um2 (185 x 123 um).
 
 The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
-within 84 um2 of the 25,700 um2 limit. Release 1.4's netlist takes 10,280 um2 at scan size, so the same core starts at
-50.17%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%, and the miss is listed as open.
+within 84 um2 of the 25,700 um2 limit. Release 1.5's netlist takes about 10,240 um2 at scan size, so the same core
+starts at 50.01%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%, and the miss is listed as open.
 
 Pins
 ----
@@ -534,7 +534,7 @@ one per 240 nm on each layer.
 Scan
 ----
 
-The 10,907 flops of release 1.4's netlist form 16 chains: 15 on core_clk of 706 or 707 flops and one of 307 on
+The 10,971 flops of release 1.5's netlist form 16 chains: 15 on core_clk of 710 or 711 flops and one of 307 on
 ring_clk. One load takes about 7.1 us at the 100 MHz shift clock.
 
 
@@ -845,7 +845,8 @@ in the database from its scan_in pin to its scan_out pin and fails on a copy wit
 the scan flush fails on a copy with chain 7's scan input cut.
 
 The starting utilization is measured on the floorplan, before spares and placement. It was 47.12% at RTL freeze
-and 47.33% in release 1.3, and release 1.4's dispatchers raise it to 50.17% (see Registers and area).
+and 47.33% in release 1.3, and the dispatchers of releases 1.4 and 1.5 raise it to 50.17% and 50.01% (see Registers
+and area).
 
 
 
