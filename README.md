@@ -11,27 +11,22 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.4 of the block. It mends one fault of release 1.3: after traffic had left all grant pointers of an
-IM at one port, eight notices of that IM arriving together were matched three per cell time, and the last grant left
-52 edges after its notice against the requirement's 37. Each IM now pairs its links with home ports through a
-rotation, and a requesting home pair comes before the round-robin pointers, so every port of an uncontended IM is
-matched in the first iteration that sees its notice (32 edges for the last of eight, after any traffic). The bench's
-latency run now measures such groups after traffic in every IM and phase. The limits, the die, the macros, the pins
-and the pin order are release 1.2's. The larger dispatchers start the fixed outline at 50.17% utilization against
-the 47% target, which is listed as open (signoff/pending). From one checkout of commit 32bca96, built in a clean
-build folder (runs/026):
+This is release 1.5 of the block. It mends two faults of release 1.4. At the full notice rate of one IM, every port
+sending one notice per cell time in one phase, the decrements of each match went ahead of the waiting arrivals, and
+notices sampled in phases 6 to 8 were granted 38 to 40 edges after they arrived, against the requirement's 37. The
+intake now takes arrivals first in phases 14, 15 and 0, and the worst such notice leaves after 37 edges. The home
+pairs of release 1.4 left the round-robin pointers where they were, which cost about half a grant per cell time on
+the uniform and rotating loads. Every first-iteration accept now moves the pointers, and the starvation guard starts
+after two refused cell times. From empty, with every port in a phase of its own, the bench's backlog run gives 62.8
+grants per cell time on the uniform load and 63.7 on the rotating one, against 62.01 and 62.70 (release 1.4: 61.96
+and 62.19). Eight notices of one IM arriving together still leave within 32 edges after any traffic. The limits,
+the die, the macros, the pins and the pin order are release 1.2's (runs/027).
 
-- the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run and in its release run;
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run and in its release run.
-
-The recorded runs were made at commit 32bca96 and the release runs at commit 1442157 on the same build, each passing
-its check against the recorded figures; 1442157 adds the recorded figures, the pictures and the grade's pending row.
-The design as a whole is not signed off, because two of our own checks miss, each listed in signoff/pending: the
-floorplan check's starting utilization (50.17% against 47%) and the grade's spare-cell distance (25.1 um against
-25 um for one register). `make metal-eco-test` on this release's ECO database
-was started after the release runs and had not finished when this release was recorded: its first planted change
-took one spare NOR2 and was routed, extracted and under sign-off (runs/026), and changes 2 and 3 were not reached.
+Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027). Their sign-off
+runs were under way when this page was last written, so the tables below still give release 1.4's signed-off figures
+from the build of commit 32bca96 (runs/026), whose RTL differs from this release's, and the design is not signed off
+at this release until its runs are recorded here. Two of our own targets miss and are listed in signoff/pending: the
+starting utilization (50.01% against 47%) and, in release 1.4, the grade's spare-cell distance.
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -129,7 +124,8 @@ hold cells.
 
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
 report, a review finding or a failing test, in its commit message. Release 1.3 changed the intake's event selection
-(57d6c35) and the ring side's enable writes (ca615ae), and release 1.4 the dispatcher's pointers (1b53cb3, 0e0a6e8).
+(57d6c35) and the ring side's enable writes (ca615ae), release 1.4 the dispatcher's pointers (1b53cb3, 0e0a6e8), and
+release 1.5 the intake's event selection and the pointer update (3e68cfb).
 
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
 self-checking testbench (twelve runs, coverage 99.6% of lines and 98.4% of branches, 93% of all and 95% of control
@@ -175,17 +171,23 @@ latency run with eight-port groups after traffic and its starvation run with fiv
 fail on the fault it covers; the outline kept at 468 rows for both grades, and the floorplan check printing a miss
 listed in signoff/pending without failing on it.
 
+Release 1.5 (runs/027): arrivals ahead of the decrements in phases 14, 15 and 0, every first-iteration accept moving
+the pointers and STARVE_LIMIT at 2, with the reference model, the pointer study (the rules of releases 1.4 and 1.3
+beside the ones in use, and the throughput from empty with random port phases) and the design review rows B5 to
+B7; the bench's latency run with every port of one IM at the full notice rate in each arrival phase, and its
+backlog run with the uniform and rotating loads from empty, each check seen to fail on release 1.4.
+
 Open:
 - The starting utilization is 50.17% against the 47% target. The home pairs add about 800 cells to each dispatcher,
   the outline stays the one fixed at RTL freeze, and no 3:2 die within the 25,700 um2 limit starts below about 50.0%
   (specification, section Registers and area). The floorplan check prints the miss and signoff/pending lists it,
   so the design is not signed off on this target.
-- The 37-edge latency holds for an uncontended IM. When every port of an IM sends a notice in every cell time, a
-  notice queued behind the decrements of the earlier grants can wait 40 edges (design review row D3), and a held-off
-  LO or a starving port's claim can delay a group to 41 or 38 edges, as under release 1.3's rules (rows E1 and E2).
-- Neither the home pairs nor release 1.3's rules serve every (port, OM) pair when only a few LOs are open: in 300
-  random such loads of the pointer study a pair waited 190 cell times or more in 10 (33 under release 1.3's rules).
-  The starvation guard counts per port and cannot hold a place for one pair (row E4).
+- The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
+  for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
+  E2).
+- No rule set serves every (port, OM) pair when only a few LOs are open: in 300 random such loads of the pointer
+  study a pair waited 190 cell times or more in 18 with this release's rules, 10 with release 1.4's and 33 with
+  release 1.3's. The starvation guard counts per port and cannot hold a place for one pair (row E4).
 - The spare-cell target misses by 0.1 um in the grade: one register of slice 3's dispatcher lies 25.1 um from its
   nearest module after legalization moved the module's cells (runs/026).
 - The grade's margins are thinner than release 1.3's: setup +14.2 ps at SS on the core reset tree, clock pin slew
