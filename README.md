@@ -178,10 +178,12 @@ B7; the bench's latency run with every port of one IM at the full notice rate in
 backlog run with the uniform and rotating loads from empty, each check seen to fail on release 1.4.
 
 Open:
-- The starting utilization is 50.17% against the 47% target. The home pairs add about 800 cells to each dispatcher,
-  the outline stays the one fixed at RTL freeze, and no 3:2 die within the 25,700 um2 limit starts below about 50.0%
-  (specification, section Registers and area). The floorplan check prints the miss and signoff/pending lists it,
-  so the design is not signed off on this target.
+- The starting utilization is 50.01% against the 47% target (50.17% in release 1.4). The home pairs add about 800
+  cells to each dispatcher, and release 1.5's pointer rule takes back only about 7 um2 of each. The outline stays
+  the one fixed at RTL freeze, and no 3:2 die within the 25,700 um2 limit starts below about 50.0% (specification,
+  section Registers and area). The floorplan check prints the miss and signoff/pending lists it, so the design is
+  not signed off on this target. Two attempts have been made (other outlines within the die limit, and the smaller
+  pointer rule), not the three after which the requirements let a target stay listed.
 - The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
   for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
   E2).
