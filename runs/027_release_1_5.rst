@@ -58,3 +58,40 @@ on release 1.4's RTL with vectors from release 1.4's model first, and failed::
 On release 1.5 the bench passes 16 of 16 items, with uncontended latency 37 edges (phase 9, no margin), uniform
 62.805 and rotating 63.686 grants per cell time, and the full-backlog figure 64.000. The twelve runs take 32 s of
 simulation together against the 40 s declared for the bench.
+
+Size and starting utilization
+=============================
+
+Synthesis gives 75,208 cells and 10,971 flops (75,644 and 10,907 in release 1.4). STARVE_LIMIT at 2 widens each
+starvation counter to two bits (64 flops), and dropping the comparisons of the home pair's pointer rule takes about
+7 um2 from each dispatcher (4,636 to 4,666 cells, 550 to 554 um2, against 557 to 562). The floorplan starts at
+50.01% against the 47% target (50.17% in release 1.4), still listed in signoff/pending. The die and the outline are
+locked, so the remaining 2 points would need about 480 um2 less logic, about a sixth of the dispatchers.
+
+The layout
+==========
+
+The three configurations were built from one clean checkout of 3e68cfb (`make gds eco` and `make GRADE=1ghz gds
+views` side by side, 1 h 45 min to the ECO's database with a function check and the pointer study sharing the
+machine). Stage reports:
+
+==================================  =====================  =====================
+stage, setup/hold WNS at SS/FF      product                1 GHz grade
+==================================  =====================  =====================
+placement (ideal clocks)            +213.2 ps              +60.6 ps
+clock tree and repair               +64.6 / +2.7 ps        +18.4 / +4.2 ps
+global route and repair             +18.7 / +4.8 ps        +24.0 / +4.8 ps
+routed repair                       28 cells, 52 nets      206 cells, 408 nets
+final (extracted)                   +29.8 / +2.0 ps        +56.2 / +4.9 ps
+spare distance placed / final       23.0 / 23.3 um         22.6 / 22.4 um
+hold cells                          3,561                  6,415
+==================================  =====================  =====================
+
+Both detailed routes ended with 0 violations, so the route fix stage had nothing to do. The product's worst path after
+global route was the core_rst_n input to the first stage of the reset synchronizer (+18.7 ps, max_delay group), and
+at the final stage a notice input to an entry clock gate. The grade's spare distance now meets the 25 um bound
+without the change to the spare search that run 026 proposed: the new netlist places the modules differently. The
+search still measures from the placed cells before legalization, so a later netlist can miss again.
+
+The kit-update ECO added 9 cells (0.01%) and rerouted 16 nets, with no banned cell before or after; its own timing
+gives +23.3 ps setup at SS and +2.0 ps hold at FF with the scaled extraction rules.

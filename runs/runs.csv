@@ -51,3 +51,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 026,32bca96,routed (release 1.4: home pairs with the rotation on a gated clock; clean checkout),0.0494,0,0.0021,0,0,12124,start utilization 50.17%; product tree +58.4/+4.1 global route +38.3/+1.9 routed repair 17 cells 34 nets final +49.2/+2.1; grade tree +21.6/-1.8 global route +21.1/+4.1 routed repair 388 cells 773 nets final +14.2/+2.3; ECO +38.2/+2.0 in its own timing 8 cells added 15 nets; grade spare distance 25.1 um
 026r,1442157,sign-off recorded (release 1.4: frozen design ECO and grade from one clean checkout of 32bca96),0.0142,0,0.0020,0,0,12124,--record: SIGNOFF PASS 29 / 30 / 30 passed; product setup +49.4 ps ECO +38.1 ps grade +14.2 ps at SS; hold +2.1 / +2.0 / +2.3 ps at FF; grade clock pin slew 50.6 ps and port registers 48.1 ps
 026p,1442157,sign-off release runs (release 1.4: frozen design ECO and grade from the build of 32bca96),0.0142,0,0.0020,0,0,12124,--release: SIGNOFF PASS 30 / 31 / 31 passed with record 19/20/19 of 19/20/19; metal-only ECO test started beside the ECO's release run and not finished (change 1: 1 spare NOR2 routed and extracted; its sign-off and changes 2 and 3 not reached)
+027,3e68cfb,routed (release 1.5: arrivals first in phases 14 15 and 0; every first-iteration accept moves the pointers; STARVE_LIMIT 2; clean checkout),0.0298,0,0.0020,0,0,12124,start utilization 50.01%; product placed +213.2 tree +64.6/+2.7 global route +18.7/+4.8 routed repair 28 cells 52 nets final +29.8/+2.0; grade placed +60.6 tree +18.4/+4.2 global route +24.0/+4.8 routed repair 206 cells 408 nets final +56.2/+4.9; ECO 9 cells added 16 nets +23.3/+2.0 in its own timing; spare distance product 23.0/23.3 um and grade 22.6/22.4 um placed/final
