@@ -88,8 +88,10 @@ hold cells                          3,561                  6,415
 ==================================  =====================  =====================
 
 Both detailed routes ended with 0 violations, so the route fix stage had nothing to do. The product's worst path after
-global route was the core_rst_n input to the first stage of the reset synchronizer (+18.7 ps, max_delay group), and
-at the final stage a notice input to an entry clock gate. The grade's spare distance now meets the 25 um bound
+global route and at the final stage was the core_rst_n input to the first stage of the reset synchronizer (+18.7
+and +29.8 ps, in its max_delay group), and the worst core_clk path at the final stage was a notice input to an entry
+clock gate of slice 1's intake (+55.0 ps). The grade's worst final path runs into the grant OM register of slice 2
+(+56.2 ps). The grade's spare distance now meets the 25 um bound
 without the change to the spare search that run 026 proposed: the new netlist places the modules differently. The
 search still measures from the placed cells before legalization, so a later netlist can miss again.
 
