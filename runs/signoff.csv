@@ -1,38 +1,42 @@
 name,figure,value
 clos_sch,bench_backlog_grants_per_cell_time,64
 clos_sch,bench_match_interval_cycles,16
-clos_sch,bench_peak_grants,64
-clos_sch,bench_uncontended_latency_cycles,32
-clos_sch,cell_area_um2,12124.2
+clos_sch,bench_peak_grants,63
+clos_sch,bench_rotating_grants_per_cell_time,63.686
+clos_sch,bench_uncontended_latency_cycles,37
+clos_sch,bench_uniform_grants_per_cell_time,62.805
+clos_sch,cell_area_um2,12124.3
 clos_sch,core_area_um2,24223.2
 clos_sch,die_area_um2,25615.9
 clos_sch,excepted_endpoints,744
 clos_sch,exceptions,15
-clos_sch,hold_slack_ns,0.002113
+clos_sch,hold_slack_ns,0.002011
 clos_sch,max_delays_ns,15.666
 clos_sch,period_ns,1.111
-clos_sch,power_mw,75.9213
-clos_sch,setup_slack_ns,0.049375
-clos_sch,synth_cells,75636
-clos_sch,timed_endpoints,48534
-clos_sch,wire_length_um,690839
+clos_sch,power_mw,75.8071
+clos_sch,setup_slack_ns,0.030363
+clos_sch,synth_cells,75200
+clos_sch,timed_endpoints,48790
+clos_sch,wire_length_um,671172
 clos_sch_1ghz,bench_backlog_grants_per_cell_time,64
 clos_sch_1ghz,bench_match_interval_cycles,16
-clos_sch_1ghz,bench_peak_grants,64
-clos_sch_1ghz,bench_uncontended_latency_cycles,32
-clos_sch_1ghz,cell_area_um2,12311.9
+clos_sch_1ghz,bench_peak_grants,63
+clos_sch_1ghz,bench_rotating_grants_per_cell_time,63.686
+clos_sch_1ghz,bench_uncontended_latency_cycles,37
+clos_sch_1ghz,bench_uniform_grants_per_cell_time,62.805
+clos_sch_1ghz,cell_area_um2,12209.3
 clos_sch_1ghz,core_area_um2,24223.2
 clos_sch_1ghz,die_area_um2,25615.9
 clos_sch_1ghz,excepted_endpoints,744
 clos_sch_1ghz,exceptions,15
-clos_sch_1ghz,hold_slack_ns,0.002263
+clos_sch_1ghz,hold_slack_ns,0.004917
 clos_sch_1ghz,max_delays_ns,15.555
 clos_sch_1ghz,period_ns,1
-clos_sch_1ghz,power_mw,85.3412
-clos_sch_1ghz,setup_slack_ns,0.01424
-clos_sch_1ghz,synth_cells,75636
-clos_sch_1ghz,timed_endpoints,48534
-clos_sch_1ghz,wire_length_um,711273
+clos_sch_1ghz,power_mw,85.0509
+clos_sch_1ghz,setup_slack_ns,0.056186
+clos_sch_1ghz,synth_cells,75200
+clos_sch_1ghz,timed_endpoints,48790
+clos_sch_1ghz,wire_length_um,676142
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
 clos_sch_eco,bench_peak_grants,64
