@@ -22,11 +22,18 @@ grants per cell time on the uniform load and 63.7 on the rotating one, against 6
 and 62.19). Eight notices of one IM arriving together still leave within 32 edges after any traffic. The limits,
 the die, the macros, the pins and the pin order are release 1.2's (runs/027).
 
-Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027). Their sign-off
-runs were under way when this page was last written, so the tables below still give release 1.4's signed-off figures
-from the build of commit 32bca96 (runs/026), whose RTL differs from this release's, and the design is not signed off
-at this release until its runs are recorded here. Two of our own targets miss and are listed in signoff/pending: the
-starting utilization (50.01% against 47%) and, in release 1.4, the grade's spare-cell distance.
+Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027), with the sign-off
+runs made from a checkout of commit 6b6f483 on that build (the same RTL, with the final bench):
+
+- the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (30 checks);
+- the kit-update ECO (signoff/clos_sch_eco.toml) was in its recorded run when this page was written, and its own
+  stage reports pass (9 cells added, 0.01%, no banned cell, +23.3 ps setup and +2.0 ps hold with the scaled rules).
+
+No release run (`--release`) of release 1.5 has been made yet, and the metal-only ECO test (`make metal-eco-test`)
+was started on this release's ECO database and had not finished. The design as a whole is not signed off, because
+our floorplan check misses its starting utilization (50.01% against 47%, listed in signoff/pending). The grade's
+spare-cell distance, missed in release 1.4, now meets 25 um (22.6 um placed, 22.4 um final).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -48,30 +55,31 @@ pin takes no hold buffer, and the grade's routed repair aims 6 ps above zero for
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-Release 1.4's figures come from the grade's recorded sign-off run of runs/026 (`signoff run
-signoff/clos_sch_1ghz.toml --record -j 8`) and, for the hold cells and the spare distance, from `make GRADE=1ghz
-hold-cells spare-distance-final` on the same build. Release 1.3's figures are runs/025's.
+Release 1.5's figures come from the grade's recorded sign-off run of runs/027 (`signoff run
+signoff/clos_sch_1ghz.toml --record -j 8`, SIGNOFF PASS, 30 checks) and, for the hold cells and the spare distance,
+from `make GRADE=1ghz hold-cells spare-distance spare-distance-final` on the same build. Release 1.4's figures are
+runs/026's.
 
-| target | limit | release 1.4 | release 1.3 |
+| target | limit | release 1.5 | release 1.4 |
 |---|---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0142 ns at SS, +0.218 ns at TT, +0.278 ns at FF; shift +4.96 ns; TNS 0 | +0.0263 ns at SS, +0.216 ns at TT, +0.280 ns at FF; shift +5.01 ns; TNS 0 |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0023 ns at FF, +0.0111 ns at TT, +0.0183 ns at SS | func and shift +0.0015 ns at FF, +0.0076 ns at TT, +0.0166 ns at SS |
-| clock pin slew | 60 ps at TT | 50.6 ps | 42.1 ps |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.87%, VSS 2.62% | VDD 2.86%, VSS 2.62% |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 48.1 ps at SS in func; 191 ps in shift (the synchronizer's first stage) | 44.6 ps at SS in func; 178 ps in shift |
-| power | (reported) | 85.3 mW at TT on the workload | 85.1 mW |
-| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 32, 64.0 (bench passed) | 16, 64, 32, 64.0 |
-| cells | ceiling 100,000 | 75,644 at synthesis, 91,276 placed, 6,144 of them hold buffers, 962 spares | 68,871 at synthesis, 84,788 placed, 6,346 hold buffers |
-| spare cells | every register within 25 um of a module | **25.1 um placed and final, missed** by one register of slice 3's dispatcher (listed in signoff/pending); 37 modules, 962 cells, 112.2 um2 | 24.2 um placed, 24.3 um final |
-| utilization | (reported) | 58.56% | 55.79% |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0562 ns at SS, +0.204 ns at TT, +0.270 ns at FF; shift +5.12 ns; TNS 0 | +0.0142 ns at SS, +0.218 ns at TT, +0.278 ns at FF; shift +4.96 ns |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0049 ns at FF, +0.0104 ns at TT, +0.0158 ns at SS | +0.0023 ns at FF, +0.0111 ns at TT, +0.0183 ns at SS |
+| clock pin slew | 60 ps at TT | 33.8 ps | 50.6 ps |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.86%, VSS 2.63% | VDD 2.87%, VSS 2.62% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 38.9 ps at SS in func; 179 ps in shift (the synchronizer's first stage) | 48.1 ps at SS in func; 191 ps in shift |
+| power | (reported) | 85.1 mW at TT on the workload | 85.3 mW |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64 (permutation run), 37 (full notice rate, phase 9), 64.0; uniform 62.805 and rotating 63.686 from empty (bench passed) | 16, 64, 32, 64.0 (full notice rate not measured) |
+| cells | ceiling 100,000 | 75,208 at synthesis, 90,968 placed, 6,415 of them hold buffers, 962 spares | 75,644, 91,276, 6,144 hold buffers |
+| spare cells | every register within 25 um of a module | 22.6 um placed, 22.4 um final; 37 modules, 962 cells, 112.2 um2 | 25.1 um placed and final, missed |
+| utilization | (reported) | 58.13% | 58.56% |
 | cells banned by the kit update | none | 0 in the synthesized and the final netlist | 0 |
 | die, macros, pins, pin order | the product's | frozen comparison passed | the same |
-| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | 0 after the route fix stage |
+| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
 
-Of the grade's 6,144 hold cells, 3,024 serve port inputs, 2,490 scan paths from QN to SI and 630 functional paths.
-Its worst setup path is the core reset tree, from the synchronizer's second stage to a bitmap clock gate of slice 5's
-intake (+14.2 ps, +26.3 ps in release 1.3), and the larger dispatchers leave the clock pins at 50.6 ps of slew
-against 60 and the port registers 48.1 ps from the mean clock arrival against 50.
+Of the grade's 6,415 hold cells, 3,228 serve port inputs, 2,523 scan paths from QN to SI and 664 functional paths.
+Its worst setup path runs from a CM grant to the grant OM register of slice 2 in the configuration builder
+(+56.2 ps). In release 1.4 it was the core reset tree (+14.2 ps), where the larger dispatchers of that build left
+the clock pins at 50.6 ps of slew.
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -81,34 +89,35 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.4's figures come from the recorded sign-off runs of runs/026: the frozen design (SIGNOFF PASS, 29 checks)
-and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
-Release 1.3's figures, in brackets, are runs/025's. Stage reports give the figures that sign-off does not.
+Release 1.5's frozen-design figures come from its recorded sign-off run of runs/027 (SIGNOFF PASS, 29 checks). The
+ECO column gives the ECO stage's own reports on the same build (`make eco eco-timing`, timed with the update's
+extraction rules, 10% more capacitance on M2 to M5), since the ECO's recorded sign-off run had not finished when
+this table was written. Release 1.4's figures, in brackets, are runs/026's. Stage reports give the figures that
+sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0494 ns at SS, +0.200 ns at TT, +0.283 ns at FF; shift +5.05 ns; TNS 0 [+0.0222, +0.196, +0.280; shift +4.99] | +0.0381 ns at SS, +0.195 ns at TT, +0.280 ns at FF; shift +5.02 ns [+0.0129 at SS, +0.191 at TT, +0.276 at FF] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0021 ns at FF, +0.0083 ns at TT, +0.0170 ns at SS [+0.0019 at FF] | func and shift +0.0020 ns at FF, +0.0077 ns at TT, +0.0173 ns at SS [+0.0021 at FF] |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 32, 64.0 (latency now also after traffic) | 16, 64, 32, 64.0 |
-| cells | ceiling 100,000 | 75,644 at synthesis, 88,528 placed (962 spares, 3,059 hold cells) [68,871, 81,974] | 88,536 (8 added) [81,984] |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 24.7 um placed, 24.8 um final [23.0, 23.2] | 24.8 um [23.2] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0304 ns at SS, +0.185 ns at TT, +0.266 ns at FF; shift +4.90 ns; TNS 0 [+0.0494, +0.200, +0.283; shift +5.05] | +0.0233 ns at SS, +0.180 ns at TT, +0.262 ns at FF; shift +4.87 ns (ECO stage timing) [+0.0381 at SS] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0082 ns at TT, +0.0148 ns at SS [+0.0021 at FF] | func +0.0020 ns at FF, +0.0081 ns at TT, +0.0145 ns at SS (ECO stage timing) [+0.0020 at FF] |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64 (permutation run), 37 (full notice rate, phase 9), 64.0; uniform 62.805 and rotating 63.686 from empty [16, 64, 32, 64.0, full notice rate not measured] | the same RTL |
+| cells | ceiling 100,000 | 75,208 at synthesis, 88,560 placed (962 spares, 3,561 hold cells) [75,644, 88,528] | 9 added [8 added] |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.3 um final [24.7, 24.8] | 23.3 um [24.8] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 8 added, none resized, moved or removed; 15 nets rerouted [10 added; 18 nets] |
-| starting utilization | 47% | **50.17%, missed** (before spares, listed in signoff/pending); 57.78% final [47.33%, 55.27%] | 57.79% [55.28%] |
-| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged (frozen check passed) |
-| static IR drop | at most 3% per rail | VDD 2.59%, VSS 2.37% [2.58%, 2.36%] | VDD 2.59%, VSS 2.37% [2.58%, 2.36%] |
-| power | (reported) | 75.9 mW at TT on the workload [75.3] | 76.2 mW [75.5] |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 35.5 ps at SS in func; 64.2 ps in shift [41.0 func, 71.0 shift] | 36.2 ps at SS in func; 65.2 ps in shift [42.1 func, 71.7 shift] |
-| clock pin slew | 60 ps at TT | 24.4 ps [27.1] | 25.9 ps [28.9] |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.288 ns at SS | no pin over |
-| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
+| cells changed by the ECO | at most 5% | | 0.01%: 9 added, none resized, moved or removed; 16 nets rerouted [8 added; 15 nets] |
+| starting utilization | 47% | **50.01%, missed** (before spares, listed in signoff/pending); 57.79% final [50.17%, 57.78%] | |
+| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | |
+| power | (reported) | 75.8 mW at TT on the workload [75.9] | |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 37.8 ps at SS in func; 54.9 ps in shift [35.5 func, 64.2 shift] | |
+| clock pin slew | 60 ps at TT | 37.6 ps [24.4] | |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.300 ns at SS | no pin over (ECO stage) |
+| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | 0 router violations |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass | |
 
-The worst setup path at SS of the frozen design is a notice input to an entry clock gate of slice 4's intake
-(+49.4 ps). In the ECO it is the dispatcher's path from the rotation to accept_link_om (+38.1 ps), which the gated
-rotation clock of this release lifted from +9.2 ps after global route in a build with the rotation on the plain
-clock (runs/026). Paths through an SRAM rest on its typical-only timing model, so their SS and FF
-figures are estimates.
+The worst setup path at SS of the frozen design is the core_rst_n input to the first stage of the reset
+synchronizer (+30.4 ps, in its max_delay group), and the worst core_clk path a notice input to an entry clock gate of
+slice 1's intake (+55.0 ps in the stage report). Paths through an SRAM rest on its typical-only timing model, so
+their SS and FF figures are estimates.
 
 ## Planned size
 
