@@ -39,19 +39,21 @@ clos_sch_1ghz,timed_endpoints,48790
 clos_sch_1ghz,wire_length_um,676142
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
-clos_sch_eco,bench_peak_grants,64
-clos_sch_eco,bench_uncontended_latency_cycles,32
-clos_sch_eco,cell_area_um2,12125.6
+clos_sch_eco,bench_peak_grants,63
+clos_sch_eco,bench_rotating_grants_per_cell_time,63.686
+clos_sch_eco,bench_uncontended_latency_cycles,37
+clos_sch_eco,bench_uniform_grants_per_cell_time,62.805
+clos_sch_eco,cell_area_um2,12125.9
 clos_sch_eco,core_area_um2,24223.2
 clos_sch_eco,die_area_um2,25615.9
-clos_sch_eco,eco_changed_pct,0.00903669
+clos_sch_eco,eco_changed_pct,0.0101626
 clos_sch_eco,excepted_endpoints,744
 clos_sch_eco,exceptions,15
-clos_sch_eco,hold_slack_ns,0.002034
+clos_sch_eco,hold_slack_ns,0.001976
 clos_sch_eco,max_delays_ns,15.666
 clos_sch_eco,period_ns,1.111
-clos_sch_eco,power_mw,76.22
-clos_sch_eco,setup_slack_ns,0.038061
-clos_sch_eco,synth_cells,75636
-clos_sch_eco,timed_endpoints,48534
-clos_sch_eco,wire_length_um,690769
+clos_sch_eco,power_mw,76.0818
+clos_sch_eco,setup_slack_ns,0.023317
+clos_sch_eco,synth_cells,75200
+clos_sch_eco,timed_endpoints,48790
+clos_sch_eco,wire_length_um,671151
