@@ -27,8 +27,8 @@ runs made from a checkout of commit 6b6f483 on that build (the same RTL, with th
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
 - the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (30 checks);
-- the kit-update ECO (signoff/clos_sch_eco.toml) was in its recorded run when this page was written, and its own
-  stage reports pass (9 cells added, 0.01%, no banned cell, +23.3 ps setup and +2.0 ps hold with the scaled rules).
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 9
+  cells added (0.01%) and no banned cell.
 
 No release run (`--release`) of release 1.5 has been made yet, and the metal-only ECO test (`make metal-eco-test`)
 was started on this release's ECO database and had not finished. The design as a whole is not signed off, because
@@ -89,30 +89,29 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.5's frozen-design figures come from its recorded sign-off run of runs/027 (SIGNOFF PASS, 29 checks). The
-ECO column gives the ECO stage's own reports on the same build (`make eco eco-timing`, timed with the update's
-extraction rules, 10% more capacitance on M2 to M5), since the ECO's recorded sign-off run had not finished when
-this table was written. Release 1.4's figures, in brackets, are runs/026's. Stage reports give the figures that
+Release 1.5's figures come from the recorded sign-off runs of runs/027: the frozen design (SIGNOFF PASS, 29 checks)
+and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
+Release 1.4's figures, in brackets, are runs/026's. Stage reports give the figures that
 sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0304 ns at SS, +0.185 ns at TT, +0.266 ns at FF; shift +4.90 ns; TNS 0 [+0.0494, +0.200, +0.283; shift +5.05] | +0.0233 ns at SS, +0.180 ns at TT, +0.262 ns at FF; shift +4.87 ns (ECO stage timing) [+0.0381 at SS] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0082 ns at TT, +0.0148 ns at SS [+0.0021 at FF] | func +0.0020 ns at FF, +0.0081 ns at TT, +0.0145 ns at SS (ECO stage timing) [+0.0020 at FF] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0304 ns at SS, +0.185 ns at TT, +0.266 ns at FF; shift +4.90 ns; TNS 0 [+0.0494, +0.200, +0.283; shift +5.05] | +0.0233 ns at SS, +0.180 ns at TT, +0.262 ns at FF; shift +4.88 ns [+0.0381 at SS] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0082 ns at TT, +0.0148 ns at SS [+0.0021 at FF] | func and shift +0.0020 ns at FF, +0.0081 ns at TT, +0.0145 ns at SS [+0.0020 at FF] |
 | match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64 (permutation run), 37 (full notice rate, phase 9), 64.0; uniform 62.805 and rotating 63.686 from empty [16, 64, 32, 64.0, full notice rate not measured] | the same RTL |
 | cells | ceiling 100,000 | 75,208 at synthesis, 88,560 placed (962 spares, 3,561 hold cells) [75,644, 88,528] | 9 added [8 added] |
 | spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.3 um final [24.7, 24.8] | 23.3 um [24.8] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
 | cells changed by the ECO | at most 5% | | 0.01%: 9 added, none resized, moved or removed; 16 nets rerouted [8 added; 15 nets] |
-| starting utilization | 47% | **50.01%, missed** (before spares, listed in signoff/pending); 57.79% final [50.17%, 57.78%] | |
+| starting utilization | 47% | **50.01%, missed** (before spares, listed in signoff/pending); 57.79% final [50.17%, 57.78%] | 57.79% |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | |
-| power | (reported) | 75.8 mW at TT on the workload [75.9] | |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 37.8 ps at SS in func; 54.9 ps in shift [35.5 func, 64.2 shift] | |
-| clock pin slew | 60 ps at TT | 37.6 ps [24.4] | |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.300 ns at SS | no pin over (ECO stage) |
-| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | 0 router violations |
-| function on the final netlist | bench, equiv, rtl, gatesim | all pass | |
+| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | VDD 2.58%, VSS 2.37% |
+| power | (reported) | 75.8 mW at TT on the workload [75.9] | 76.1 mW [76.2] |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 37.8 ps at SS in func; 54.9 ps in shift [35.5 func, 64.2 shift] | 39.7 ps at SS in func; 54.9 ps in shift [36.2, 65.2] |
+| clock pin slew | 60 ps at TT | 37.6 ps [24.4] | 40.3 ps [25.9] |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.300 ns at SS | no pin over |
+| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
+| function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
 The worst setup path at SS of the frozen design is the core_rst_n input to the first stage of the reset
 synchronizer (+30.4 ps, in its max_delay group), and the worst core_clk path a notice input to an entry clock gate of
