@@ -97,3 +97,28 @@ search still measures from the placed cells before legalization, so a later netl
 
 The kit-update ECO added 9 cells (0.01%) and rerouted 16 nets, with no banned cell before or after; its own timing
 gives +23.3 ps setup at SS and +2.0 ps hold at FF with the scaled extraction rules.
+
+Sign-off
+========
+
+The recorded runs (`signoff run signoff/NAME.toml --record -j 8`) were made on this build from a checkout of 6b6f483,
+which has the same RTL and the final bench. A first recorded run of the frozen design from the build's own checkout
+(3e68cfb) passed too, but with the bench before its full-rate and throughput checks, so it was not kept.
+
+==========================  ===============  ===============  ===============
+figure                      frozen design    ECO              1 GHz grade
+==========================  ===============  ===============  ===============
+verdict                     PASS, 29         PASS, 30         PASS, 30
+setup WNS at SS             +30.4 ps         +23.3 ps         +56.2 ps
+hold WNS at FF              +2.0 ps          +2.0 ps          +4.9 ps
+clock pin slew at TT        37.6 ps          40.3 ps          33.8 ps
+IR drop VDD / VSS           2.58 / 2.37%     2.58 / 2.37%     2.86 / 2.63%
+power at TT (workload)      75.8 mW          76.1 mW          85.1 mW
+bench latency               37 edges         37 edges         37 edges
+uniform / rotating          62.805 / 63.686  62.805 / 63.686  62.805 / 63.686
+==========================  ===============  ===============  ===============
+
+Not done in this run: the release runs (`--release`) of the three configurations, and the metal-only ECO test. The
+test was started on this release's ECO database after the grade's recorded run. Its first change (one spare gate)
+was patched, routed and under its own sign-off when this record was written, and the other two changes had not been
+reached. A check that has not finished has not passed, so both stay open.
