@@ -146,7 +146,8 @@ commit 21e28e7 (recorded runs at 21e28e7, release runs at aa28459, runs/024), an
 configurations were signed off from the build of commit 1a99ba5 with the route fix stage of 1542021 (recorded runs
 at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configurations give SIGNOFF PASS from the build
 of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
-and listed (see Open).
+and listed. Release 1.5's three configurations give SIGNOFF PASS in their recorded runs from the build of commit
+3e68cfb (runs at 6b6f483, runs/027); their release runs and the metal-only ECO test are still open (see Open).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -198,11 +199,11 @@ Open:
 - No rule set serves every (port, OM) pair when only a few LOs are open: in 300 random such loads of the pointer
   study a pair waited 190 cell times or more in 18 with this release's rules, 10 with release 1.4's and 33 with
   release 1.3's. The starvation guard counts per port and cannot hold a place for one pair (row E4).
-- The spare-cell target misses by 0.1 um in the grade: one register of slice 3's dispatcher lies 25.1 um from its
-  nearest module after legalization moved the module's cells (runs/026).
-- The grade's margins are thinner than release 1.3's: setup +14.2 ps at SS on the core reset tree, clock pin slew
-  50.6 ps against 60, port registers 48.1 ps from the mean against 50.
-- The metal-only ECO test did not finish on this release's ECO database (runs/026).
+- The spare search measures from the placed cells before legalization. The grade meets 25 um on this build (22.6 um),
+  but release 1.4's build missed by 0.1 um after legalization moved a module's cells, and a later netlist can miss
+  again.
+- Release 1.5 has no release runs (`--release`) yet, and the metal-only ECO test has not finished on its ECO
+  database (runs/027), as it had not on release 1.4's.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
