@@ -125,8 +125,8 @@ first synthesis counted 67,961 cells at CLASSES = 2 and more at three or four cl
 in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080 cells of the frozen RTL are now the
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
-about 800 to each dispatcher (75,644 at synthesis). Its routed product has 88,528 cells with the spares and the
-hold cells.
+about 800 to each dispatcher (75,644 at synthesis). Release 1.5 has 75,208 at synthesis, and its routed product has
+88,560 cells with the spares and the hold cells.
 
 ## Status
 
