@@ -118,7 +118,15 @@ bench latency               37 edges         37 edges         37 edges
 uniform / rotating          62.805 / 63.686  62.805 / 63.686  62.805 / 63.686
 ==========================  ===============  ===============  ===============
 
-Not done in this run: the release runs (`--release`) of the three configurations, and the metal-only ECO test. The
-test was started on this release's ECO database after the grade's recorded run. Its first change (one spare gate)
-was patched, routed and under its own sign-off when this record was written, and the other two changes had not been
-reached. A check that has not finished has not passed, so both stay open.
+The frozen design's release run (`--release -j 8`) gives SIGNOFF PASS, 30 passed, with its record compared. The ECO
+and the grade have no release run yet.
+
+The metal-only ECO test (`make metal-eco-test`) fails on this release's ECO database. Its first change (spare gates
+only) was patched, routed and passed its sign-off groups (logic, timing, layout, decks: 22 passed). The second change
+stopped in the stage::
+
+   metal eco: shift hold at spare_s5r2_sdfh_1/SI -14.0 ps at FF (estimated)
+   Error: metal_eco.tcl, 568 metal eco: shift hold at spare_s5r2_sdfh_1/SI is -1.4 ps at FF even behind spare spare_s5r2_buf_0
+
+The spare flop of module s5r2 joins chain 9, and its scan input misses shift hold by 1.4 ps at FF even with a spare
+buffer in front. The third change was not reached. This is open.

@@ -30,8 +30,9 @@ runs made from a checkout of commit 6b6f483 on that build (the same RTL, with th
 - the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 9
   cells added (0.01%) and no banned cell.
 
-No release run (`--release`) of release 1.5 has been made yet, and the metal-only ECO test (`make metal-eco-test`)
-was started on this release's ECO database and had not finished. The design as a whole is not signed off, because
+The frozen design also gives SIGNOFF PASS in its release run (30 checks); the ECO and the grade have no release run
+yet. The metal-only ECO test (`make metal-eco-test`) fails on this release's ECO database at its second change,
+whose spare flop misses shift hold by 1.4 ps at FF (runs/027). The design as a whole is not signed off, because
 our floorplan check misses its starting utilization (50.01% against 47%, listed in signoff/pending). The grade's
 spare-cell distance, missed in release 1.4, now meets 25 um (22.6 um placed, 22.4 um final).
 
@@ -202,8 +203,10 @@ Open:
 - The spare search measures from the placed cells before legalization. The grade meets 25 um on this build (22.6 um),
   but release 1.4's build missed by 0.1 um after legalization moved a module's cells, and a later netlist can miss
   again.
-- Release 1.5 has no release runs (`--release`) yet, and the metal-only ECO test has not finished on its ECO
-  database (runs/027), as it had not on release 1.4's.
+- Release 1.5's frozen design gives SIGNOFF PASS in its release run (30 checks); the ECO and the grade have no
+  release run yet. The metal-only ECO test fails on release 1.5's ECO database: its first change (spare gates only)
+  passes its sign-off groups (22 passed), and the second stops in the stage because the spare flop's scan input
+  misses shift hold by 1.4 ps at FF even behind a spare buffer (runs/027). The third change was not reached.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
