@@ -219,7 +219,7 @@ entries name a flow stage or the reference model.
        already end on scan inputs.
      - serious
      - A used spare flop joins the nearest chain on its own clock, never between a synchronizer's stages, with a
-       spare buffer ahead of its scan input where shift hold needs it.
+       up to three spare buffers ahead of its scan input where shift hold needs them.
      - the planted change that adds a register: its chain report, the scan flush and the sign-off run (runs/024)
    * - B1
      - At one notice per port per cell time every intake needs all 16 RMW cycles of a cell time, and a waiting ring

@@ -871,7 +871,8 @@ that lists the changed copies, so that sign-off compares the result with the cha
    dont_touch on the spares that it takes and leaves the replaced gates in place with unused outputs.
 4. A new register takes a spare flop. Its clock comes from the nearest leaf net below the clock gate or port that
    clocks its group, and it joins the nearest chain on its own clock, never after a synchronizer's first stage. Where
-   the shift hold at FF into the next scan input is estimated under 10 ps, a spare buffer goes ahead of that input.
+   the shift hold at FF into the next scan input is estimated under 10 ps, spare buffers go ahead of that input, one
+   at a time up to three, until it reaches 10 ps. The stage stops if the hold is still negative behind three.
    The stage writes a new chain report.
 5. Only the changed nets are routed again (global route incremental, the nets' wires destroyed, detailed route). No
    cell is added, removed, moved or resized, and the fill stays as it is.

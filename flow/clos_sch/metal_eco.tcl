@@ -21,8 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 # A new gate takes a spare at most this far from its place. The modules stand so that nearly every
 # register has one within 25 um, and a longer detour costs more delay than the spare gate itself.
 set reach 25.0
-# Spare buffer ahead of a new scan flop where the estimated shift hold at FF falls below this
+# Spare buffers ahead of a new scan flop where the estimated shift hold at FF falls below this
 set scan_hold_margin 10.0
+set scan_hold_buffers 3
 
 proc centre {object} {
     set box [$object getBBox]
@@ -507,8 +508,9 @@ foreach flop $metal_flops {
 }
 
 # Shift hold at the new flops
-# Estimated on placement, a spare buffer goes ahead of a scan input whose hold at FF falls short of
-# the margin: the new flop's, or that of the flop after it in the chain.
+# Estimated on placement, spare buffers go ahead of a scan input whose hold at FF falls short of the
+# margin (the new flop's, or that of the flop after it in the chain), one more at a time up to three.
+# A spare flop's scan input can need two, because its leaf may come well after the flop before it.
 # Spare and net names are plain, while a flop's name may hold escaped brackets. A pin is therefore
 # looked up by its spare instance, or on its net, which is a spare's output net here.
 proc sta_pin {iterm} {
@@ -548,20 +550,25 @@ if {$flop_notes ne {}} {
                 lappend hold_notes [format "%s/%s %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slack]
                 continue
             }
-            set spare [take_spare buf [centre [$iterm getInst]] "the scan input of [[$iterm getInst] getName]"]
-            set buffer [lindex $spare 0]
-            $buffer setDoNotTouch 0
-            rewire [$buffer findITerm A] [$iterm getNet]
-            dict set assigned [$buffer getName] $spare
-            rewire $iterm [spare_output [$buffer getName]]
-            dict incr used_kinds buf
-            estimate_parasitics -placement
-            set repaired [scan_hold $iterm]
+            set buffers {}
+            set repaired $slack
+            while {$repaired < $scan_hold_margin && [llength $buffers] < $scan_hold_buffers} {
+                set spare [take_spare buf [centre [$iterm getInst]] "the scan input of [[$iterm getInst] getName]"]
+                set buffer [lindex $spare 0]
+                $buffer setDoNotTouch 0
+                rewire [$buffer findITerm A] [$iterm getNet]
+                dict set assigned [$buffer getName] $spare
+                rewire $iterm [spare_output [$buffer getName]]
+                dict incr used_kinds buf
+                lappend buffers [$buffer getName]
+                estimate_parasitics -placement
+                set repaired [scan_hold $iterm]
+            }
             lappend hold_notes [format "%s/%s %.1f ps, %.1f ps behind %s" [[$iterm getInst] getName] \
-                [[$iterm getMTerm] getName] $slack $repaired [$buffer getName]]
+                [[$iterm getMTerm] getName] $slack $repaired [join $buffers ", "]]
             if {$repaired < 0} {
-                error [format "metal eco: shift hold at %s/%s is %.1f ps at FF even behind spare %s" \
-                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repaired [$buffer getName]]
+                error [format "metal eco: shift hold at %s/%s is %.1f ps at FF even behind spares %s" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $repaired [join $buffers ", "]]
             }
         }
     }
