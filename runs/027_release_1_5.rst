@@ -118,8 +118,9 @@ bench latency               37 edges         37 edges         37 edges
 uniform / rotating          62.805 / 63.686  62.805 / 63.686  62.805 / 63.686
 ==========================  ===============  ===============  ===============
 
-The frozen design's release run (`--release -j 8`) gives SIGNOFF PASS, 30 passed, with its record compared. The ECO
-and the grade have no release run yet.
+The release runs (`--release -j 8`, each comparing its record) give SIGNOFF PASS for all three: the frozen design
+30 passed (at 66f19fa), the ECO 31 passed and the grade 31 passed (both at 08af464, on the same build). The ECO's
+run gives setup +23.3 ps and hold +2.0 ps, the grade's +56.2 ps and +4.9 ps, as their recorded runs.
 
 The metal-only ECO test (`make metal-eco-test`) fails on this release's ECO database. Its first change (spare gates
 only) was patched, routed and passed its sign-off groups (logic, timing, layout, decks: 22 passed). The second change

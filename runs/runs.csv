@@ -54,3 +54,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 027,3e68cfb,routed (release 1.5: arrivals first in phases 14 15 and 0; every first-iteration accept moves the pointers; STARVE_LIMIT 2; clean checkout),0.0298,0,0.0020,0,0,12124,start utilization 50.01%; product placed +213.2 tree +64.6/+2.7 global route +18.7/+4.8 routed repair 28 cells 52 nets final +29.8/+2.0; grade placed +60.6 tree +18.4/+4.2 global route +24.0/+4.8 routed repair 206 cells 408 nets final +56.2/+4.9; ECO 9 cells added 16 nets +23.3/+2.0 in its own timing; spare distance product 23.0/23.3 um and grade 22.6/22.4 um placed/final
 027r,5fe5831,sign-off recorded (release 1.5: frozen design ECO and grade from the clean-checkout build of 3e68cfb; runs from a checkout of 6b6f483),0.0233,0,0.0020,0,0,12124,--record: SIGNOFF PASS 29 / 30 / 30 passed; product setup +30.4 ps ECO +23.3 ps grade +56.2 ps at SS; hold +2.0 / +2.0 / +4.9 ps at FF; bench latency 37 edges (full notice rate); uniform 62.805 and rotating 63.686 grants per cell time; release runs and the metal-only ECO test not finished
 027p,66f19fa,sign-off release run and metal-only ECO test (release 1.5),0.0304,0,0.0020,0,0,12124,--release frozen design: SIGNOFF PASS 30 passed; ECO and grade release runs not made; metal-only ECO test fails: change 1 passes its groups (22 passed) and change 2 stops on shift hold at the spare flop's SI (-1.4 ps at FF behind a spare buffer)
+027q,08af464,sign-off release runs (release 1.5: ECO and grade on the clean-checkout build of 3e68cfb),0.0233,0,0.0020,0,0,12126,--release: ECO SIGNOFF PASS 31 passed (setup +23.3 ps hold +2.0 ps); grade SIGNOFF PASS 31 passed (setup +56.2 ps hold +4.9 ps; cell area 12209 um2)

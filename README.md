@@ -30,9 +30,9 @@ runs made from a checkout of commit 6b6f483 on that build (the same RTL, with th
 - the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 9
   cells added (0.01%) and no banned cell.
 
-The frozen design also gives SIGNOFF PASS in its release run (30 checks); the ECO and the grade have no release run
-yet. The metal-only ECO test (`make metal-eco-test`) fails on this release's ECO database at its second change,
-whose spare flop misses shift hold by 1.4 ps at FF (runs/027). The design as a whole is not signed off, because
+The release runs also give SIGNOFF PASS (frozen design 30 checks, ECO 31, grade 31). The metal-only ECO test
+(`make metal-eco-test`) fails on this release's ECO database at its second change, whose spare flop misses shift
+hold by 1.4 ps at FF (runs/027). The design as a whole is not signed off, because
 our floorplan check misses its starting utilization (50.01% against 47%, listed in signoff/pending). The grade's
 spare-cell distance, missed in release 1.4, now meets 25 um (22.6 um placed, 22.4 um final).
 
@@ -148,7 +148,8 @@ configurations were signed off from the build of commit 1a99ba5 with the route f
 at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configurations give SIGNOFF PASS from the build
 of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
 and listed. Release 1.5's three configurations give SIGNOFF PASS in their recorded runs from the build of commit
-3e68cfb (runs at 6b6f483, runs/027); their release runs and the metal-only ECO test are still open (see Open).
+3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, runs/027); the metal-only ECO test is still
+open (see Open).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -203,8 +204,7 @@ Open:
 - The spare search measures from the placed cells before legalization. The grade meets 25 um on this build (22.6 um),
   but release 1.4's build missed by 0.1 um after legalization moved a module's cells, and a later netlist can miss
   again.
-- Release 1.5's frozen design gives SIGNOFF PASS in its release run (30 checks); the ECO and the grade have no
-  release run yet. The metal-only ECO test fails on release 1.5's ECO database: its first change (spare gates only)
+- The metal-only ECO test fails on release 1.5's ECO database: its first change (spare gates only)
   passes its sign-off groups (22 passed), and the second stops in the stage because the spare flop's scan input
   misses shift hold by 1.4 ps at FF even behind a spare buffer (runs/027). The third change was not reached.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
