@@ -511,7 +511,9 @@ rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not 
 
 The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
 within 84 um2 of the 25,700 um2 limit. Release 1.5's netlist takes about 10,240 um2 at scan size, so the same core
-starts at 50.01%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%, and the miss is listed as open.
+starts at 50.01%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%. A core that leaves
+only 0.54 um of the die free on the west, east and south edges and meets the north edge would start at 47.75%, but on
+that layout the 1 GHz grade's VDD drop reached 3.26% against 3% (run 028), so the miss is listed as open.
 
 Pins
 ----

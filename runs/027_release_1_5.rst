@@ -122,12 +122,22 @@ The release runs (`--release -j 8`, each comparing its record) give SIGNOFF PASS
 30 passed (at 66f19fa), the ECO 31 passed and the grade 31 passed (both at 08af464, on the same build). The ECO's
 run gives setup +23.3 ps and hold +2.0 ps, the grade's +56.2 ps and +4.9 ps, as their recorded runs.
 
-The metal-only ECO test (`make metal-eco-test`) fails on this release's ECO database. Its first change (spare gates
-only) was patched, routed and passed its sign-off groups (logic, timing, layout, decks: 22 passed). The second change
-stopped in the stage::
+The metal-only ECO test (`make metal-eco-test`) first failed on this release's ECO database. Its first change (spare
+gates only) was patched, routed and passed its sign-off groups (logic, timing, layout, decks: 22 passed). The second
+change stopped in the stage::
 
    metal eco: shift hold at spare_s5r2_sdfh_1/SI -14.0 ps at FF (estimated)
    Error: metal_eco.tcl, 568 metal eco: shift hold at spare_s5r2_sdfh_1/SI is -1.4 ps at FF even behind spare spare_s5r2_buf_0
 
-The spare flop of module s5r2 joins chain 9, and its scan input misses shift hold by 1.4 ps at FF even with a spare
-buffer in front. The third change was not reached. This is open.
+The spare flop of module s5r2 joins chain 9, and its scan input missed shift hold by 1.4 ps at FF even with a spare
+buffer in front. The stage now puts up to three spare buffers in series ahead of such an input, one at a time,
+until the estimated hold reaches its 10 ps margin (a1dd4d2). On the same database (checkout of 68a1eb0) the whole
+test passes::
+
+   metal eco: shift hold spare_s5r2_sdfh_1/SI -14.0 ps, 13.6 ps behind spare_s5r2_buf_0, spare_s5r2_buf_1
+   metal eco: shift hold g_slice\[5\].u_intake/g_bitmap\[50\].plural_bits\[0\]$_DFF_P_/SI -4.2 ps, 27.3 ps behind spare_s4r2_buf_0
+   metal eco test: pass
+
+Both changes pass their sign-off groups (22 passed each), the register change's scan flush passes with the new flop
+on chain 9 (712 flops, 10,972 on the chains), and the third change stops as it must, on a gate with no free XNOR2
+spare within 25 um.

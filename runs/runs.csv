@@ -55,3 +55,7 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 027r,5fe5831,sign-off recorded (release 1.5: frozen design ECO and grade from the clean-checkout build of 3e68cfb; runs from a checkout of 6b6f483),0.0233,0,0.0020,0,0,12124,--record: SIGNOFF PASS 29 / 30 / 30 passed; product setup +30.4 ps ECO +23.3 ps grade +56.2 ps at SS; hold +2.0 / +2.0 / +4.9 ps at FF; bench latency 37 edges (full notice rate); uniform 62.805 and rotating 63.686 grants per cell time; release runs and the metal-only ECO test not finished
 027p,66f19fa,sign-off release run and metal-only ECO test (release 1.5),0.0304,0,0.0020,0,0,12124,--release frozen design: SIGNOFF PASS 30 passed; ECO and grade release runs not made; metal-only ECO test fails: change 1 passes its groups (22 passed) and change 2 stops on shift hold at the spare flop's SI (-1.4 ps at FF behind a spare buffer)
 027q,08af464,sign-off release runs (release 1.5: ECO and grade on the clean-checkout build of 3e68cfb),0.0233,0,0.0020,0,0,12126,--release: ECO SIGNOFF PASS 31 passed (setup +23.3 ps hold +2.0 ps); grade SIGNOFF PASS 31 passed (setup +56.2 ps hold +4.9 ps; cell area 12209 um2)
+027m,68a1eb0,metal-only ECO test (release 1.5 ECO database; up to three spare buffers ahead of a new scan input),0.0233,0,0.0020,0,0,12126,make metal-eco-test passes: change 1 and change 2 pass their sign-off groups (22 passed each); change 2's spare flop SI -14.0 ps to +13.6 ps behind two spare buffers and the next flop's SI -4.2 ps to +27.3 ps behind one; scan flush 10972 flops; change 3 stops on an out-of-reach spare as it must
+028,4ed58cb,routed (core margins 0.54 um west east south and 0 north in the fixed die; branch not on main),0.0198,0,0.0020,0,0,12030,start utilization 47.75%; product placed +171.5 tree +45.4/+4.8 global route +8.3/+5.0 routed repair 64 cells 128 nets final +20.4/+2.0; spare distance 24.2/24.6 um; ECO 16 cells added 32 nets; recorded sign-off frozen SIGNOFF PASS 29 (setup +19.8 ps hold +2.0 ps IR VDD 2.93%) and ECO SIGNOFF PASS 30 (setup +9.2 ps hold +2.1 ps); pins moved along their edges by up to 2.82 um
+028g1,4ed58cb,global route (grade on the 0.54 um core; pass-through columns at 45%),,,,356,,,grade placed +51.4 tree +19.9/+4.6; global route overflow 356 gcells (M2 87 M4 148 M6 93) all in the west pass-through column; stage stopped after 55 min
+028g,c0b3756,sign-off recorded (grade on the 0.54 um core; pass-through columns at 37.5%),0.0279,0,0.0042,0,0,12215,grade placed +30.3 tree +20.1/+3.8 global route overflow 0 +16.5/-2.9 routed repair 272 cells 542 nets final +27.9/+4.2; spare distance 22.9 um; SIGNOFF FAIL on ir only (29 passed): VDD 3.26% against 3% at slice 1 SRAM; VSS 2.92%

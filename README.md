@@ -30,10 +30,12 @@ runs made from a checkout of commit 6b6f483 on that build (the same RTL, with th
 - the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 9
   cells added (0.01%) and no banned cell.
 
-The release runs also give SIGNOFF PASS (frozen design 30 checks, ECO 31, grade 31). The metal-only ECO test
-(`make metal-eco-test`) fails on this release's ECO database at its second change, whose spare flop misses shift
-hold by 1.4 ps at FF (runs/027). The design as a whole is not signed off, because
-our floorplan check misses its starting utilization (50.01% against 47%, listed in signoff/pending). The grade's
+The release runs also give SIGNOFF PASS (frozen design 30 checks, ECO 31, grade 31), and the metal-only ECO test
+(`make metal-eco-test`) passes on this release's ECO database, with up to three spare buffers ahead of a new scan
+flop (runs/027). The design as a whole is not signed off, because our floorplan check misses its starting
+utilization (50.01% against 47%, listed in signoff/pending). A third attempt, the core taken out to the die edges,
+starts at 47.75% and passes sign-off for the frozen design and the ECO, but its 1 GHz grade misses the static IR
+limit (3.26% on VDD against 3%), so it is not used yet (runs/028). The grade's
 spare-cell distance, missed in release 1.4, now meets 25 um (22.6 um placed, 22.4 um final).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
@@ -148,8 +150,8 @@ configurations were signed off from the build of commit 1a99ba5 with the route f
 at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configurations give SIGNOFF PASS from the build
 of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
 and listed. Release 1.5's three configurations give SIGNOFF PASS in their recorded runs from the build of commit
-3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, runs/027); the metal-only ECO test is still
-open (see Open).
+3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, metal-only ECO test at 68a1eb0, runs/027),
+with the starting utilization missed and listed.
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -186,15 +188,18 @@ Release 1.5 (runs/027): arrivals ahead of the decrements in phases 14, 15 and 0,
 the pointers and STARVE_LIMIT at 2, with the reference model, the pointer study (the rules of releases 1.4 and 1.3
 beside the ones in use, and the throughput from empty with random port phases) and the design review rows B5 to
 B7; the bench's latency run with every port of one IM at the full notice rate in each arrival phase, and its
-backlog run with the uniform and rotating loads from empty, each check seen to fail on release 1.4.
+backlog run with the uniform and rotating loads from empty, each check seen to fail on release 1.4; up to three spare
+buffers in series ahead of a new scan input in the metal-only ECO stage, which its register change needed.
 
 Open:
 - The starting utilization is 50.01% against the 47% target (50.17% in release 1.4). The home pairs add about 800
-  cells to each dispatcher, and release 1.5's pointer rule takes back only about 7 um2 of each. The outline stays
-  the one fixed at RTL freeze, and no 3:2 die within the 25,700 um2 limit starts below about 50.0% (specification,
-  section Registers and area). The floorplan check prints the miss and signoff/pending lists it, so the design is
-  not signed off on this target. Two attempts have been made (other outlines within the die limit, and the smaller
-  pointer rule), not the three after which the requirements let a target stay listed.
+  cells to each dispatcher, and the outline is the one fixed at RTL freeze. Three attempts have missed: other
+  outlines within the 25,700 um2 die limit (none below about 50.0%), release 1.5's smaller pointer rule (about
+  7 um2 per dispatcher), and the core brought to 0.54 um from the west, east and south die edges and up to the north
+  one (runs/028). The last starts at 47.75%, and its frozen design and ECO pass sign-off, but the grade's VDD drop
+  is 3.26% against 3% at slice 1's SRAM, now on the north edge, and the product's rose from 2.58% to 2.93%. That
+  layout needs its supply grid laid out again for the new core. The floorplan check prints the miss and
+  signoff/pending lists it, so the design is not signed off on this target.
 - The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
   for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
   E2).
@@ -204,9 +209,6 @@ Open:
 - The spare search measures from the placed cells before legalization. The grade meets 25 um on this build (22.6 um),
   but release 1.4's build missed by 0.1 um after legalization moved a module's cells, and a later netlist can miss
   again.
-- The metal-only ECO test fails on release 1.5's ECO database: its first change (spare gates only)
-  passes its sign-off groups (22 passed), and the second stops in the stage because the spare flop's scan input
-  misses shift hold by 1.4 ps at FF even behind a spare buffer (runs/027). The third change was not reached.
 - The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
