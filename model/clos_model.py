@@ -32,7 +32,7 @@ class Rules:
     """Pointer reset functions and rule switches; the defaults are the specification's."""
 
     def __init__(self, rotation_reset=rotation_reset, om_reset=om_ptr_reset, cm_reset=cm_ptr_reset,
-                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True, home_moves=True, arrival_first=True):
+                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True, pointer_rule="granted", arrival_first=True):
         self.rotation_reset = rotation_reset
         self.om_reset = om_reset
         self.cm_reset = cm_reset
@@ -43,8 +43,11 @@ class Rules:
         # False: no home pairing, and a refused starving port leaves its pointers where they are (releases up
         # to 1.3); the pointers still start where the rotation puts them
         self.rotation = rotation
-        # False: a home pair leaves the grant and accept pointers where they are (release 1.4)
-        self.home_moves = home_moves
+        # Which first-iteration accepts move the grant and accept pointers:
+        # "granted": those that the CM granted, a home pair only its grant pointer and only in a calm match
+        # "every accept": every one, a home pair too, and a refused starving port claims its pair (release 1.5)
+        # "off home": every one but a home pair, with the same claim (release 1.4)
+        self.pointer_rule = pointer_rule
         # False: a pending decrement always goes ahead of an arrival (releases up to 1.4)
         self.arrival_first = arrival_first
 
@@ -404,7 +407,7 @@ class ImDispatcher:
                 self.to_cm[r] = (h, j)
                 if first_iteration:
                     self.first_accept[h] = (r, j)
-                    self.first_home[h] = self.rules.rotation and r == home and not self.rules.home_moves
+                    self.first_home[h] = self.rules.rotation and r == home
 
     def cen(self, granted_links, first_iteration):
         """granted_links: links r whose request CM r granted at this edge."""
@@ -426,16 +429,24 @@ class ImDispatcher:
                 self.rotation = (self.rotation + 1) % 8
 
         # grant and accept pointers
-        # Every first-iteration accept moves them one past its pair (in release 1.4 a home pair left them). With
-        # the rotation, a starving port that the CM refused gets both pointers set to itself and its link.
-        # Without it, as in releases up to 1.3, they stay where they are.
+        # Only a first-iteration accept that the CM granted moves them. A pair off the rotation moves both one past
+        # itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port of
+        # the IM is starving and the CM refused no first-iteration accept of the IM. The older rules follow.
         if first_iteration:
+            refused = any(first is not None and not self.first_granted[h] for h, first in enumerate(self.first_accept))
+            calm = not refused and not any(self.starving(h) for h in range(PORTS))
             for h in range(PORTS):
                 if self.first_accept[h] is None:
                     continue
                 r, j = self.first_accept[h]
-                if self.first_granted[h] or not self.starving(h):
-                    if not self.first_home[h]:
+                if self.rules.pointer_rule == "granted":
+                    if self.first_granted[h] and not self.first_home[h]:
+                        self.grant_ptr[r] = (h + 1) % 8
+                        self.accept_ptr[h] = (r + 1) % 8
+                    elif self.first_granted[h] and calm:
+                        self.grant_ptr[r] = (h + 1) % 8
+                elif self.first_granted[h] or not self.starving(h):
+                    if self.rules.pointer_rule == "every accept" or not self.first_home[h]:
                         self.grant_ptr[r] = (h + 1) % 8
                         self.accept_ptr[h] = (r + 1) % 8
                 elif self.rules.rotation:

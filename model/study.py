@@ -475,18 +475,23 @@ def screen_job(args):
     return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
 
 
-# Rule sets compared: the one in use, release 1.4's (home pairs leave the pointers, decrements always first,
-# STARVE_LIMIT 1) and release 1.3's (no home pairs, OM pointers reset to h)
-RULE_SETS = ("in use", "release 1.4", "release 1.3")
-RULE_NAMES = {"in use": "in use", "release 1.4": "release 1.4 rules", "release 1.3": "release 1.3 rules"}
+# Rule sets compared: the one in use, release 1.5's (every first-iteration accept moves the pointers), release
+# 1.4's (home pairs leave the pointers, decrements always first, STARVE_LIMIT 1) and release 1.3's (no home pairs,
+# OM pointers reset to h)
+RULE_SETS = ("in use", "release 1.5", "release 1.4", "release 1.3")
+RULE_NAMES = {"in use": "in use", "release 1.5": "release 1.5 rules", "release 1.4": "release 1.4 rules",
+              "release 1.3": "release 1.3 rules"}
+RULE_LIMITS = {"in use": clos_model.STARVE_LIMIT, "release 1.5": 2, "release 1.4": 1, "release 1.3": 1}
 
 
 def release_rules(rule_set, **settings):
-    if rule_set == "release 1.4":
-        settings = dict(dict(home_moves=False, arrival_first=False, starve_limit=1), **settings)
+    if rule_set == "release 1.5":
+        settings = dict(dict(pointer_rule="every accept", starve_limit=2), **settings)
+    elif rule_set == "release 1.4":
+        settings = dict(dict(pointer_rule="off home", arrival_first=False, starve_limit=1), **settings)
     elif rule_set == "release 1.3":
-        settings = dict(dict(om_reset=lambda i, h: h, rotation=False, arrival_first=False, starve_limit=1),
-                        **settings)
+        settings = dict(dict(om_reset=lambda i, h: h, rotation=False, pointer_rule="every accept",
+                             arrival_first=False, starve_limit=1), **settings)
     return Rules(**settings)
 
 
@@ -669,11 +674,12 @@ def main():
     say("each notice with probability 0.9); full backlog starts with 64 cells in every counter.")
     say()
     for lim in limits + ["own"]:
-        for om_rule, rule_set in ((True, "in use"), (False, "in use"), (True, "release 1.4"), (True, "release 1.3")):
+        for om_rule, rule_set in ((True, "in use"), (False, "in use"), (True, "release 1.5"), (True, "release 1.4"),
+                                  (True, "release 1.3")):
             if (lim, om_rule, rule_set, loads[0]) not in final:
                 continue
             if lim == "own":
-                say(f"{RULE_NAMES[rule_set].capitalize()}, STARVE_LIMIT = 1")
+                say(f"{RULE_NAMES[rule_set].capitalize()}, STARVE_LIMIT = {RULE_LIMITS[rule_set]}")
             else:
                 rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
                 say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")

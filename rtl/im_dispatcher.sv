@@ -252,21 +252,25 @@ module im_dispatcher #(
   assign link_port = accept_link_port;
 
   // first-iteration accepts and the grant and accept pointers
-  // Every first-iteration accept moves both pointers one past its pair, a home pair too. A starving port that the
-  // CM refused sets both pointers to itself and its link instead, so that it keeps its claim on the link until the
-  // CM serves it.
+  // Only a first-iteration accept that the CM granted moves the pointers. A pair off the rotation moves both one
+  // past itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port is
+  // starving and the CM refused none of the first-iteration accepts. The rotation still holds the first
+  // iteration's value at this edge, so it tells the home pairs.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
-  logic [7:0]  port_keeps;
-  logic [7:0]  link_keeps;
+  logic [7:0]  link_home;
+  logic [7:0]  port_home;
+  logic        calm;
 
   always_comb begin
-    for (int h = 0; h < 8; h++)
-      port_keeps[h] = starving[h] & ~port_granted[h];
     for (int r = 0; r < 8; r++)
-      link_keeps[r] = starving[accept_link_port[3*r +: 3]] & ~link_granted[r];
+      link_home[r] = accept_link_port[3*r +: 3] == rotation + 3'(r);
+    for (int h = 0; h < 8; h++)
+      port_home[h] = accept_port_link[3*h +: 3] == 3'(h) - rotation;
   end
+
+  assign calm = ~|starving & ~|(accept_port_valid & ~port_granted);
 
   clock_gate u_first_gate (
     .clk        (clk),
@@ -286,10 +290,10 @@ module im_dispatcher #(
         grant_ptr[3*k +: 3] <= rotation_reset(IM) + 3'(k);
         accept_ptr[3*k +: 3] <= 3'(k) - rotation_reset(IM);
       end else begin
-        if (accept_link_valid[k])
-          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + {2'b00, ~link_keeps[k]};
-        if (accept_port_valid[k])
-          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + {2'b00, ~port_keeps[k]};
+        if (link_granted[k] && (!link_home[k] || calm))
+          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + 3'd1;
+        if (port_granted[k] && !port_home[k])
+          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + 3'd1;
       end
     end
   end
