@@ -36,7 +36,7 @@ source $flow_dir/scan_swap.tcl
 
 # Core size
 # Cells count at their scan size and the macros at their own, so a netlist that still holds
-# plain flops sizes the core as the scan design.
+# plain flops gives the scan design's utilization.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,37 +47,26 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [scan_area $master]}]
     }
 }
-set needed [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {(-$core_margin + sqrt($core_margin ** 2 + 6.0 * $needed)) / 3.0}]
+set die_width [expr {$die_sites * $site_width}]
+set die_height [expr {$die_rows * $row_height}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - $core_margin_south - $core_margin_north}]
+set rows [expr {round($core_height / $row_height)}]
+set core_top [expr {$die_height - $core_margin_north}]
 
-# Row count, chosen nearest that height among those that put the macro pins on M4 tracks
-set margin_nm [expr {round($core_margin * 1000)}]
-set row_nm [expr {round($row_height * 1000)}]
-set rows_nominal [expr {round($core_height / $row_height)}]
-if {$core_rows > 0} {
-    set rows_nominal $core_rows
+# The macro's M4 pins land on tracks only if the core top suits them, and the rows must stay on the
+# M2 grid.
+set pin_nm [expr {round(($core_top - $sram_pin_offset) * 1000)}]
+if {($pin_nm - round($m4_track_offset * 1000)) % round($m4_track_pitch * 1000) != 0} {
+    error "the core top at $core_top um puts the macro pins off the M4 tracks"
 }
-set rows 0
-foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
-    set candidate [expr {$rows_nominal + $step}]
-    set pin_nm [expr {$margin_nm + $candidate * $row_nm - round($sram_pin_offset * 1000)}]
-    if {($pin_nm - round($m4_track_offset * 1000)) % round($m4_track_pitch * 1000) == 0} {
-        set rows $candidate
-        break
-    }
+if {abs($rows * $row_height - $core_height) > 0.0005 || round($core_margin_south * 1000) % round($row_height * 1000) != 0} {
+    error "the core margins put the rows off the M2 grid"
 }
-if {$rows == 0} {
-    error "no row count near $rows_nominal puts the macro pins on M4 tracks"
-}
-set core_height [expr {$rows * $row_height}]
-set core_sites [expr {round((($core_height + 2 * $core_margin) * $die_aspect - 2 * $core_margin) / $site_width)}]
-set core_width [expr {$core_sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+    -core_area [list $core_margin_x $core_margin_south [expr {$core_margin_x + $core_width}] $core_top]
 source $kit_dir/openRoad/make_tracks.tcl
 read_outline
 

@@ -57,3 +57,9 @@ set resizable_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 # The product moved the core_rst_n input buffer to RVT in its kit-update ECO, for shift-mode hold at
 # FF. The grade has no ECO, so its routed repair takes the same step.
 set reset_pin_step 1
+
+# Pass-through columns
+# The plain-buffer hold repair puts about five buffers on each pt_in bit, in the west column. With the
+# core 0.54 um from the die edge, that column overflowed global route (356 gcells in M2, M4 and M6) where
+# the 2.16 um margin had left the pin wires a free strip. The column takes back that width.
+set pass_column_density 0.375

@@ -15,11 +15,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Stacks
-# An SRAM draws its current through the one or two M5 straps of each net that cross its pins, and
-# M6 reaches those straps only through 1.3 ohm/um of sideways run. So the M7 stacks stand on the M5
-# pairs, VSS just west of its strap and VDD just east of its own, one pair on every SRAM and
+# M6 reaches an M5 strap only through 1.3 ohm/um of sideways run, so the M7 stacks stand on the M5
+# pairs, VSS just west of its strap and VDD just east of its own, one pair in each SRAM's column and
 # otherwise every second pair. Two stacks of a net are never closer than 10.8 um, so the signals
-# lose no more of M7 to the grid than before.
+# lose no more of M7 to the grid than they must. Over the SRAMs their own grids take over.
 set m5_pitch 5.4
 set m5_offset 0.300
 set m5_spacing 0.192
@@ -76,7 +75,7 @@ foreach pair [lsort -unique -integer $pairs] {
 # from another add_pdn_stripe, so each layer is one call whose net list sets the pattern.
 # M9 forms columns under the bumps (see the feed points of the sign-off configuration), nine VSS
 # straps under each VSS bump column, over an SRAM pair, and seven VDD straps under each VDD column.
-# Over the SRAM band two M8 straps in three are VDD, which reaches the pairs sideways from the
+# Over the SRAM band three M8 straps in four are VDD, which reaches the pairs sideways from the
 # bumps between them, while VSS comes up M9 from the bump row just south of the band.
 set mesh_width 2.0
 set mesh_spacing 1.125
@@ -105,7 +104,7 @@ set nets {}
 set index 0
 for {set y $top} {$y - $mesh_width / 2 >= $core_ly} {set y [expr {$y - $mesh_pitch}]} {
     if {$y > $sram_band_bottom - $mesh_pitch} {
-        set net [expr {$index % 3 == 1 ? "VSS" : "VDD"}]
+        set net [expr {$index % 4 == 1 ? "VSS" : "VDD"}]
     } else {
         set net [expr {[lindex $nets 0] eq "VDD" ? "VSS" : "VDD"}]
     }
@@ -126,8 +125,35 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
-# Their M4 supply stripes run east-west, so the M5 straps that cross them take the current.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
-add_pdn_connect -grid sram -layers {M4 M5}
+# Their M4 supply stripes run east-west, so the M5 straps that cross them take the current. The core's
+# M5 pairs would cross each SRAM's pins only once or twice, so the SRAMs have M5 pairs of their own at
+# half the pitch, in line with the core's, and an M7 stack pair on every second one. The mirrored and
+# the turned SRAMs stand at two phases of that pitch, so each orientation has its own grid.
+set sram_pitch [expr {$m5_pitch / 2}]
+foreach orient {MX R180} {
+    set phases {}
+    foreach inst [insts_under $sram_path] {
+        if {[$inst getOrient] ne $orient} {
+            continue
+        }
+        set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+        set phase [expr {fmod($left - $core_lx - $m5_offset + 100 * $m5_pitch, $sram_pitch)}]
+        lappend phases [expr {$phase > $sram_pitch / 2 ? $phase - $sram_pitch : $phase}]
+    }
+    set phases [lsort -real $phases]
+    if {[lindex $phases end] - [lindex $phases 0] > 0.5} {
+        error "the $orient SRAMs stand [lindex $phases 0] to [lindex $phases end] um off the M5 pattern"
+    }
+    set offset [expr {fmod($sram_pitch - ([lindex $phases 0] + [lindex $phases end]) / 2, $sram_pitch)}]
+    define_pdn_grid -name sram_$orient -voltage_domains CORE -macro -cells $sram_master -orient $orient \
+        -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+    add_pdn_stripe -grid sram_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset $offset
+    add_pdn_stripe -grid sram_$orient -layer M7 -width $stack_width -spacing $stack_spacing -pitch $m5_pitch \
+        -offset [expr {fmod($offset - $stack_shift + $m5_pitch, $m5_pitch)}]
+    add_pdn_connect -grid sram_$orient -layers {M4 M5}
+    add_pdn_connect -grid sram_$orient -layers {M5 M6}
+    add_pdn_connect -grid sram_$orient -layers {M6 M7} -cut_pitch {0.08 0.08}
+    add_pdn_connect -grid sram_$orient -layers {M7 M8} -cut_pitch {0.08 0.08}
+}
 
 pdngen

@@ -36,10 +36,16 @@ set row_height 0.270
 set site_width 0.054
 set start_utilization 0.47
 set die_aspect 1.5
-set core_margin 2.16
-# The outline was sized from the first synthesis at the starting utilization. It is now fixed at 468
-# rows, because the chip's bump map and both neighbours' pin order are built around it.
-set core_rows 468
+# The outline was sized from the first synthesis at the starting utilization. It is now fixed, because
+# the chip's bump map and both neighbours' pin order are built around it.
+set die_sites 3630
+set die_rows 484
+# The core leaves the die's west, east and south edges 0.54 um for the pins and meets the north edge,
+# where the macros stand. A north margin must be a multiple of 2.16 um to keep the rows on the M2 grid
+# and the macro pins on M4 tracks, and 2.16 um there would start the core above 48%.
+set core_margin_x 0.54
+set core_margin_south 0.54
+set core_margin_north 0.0
 set slice_count 8
 set sram_path {g_slice\[*\].u_intake.u_ram.u_sram}
 
