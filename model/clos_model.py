@@ -44,7 +44,8 @@ class Rules:
         # to 1.3); the pointers still start where the rotation puts them
         self.rotation = rotation
         # Which first-iteration accepts move the grant and accept pointers:
-        # "granted": those that the CM granted, a home pair only its grant pointer and only in a calm match
+        # "granted": those that the CM granted, a home pair only its grant pointer and only in a calm match, and a
+        # refused starving port claims its pair
         # "every accept": every one, a home pair too, and a refused starving port claims its pair (release 1.5)
         # "off home": every one but a home pair, with the same claim (release 1.4)
         self.pointer_rule = pointer_rule
@@ -429,9 +430,10 @@ class ImDispatcher:
                 self.rotation = (self.rotation + 1) % 8
 
         # grant and accept pointers
-        # Only a first-iteration accept that the CM granted moves them. A pair off the rotation moves both one past
+        # A first-iteration accept that the CM granted moves them. A pair off the rotation moves both one past
         # itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port of
-        # the IM is starving and the CM refused no first-iteration accept of the IM. The older rules follow.
+        # the IM is starving and the CM refused no first-iteration accept of the IM. A refused accept leaves them,
+        # unless its port is starving, which sets both to itself and its link. The older rules follow.
         if first_iteration:
             refused = any(first is not None and not self.first_granted[h] for h, first in enumerate(self.first_accept))
             calm = not refused and not any(self.starving(h) for h in range(PORTS))
@@ -440,10 +442,14 @@ class ImDispatcher:
                     continue
                 r, j = self.first_accept[h]
                 if self.rules.pointer_rule == "granted":
-                    if self.first_granted[h] and not self.first_home[h]:
+                    if not self.first_granted[h]:
+                        if self.starving(h):
+                            self.grant_ptr[r] = h
+                            self.accept_ptr[h] = r
+                    elif not self.first_home[h]:
                         self.grant_ptr[r] = (h + 1) % 8
                         self.accept_ptr[h] = (r + 1) % 8
-                    elif self.first_granted[h] and calm:
+                    elif calm:
                         self.grant_ptr[r] = (h + 1) % 8
                 elif self.first_granted[h] or not self.starving(h):
                     if self.rules.pointer_rule == "every accept" or not self.first_home[h]:

@@ -252,22 +252,29 @@ module im_dispatcher #(
   assign link_port = accept_link_port;
 
   // first-iteration accepts and the grant and accept pointers
-  // Only a first-iteration accept that the CM granted moves the pointers. A pair off the rotation moves both one
-  // past itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port is
-  // starving and the CM refused none of the first-iteration accepts. The rotation still holds the first
-  // iteration's value at this edge, so it tells the home pairs.
+  // A first-iteration accept that the CM granted moves the pointers. A pair off the rotation moves both one past
+  // itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port is
+  // starving and the CM refused none of the first-iteration accepts. A refused accept leaves them, unless its port
+  // is starving, which sets both to itself and its link, so that it keeps its claim until the CM serves it. The
+  // rotation still holds the first iteration's value at this edge, so it tells the home pairs.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
   logic [7:0]  link_home;
   logic [7:0]  port_home;
+  logic [7:0]  link_keeps;
+  logic [7:0]  port_keeps;
   logic        calm;
 
   always_comb begin
-    for (int r = 0; r < 8; r++)
+    for (int r = 0; r < 8; r++) begin
       link_home[r] = accept_link_port[3*r +: 3] == rotation + 3'(r);
-    for (int h = 0; h < 8; h++)
+      link_keeps[r] = accept_link_valid[r] & ~link_granted[r] & starving[accept_link_port[3*r +: 3]];
+    end
+    for (int h = 0; h < 8; h++) begin
       port_home[h] = accept_port_link[3*h +: 3] == 3'(h) - rotation;
+      port_keeps[h] = accept_port_valid[h] & ~port_granted[h] & starving[h];
+    end
   end
 
   assign calm = ~|starving & ~|(accept_port_valid & ~port_granted);
@@ -292,8 +299,12 @@ module im_dispatcher #(
       end else begin
         if (link_granted[k] && (!link_home[k] || calm))
           grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + 3'd1;
+        else if (link_keeps[k])
+          grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3];
         if (port_granted[k] && !port_home[k])
           accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3] + 3'd1;
+        else if (port_keeps[k])
+          accept_ptr[3*k +: 3] <= accept_port_link[3*k +: 3];
       end
     end
   end
