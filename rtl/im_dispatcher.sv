@@ -268,7 +268,7 @@ module im_dispatcher #(
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      link_home[r] = accept_link_port[3*r +: 3] == rotation + 3'(r);
+      link_home[r] = accept_link_port[3*r +: 3] - 3'(r) == rotation;
       link_keeps[r] = accept_link_valid[r] & ~link_granted[r] & starving[accept_link_port[3*r +: 3]];
     end
     for (int h = 0; h < 8; h++) begin
@@ -277,7 +277,7 @@ module im_dispatcher #(
     end
   end
 
-  assign calm = ~|starving & ~|(accept_port_valid & ~port_granted);
+  assign calm = ~|starving & ~|(accept_link_valid & ~central_grant);
 
   clock_gate u_first_gate (
     .clk        (clk),
