@@ -125,35 +125,21 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
-# Their M4 supply stripes run east-west, so the M5 straps that cross them take the current. The core's
-# M5 pairs would cross each SRAM's pins only once or twice, so the SRAMs have M5 pairs of their own at
-# half the pitch, in line with the core's, and an M7 stack pair on every second one. The mirrored and
-# the turned SRAMs stand at two phases of that pitch, so each orientation has its own grid.
+# Their M4 supply stripes run east-west, so the M5 straps that cross them take the current. At the core's
+# pitch only one or two pairs of each net would cross an SRAM's pins, and which depends on where the SRAM
+# stands against that pattern. So the SRAMs have a grid of their own, three M5 pairs at half the pitch
+# centred on each macro, under M7 stacks at the core's pitch. The core's straps stop short of the halo
+# and these start inside the macro, so the two patterns need not line up.
 set sram_pitch [expr {$m5_pitch / 2}]
-foreach orient {MX R180} {
-    set phases {}
-    foreach inst [insts_under $sram_path] {
-        if {[$inst getOrient] ne $orient} {
-            continue
-        }
-        set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
-        set phase [expr {fmod($left - $core_lx - $m5_offset + 100 * $m5_pitch, $sram_pitch)}]
-        lappend phases [expr {$phase > $sram_pitch / 2 ? $phase - $sram_pitch : $phase}]
-    }
-    set phases [lsort -real $phases]
-    if {[lindex $phases end] - [lindex $phases 0] > 0.5} {
-        error "the $orient SRAMs stand [lindex $phases 0] to [lindex $phases end] um off the M5 pattern"
-    }
-    set offset [expr {fmod($sram_pitch - ([lindex $phases 0] + [lindex $phases end]) / 2, $sram_pitch)}]
-    define_pdn_grid -name sram_$orient -voltage_domains CORE -macro -cells $sram_master -orient $orient \
-        -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
-    add_pdn_stripe -grid sram_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset $offset
-    add_pdn_stripe -grid sram_$orient -layer M7 -width $stack_width -spacing $stack_spacing -pitch $m5_pitch \
-        -offset [expr {fmod($offset - $stack_shift + $m5_pitch, $m5_pitch)}]
-    add_pdn_connect -grid sram_$orient -layers {M4 M5}
-    add_pdn_connect -grid sram_$orient -layers {M5 M6}
-    add_pdn_connect -grid sram_$orient -layers {M6 M7} -cut_pitch {0.08 0.08}
-    add_pdn_connect -grid sram_$orient -layers {M7 M8} -cut_pitch {0.08 0.08}
-}
+set sram_offset [expr {($sram_width - 2 * $sram_pitch - $m5_spacing) / 2}]
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
+    -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset $sram_offset
+add_pdn_stripe -grid sram -layer M7 -width $stack_width -spacing $stack_spacing -pitch $m5_pitch \
+    -offset [expr {$sram_offset - $stack_shift}]
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen

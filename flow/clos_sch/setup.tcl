@@ -40,11 +40,12 @@ set die_aspect 1.5
 # the chip's bump map and both neighbours' pin order are built around it.
 set die_sites 3630
 set die_rows 484
-# The core leaves the die's west, east and south edges 0.54 um for the pins and meets the north edge,
-# where the macros stand. A north margin must be a multiple of 2.16 um to keep the rows on the M2 grid
-# and the macro pins on M4 tracks, and 2.16 um there would start the core above 48%.
-set core_margin_x 0.54
-set core_margin_south 0.54
+# The core meets the die's north and south edges and leaves 0.216 um free on the west and east. A
+# north margin must be a multiple of 2.16 um to keep the rows on the M2 grid and the macro pins on M4
+# tracks, a south one a whole number of rows, and the west one a multiple of 0.108 um, the step at
+# which the sites meet the M1 and M3 tracks.
+set core_margin_x 0.216
+set core_margin_south 0.0
 set core_margin_north 0.0
 set slice_count 8
 set sram_path {g_slice\[*\].u_intake.u_ram.u_sram}
