@@ -10,7 +10,8 @@ on the recorded runs of the product before the grade had a flow of its own. Rows
 the plan for spare cells and the metal-only ECO stage, made against the released scripts and the sign-off command's
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
 failing case and mended in release 1.3, row B4 is such a fault found after release 1.3 and mended in release 1.4, and
-rows B5 to B7 are faults found after release 1.4, B5 and B6 mended in release 1.5.
+rows B5 to B7 are faults found after release 1.4, B5 and B6 mended in release 1.5, and row B8 is a fault found after
+release 1.5. B7 and B8 are mended in release 1.6.
 Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
 the home pairs of the specification's Pointers section, and rows E1 to E5 from a second review of the home pairs. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
@@ -283,9 +284,24 @@ entries name a flow stage or the reference model.
        against the 47% target. The 1 GHz grade's spare-cell search, measured from the placed cells before
        legalization, left one register 25.1 um from its module.
      - minor
-     - Not mended. Release 1.5's dispatcher is about 7 um2 smaller and starts at 50.01%. The outline and die are
-       locked, and the item is listed in signoff/pending.
-     - floorplan check, spare-distance check
+     - The die stays as locked. The core meets its north and south edges and leaves 0.216 um free on the west and
+       east, so the start is 47.70%. The SRAMs get a supply grid of their own, because with the old grid the 1 GHz
+       grade's VDD drop on such a core reached 3.26% (runs 028 and 029).
+     - floorplan check, spare-distance check, static IR in each configuration's sign-off
+   * - B8
+     - Release 1.5 moved the grant and accept pointers on every first-iteration accept, a home pair and a refused
+       accept too, with STARVE_LIMIT at 2. With only LO(2, 5) and LO(5, 4) open (sparse-link load 72), port 7 of IM 0
+       was granted for OM 5 every eighth cell time and never for OM 4, because its accepts of link 5 always met IM 2's
+       turn at LO(5, 4) and each OM 5 grant cleared its counter. Over the study's 300 sparse-link loads 18 had a pair
+       waiting 190 cell times or more (release 1.4: 10), and cases (a) and (f) waited 7 and 11 cell times against the
+       5 and 9 given for them.
+     - serious
+     - Only accepts that the CM granted move the pointers, a home pair only its link's grant pointer and only in a
+       calm match, and a refused starving port still claims its pair. Without that claim a pair of each random
+       permutation was never served. The study gives 8 sparse-link loads at 190 cell times or more and 14 over 40,
+       cases (a), (f) and (g) 3, 5 and 10 cell times, and 62.40 and 62.73 grants per cell time at least on the uniform
+       and rotating loads from empty. Loads 72, 204 and 277 still hold a pair 156 to 171 cell times.
+     - starvation (cases (a), (f) and (g) and sparse-link loads), pointer study
    * - D1
      - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
        of IM 0 on each, link 0 moved the rotation between two values at which link 5's pointer always named port 2.
@@ -346,8 +362,8 @@ entries name a flow stage or the reference model.
      - minor
      - None in the RTL. Cells waiting in the IM are contention, and release 1.3's rules give 41 edges too. The
        specification states the conditions of the 32-edge bound (every named LO open, no other cell waiting in the
-       IM). With the pointer rule of row E3 the case gives 38 edges.
-     - pointer study, contended groups (held link 41 and claims 38 edges, release 1.3's rules 41 and 41)
+       IM). With the rules in use the case gives 35 edges.
+     - pointer study, contended groups (held link 41 and claims 35 edges)
    * - E2
      - With LO(0, 0) held off, port 0 of a group sent port h to OM h takes no link in the first iteration, and only
        link 0 is left for the later ones. It waits 41 edges, as under release 1.3's rules.
@@ -360,17 +376,16 @@ entries name a flow stage or the reference model.
        home turn went to port 1's claim. Port 2 got 4 grants in 1,200 cell times and waited up to 1,178, and it never
        had a first-iteration accept for the starvation guard to count.
      - serious
-     - In release 1.4 a home pair left the grant and accept pointers where they were (commit 0e0a6e8). Release 1.5
-       moves them again on every accept (row B6), and with STARVE_LIMIT at 2 port 2 is served within 11 cell times.
-       The sparse-open-links table is worse than release 1.4's, 18 of 300 loads with a pair waiting 190 cell times
-       or more against 10 (33 under release 1.3's rules), and stays an open limit.
+     - A home pair never moves its port's accept pointer and moves its link's grant pointer only in a calm match, one
+       with no starving port and no refused first-iteration accept in the IM (row B8). Port 2 is served within 5
+       cell times. Sparse open links stay an open limit.
      - pointer study case (f), starvation (five ports on one link), and the sparse-open-links table
    * - E4
      - The starvation guard counts per port and a match to any OM clears it. With only LO(5, 2) and LO(7, 5) open,
        port 3 of IM 0 is matched for OM 2 almost every cell time while CM 7 refuses its OM 5 cells, and the guard
        never holds a place for them. Under release 1.3's rules that pair is never served.
      - minor
-     - None in the guard. With release 1.5's rules the pair is served within 7 cell times (15 in release 1.4), but the guard
+     - None in the guard. With the rules in use the pair is served within 10 cell times, but the guard
        itself still cannot protect a pair, and random loads on sparse open links still leave pairs unserved. Listed
        as an open limit.
      - pointer study case (g) and the sparse-open-links table

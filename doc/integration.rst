@@ -2,11 +2,11 @@
 clos_sch integration notes
 ==========================
 
-clos_sch is a hard block with one copy per fabric plane. Its outline is a rectangle 3:2 wide with a 2.16 um margin
-around the core, and it has pins on all four edges. Signals use M1 to M7 inside the block and at its pins, and the
-supplies use M8 and M9. The block holds eight SRAM macros flush with its north core edge. The chip sees the ports and
-registers described in the interface specification. These notes give what the chip must provide and what it can rely
-on.
+clos_sch is a hard block with one copy per fabric plane. Its outline is a rectangle 3:2 wide, and it has pins on all
+four edges. Signals use M1 to M7 inside the block and at its pins, and the supplies use M8 and M9. The block holds
+eight SRAM macros flush with its north edge, since the core meets the die's north and south edges and leaves 0.216 um
+free on the west and east. The chip sees the ports and registers described in the interface specification. These notes give what
+the chip must provide and what it can rely on.
 
 
 Hand-off views
@@ -42,7 +42,7 @@ with a 10% derate. Every SS or FF figure of a path through an SRAM (its clock-to
 counter write-back into its data pins) is therefore an estimate. The block's ports start and end at registers, so
 the boundary arcs of the models do not rest on the SRAM model, but the block's own internal slack does.
 
-The die is 196.02 x 130.68 um and the core 191.70 x 126.36 um, set by the first synthesis at 47% starting utilization
+The die is 196.02 x 130.68 um, set by the first synthesis at 47% starting utilization, and the core 195.59 x 130.68 um
 (specification, section Floorplan).
 
 

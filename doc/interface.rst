@@ -223,7 +223,8 @@ several links grant one port                           the port accepts its home
                                                        other links stay free for the next iteration
 two or more IMs ask for one LO(r, j)                   the CM grants the first IM at or after the LO's pointer. The others' ports
                                                        and links stay unmatched, and their next iteration sees A(r, j) = 0
-a decrement and an arrival wait in one IM              the decrement goes first (lowest port first among decrements)
+a decrement and an arrival wait in one IM              the decrement goes first (lowest port first among decrements), except in
+                                                       the cycles of phases 14, 15 and 0, where a waiting arrival goes first
 an arrival and a decrement on one counter word         both apply in the order picked, one cycle apart or more. The final count is
                                                        exact, and the bitmaps follow each write. Consecutive events on one word
                                                        meet through the bypass

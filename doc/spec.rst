@@ -74,9 +74,8 @@ tenth of all cells (half of ``pass_pipe``, for example). We neither pad the plan
 synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and lies 47% above it, which leaves room
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
-The home pairs of release 1.4 (see Pointers) add about 800 cells to each dispatcher, which has 4,636 to 4,666 in
-release 1.5. With the release 1.3 changes to the intakes and the ring node, the synthesized netlist has 75,208 cells
-and 10,971 flops (runs/027).
+The home pairs (see Pointers) add about 800 cells to each dispatcher. With the release 1.3 changes to the intakes
+and the ring node and release 1.6's pointer rule, the synthesized netlist has 75,932 cells (runs/029).
 
 
 Notice intake and occupancy counters
@@ -249,10 +248,12 @@ All pointers are flops. "One past x" means (x + 1) mod 8.
 ================================  ======================  ===================================================================
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
-grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r), a home pair too, to one past h,
-                                                          whether or not the CM grants it. If port h is starving and the CM
-                                                          refused it, to h
-accept pointer of port h          edge ending phase 5     to one past r, to r, or unchanged, under the same conditions
+grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r) that the CM granted, to one past h,
+                                                          but a home pair only in a calm match. If port h is starving and the
+                                                          CM refused it, to h
+accept pointer of port h          edge ending phase 5     on a first-iteration accept (h, r) that the CM granted and that is not
+                                                          a home pair, to one past r. If port h is starving and the CM refused
+                                                          it, to r
 rotation R of IM i                edge ending phase 5     one step if the CM refused any first-iteration accept of the IM
                                   edge ending phase 0     one step if the match that just ended had a first-iteration accept
 OM pointer of port h              edge ending phase 5, 9  to one past j when port h is matched to OM j at that edge and its
@@ -260,9 +261,10 @@ OM pointer of port h              edge ending phase 5, 9  to one past j when por
 CM pointer of LO(r, j)            edge ending phase 4     to one past the granted IM, on a first-iteration CM grant
 ================================  ======================  ===================================================================
 
-The IM registers the CM grants of each iteration and applies them one edge after CEN (the edges ending phases 5, 9
-and 13), before the next GNT, so its pointer and rotation updates sit at those edges. The first GNT that sees the
-first iteration's updates is GNT 1.
+A match is calm for an IM when none of its ports is starving and the CMs granted every first-iteration accept of the
+IM. In any other case a pointer that the table does not move keeps its value. The IM registers the CM grants of each
+iteration and applies them one edge after CEN (the edges ending phases 5, 9 and 13), before the next GNT, so its
+pointer and rotation updates sit at those edges. The first GNT that sees the first iteration's updates is GNT 1.
 
 The home pairs bound the latency of a full IM. Without contention, that is with every LO(r, j) that the notices name
 open and no other cell waiting in the IM, no CM refuses an accept and no port is starving, so R holds for the whole
@@ -270,26 +272,29 @@ match. A port that requests in an iteration then requests its home link, which i
 matched so far in the match sits on its own home link, and which has a free LO(r, j) for its OM. The link grants the
 port and the port accepts the link. So every port is matched in the first iteration that sees its notice, whatever
 the earlier traffic, and eight notices of one IM arriving together are granted within 32 edges (see Latency). With
-the grant and accept pointers alone (releases up to 1.3), one port that had used every link in turn left all grant
-pointers of its IM at the same port, and eight notices arriving together were then matched three per cell time, the
-last after 52 edges. Contention can still delay a group, as under the earlier rules. With LO(0, 0) held off, port 0
-of a group sent port h to OM h waits a cell time more (41 edges), and ports of the IM that starve on an OM that the
-OMs hold off can claim other ports' home links (38 edges in the case of design review row E1, 41 under the rules of
-release 1.3).
+the grant and accept pointers alone, one port that had used every link in turn would leave all grant pointers of its
+IM at the same port, and eight notices arriving together would be matched three per cell time, the last after 52
+edges. Contention can still delay a group. With LO(0, 0) held off, port 0 of a group sent port h to OM h waits a cell
+time more (41 edges), and ports of the IM that starve on an OM that the OMs hold off can claim other ports' home
+links (35 edges in the case of design review row E1).
 
 Without refusals R steps once per match, so each port is the home port of every link once in eight matches. Under
 load the CMs refuse some first-iteration accepts, and the extra step moves the IM's later iterations onto other
 CMs, which keeps the eight IMs from repeating the same conflict, but R can then skip values, and a port can miss its
-home turns on a link for a long time. The starvation guard covers such a port (see Starvation guard). Every
-first-iteration accept moves the grant and accept pointers one past its pair, a home pair too, so after a home pair
-the link's pointer names the port that the next rotation makes its home port. In release 1.4 a home pair left the
-pointers where they were. Pointers that stand still while the home pairs serve their ports spread the matches less
-evenly under load, and cost about half a grant per cell time on the rotating and uniform loads (see Pointer study).
-We move the grant and accept pointers even when the CM refuses
-the accept. Moving them only on a CM grant, as concurrent round-robin dispatching does, keeps the eight dispatchers
-in step under full backlog, far below 64 grants per cell time. The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and
-2 still moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves
-without one.
+home turns on a link for a long time. The starvation guard covers such a port (see Starvation guard).
+
+Only pairs that the CM granted move the grant and accept pointers, so a port that the CM refused keeps its place and
+is the link's first round-robin choice again whenever the home port does not request. A pair off the rotation moves
+both pointers one past itself, as round-robin matching does. After a home pair the link's grant pointer names the
+port that the next rotation makes its home port, which spreads the round-robin picks of the IM's links across the
+ports under load and is worth about half a grant per cell time on the uniform and rotating loads. That move would
+skip a port that waits for the link, so it is made only in a calm match. On sparse open links, where refusals and
+starving ports are the rule, the pointers then stand still behind the home pairs. A home pair never moves its port's
+accept pointer (see Pointer study for both).
+
+The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and 2 still
+moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves without
+one.
 
 Starvation guard
 ----------------
@@ -298,7 +303,8 @@ Each port has a saturating counter of cell times in which its first-iteration ac
 port ended the cell time unmatched. At the edge ending phase 13 it counts up in such a cell time, clears if the port
 is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. When a starving
 port's first-iteration accept is refused, its link's grant pointer is set to the port and the port's accept pointer
-to the link. The two then choose each other ahead of any home pair until the CM serves the port.
+to the link. The two then choose each other ahead of any home pair until the CM serves the port. While a port of the
+IM is starving no home pair moves a pointer, so the claim stays in place.
 
 The guard counts per port, and a match to any OM clears it, so it cannot hold a place for one (port, OM) pair while
 the port is matched for another OM. Case (g) of the pointer study is such a load.
@@ -439,8 +445,8 @@ and arrivals in phases 14, 15 and 0 (see Event selection). Take a notice sampled
 of the new one, which leaves 8 cycles for arrivals. The notice is then seen by the V load ending phase 8 and leaves at
 most 30 - s edges after it. For s of 9 or more, the decrements of phases 1 to 8 can hold it past phase 5, and it
 leaves in the match after that, at most 46 - s edges after the notice. The worst case is 37 edges, at s = 9, which
-meets the requirement with no margin. With decrements always first, as up to release 1.4, a notice sampled in phase
-6 waited 40 edges. The pointer study measures both.
+meets the requirement with no margin. With decrements always first, a notice sampled in phase 6 would wait 40 edges
+(see Pointer study).
 
 Throughput
 ----------
@@ -501,19 +507,21 @@ The synthesized netlist of the frozen RTL at CLASSES = 2 has 10,810 flops (10,97
 2,048 registers out of the bitmaps, and the first synthesis counted 13,244 flops at four classes against the 13,600
 above.
 
-The core is sized from the synthesized netlist, whose cells are given under Planned size. As scan flops (SDFHx1,
-0.3645 um2) the 10,810 flops take 3,940 um2, and the other 57,270 cells add 5,602 um2 (about 0.098 um2 each), for
-9,542 um2 of cells. The eight SRAMs are 8.36 x 28 um each, 1,873 um2 in all. At the starting utilization of 47% the
-core needs (9,542 + 1,873) / 0.47 = 24,290 um2. On the row and site grid this becomes a core of 191.70 x 126.36 um
-(24,223 um2, 47.12%) in a 3:2 die of 196.02 x 130.68 um, and each of the eight slices is 23.96 um wide. By the same
-rule the first plan's 62,000 cells, at about 0.08 um2 for each cell that is not a flop, gave a core of about
-22,800 um2 (185 x 123 um).
+The outline was sized from the first synthesis. As scan flops (SDFHx1, 0.3645 um2) its 10,810 flops took 3,940 um2,
+and the other 57,270 cells added 5,602 um2 (about 0.098 um2 each), for 9,542 um2 of cells. The eight SRAMs are
+8.36 x 28 um each, 1,873 um2 in all. At the starting utilization of 47% the core needed (9,542 + 1,873) / 0.47 =
+24,290 um2, which on the row and site grid gave a die of 196.02 x 130.68 um (3,630 sites by 484 rows, 3:2) around a
+core with a 2.16 um margin. The outline was fixed at RTL freeze, because the bump map and the pin order are built
+around it, and the die lies within 84 um2 of the 25,700 um2 limit.
 
-The outline was fixed at RTL freeze, because the bump map and the pin order are built around it, and its die lies
-within 84 um2 of the 25,700 um2 limit. Release 1.5's netlist takes about 10,240 um2 at scan size, so the same core
-starts at 50.01%, outside the 47% target. No 3:2 die within the limit starts below about 50.0%. A core that leaves
-only 0.54 um of the die free on the west, east and south edges and meets the north edge would start at 47.75%, but on
-that layout the 1 GHz grade's VDD drop reached 3.26% against 3% (run 028), so the miss is listed as open.
+The netlist now takes 10,320 um2 at scan size, which that core would start at 50.4%. The core therefore fills the
+die from its south to its north edge and leaves 0.216 um free on the west and east. The rows must stay on the M2 grid,
+so a south margin is a whole number of rows. The mirrored macros' pins must land on M4 tracks, so a north margin is a
+multiple of 2.16 um, and 2.16 um there would leave the start at 48.2% even with no other margin. The west edge stays
+on the 0.108 um step at which the sites meet the M1 and M3 tracks. The core is 195.59 x 130.68 um (25,559 um2, 484
+rows) and starts at 47.70%. Each of the eight slices is 24.45 um wide.
+By the first plan's rule of about 0.08 um2 for each cell that is not a flop, its 62,000 cells would have needed a
+core of about 22,800 um2 (185 x 123 um).
 
 Pins
 ----
@@ -559,17 +567,16 @@ SRAMs until run 008. With them the pockets beside the macros were 70 to 80% full
 detailed router's violations, while the lower parts of the fences held 10 to 20%. Without them the pockets come to 42
 to 53% in 10 um bins and the rest of the core to 45 to 56% (run 008).
 
-The placed units fall into three bands, which the figure labels Ik, Dk and Ck:
+The placed units fall into three bands, which the figure labels Ik, Dk and Ck (run 028):
 
-- The intakes fill the north part of the core, beside and below the SRAMs. Part of each intake stays in the pocket
-  beside its own SRAM's pins, but the main groups drift. Intake 0's lies in slice 2, intake 2's in slices 0 and 1,
-  intake 5's in slice 7, intake 6's on the boundary of slices 4 and 5, and intake 7's in slice 5.
-- The dispatchers fill the middle of the core, between y = 11 and 73 um, in two rows directly above the CM stages.
-  From west to east the lower row is D2, D0, D4 and D5 and the upper row D1, D3, D6 and D7.
-- The CM stages form one row along the south edge, in the order C0, C2, C1, C3, C4, C5, C6 and C7 from west to east.
+- The intakes fill the north part of the core, beside and below the SRAMs, each mostly in its own slice (75 to 94%
+  of its cells).
+- The dispatchers fill the middle of the core, from about y = 10 to 95 um. D2 and D6 lie under the intakes, D1, D3,
+  D4 and D7 across the middle, and D0 and D5 in the south-west and south-middle, beside the CM row.
+- The CM stages form one row along the south edge, in the order C1, C2, C0, C3, C4, C5, C6 and C7 from west to east.
 
-Between 36 and 92% of the cells of an intake lie in its own slice, 0 to 66% of a dispatcher's and 0 to 93% of a CM
-stage's. The config builder's crossbar-select registers stand along the south edge above the cfg pins, and its grant
+Between 38 and 69% of the cells of a dispatcher lie in its own slice, and 0 to 98% of a CM stage's (C0 lies in
+slice 2). The config builder's crossbar-select registers stand along the south edge above the cfg pins, and its grant
 registers along the north edge below the grant pins.
 
 The exchange between the IMs and the CMs needs 104 wires per IM (32 request wires, 8 grant wires and the 64 A bits),
@@ -585,12 +592,12 @@ core top, and rows 1.08 um deep run under the macro. Both are fenced for the tie
 which keeps them free for the hold buffers on the SRAM inputs (the macro asks for 50 ps of hold). Run 005 widened the
 strip from 3.24 um to keep those buffers out of the crowded pocket beside slice 0's SRAM.
 
-The pin positions set the core height. In both MX and R180 the pin centres lie 0.108 + 0.096n um below the core's top
-edge, and the M4 tracks lie at 0.012 + 0.048m um from the die origin. The pins land on tracks when the core top is at
-0.024 um modulo 0.048 um. A row is 0.270 um high, which is 0.030 modulo 0.048, so one row count in any eight
-consecutive ones puts the top on that residue, provided the core origin is on the 6 nm grid. Placed R0 or MY, the
-macro would need the top at 0.016 um modulo 0.048 um, which is off the 6 nm grid, and its pins would miss the tracks
-by 2 to 22 nm whatever the height.
+The macro pins set where the core top may lie. In both MX and R180 the pin centres lie 0.108 + 0.096n um below the
+core's top edge, and the M4 tracks lie at 0.012 + 0.048m um from the die origin. The pins land on tracks when the core
+top is at 0.024 um modulo 0.048 um. The die's north edge, at 130.68 um, is on that residue, and the rows stay on the
+M2 grid only if the core top moves by whole rows, so the core top can meet the die edge or lie 2.16 um (eight rows)
+below it. Placed R0 or MY, the macro would need the top at 0.016 um modulo 0.048 um, which is off the 6 nm grid, and
+its pins would miss the tracks by 2 to 22 nm whatever the height.
 
 The pass-through runs across the core below the SRAM band. Stage 1 is a column of flops along the west core edge and
 stage 2 a column along the east edge, and bit b uses the same row at both edges. Each column is fenced together with
@@ -616,12 +623,17 @@ Power, clock tree and scan
 
 M1 to M7 carry signals and M8 and M9 the supplies. Followpin rails on M1 and M2 connect to straps on M5 and M6, which
 connect through via stacks to a mesh on M8 and M9. The M5 straps also cross the SRAMs' M4 supply stripes and feed
-them. The SRAMs draw 16 mW together (2 mW each for the analysis) in the top 28 um of the core, about 3.1 W/mm2 over a
-185 um width. Each SRAM draws its current through the one or two M5 straps of each net that cross its pins, so the
-via stacks to M7 stand on those straps over every SRAM and on every second strap pair elsewhere. M8 and M9 carry
-nothing else, so both are filled with 2 um straps at a 3.125 um pitch. The M9 straps are grouped in columns under
-the bump columns of their rail, and over the SRAM band two M8 straps in three are VDD, because VDD has a bump row over
-the band and VSS only one just south of it. The static drop limit is 3% per rail
+them. The SRAMs draw 16 mW together (2 mW each for the analysis) in the top 28 um of the core, about 2.9 W/mm2 over a
+195 um width. At the core's 5.4 um pitch only one or two strap pairs would cross an SRAM's pins, and where the SRAM
+stands against that pattern decides which. So the SRAMs have a grid of their own, with three M5 pairs at half the
+pitch centred on each macro and M7 via stacks over them at the core's pitch. The core's straps end below the macro's
+halo and the macro's start inside it, so the two patterns need not line up. Elsewhere the stacks stand on every
+second strap pair and in each SRAM's column. M8 and M9 carry nothing else, so both are filled with 2 um straps at a
+3.125 um pitch. The M9 straps are grouped in columns under the bump columns of their rail, and over the SRAM band
+three M8 straps in four are VDD, because VDD has a bump row over the band and VSS only one just south of it. With one
+pair of each net over an SRAM and two M8 straps in three for VDD, the 1 GHz grade's routed database of run 028 showed
+3.26% VDD drop at slice 1's SRAM, and the same database with this grid shows 2.29% on VDD and 2.11% on VSS (run 029).
+The static drop limit is 3% per rail
 at the typical corner, which is 21 mV of 0.7 V. The analysis feeds each rail under the chip's bumps, which are on a
 50 um pitch, with several feed points under each pad. The integration notes give the bump positions that the block
 needs.
@@ -959,37 +971,40 @@ Study results
 -------------
 
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
-and was measured over the last 600. It compares the rules in use with those of release 1.4 (a home pair leaves the
-pointers, decrements always ahead of arrivals, STARVE_LIMIT = 1) and of release 1.3 (no home pairs, OM pointers reset
-to h).
+and was measured over the last 600. It compares the rules in use with those of release 1.5 (every first-iteration
+accept moves both pointers, a home pair too), release 1.4 (a home pair leaves the pointers, decrements always ahead of
+arrivals, STARVE_LIMIT = 1) and release 1.3 (no home pairs, OM pointers reset to h).
 
 We first screened 60 sets of reset functions (rotation, OM and CM pointers) with STARVE_LIMIT = 2. A set had to
 grant eight notices of one IM arriving together within 32 edges, from reset and after other traffic, and give at
 least 62 grants per cell time under full backlog. Every set passes the latency test, because the bound comes from
-the home pairs and not from the reset values. The set in use (all zero) gives 62.83 grants per cell time on its
-weakest load, and 19 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
-use, with which the RTL of this release was built, because the screen's loads run from reset and its advantage
-does not show on the loads below.
+the home pairs and not from the reset values. The set in use (all zero) gives 62.28 grants per cell time on its
+weakest load, and 16 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
+use, with which the RTL was built, because the screen's loads run from reset and its advantage does not show on the
+loads below.
 
-With those reset values and STARVE_LIMIT = 2, next to the rules of releases 1.4 and 1.3:
+With those reset values and STARVE_LIMIT = 2, next to the rules of releases 1.5, 1.4 and 1.3 (mean grants per cell
+time for the loads, longest wait for the cases):
 
-==================================  ============  ===================  ===========================  ============  ============
-load                                mean grants   backlog growth (1)   longest wait, cell times     release 1.4   release 1.3
-==================================  ============  ===================  ===========================  ============  ============
-full backlog                        64.00         0                    13                           64.00         64.00
-rotating                            63.11         536                  20                           62.09         62.33
-uniform 90%                         57.65         -32                  19                           57.58         57.58
-uniform 100%                        62.62         831                  17                           61.69         62.27
-port h to OM h in every IM          64.00         0                    5                            64.00         62.00
-IM i to OM i                        64.00         0                    1                            64.00         64.00
-port h of IM i to OM (h + i)        64.00         0                    1                            64.00         64.00
-port h of IM i to OM (h + 3i)       64.00         0                    1                            64.00         64.00
-port h of IM i to OM (7 - h)        64.00         0                    5                            64.00         62.00
-three random permutations           55.7 to 57.1  4,100 to 5,000       5                            54.2 to 54.5  54.3 to 54.5
-cases (a) to (e)                    1 to 3        (2)                  at most 7                    at most 7     at most 7
-case (f)                            1.50          (3)                  11                           9             8
-case (g)                            2.00          (3)                  7                            15            never served
-==================================  ============  ===================  ===========================  ============  ============
+==================================  ============  ===================  ===========  ============  ============  ============
+load                                mean grants   backlog growth (1)   longest      release 1.5   release 1.4   release 1.3
+                                                                       wait
+==================================  ============  ===================  ===========  ============  ============  ============
+full backlog                        64.00         0                    13           64.00         64.00         64.00
+rotating                            62.64         813                  22           63.11         62.09         62.33
+uniform 90%                         57.61         -4                   21           57.65         57.58         57.58
+uniform 100%                        62.27         1,035                20           62.62         61.69         62.27
+port h to OM h in every IM          64.00         0                    5            64.00         64.00         62.00
+IM i to OM i                        64.00         0                    1            64.00         64.00         64.00
+port h of IM i to OM (h + i)        64.00         0                    1            64.00         64.00         64.00
+port h of IM i to OM (h + 3i)       64.00         0                    1            64.00         64.00         64.00
+port h of IM i to OM (7 - h)        64.00         0                    5            64.00         64.00         62.00
+three random permutations           55.4 to 56.4  4,600 to 5,200       5            55.7 to 57.1  54.2 to 54.5  54.3 to 54.5
+cases (a) to (e)                    1 to 3        (2)                  at most 7    at most 7     at most 7     at most 7
+case (a)                            1.00          (2)                  3            7             5             5
+case (f)                            1.50          (3)                  5            11            9             8
+case (g)                            2.00          (3)                  10           7             15            never served
+==================================  ============  ===================  ===========  ============  ============  ============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
 time, so its mean is the offered load. (2) The cases offer more cells than their open links carry, so their counters
@@ -997,33 +1012,44 @@ grow, but every port is served. (3) Cases (f) and (g) start with 2,000 cells per
 
 The loads above start every port in the phase of a fixed pattern. The study also runs the uniform load at 100% and
 the rotating load from empty with every port in a random phase of its own, for eight sets of phases, measured over
-2,400 cell times after 600. The rules in use give 62.82 to 62.88 and 63.32 to 64.00 grants per cell time, release
-1.4's 61.84 to 61.99 and 62.09 to 62.23, and release 1.3's 62.12 to 62.80 and 62.51 to 63.48. The bench's backlog
-run measures one such set of phases on the RTL.
+2,400 cell times after 600. The rules in use give 62.40 to 62.45 and 62.73 to 63.99 grants per cell time, release
+1.5's 62.82 to 62.88 and 63.32 to 64.00, release 1.4's 61.84 to 61.99 and 62.09 to 62.23, and release 1.3's 62.12
+to 62.80 and 62.51 to 63.48. The floors are 62.01 and 62.70, and the bench's backlog run measures one such set of
+phases on the RTL.
 
 Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs of
-either release. Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In 400
-groups of two to eight notices of one IM on distinct cycles after light traffic, no notice with the home pairs waited
-longer than a lone notice of its phase, against 61 of 2,033 under release 1.3's rules. When every port of IM 0 sends
-one notice per cell time in one phase, the worst wait over the 16 phases is 37 edges, 40 under release 1.4's rules
-and 62 under release 1.3's. Under contention a group waits 41 edges with LO(0, 0) held off under all three rule
-sets, and 32 with starving ports claiming links (38 and 41 under the older rules).
+any of the rule sets. Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In
+400 groups of two to eight notices of one IM on distinct cycles after light traffic, no notice with the home pairs
+waited longer than a lone notice of its phase, against 61 of 2,033 under release 1.3's rules. When every port of IM 0
+sends one notice per cell time in one phase, the worst wait over the 16 phases is 37 edges, 40 with decrements always
+first (release 1.4's rules) and 62 under release 1.3's. Under contention a group waits 41 edges with LO(0, 0) held off
+under all four rule sets, and the claims of starving ports cost 35 edges with the rules in use (see Pointers), 32, 38
+and 41 with those of releases 1.5, 1.4 and 1.3.
 
-A home pair that leaves the pointers where they are (release 1.4) costs about half a grant per cell time on the
-rotating and the uniform 100% loads. Moving the pointers on every accept, with the starvation guard at 1, gives
-back the throughput (62.84 and 62.10) but never serves cases (f) and (g). At STARVE_LIMIT = 2 both are served, and
-the throughput rises further. Larger limits lengthen the longest waits (case (a) 9 and 11 cell times at 3 and 4, case
-(f) 12 and 17), and with the guard switched off case (f) is never served. Case (b) did not starve with the OM-pointer
-rule on or off, so the rule is kept as the plan's second review asked but its benefit is not shown.
+Home pairs that never move the pointers (release 1.4) cost about half a grant per cell time on the rotating and the
+uniform loads. Moving both pointers on every first-iteration accept, a refused one or a home pair too (release 1.5),
+gives that back and more, but it passes over ports that the CM has just refused, so case (a) waits 7 cell times and
+case (f) 11, and it lets home pairs move pointers away from waiting ports on sparse open links (below). Moving them
+only on CM grants, a home pair only its grant pointer and only in a calm match, keeps most of the throughput and
+shortens every starvation case. A refused starving port must still claim its pair: when the refused accepts left the
+pointers alone, a pair of each random permutation was never served. With these rules case (a) waits 5 cell times at
+STARVE_LIMIT = 1 and 3 at 2 to 8 and with the guard off, case (f) 11 at 1 and 5 from 2 on, and case (g) 8 or 10.
+With the guard off the random permutations again leave pairs never served, and STARVE_LIMIT = 1 costs about a quarter
+of a grant per cell time on the rotating and the uniform loads, so the limit stays at 2.
+Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second review asked
+but its benefit is not shown.
 
 On sparse open links no rule set serves every pair. In 300 random loads with 1 to 11 open LOs and preloaded pairs,
-run 200 cell times, some pair waited 190 cell times or more in 18 loads with the rules in use, 10 with release 1.4's
-and 33 with release 1.3's (26, 20 and 38 loads over 40 cell times). The starvation guard counts per port and cannot
-hold a place for one pair, and this is listed as an open limit.
+run 200 cell times, some pair waited 190 cell times or more in 8 loads with the rules in use, 18 with release 1.5's,
+10 with release 1.4's and 33 with release 1.3's (14, 26, 20 and 38 loads over 40 cell times). The starvation guard
+counts per port and cannot hold a place for one pair, and this is listed as an open limit. Of the loads that release 1.5's
+rules leave with a pair never served, the rules in use serve loads 10, 55, 92 and 227 within 26 cell times, but in
+loads 72, 204 and 277 a pair still waits 160, 156 and 171 cell times.
 
-The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (55.7 to
-57.1, with the backlog growing about 7 to 8 cells per cell time). The uniform load at 100% reaches 62.6 and the
-rotating load 63.1, with their backlogs still growing by about 1.4 and 0.9 cells per cell time.
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (55.4 to
+56.4, with the backlog growing about 8 cells per cell time). The uniform load at 100% reaches 62.3 and the rotating
+load 62.6 with every port in a fixed phase pattern, with their backlogs still growing by about 1.7 and 1.4 cells per
+cell time.
 
 
 RTL freeze
@@ -1047,6 +1073,11 @@ Release 1.5 changes the intake's event selection and the dispatcher's pointers, 
 arrivals go ahead of the decrements in phases 14, 15 and 0, so that the full notice rate of one IM meets the latency
 requirement, and every first-iteration accept moves the pointers, a home pair too, with STARVE_LIMIT at 2, which
 restores the throughput of the rotating and uniform loads. Every configuration is built again from this RTL.
+
+Release 1.6 changes the dispatcher's pointer update (commits 89749c4, 51da817 and 7074b84): only a first-iteration
+accept that the CM granted moves the pointers, a home pair only its grant pointer and only in a calm match, and a
+refused starving port claims its pair, so that the listed starvation limits are no worse than before release 1.5.
+Every configuration is built again from this RTL.
 
 
 References
