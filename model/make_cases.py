@@ -7,6 +7,7 @@ import random
 import sys
 
 from clos_model import MODULES, PORTS, ClosSch, Stimulus
+from study import LoneCentralLink, PairBehindOther, SharedLink, SparseLinks
 
 ALL_LINKS = (1 << 64) - 1
 QUIET_CYCLES = 64
@@ -410,6 +411,87 @@ def starvation(model, rng, classes):
     yield from closing_cell()
 
 
+# Starvation loads of the pointer study, each in a vector set of its own that the bench plays after a core reset.
+# Every pair gets STUDY_LOAD_CELLS cells while every LO is held off, then the load's LOs stay open for its matches.
+STUDY_LOAD_CELLS = 4
+CASE_MATCHES = 120
+SPARSE_MATCHES = 100
+SPARSE_SEEDS = (72, 10, 55, 92, 227)
+STUDY_LOADS = (
+    ("starvation_case_a", LoneCentralLink, CASE_MATCHES),
+    ("starvation_case_f", SharedLink, CASE_MATCHES),
+    ("starvation_case_g", PairBehindOther, CASE_MATCHES),
+) + tuple((f"starvation_sparse_{seed}", (lambda seed: lambda: SparseLinks(seed))(seed), SPARSE_MATCHES)
+          for seed in SPARSE_SEEDS)
+
+
+def study_open_links(load):
+    """bp_link of a study load's matches: only the LOs of the watched pairs' OMs that the load leaves open."""
+    oms = {j for p, j in load.watched}
+    wanted = sum(1 << (8 * r + j) for r in range(MODULES) for j in oms)
+    return ALL_LINKS & ~(~load.bp & wanted)
+
+
+def study_loading_cells(load):
+    per_port = {}
+    for p, j in load.watched:
+        per_port[p] = per_port.get(p, 0) + 1
+    return STUDY_LOAD_CELLS * max(per_port.values())
+
+
+def study_load(make_load, window):
+    def builder(model, rng, classes):
+        load = make_load()
+        open_bp = study_open_links(load)
+        yield from idle(16, ALL_LINKS)
+
+        # the cells of each pair, one notice per port and cell time behind closed links
+        queues = {}
+        for p, j in load.watched:
+            queues.setdefault(p, []).extend([j] * STUDY_LOAD_CELLS)
+        loading = study_loading_cells(load)
+        for cell in range(loading):
+            for phase in range(16):
+                notices = [(p, oms[cell], 0) for p, oms in queues.items() if cell < len(oms) and phase == 2 + p % 8]
+                yield Stimulus(notices, open_bp if cell == loading - 1 and phase == 15 else ALL_LINKS)
+
+        # Nothing may have moved while the links were closed, or the load would not start as in the study.
+        fresh = ClosSch(classes, model.rules)
+        for disp, start in zip(model.dispatchers, fresh.dispatchers):
+            for name in ("rotation", "grant_ptr", "accept_ptr", "om_ptr", "starve"):
+                if getattr(disp, name) != getattr(start, name):
+                    raise AssertionError(f"{name} of IM {disp.im} moved before the links opened")
+        if [cm.ptr for cm in model.cms] != [cm.ptr for cm in fresh.cms]:
+            raise AssertionError("a CM pointer moved before the links opened")
+
+        # the load's LOs open, and each granted cell comes back in the next cell time
+        for cell in range(window):
+            refill = [(p, model.config.grant[p][0]) for p in queues if model.config.grant[p] is not None]
+            for phase in range(16):
+                notices = [(p, j, 0) for p, j in refill if phase == 2 + p % 8]
+                yield Stimulus(notices, ALL_LINKS if cell == window - 1 and phase == 15 else open_bp)
+                for p, j in load.watched:
+                    if not model.intakes[p // 8].plural[8 * (p % 8) + j] & 1:
+                        raise AssertionError(f"port {p} holds fewer than two cells for OM {j} after the LOs opened")
+    return builder
+
+
+def study_waits(run):
+    """Longest wait of each pair of a study load over the matches after its LOs open, as the bench counts it."""
+    first = next(m for m in range(len(run.expect)) if run.stim[16 * m + 15].bp != ALL_LINKS) + 1
+    pairs = {(p, j) for stim in run.stim[:16 * first] for p, j, c in stim.notices}
+    waiting = dict.fromkeys(pairs, 0)
+    longest = dict.fromkeys(pairs, 0)
+    for grant_valid, grant_om, *rest in run.expect[first:]:
+        for p, j in pairs:
+            if grant_valid >> p & 1 and grant_om >> (3 * p) & 7 == j:
+                waiting[p, j] = 0
+            else:
+                waiting[p, j] += 1
+                longest[p, j] = max(longest[p, j], waiting[p, j])
+    return longest
+
+
 # Checks that the vectors exercise what their case is for
 
 def uncontended_wait(phase, later):
@@ -551,6 +633,11 @@ def check_hazard(run):
                     raise AssertionError(f"hazard: no {first} then {second} on one word {d} cycles apart")
 
 
+def check_study_load(run):
+    if any(intake.drops for intake in run.model.intakes):
+        raise AssertionError(f"{run.name}: notices dropped")
+
+
 def check_starvation(run):
     counts = run.grant_counts()
     for m in LONE_LINK_CELLS:
@@ -593,10 +680,11 @@ CASES = [
     ("saturation", saturation, 106),
     ("hazard", hazard, 107),
     ("starvation", starvation, 108),
-]
+] + [(name, study_load(make_load, window), 300 + k) for k, (name, make_load, window) in enumerate(STUDY_LOADS)]
 
 CHECKS = {"latency": check_latency, "backlog_loads": check_backlog_loads, "saturation": check_saturation,
           "hazard": check_hazard, "starvation": check_starvation}
+CHECKS.update((name, check_study_load) for name, make_load, window in STUDY_LOADS)
 
 
 # Running a case on the model
@@ -735,7 +823,8 @@ class CaseRun:
             "peak_grants": max(counts),
             "backlog_grants_per_cell_time": sum(tail) / len(tail),
             "uncontended_latency_cycles": max(waits) if waits and self.name == "latency" else None,
-            "longest_wait_cells": self.longest_wait() if self.name == "starvation" else None,
+            "longest_wait_cells": (self.longest_wait() if self.name == "starvation" else
+                                   max(study_waits(self).values()) if self.name.startswith("starvation_") else None),
             "stim_lines": len(self.stim),
             "counter_lines": len(self.counters),
             "core_cycles": len(self.stim) + QUIET_CYCLES + RING_READ_CYCLES * len(self.counters),
@@ -786,7 +875,8 @@ def main():
 
     command = f"python3 model/make_cases.py --out {args.out} --classes {args.classes}"
     os.makedirs(args.out, exist_ok=True)
-    print(f"{'case':14} {'peak':>5} {'last64':>7} {'latency':>8} {'wait':>5} {'stim':>6} {'reads':>6} {'cycles':>7}")
+    width = max(len(name) for name, builder, seed in CASES)
+    print(f"{'case':{width}} {'peak':>5} {'last64':>7} {'latency':>8} {'wait':>5} {'stim':>6} {'reads':>6} {'cycles':>7}")
     failed = []
     for name, builder, seed in CASES:
         if args.only and name not in args.only:
@@ -803,14 +893,14 @@ def main():
         fig = run.figures()
         latency = fig["uncontended_latency_cycles"]
         wait = fig["longest_wait_cells"]
-        print(f"{name:14} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
+        print(f"{name:{width}} {fig['peak_grants']:5d} {fig['backlog_grants_per_cell_time']:7.2f} "
               f"{'-' if latency is None else latency:>8} {'-' if wait is None else wait:>5} "
               f"{fig['stim_lines']:6d} {fig['counter_lines']:6d} "
               f"{fig['core_cycles']:7d}")
         if name == "backlog_loads":
             for kind, floor in LOAD_FLOORS:
                 grants, cells = run.load_grants(kind)
-                print(f"{'':14} {kind} load: {grants / cells:.3f} grants per cell time over {cells} cell times, "
+                print(f"{'':{width}} {kind} load: {grants / cells:.3f} grants per cell time over {cells} cell times, "
                       f"floor {floor / 100:.2f}")
         sys.stdout.flush()
 
