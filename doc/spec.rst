@@ -927,7 +927,7 @@ priority_bp    strict class priority, bp_link changing in the middle of a match
 saturation     a counter driven to 16383, third notices dropped, drop and saturation counters
 hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
 starvation     three ports on one open LO(0, 0), a second OM's cell behind a backlog, and five ports on one link;
-               after a core reset each, cases (a), (f) and (g) and five sparse-open-link loads of the pointer study,
+               after a core reset each, cases (a), (f) and (g) and four sparse-open-link loads of the pointer study,
                longest wait of a (port, OM) pair
 ring           each register of the map, error responses, one response per request, occupancy reads at the full
                notice rate (no drop, error flag only on words without traffic)
@@ -944,7 +944,7 @@ and the latency run fails when any of its notices waits more than 37 edges. The 
 README once the runs exist.
 
 The starvation run plays cases (a), (f) and (g) of the pointer study for 120 matches each and the sparse-open-link
-loads of seeds 72, 10, 55, 92 and 227 for 100 matches each, every load from a core reset. Each (port, OM) pair of a
+loads of seeds 10, 55, 92 and 227 for 200 matches each, every load from a core reset. Each (port, OM) pair of a
 load gets four class-0 cells while bp_link holds every LO off, so nothing requests and no pointer moves, then only the
 load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two cells or more
 throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and

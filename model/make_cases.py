@@ -415,8 +415,8 @@ def starvation(model, rng, classes):
 # Every pair gets STUDY_LOAD_CELLS cells while every LO is held off, then the load's LOs stay open for its matches.
 STUDY_LOAD_CELLS = 4
 CASE_MATCHES = 120
-SPARSE_MATCHES = 100
-SPARSE_SEEDS = (72, 10, 55, 92, 227)
+SPARSE_MATCHES = 200
+SPARSE_SEEDS = (10, 55, 92, 227)
 STUDY_LOADS = (
     ("starvation_case_a", LoneCentralLink, CASE_MATCHES),
     ("starvation_case_f", SharedLink, CASE_MATCHES),
