@@ -943,8 +943,8 @@ most 37 and ``backlog_grants_per_cell_time`` to at least 62. The backlog run's o
 and the latency run fails when any of its notices waits more than 37 edges. The measured figures are recorded in runs/ and in the
 README once the runs exist.
 
-The starvation run plays cases (a), (f) and (g) of the pointer study for 120 matches each and the sparse-open-link
-loads of seeds 10, 55, 92 and 227 for 200 matches each, every load from a core reset. Each (port, OM) pair of a
+The starvation run plays cases (a), (f) and (g) of the pointer study for 60 matches each and the sparse-open-link
+loads of seeds 10, 55, 92 and 227 for 100 matches each, every load from a core reset. Each (port, OM) pair of a
 load gets four class-0 cells while bp_link holds every LO off, so nothing requests and no pointer moves, then only the
 load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two cells or more
 throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and

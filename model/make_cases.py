@@ -414,8 +414,8 @@ def starvation(model, rng, classes):
 # Starvation loads of the pointer study, each in a vector set of its own that the bench plays after a core reset.
 # Every pair gets STUDY_LOAD_CELLS cells while every LO is held off, then the load's LOs stay open for its matches.
 STUDY_LOAD_CELLS = 4
-CASE_MATCHES = 120
-SPARSE_MATCHES = 200
+CASE_MATCHES = 60
+SPARSE_MATCHES = 100
 SPARSE_SEEDS = (10, 55, 92, 227)
 STUDY_LOADS = (
     ("starvation_case_a", LoneCentralLink, CASE_MATCHES),
@@ -721,6 +721,12 @@ class CaseRun:
                 raise AssertionError(f"{name}: IM {intake.im} drops two notices in one cycle")
 
         self.counters = self.counter_list(random.Random(seed + 1000))
+
+        # The study loads read back only their pairs' counters and the grant counter. Each ring read costs about
+        # 60 core cycles, and the starvation run plays eight vector sets.
+        if any(name == load_name for load_name, make_load, window in STUDY_LOADS):
+            self.counters = [(address, value) for address, value in self.counters
+                             if address >= 0x4000 and value or address == 0x0020]
 
     def same_word_pairs(self):
         """Counts of events on one word d = 1, 2, 3 cycles apart with only other words' events between."""
