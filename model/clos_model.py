@@ -44,8 +44,8 @@ class Rules:
         # to 1.3); the pointers still start where the rotation puts them
         self.rotation = rotation
         # Which first-iteration accepts move the grant and accept pointers:
-        # "granted": those that the CM granted, a home pair only its grant pointer and only in a calm match, and a
-        # refused starving port claims its pair
+        # "granted": those that the CM granted, a home pair only its grant pointer, only where that pointer named the
+        # home port and only in a calm match, and a refused starving port claims its pair
         # "every accept": every one, a home pair too, and a refused starving port claims its pair (release 1.5)
         # "off home": every one but a home pair, with the same claim (release 1.4)
         self.pointer_rule = pointer_rule
@@ -337,6 +337,7 @@ class ImDispatcher:
         self.clear_match()
         self.request = [[None] * PORTS for h in range(PORTS)]
         self.link_grant = [None] * PORTS
+        self.link_agrees = [False] * PORTS
         self.to_cm = [None] * PORTS
 
     def clear_match(self):
@@ -345,6 +346,7 @@ class ImDispatcher:
         self.link_port = [None] * PORTS
         self.first_accept = [None] * PORTS
         self.first_home = [False] * PORTS
+        self.first_agrees = [False] * PORTS
         self.first_granted = [False] * PORTS
 
     def starving(self, h):
@@ -378,6 +380,7 @@ class ImDispatcher:
                     mask |= 1 << h
             if not mask:
                 self.link_grant[r] = None
+                self.link_agrees[r] = False
                 continue
             # the home port first, unless a starving port holds the link's pointer
             home = (self.rotation + r) % 8
@@ -387,6 +390,8 @@ class ImDispatcher:
                 self.link_grant[r] = home
             else:
                 self.link_grant[r] = first_at(mask, pointer)
+            # whether the pointer names the port granted, so that moving it one past skips no one
+            self.link_agrees[r] = pointer == self.link_grant[r]
 
     def acc(self, first_iteration):
         self.to_cm = [None] * PORTS
@@ -409,6 +414,7 @@ class ImDispatcher:
                 if first_iteration:
                     self.first_accept[h] = (r, j)
                     self.first_home[h] = self.rules.rotation and r == home
+                    self.first_agrees[h] = self.link_agrees[r]
 
     def cen(self, granted_links, first_iteration):
         """granted_links: links r whose request CM r granted at this edge."""
@@ -431,7 +437,8 @@ class ImDispatcher:
 
         # grant and accept pointers
         # A first-iteration accept that the CM granted moves them. A pair off the rotation moves both one past
-        # itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port of
+        # itself. A home pair moves only its link's grant pointer, only when that pointer already named the home port,
+        # so that the move passes over no port, and only in a calm match, one in which no port of
         # the IM is starving and the CM refused no first-iteration accept of the IM. A refused accept leaves them,
         # unless its port is starving, which sets both to itself and its link. The older rules follow.
         if first_iteration:
@@ -449,7 +456,7 @@ class ImDispatcher:
                     elif not self.first_home[h]:
                         self.grant_ptr[r] = (h + 1) % 8
                         self.accept_ptr[h] = (r + 1) % 8
-                    elif calm:
+                    elif calm and self.first_agrees[h]:
                         self.grant_ptr[r] = (h + 1) % 8
                 elif self.first_granted[h] or not self.starving(h):
                     if self.rules.pointer_rule == "every accept" or not self.first_home[h]:

@@ -201,7 +201,8 @@ TIMINGS = {
 
 
 def run(load, rules, cells, window, timing="staggered"):
-    model = ClosSch(4, rules)
+    # bp_link holds the load's closed LOs from before the first match, as when they were held off while it loaded
+    model = ClosSch(4, rules, bp_before=load.bp)
     if load.preload:
         model.preload(load.preload)
     for p, j, c, count in load.start_cells:

@@ -253,10 +253,11 @@ module im_dispatcher #(
 
   // first-iteration accepts and the grant and accept pointers
   // A first-iteration accept that the CM granted moves the pointers. A pair off the rotation moves both one past
-  // itself. A home pair moves only its link's grant pointer, and only in a calm match, one in which no port is
-  // starving and the CM refused none of the first-iteration accepts. A refused accept leaves them, unless its port
-  // is starving, which sets both to itself and its link, so that it keeps its claim until the CM serves it. The
-  // rotation still holds the first iteration's value at this edge, so it tells the home pairs.
+  // itself. A home pair moves only its link's grant pointer, only when that pointer already named the home port, so
+  // that the move passes over no port, and only in a calm match, one in which no port is starving and the CM
+  // refused none of the first-iteration accepts. A refused accept leaves them, unless its port is starving,
+  // which sets both to itself and its link, so that it keeps its claim until the CM serves it. The rotation still
+  // holds the first iteration's value at this edge, so it tells the home pairs.
   logic        first_clk;
   logic [7:0]  first_valid;
   logic [23:0] first_om;
@@ -268,7 +269,7 @@ module im_dispatcher #(
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      link_home[r] = accept_link_port[3*r +: 3] - 3'(r) == rotation;
+      link_home[r] = accept_link_port[3*r +: 3] == rotation + 3'(r);
       link_keeps[r] = accept_link_valid[r] & ~link_granted[r] & starving[accept_link_port[3*r +: 3]];
     end
     for (int h = 0; h < 8; h++) begin
@@ -297,7 +298,7 @@ module im_dispatcher #(
         grant_ptr[3*k +: 3] <= rotation_reset(IM) + 3'(k);
         accept_ptr[3*k +: 3] <= 3'(k) - rotation_reset(IM);
       end else begin
-        if (link_granted[k] && (!link_home[k] || calm))
+        if (link_granted[k] && (!link_home[k] || (calm && grant_ptr[3*k +: 3] == accept_link_port[3*k +: 3])))
           grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3] + 3'd1;
         else if (link_keeps[k])
           grant_ptr[3*k +: 3] <= accept_link_port[3*k +: 3];
