@@ -296,11 +296,13 @@ entries name a flow stage or the reference model.
        waiting 190 cell times or more (release 1.4: 10), and cases (a) and (f) waited 7 and 11 cell times against the
        5 and 9 given for them.
      - serious
-     - Only accepts that the CM granted move the pointers, a home pair only its link's grant pointer and only in a
-       calm match, and a refused starving port still claims its pair. Without that claim a pair of each random
-       permutation was never served. The study gives 8 sparse-link loads at 190 cell times or more and 14 over 40,
-       cases (a), (f) and (g) 3, 5 and 10 cell times, and 62.40 and 62.73 grants per cell time at least on the uniform
-       and rotating loads from empty. Loads 72, 204 and 277 still hold a pair 156 to 171 cell times.
+     - Only accepts that the CM granted move the pointers. A home pair moves only its link's grant pointer, only when
+       that pointer already names it and only in a calm match, and a refused starving port still claims its pair.
+       Without that claim a pair of each random permutation was never served, and a home pair moving the pointer
+       from further back left case (f), played from held-off links, at 15 cell times. The study gives 6 sparse-link
+       loads at 190 cell times or more and 11 over 40, cases (a), (f) and (g) 5, 9 and 8 cell times, and 62.38 and
+       62.79 grants per cell time at least on the uniform and rotating loads from empty. Loads 72, 204 and 277
+       still hold a pair 171 to 200 cell times.
      - starvation (cases (a), (f) and (g) and sparse-link loads), pointer study
    * - D1
      - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
@@ -376,16 +378,17 @@ entries name a flow stage or the reference model.
        home turn went to port 1's claim. Port 2 got 4 grants in 1,200 cell times and waited up to 1,178, and it never
        had a first-iteration accept for the starvation guard to count.
      - serious
-     - A home pair never moves its port's accept pointer and moves its link's grant pointer only in a calm match, one
-       with no starving port and no refused first-iteration accept in the IM (row B8). Port 2 is served within 5
-       cell times. Sparse open links stay an open limit.
+     - A home pair never moves its port's accept pointer and moves its link's grant pointer only when that pointer
+       already names it, in a calm match, one with no starving port and no refused first-iteration accept in the IM
+       (row B8). Port 2 is then served within 9 cell times. Sparse open links stay an open limit.
      - pointer study case (f), starvation (five ports on one link), and the sparse-open-links table
    * - E4
      - The starvation guard counts per port and a match to any OM clears it. With only LO(5, 2) and LO(7, 5) open,
        port 3 of IM 0 is matched for OM 2 almost every cell time while CM 7 refuses its OM 5 cells, and the guard
-       never holds a place for them. Under release 1.3's rules that pair is never served.
+       never holds a place for them. With the other LOs open in the first match, as the study first ran the case,
+       release 1.3's rules never serve that pair.
      - minor
-     - None in the guard. With the rules in use the pair is served within 10 cell times, but the guard
+     - None in the guard. With the rules in use the pair is served within 8 cell times, but the guard
        itself still cannot protect a pair, and random loads on sparse open links still leave pairs unserved. Listed
        as an open limit.
      - pointer study case (g) and the sparse-open-links table

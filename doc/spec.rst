@@ -249,8 +249,8 @@ All pointers are flops. "One past x" means (x + 1) mod 8.
 pointer                           updated at              rule
 ================================  ======================  ===================================================================
 grant pointer of LI(i, r)         edge ending phase 5     on a first-iteration accept (h, r) that the CM granted, to one past h,
-                                                          but a home pair only in a calm match. If port h is starving and the
-                                                          CM refused it, to h
+                                                          but a home pair only in a calm match and only if the pointer names h.
+                                                          If port h is starving and the CM refused it, to h
 accept pointer of port h          edge ending phase 5     on a first-iteration accept (h, r) that the CM granted and that is not
                                                           a home pair, to one past r. If port h is starving and the CM refused
                                                           it, to r
@@ -287,10 +287,11 @@ Only pairs that the CM granted move the grant and accept pointers, so a port tha
 is the link's first round-robin choice again whenever the home port does not request. A pair off the rotation moves
 both pointers one past itself, as round-robin matching does. After a home pair the link's grant pointer names the
 port that the next rotation makes its home port, which spreads the round-robin picks of the IM's links across the
-ports under load and is worth about half a grant per cell time on the uniform and rotating loads. That move would
-skip a port that waits for the link, so it is made only in a calm match. On sparse open links, where refusals and
-starving ports are the rule, the pointers then stand still behind the home pairs. A home pair never moves its port's
-accept pointer (see Pointer study for both).
+ports under load and is worth about half a grant per cell time on the uniform and rotating loads. A move from
+further back would pass over ports that may wait for the link, so a home pair moves the pointer only when it already
+names the home port, and only in a calm match. On sparse open links, where refusals and starving ports are the rule,
+the pointers then stand still behind the home pairs. A home pair never moves its port's accept pointer (see Pointer
+study for both).
 
 The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and 2 still
 moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves without
@@ -961,8 +962,8 @@ load gets four class-0 cells while bp_link holds every LO off, so nothing reques
 load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two cells or more
 throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and
 fails when a pair of case (a), (f) or (g) waits more than 5, 9 or 15 cell times, or a pair of a sparse load more than
-40. The study's loads start with their cells already counted, and their first match sees every LO open, since bp_link
-counts only from the first phase-15 cycle. The bench's figures can therefore differ from the study's.
+40. The study's loads start with their cells already counted rather than sent, so the bench's figures can differ
+from the study's.
 
 
 Pointer study
@@ -982,14 +983,15 @@ Study results
 -------------
 
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
-and was measured over the last 600. It compares the rules in use with those of release 1.5 (every first-iteration
-accept moves both pointers, a home pair too), release 1.4 (a home pair leaves the pointers, decrements always ahead of
-arrivals, STARVE_LIMIT = 1) and release 1.3 (no home pairs, OM pointers reset to h).
+and was measured over the last 600. The LOs that a load closes are closed from the first match on, as when bp_link
+held them while the load's cells arrived. The study compares the rules in use with those of release 1.5 (every
+first-iteration accept moves both pointers, a home pair too), release 1.4 (a home pair leaves the pointers,
+decrements always ahead of arrivals, STARVE_LIMIT = 1) and release 1.3 (no home pairs, OM pointers reset to h).
 
 We first screened 60 sets of reset functions (rotation, OM and CM pointers) with STARVE_LIMIT = 2. A set had to
 grant eight notices of one IM arriving together within 32 edges, from reset and after other traffic, and give at
 least 62 grants per cell time under full backlog. Every set passes the latency test, because the bound comes from
-the home pairs and not from the reset values. The set in use (all zero) gives 62.28 grants per cell time on its
+the home pairs and not from the reset values. The set in use (all zero) gives 62.48 grants per cell time on its
 weakest load, and 16 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
 use, with which the RTL was built, because the screen's loads run from reset and its advantage does not show on the
 loads below.
@@ -1002,19 +1004,19 @@ load                                mean grants   backlog growth (1)   longest  
                                                                        wait
 ==================================  ============  ===================  ===========  ============  ============  ============
 full backlog                        64.00         0                    13           64.00         64.00         64.00
-rotating                            62.64         813                  22           63.11         62.09         62.33
-uniform 90%                         57.61         -4                   21           57.65         57.58         57.58
-uniform 100%                        62.27         1,035                20           62.62         61.69         62.27
+rotating                            62.78         731                  20           63.11         62.09         62.33
+uniform 90%                         57.58         10                   19           57.65         57.58         57.58
+uniform 100%                        62.25         1,051                18           62.62         61.69         62.27
 port h to OM h in every IM          64.00         0                    5            64.00         64.00         62.00
 IM i to OM i                        64.00         0                    1            64.00         64.00         64.00
 port h of IM i to OM (h + i)        64.00         0                    1            64.00         64.00         64.00
 port h of IM i to OM (h + 3i)       64.00         0                    1            64.00         64.00         64.00
 port h of IM i to OM (7 - h)        64.00         0                    5            64.00         64.00         62.00
-three random permutations           55.4 to 56.4  4,600 to 5,200       5            55.7 to 57.1  54.2 to 54.5  54.3 to 54.5
-cases (a) to (e)                    1 to 3        (2)                  at most 7    at most 7     at most 7     at most 7
-case (a)                            1.00          (2)                  3            7             5             5
-case (f)                            1.50          (3)                  5            11            9             8
-case (g)                            2.00          (3)                  10           7             15            never served
+three random permutations           55.4 to 56.0  4,800 to 5,200       5            55.7 to 57.1  54.2 to 54.5  54.3 to 54.5
+cases (b) to (e)                    1 to 3        (2)                  at most 7    at most 7     at most 7     at most 7
+case (a)                            1.00          (2)                  5            7             5             5
+case (f)                            1.50          (3)                  9            11            9             8
+case (g)                            2.00          (3)                  8            7             11            5
 ==================================  ============  ===================  ===========  ============  ============  ============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
@@ -1023,10 +1025,10 @@ grow, but every port is served. (3) Cases (f) and (g) start with 2,000 cells per
 
 The loads above start every port in the phase of a fixed pattern. The study also runs the uniform load at 100% and
 the rotating load from empty with every port in a random phase of its own, for eight sets of phases, measured over
-2,400 cell times after 600. The rules in use give 62.40 to 62.45 and 62.73 to 63.99 grants per cell time, release
-1.5's 62.82 to 62.88 and 63.32 to 64.00, release 1.4's 61.84 to 61.99 and 62.09 to 62.23, and release 1.3's 62.12
-to 62.80 and 62.51 to 63.48. The floors are 62.01 and 62.70, and the bench's backlog run measures one such set of
-phases on the RTL.
+2,400 cell times after 600. The rules in use give 62.38 to 62.49 (mean 62.45) and 62.79 to 63.48 (mean 62.91)
+grants per cell time, release 1.5's 62.82 to 62.88 and 63.32 to 64.00, release 1.4's 61.84 to 61.99 and 62.09 to
+62.23, and release 1.3's 62.12 to 62.80 and 62.51 to 63.48. The floors are 62.01 and 62.70, and the bench's backlog
+run measures one such set of phases on the RTL.
 
 Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs of
 any of the rule sets. Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In
@@ -1040,26 +1042,28 @@ and 41 with those of releases 1.5, 1.4 and 1.3.
 Home pairs that never move the pointers (release 1.4) cost about half a grant per cell time on the rotating and the
 uniform loads. Moving both pointers on every first-iteration accept, a refused one or a home pair too (release 1.5),
 gives that back and more, but it passes over ports that the CM has just refused, so case (a) waits 7 cell times and
-case (f) 11, and it lets home pairs move pointers away from waiting ports on sparse open links (below). Moving them
-only on CM grants, a home pair only its grant pointer and only in a calm match, keeps most of the throughput and
-shortens every starvation case. A refused starving port must still claim its pair: when the refused accepts left the
-pointers alone, a pair of each random permutation was never served. With these rules case (a) waits 5 cell times at
-STARVE_LIMIT = 1 and 3 at 2 to 8 and with the guard off, case (f) 11 at 1 and 5 from 2 on, and case (g) 8 or 10.
-With the guard off the random permutations again leave pairs never served, and STARVE_LIMIT = 1 costs about a quarter
-of a grant per cell time on the rotating and the uniform loads, so the limit stays at 2.
-Case (b) did not starve with the OM-pointer rule on or off, so the rule is kept as the plan's second review asked
-but its benefit is not shown.
+case (f) 11, and home pairs move pointers away from waiting ports on sparse open links (below). The rules in use keep
+most of the throughput. Three parts of them were each needed on this study. Without the claim of a refused starving
+port a pair of each random permutation was never served. A home pair that moved the grant pointer in every calm
+match, from wherever it stood, left case (f) waiting 15 cell times. A register of whether the first GNT's
+round-robin pick was the home port, in place of the test that the pointer names it, served cases (a) and (f) in 3
+and 6 cell times but cost the area that the starting utilization could not spare. With the guard switched off the
+random permutations leave pairs never served, STARVE_LIMIT = 1 costs about half a grant per cell time on the
+rotating and the uniform loads and leaves case (f) at 11, and limits of 3 to 8 change cases (a), (f) and (g) little
+(5, 9 to 11, 8), so the limit stays at 2. Case (b) did not starve with the OM-pointer rule on or off, so the rule is
+kept as the plan's second review asked but its benefit is not shown.
 
 On sparse open links no rule set serves every pair. In 300 random loads with 1 to 11 open LOs and preloaded pairs,
-run 200 cell times, some pair waited 190 cell times or more in 8 loads with the rules in use, 18 with release 1.5's,
-10 with release 1.4's and 33 with release 1.3's (14, 26, 20 and 38 loads over 40 cell times). The starvation guard
-counts per port and cannot hold a place for one pair, and this is listed as an open limit. Of the loads that release 1.5's
-rules leave with a pair never served, the rules in use serve loads 10, 55, 92 and 227 within 26 cell times, but in
-loads 72, 204 and 277 a pair still waits 160, 156 and 171 cell times.
+run 200 cell times, some pair waited 190 cell times or more in 6 loads with the rules in use, 19 with release 1.5's,
+5 with release 1.4's and 33 with release 1.3's (11, 24, 17 and 38 loads over 40 cell times). The starvation guard
+counts per port and cannot hold a place for one pair, and this is listed as an open limit. Of the loads that release
+1.5's rules leave with a pair never served, the rules in use serve loads 10, 55, 92 and 227 within 26 cell times,
+but in loads 72, 204 and 277 a pair still waits 171 cell times or more (200 in load 72, where it is never
+served), because its port is matched for another OM and its counter never reaches the limit.
 
 The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (55.4 to
-56.4, with the backlog growing about 8 cells per cell time). The uniform load at 100% reaches 62.3 and the rotating
-load 62.6 with every port in a fixed phase pattern, with their backlogs still growing by about 1.7 and 1.4 cells per
+56.0, with the backlog growing about 8 cells per cell time). The uniform load at 100% reaches 62.3 and the rotating
+load 62.8 with every port in a fixed phase pattern, with their backlogs still growing by about 1.8 and 1.2 cells per
 cell time.
 
 
