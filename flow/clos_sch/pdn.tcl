@@ -12,7 +12,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # Straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 pairs stand 1.053 um plus whole pitches above the die's south edge, which keeps the top 5 um free of
+# them. A pair at the die's north edge lies under the north pins and shorts their routes as they leave M7.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {1.053 - $core_ly}]
 
 # Stacks
 # M6 reaches an M5 strap only through 1.3 ohm/um of sideways run, so the M7 stacks stand on the M5
