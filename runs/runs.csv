@@ -59,3 +59,7 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 028,4ed58cb,routed (core margins 0.54 um west east south and 0 north in the fixed die; branch not on main),0.0198,0,0.0020,0,0,12030,start utilization 47.75%; product placed +171.5 tree +45.4/+4.8 global route +8.3/+5.0 routed repair 64 cells 128 nets final +20.4/+2.0; spare distance 24.2/24.6 um; ECO 16 cells added 32 nets; recorded sign-off frozen SIGNOFF PASS 29 (setup +19.8 ps hold +2.0 ps IR VDD 2.93%) and ECO SIGNOFF PASS 30 (setup +9.2 ps hold +2.1 ps); pins moved along their edges by up to 2.82 um
 028g1,4ed58cb,global route (grade on the 0.54 um core; pass-through columns at 45%),,,,356,,,grade placed +51.4 tree +19.9/+4.6; global route overflow 356 gcells (M2 87 M4 148 M6 93) all in the west pass-through column; stage stopped after 55 min
 028g,c0b3756,sign-off recorded (grade on the 0.54 um core; pass-through columns at 37.5%),0.0279,0,0.0042,0,0,12215,grade placed +30.3 tree +20.1/+3.8 global route overflow 0 +16.5/-2.9 routed repair 272 cells 542 nets final +27.9/+4.2; spare distance 22.9 um; SIGNOFF FAIL on ir only (29 passed): VDD 3.26% against 3% at slice 1 SRAM; VSS 2.92%
+029s,c258cf9,model screen and bench (pointer rule of release 1.6),,,,,,,reference model: sparse links 11 over 40 and 6 at 190 or more; cases (a) (f) (g) 5 9 8 cell times; uniform 62.38 to 62.49 and rotating 62.79 to 63.48 from empty; bench passes on RTL (16 of 16; uniform 62.415 rotating 62.794; starvation cases 5 9 8 and sparse loads 23 17 26 18); function check passes (mutants 93.3% all 95% control; survivors 7 20 101)
+029i,10f0bc0,IR of the SRAM grid on run 028's routed grade database (grid regenerated; same instance powers),,,,,,,VDD/VSS drop: released grid 3.26/2.92%; M5 at half pitch 3.19/2.26%; plus SRAM M7 stacks 2.73/2.09%; plus three M8 straps in four VDD 2.55/2.41%; centred SRAM grid (in use) 2.29/2.11%
+029,c258cf9,route fix (product; core flush north and south and 0.216 um west and east),0.0423,0,0.0050,0,4,12184,start utilization 47.91%; placed +145.3 tree +53.1/+4.3 global route overflow 0 +42.3/+5.0 (figures after global-route repair); detailed route 4 violations; routed repair 42 cells 81 nets; route fix failed with 4 violations left (M6 shorts and M7 spacing at north pins grant_class[5] grant_class[51] notice_class[101] grant_om[182]); sign-off not run
+029g,c258cf9,route fix (grade on the same core),0.0197,0,0.0000,0,4,12336,placed +17.7 tree +17.6/+4.6 global route overflow 0 +19.7/0.0 (after global-route repair); detailed route 4 violations; routed repair 248 cells 490 nets; route fix failed with the same 4 violations; sign-off not run

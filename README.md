@@ -11,16 +11,22 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-This is release 1.5 of the block. It mends two faults of release 1.4. At the full notice rate of one IM, every port
-sending one notice per cell time in one phase, the decrements of each match went ahead of the waiting arrivals, and
-notices sampled in phases 6 to 8 were granted 38 to 40 edges after they arrived, against the requirement's 37. The
-intake now takes arrivals first in phases 14, 15 and 0, and the worst such notice leaves after 37 edges. The home
-pairs of release 1.4 left the round-robin pointers where they were, which cost about half a grant per cell time on
-the uniform and rotating loads. Every first-iteration accept now moves the pointers, and the starvation guard starts
-after two refused cell times. From empty, with every port in a phase of its own, the bench's backlog run gives 62.8
-grants per cell time on the uniform load and 63.7 on the rotating one, against 62.01 and 62.70 (release 1.4: 61.96
-and 62.19). Eight notices of one IM arriving together still leave within 32 edges after any traffic. The limits,
-the die, the macros, the pins and the pin order are release 1.2's (runs/027).
+Main holds release 1.6 of the block. Its dispatchers move the grant and accept pointers only on first-iteration
+accepts that the CM granted. A home pair moves only its link's grant pointer, only when that pointer already names
+the home port and only in a calm match, and a refused starving port claims its pair (specification, section
+Pointers). The intake takes a waiting arrival ahead of the decrements in phases 14, 15 and 0. The core meets the
+die's north and south edges and leaves 0.216 um on the west and east, and the SRAMs have a supply grid of their own.
+The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans (runs/029).
+
+Release 1.6 is not laid out yet. Its RTL passes the bench, coverage and mutants (runs/029), and on the reference
+model its pointer rule gives cases (a), (f) and (g) of the pointer study 5, 9 and 8 cell times, 6 of 300 sparse-link
+loads with a pair waiting 190 cell times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on
+the uniform and rotating loads from empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL. The
+new core starts at 47.91%, and the floorplan check passes. The first build of both grades on it (commit c258cf9)
+stopped in the route fix stage with four router violations at north pins, where an M6 supply pair lay under the pins.
+Commit 14c76b7 keeps that pair away from the north edge, and its build is not routed yet. So none of release 1.6's
+configurations has a sign-off run, a kit-update ECO or a metal-only ECO test. The design on main is therefore not
+signed off, and the last layout that is signed off is release 1.5's below.
 
 Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027), with the sign-off
 runs made from a checkout of commit 6b6f483 on that build (the same RTL, with the final bench):
@@ -31,12 +37,9 @@ runs made from a checkout of commit 6b6f483 on that build (the same RTL, with th
   cells added (0.01%) and no banned cell.
 
 The release runs also give SIGNOFF PASS (frozen design 30 checks, ECO 31, grade 31), and the metal-only ECO test
-(`make metal-eco-test`) passes on this release's ECO database, with up to three spare buffers ahead of a new scan
-flop (runs/027). The design as a whole is not signed off, because our floorplan check misses its starting
-utilization (50.01% against 47%, listed in signoff/pending). A third attempt, the core taken out to the die edges,
-starts at 47.75% and passes sign-off for the frozen design and the ECO, but its 1 GHz grade misses the static IR
-limit (3.26% on VDD against 3%), so it is not used yet (runs/028). The grade's
-spare-cell distance, missed in release 1.4, now meets 25 um (22.6 um placed, 22.4 um final).
+(`make metal-eco-test`) passes on that release's ECO database, with up to three spare buffers ahead of a new scan
+flop (runs/027). That layout misses the starting utilization (50.01% against 47%), and its RTL has release 1.5's
+pointer rule.
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -106,7 +109,7 @@ sign-off does not.
 | spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.3 um final [24.7, 24.8] | 23.3 um [24.8] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
 | cells changed by the ECO | at most 5% | | 0.01%: 9 added, none resized, moved or removed; 16 nets rerouted [8 added; 15 nets] |
-| starting utilization | 47% | **50.01%, missed** (before spares, listed in signoff/pending); 57.79% final [50.17%, 57.78%] | 57.79% |
+| starting utilization | 47% | **50.01%, missed** (before spares); 57.79% final [50.17%, 57.78%]; release 1.6's core starts at 47.91% (runs/029) | 57.79% |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged |
 | static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | VDD 2.58%, VSS 2.37% |
 | power | (reported) | 75.8 mW at TT on the workload [75.9] | 76.1 mW [76.2] |
@@ -129,18 +132,19 @@ in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
 about 800 to each dispatcher (75,644 at synthesis). Release 1.5 has 75,208 at synthesis, and its routed product has
-88,560 cells with the spares and the hold cells.
+88,560 cells with the spares and the hold cells. Release 1.6 has 75,932 at synthesis.
 
 ## Status
 
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
 report, a review finding or a failing test, in its commit message. Release 1.3 changed the intake's event selection
 (57d6c35) and the ring side's enable writes (ca615ae), release 1.4 the dispatcher's pointers (1b53cb3, 0e0a6e8), and
-release 1.5 the intake's event selection and the pointer update (3e68cfb).
+release 1.5 the intake's event selection and the pointer update (3e68cfb), and release 1.6 the pointer update
+(89749c4, 51da817, 7074b84 and c258cf9).
 
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
-self-checking testbench (twelve runs, coverage 99.6% of lines and 98.4% of branches, 93% of all and 95% of control
-mutants caught on this release's RTL, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
+self-checking testbench (twelve runs, coverage 100% of lines and 98.9% of branches, 93% of all and 95% of control
+mutants caught on release 1.6's RTL, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
 published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade, release 1.1, whose three configurations
@@ -191,25 +195,31 @@ B7; the bench's latency run with every port of one IM at the full notice rate in
 backlog run with the uniform and rotating loads from empty, each check seen to fail on release 1.4; up to three spare
 buffers in series ahead of a new scan input in the metal-only ECO stage, which its register change needed.
 
+Release 1.6 (runs/029): the pointer rule of the specification's Pointers section, screened on the reference model
+before the RTL, with the pointer study's loads holding their closed LOs from the first match and release 1.5's rules
+beside the ones in use, and the design review row B8; the starvation run's cases (a), (f) and (g) and four
+sparse-link loads, each played after a core reset and seen to fail on release 1.5; the core out to the die's north
+and south edges and 0.216 um from the west and east, and the SRAMs' own supply grid.
+
 Open:
-- The starting utilization is 50.01% against the 47% target (50.17% in release 1.4). The home pairs add about 800
-  cells to each dispatcher, and the outline is the one fixed at RTL freeze. Three attempts have missed: other
-  outlines within the 25,700 um2 die limit (none below about 50.0%), release 1.5's smaller pointer rule (about
-  7 um2 per dispatcher), and the core brought to 0.54 um from the west, east and south die edges and up to the north
-  one (runs/028). The last starts at 47.75%, and its frozen design and ECO pass sign-off, but the grade's VDD drop
-  is 3.26% against 3% at slice 1's SRAM, now on the north edge, and the product's rose from 2.58% to 2.93%. That
-  layout needs its supply grid laid out again for the new core. The floorplan check prints the miss and
-  signoff/pending lists it, so the design is not signed off on this target.
+- Release 1.6's layout. Its first build stopped in the route fix stage (four router violations at north pins over
+  an M6 supply pair, runs/029). The grid is corrected in 14c76b7, and the product, the grade, the kit-update ECO,
+  our own checks on the final databases, the recorded and release sign-off runs and the metal-only ECO test all
+  still have to be run on it.
+- On sparse open links no rule set serves every (port, OM) pair. In the pointer study's 300 such loads a pair waits
+  190 cell times or more in 6 with this release's rules (5 with release 1.4's, 19 with release 1.5's). In loads 72,
+  204 and 277 a pair waits 171 to 200 cell times, load 72's never served, because its port is matched for another
+  OM and the per-port starvation guard never counts (row E4). Load 72 is not among the bench's sparse loads for
+  that reason.
+- Cases (a) and (f) meet their limits of 5 and 9 cell times with no margin.
 - The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
   for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
   E2).
-- No rule set serves every (port, OM) pair when only a few LOs are open: in 300 random such loads of the pointer
-  study a pair waited 190 cell times or more in 18 with this release's rules, 10 with release 1.4's and 33 with
-  release 1.3's. The starvation guard counts per port and cannot hold a place for one pair (row E4).
-- The spare search measures from the placed cells before legalization. The grade meets 25 um on this build (22.6 um),
-  but release 1.4's build missed by 0.1 um after legalization moved a module's cells, and a later netlist can miss
-  again.
-- The modules are not locked after placement; the pass-through modules moved by a few um later in the flow.
+- The starting utilization, 47.91%, lies 0.09 point inside the floorplan check's bound. Equivalent forms of the
+  dispatcher's pointer update synthesized up to 20 um2 apart over the block (0.08 point), so a later RTL change can
+  take it out again.
+- The spare search measures from the placed cells before legalization, and a later netlist can miss the 25 um bound
+  after legalization moves a module's cells. The modules are not locked after placement.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
   stage covers end-of-line markers at a macro's pin edge, the only kind seen so far.
