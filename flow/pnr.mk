@@ -1,6 +1,6 @@
 # clos_sch floorplan and placement
 
-.PHONY: floorplan place floorplan-check congestion cts grt route repair route-fix finish gds spare-distance spare-distance-final
+.PHONY: floorplan place floorplan-check congestion cts grt route repair route-fix hold-fix finish gds spare-distance spare-distance-final
 
 PNR_SETUP := flow/clos_sch/setup.tcl flow/lib/kit.tcl $(GRADE_FILES)
 FLOORPLAN_FILES := flow/clos_sch/floorplan.tcl flow/clos_sch/scan_swap.tcl flow/clos_sch/pdn.tcl flow/clos_sch/pins.tcl \
@@ -130,9 +130,19 @@ $(BUILD)/5_4_fix.odb: $(BUILD)/5_4_fix.sha256
 
 route-fix: $(BUILD)/5_4_fix.odb
 
+# Hold on extracted parasitics, with a hold cell at each endpoint that the repair left short
+$(BUILD)/5_5_hold.sha256: $(BUILD)/5_4_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_4_fix.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/hold_fix.tcl \
+		flow/clos_sch/route_details.tcl $(BACKEND_SETUP),threads $(ROUTE_THREADS))
+
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold.sha256
+	$(call openroad_stage,5_5_hold,flow/clos_sch/hold_fix.tcl,THREADS=$(ROUTE_THREADS))
+
+hold-fix: $(BUILD)/5_5_hold.odb
+
 # Fill, final database, netlist, DEF and SPEF
-$(BUILD)/6_final.sha256: $(BUILD)/5_4_fix.odb FORCE
-	$(call stamp,$(BUILD)/5_4_fix.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
+$(BUILD)/6_final.sha256: $(BUILD)/5_5_hold.odb FORCE
+	$(call stamp,$(BUILD)/5_5_hold.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/finish.tcl $(BACKEND_SETUP),)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.sha256
 	$(call openroad_stage,6_final,flow/clos_sch/finish.tcl)

@@ -7,7 +7,7 @@ set_thread_count $thread_count
 set stage_start [clock seconds]
 
 read_corner_libraries
-read_db $build_dir/5_4_fix.odb
+read_db $build_dir/5_5_hold.odb
 set block [ord::get_db_block]
 
 # Fill
