@@ -61,5 +61,9 @@ set reset_pin_step 1
 # Pass-through columns
 # The plain-buffer hold repair puts about five buffers on each pt_in bit, in the west column. With the
 # core 0.54 um from the die edge, that column overflowed global route (356 gcells in M2, M4 and M6) where
-# the 2.16 um margin had left the pin wires a free strip. The column takes back that width.
-set pass_column_density 0.375
+# the 2.16 um margin had left the pin wires a free strip. The column takes back that width. With the core
+# 0.216 um from the west edge (release 1.6) the column was 77% full after the tree's hold repair (the
+# legalizer fills a fence to 80%), and global route's hold repair, 1,089 buffers, left 567 cells outside
+# it, beyond its east edge, where global route could not clear the overflow in 30 iterations. At 0.30 the
+# column holds 746 um2, about 150 um2 more than that repair needed.
+set pass_column_density 0.30
