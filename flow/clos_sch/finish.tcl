@@ -10,6 +10,49 @@ read_corner_libraries
 read_db $build_dir/5_5_hold.odb
 set block [ord::get_db_block]
 
+# Supply vias of the rail on the die's south edge
+# The core meets the die's south edge, so the first row's VSS followpin rail (M1 and M2) lies half
+# below the die, and pdngen leaves out its vias there (the rail on the north edge keeps them). That
+# rail then reached no strap: in release 1.6's first build sign-off's LVS found VSS open at the
+# cells of the first row. The rail gets a copy of every via of the next VSS rail, 0.54 um above it:
+# the M1-M2 array along the rail and the stack up to each M5 strap. The copies reach 14, 17 and 23 nm
+# above the die's edge (VIA23, VIA34, VIA45); in that build's routed DEF no signal wire's centre line
+# came closer to the edge than 45 nm on M2 and M3 and 60 nm on M4.
+set vss [$block findNet VSS]
+set next_rail [ord::microns_to_dbu [expr {2 * $row_height}]]
+set edge_rail 0
+foreach swire [$vss getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M1" && [$box yMin] + [$box yMax] == 0} {
+            set edge_rail 1
+        }
+    }
+}
+set copies 0
+foreach swire [expr {$edge_rail ? [$vss getSWires] : {}}] {
+    set found {}
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box yMin] + [$box yMax] == 2 * $next_rail} {
+            lappend found $box
+        }
+    }
+    foreach box $found {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+        }
+        set copy [odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] 0 [$box getWireShapeType]]
+        if {[$copy xMin] != [$box xMin] || [$copy yMin] != [$box yMin] - $next_rail} {
+            error "finish: the copy of [$via getName] at [$box xMin] [$box yMin] landed at [$copy xMin] [$copy yMin]"
+        }
+        incr copies
+    }
+}
+if {$edge_rail && $copies == 0} {
+    error "finish: the VSS rail at [expr {2 * $row_height}] um has no vias to copy"
+}
+puts "supply: $copies vias copied to the VSS rail on the die's south edge"
+
 # Fill
 # Plain fillers only, since decap cells placed over routed M1 can break its spacing. Each gap takes
 # a filler of its neighbours' threshold voltage, so every flavour is offered.
@@ -32,6 +75,7 @@ set report [open $build_dir/6_final.rpt w]
 puts $report "extracted: [slack_line]"
 puts $report "           [electrical_line]"
 puts $report [format "cell area %.1f um2" [cell_area]]
+puts $report "supply vias copied to the VSS rail on the die's south edge: $copies"
 close $report
 report_checks -path_delay max -corner SS -group_path_count 5 -format end > $build_dir/6_final_paths.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $build_dir/6_final_paths.rpt
