@@ -603,7 +603,7 @@ its pins would miss the tracks by 2 to 22 nm whatever the height.
 The pass-through runs across the core below the SRAM band. Stage 1 is a column of flops along the west core edge and
 stage 2 a column along the east edge, and bit b uses the same row at both edges. Each column is fenced together with
 the port buffers of its stage (run 009) and sized for 45% fill, which leaves room for the hold chains on the
-pass-through inputs beside their flops (run 005). The ring node is fenced in the south of slices 6 and 7, just above
+pass-through inputs beside their flops (run 005). The 1 GHz grade sizes them for 30% fill (see Speed grade at 1 GHz). The ring node is fenced in the south of slices 6 and 7, just above
 C7 and clear of the stage 2 column, and only its pins go to the north end of the east edge, above the
 pass-through pins. It could not stand directly south of slice 7's SRAM, because slice 7's intake needs that pocket.
 Its 100 MHz clock and 4 ns budgets allow the distance to its pins (run 002). The top of its fence still lies below the
@@ -612,9 +612,9 @@ depth that the intakes of slices 6 and 7 would fill at 60%, although the intakes
 ==============  ==================================  ====  ==================================================
 fence           contents                            fill  extent (um)
 ==============  ==================================  ====  ==================================================
-pass_west       stage 1 flops, pt_in port buffers   45%   x 2.16 to 10.26, y 35.91 to 97.47
-pass_east       stage 2 flops, pt_out port buffers  45%   x 185.76 to 193.86, y 35.91 to 97.47
-ring_node       ring node                           50%   x 147.04 to 183.60, y 12.15 to 29.70
+pass_west       stage 1 flops, pt_in port buffers   45%   x 0.22 to 7.94, y 35.37 to 99.63
+pass_east       stage 2 flops, pt_out port buffers  45%   x 188.08 to 195.80, y 35.37 to 99.63
+ring_node       ring node                           50%   x 148.01 to 185.92, y 17.28 to 34.56
 hold0 to hold7  tie cells of the SRAM's write mask        4.32 beside the pin edge, 1.08 under the macro
 ==============  ==================================  ====  ==================================================
 
@@ -634,7 +634,9 @@ second strap pair and in each SRAM's column. M8 and M9 carry nothing else, so bo
 three M8 straps in four are VDD, because VDD has a bump row over the band and VSS only one just south of it. With one
 pair of each net over an SRAM and two M8 straps in three for VDD, the 1 GHz grade's routed database of run 028 showed
 3.26% VDD drop at slice 1's SRAM, and the same database with this grid shows 2.29% on VDD and 2.11% on VSS (run 029).
-The static drop limit is 3% per rail
+The core meets the die's south edge, so the first row's VSS followpin rail lies half below the die, and pdngen
+places none of its vias. The finish stage copies onto it every via of the next VSS rail, 0.54 um above: the M1-M2
+array and the stack up to each M5 strap (run 029). The static drop limit is 3% per rail
 at the typical corner, which is 21 mV of 0.7 V. The analysis feeds each rail under the chip's bumps, which are on a
 50 um pitch, with several feed points under each pad. The integration notes give the bump positions that the block
 needs.
@@ -748,9 +750,14 @@ raw reset pins                      The core reset synchronizer's first stage ta
                                     the routed repair moves the cells between each reset pin and its first
                                     synchronizer stage to RVT while that hold is short of its margin, as the
                                     product's ECO did.
+pass-through inputs' hold           The pass-through columns are sized for 30% fill, against the product's 45%.
+                                    The plain-buffer hold repair puts several buffers on each pt_in bit, inside the
+                                    west column, and at 37.5% that column was 77% full after the tree, so global
+                                    route's hold repair left 567 cells outside it and the route could not clear
+                                    their overflow (run 029).
 ==================================  ===============================================================================
 
-No guide or fence was added for the grade. The exchange, the pass-through and the register bus kept 80 ps or more at
+No other guide or fence was added for the grade. The exchange, the pass-through and the register bus kept 80 ps or more at
 1 GHz on the product's routed database, and the classes that fell short did so at the clock tree, not at placement.
 Seven trials of the tree stage chose these steps (runs/017). Moving every small clock gate onto the leaves made about
 3,500 registers late by a gate delay and pushed the gated port registers 60 to 77 ps from the mean, so only the

@@ -271,7 +271,10 @@ ECO stage on a copy of the frozen database with banned cells planted in it (runs
 After detailed route, `make repair` repairs slew, setup and hold on the extracted parasitics and routes only the nets
 that the repair changed (runs/010). `make route-fix` then routes again the nets of any router violation that the repair's reroute
 left, with their neighbours at a macro's pins and with a guide over the macro's pin edge moved one gcell out, and
-stops if a violation remains (runs/025). `make kit-update` derives the kit update (banned cells, and RC estimates and
+stops if a violation remains (runs/025). `make hold-fix` then extracts the routed database in a session of its own
+and puts one hold cell in front of each endpoint that the extraction puts under 1 ps of hold at any corner, since the
+routed repair times the nets that it touches on estimates (runs/029). The finish stage copies the vias of the second
+VSS rail onto the rail on the die's south edge, where pdngen places none (runs/029). `make kit-update` derives the kit update (banned cells, and RC estimates and
 extraction rules with 10% more capacitance on M2 to M5) from the installed kit into build/clos_sch/kit_update, and
 `make kit-report-final` counts banned cells on the final netlist. `make eco-timing` times the frozen database with
 the kit's and the scaled rules and the ECO database with the scaled rules, at every corner in both modes.
