@@ -66,4 +66,4 @@ set reset_pin_step 1
 # legalizer fills a fence to 80%), and global route's hold repair, 1,089 buffers, left 567 cells outside
 # it, beyond its east edge, where global route could not clear the overflow in 30 iterations. At 0.30 the
 # column holds 746 um2, about 150 um2 more than that repair needed.
-set pass_column_density 0.30
+set pass_column_density 0.33
