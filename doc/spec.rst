@@ -603,7 +603,7 @@ its pins would miss the tracks by 2 to 22 nm whatever the height.
 The pass-through runs across the core below the SRAM band. Stage 1 is a column of flops along the west core edge and
 stage 2 a column along the east edge, and bit b uses the same row at both edges. Each column is fenced together with
 the port buffers of its stage (run 009) and sized for 45% fill, which leaves room for the hold chains on the
-pass-through inputs beside their flops (run 005). The 1 GHz grade sizes them for 30% fill (see Speed grade at 1 GHz). The ring node is fenced in the south of slices 6 and 7, just above
+pass-through inputs beside their flops (run 005). The 1 GHz grade sizes them for 33% fill (see Speed grade at 1 GHz). The ring node is fenced in the south of slices 6 and 7, just above
 C7 and clear of the stage 2 column, and only its pins go to the north end of the east edge, above the
 pass-through pins. It could not stand directly south of slice 7's SRAM, because slice 7's intake needs that pocket.
 Its 100 MHz clock and 4 ns budgets allow the distance to its pins (run 002). The top of its fence still lies below the
@@ -750,7 +750,7 @@ raw reset pins                      The core reset synchronizer's first stage ta
                                     the routed repair moves the cells between each reset pin and its first
                                     synchronizer stage to RVT while that hold is short of its margin, as the
                                     product's ECO did.
-pass-through inputs' hold           The pass-through columns are sized for 30% fill, against the product's 45%.
+pass-through inputs' hold           The pass-through columns are sized for 33% fill, against the product's 45%.
                                     The plain-buffer hold repair puts several buffers on each pt_in bit, inside the
                                     west column, and at 37.5% that column was 77% full after the tree, so global
                                     route's hold repair left 567 cells outside it and the route could not clear

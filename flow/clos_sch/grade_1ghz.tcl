@@ -64,6 +64,7 @@ set reset_pin_step 1
 # the 2.16 um margin had left the pin wires a free strip. The column takes back that width. With the core
 # 0.216 um from the west edge (release 1.6) the column was 77% full after the tree's hold repair (the
 # legalizer fills a fence to 80%), and global route's hold repair, 1,089 buffers, left 567 cells outside
-# it, beyond its east edge, where global route could not clear the overflow in 30 iterations. At 0.30 the
-# column holds 746 um2, about 150 um2 more than that repair needed.
+# it, beyond its east edge, where global route could not clear the overflow in 30 iterations. At 0.33 the
+# column holds 680 um2. At 0.30 (746 um2) the global placer diverged twice (GPL-0323, at a target density
+# of 0.62 and of 0.64), just after the east column's region converged.
 set pass_column_density 0.33
