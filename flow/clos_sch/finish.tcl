@@ -14,10 +14,49 @@ set block [ord::get_db_block]
 # The core meets the die's south edge, so the first row's VSS followpin rail (M1 and M2) lies half
 # below the die, and pdngen leaves out its vias there (the rail on the north edge keeps them). That
 # rail then reached no strap: in release 1.6's first build sign-off's LVS found VSS open at the
-# cells of the first row. The rail gets a copy of every via of the next VSS rail, 0.54 um above it:
-# the M1-M2 array along the rail and the stack up to each M5 strap. The copies reach 14, 17 and 23 nm
-# above the die's edge (VIA23, VIA34, VIA45); in that build's routed DEF no signal wire's centre line
-# came closer to the edge than 45 nm on M2 and M3 and 60 nm on M4.
+# cells of the first row. The rail gets a copy of the vias of the next VSS rail, 0.54 um above it:
+# the M1-M2 array along the rail and the stack up to each M5 strap. The stacks' pads reach 14, 17
+# and 23 nm above the die's edge (VIA23, VIA34, VIA45), and the south pins' routes come down to about
+# 45 nm on M3, where a pad beside a wire's end broke the M3 spacing in sign-off (cfg_im_port[28] at
+# x 32.91 um). So a strap's stack is left out wherever a routed signal wire on M2 to M4 has a point
+# within 0.1 um of the edge and comes within 0.06 um of the stack's width, about twice those layers'
+# spacing; the routes are read from a DEF of the routed database.
+proc edge_route_spans {def_file} {
+    set spans {}
+    set def [open $def_file]
+    set in_nets 0
+    while {[gets $def line] >= 0} {
+        if {!$in_nets} {
+            if {[string match "NETS *" $line]} {
+                set in_nets 1
+            }
+            continue
+        }
+        if {[string match "END NETS*" $line]} break
+        if {![regexp {(?:ROUTED|NEW) (M[2-4]) (.*)} $line all layer rest]} continue
+        set x {}
+        set low 0
+        set xs {}
+        foreach {all px py} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $rest] {
+            if {$px ne "*"} {
+                set x $px
+            }
+            if {$py ne "*" && $py <= 100} {
+                set low 1
+            }
+            lappend xs $x
+        }
+        if {$low} {
+            lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+        }
+    }
+    close $def
+    if {!$in_nets} {
+        error "finish: $def_file has no NETS section"
+    }
+    return $spans
+}
+
 set vss [$block findNet VSS]
 set next_rail [ord::microns_to_dbu [expr {2 * $row_height}]]
 set edge_rail 0
@@ -29,29 +68,61 @@ foreach swire [$vss getSWires] {
     }
 }
 set copies 0
-foreach swire [expr {$edge_rail ? [$vss getSWires] : {}}] {
-    set found {}
-    foreach box [$swire getWires] {
-        if {[$box isVia] && [$box yMin] + [$box yMax] == 2 * $next_rail} {
-            lappend found $box
+set stacks 0
+set stacks_left_out 0
+if {$edge_rail} {
+    write_def $build_dir/6_final_edge.def
+    set spans [edge_route_spans $build_dir/6_final_edge.def]
+    file delete $build_dir/6_final_edge.def
+    set keep [ord::microns_to_dbu 0.06]
+    foreach swire [$vss getSWires] {
+        # The next rail's vias, with each strap's stack as one group that is copied whole or not at all
+        set arrays {}
+        set groups [dict create]
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [$box yMin] + [$box yMax] != 2 * $next_rail} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} {
+                set via [$box getBlockVia]
+            }
+            if {[[$via getBottomLayer] getName] eq "M1"} {
+                lappend arrays [list $box $via]
+            } else {
+                dict lappend groups [expr {([$box xMin] + [$box xMax]) / 2}] [list $box $via]
+            }
+        }
+        set copied $arrays
+        dict for {centre members} $groups {
+            set lx [tcl::mathfunc::min {*}[lmap member $members {[lindex $member 0] xMin}]]
+            set ux [tcl::mathfunc::max {*}[lmap member $members {[lindex $member 0] xMax}]]
+            set clash 0
+            foreach span $spans {
+                if {[lindex $span 1] >= $lx - $keep && [lindex $span 0] <= $ux + $keep} {
+                    set clash 1
+                    break
+                }
+            }
+            if {$clash} {
+                incr stacks_left_out
+            } else {
+                lappend copied {*}$members
+                incr stacks
+            }
+        }
+        foreach member $copied {
+            lassign $member box via
+            set copy [odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] 0 [$box getWireShapeType]]
+            if {[$copy xMin] != [$box xMin] || [$copy yMin] != [$box yMin] - $next_rail} {
+                error "finish: the copy of [$via getName] at [$box xMin] [$box yMin] landed at [$copy xMin] [$copy yMin]"
+            }
+            incr copies
         }
     }
-    foreach box $found {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-            set via [$box getBlockVia]
-        }
-        set copy [odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] 0 [$box getWireShapeType]]
-        if {[$copy xMin] != [$box xMin] || [$copy yMin] != [$box yMin] - $next_rail} {
-            error "finish: the copy of [$via getName] at [$box xMin] [$box yMin] landed at [$copy xMin] [$copy yMin]"
-        }
-        incr copies
+    if {$stacks == 0} {
+        error "finish: the VSS rail on the die's south edge got no stack, $stacks_left_out stacks left out"
     }
 }
-if {$edge_rail && $copies == 0} {
-    error "finish: the VSS rail at [expr {2 * $row_height}] um has no vias to copy"
-}
-puts "supply: $copies vias copied to the VSS rail on the die's south edge"
+puts "supply: $copies vias copied to the VSS rail on the die's south edge, $stacks stacks, $stacks_left_out stacks left out beside routes"
 
 # Fill
 # Plain fillers only, since decap cells placed over routed M1 can break its spacing. Each gap takes
@@ -75,7 +146,7 @@ set report [open $build_dir/6_final.rpt w]
 puts $report "extracted: [slack_line]"
 puts $report "           [electrical_line]"
 puts $report [format "cell area %.1f um2" [cell_area]]
-puts $report "supply vias copied to the VSS rail on the die's south edge: $copies"
+puts $report "VSS rail on the die's south edge: $copies vias copied, $stacks stacks, $stacks_left_out stacks left out beside routes"
 close $report
 report_checks -path_delay max -corner SS -group_path_count 5 -format end > $build_dir/6_final_paths.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -format end >> $build_dir/6_final_paths.rpt
