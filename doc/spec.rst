@@ -75,7 +75,7 @@ synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and 
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
 The home pairs (see Pointers) add about 800 cells to each dispatcher. With the release 1.3 changes to the intakes
-and the ring node and release 1.6's pointer rule, the synthesized netlist has 75,932 cells (runs/029).
+and the ring node and release 1.6's pointer rule, the synthesized netlist has 76,386 standard cells (runs/029).
 
 
 Notice intake and occupancy counters
@@ -568,16 +568,19 @@ SRAMs until run 008. With them the pockets beside the macros were 70 to 80% full
 detailed router's violations, while the lower parts of the fences held 10 to 20%. Without them the pockets come to 42
 to 53% in 10 um bins and the rest of the core to 45 to 56% (run 008).
 
-The placed units fall into three bands, which the figure labels Ik, Dk and Ck (run 028):
+The placed units fall into three bands, which the figure labels Ik, Dk and Ck (run 029, the product's routed
+database):
 
-- The intakes fill the north part of the core, beside and below the SRAMs, each mostly in its own slice (75 to 94%
+- The intakes fill the north part of the core, beside and below the SRAMs, most of each in its own slice (51 to 92%
   of its cells).
-- The dispatchers fill the middle of the core, from about y = 10 to 95 um. D2 and D6 lie under the intakes, D1, D3,
-  D4 and D7 across the middle, and D0 and D5 in the south-west and south-middle, beside the CM row.
-- The CM stages form one row along the south edge, in the order C1, C2, C0, C3, C4, C5, C6 and C7 from west to east.
+- The dispatchers fill the middle of the core. D2 and D6 lie under the intakes, D1, D4 and D5 across the middle,
+  D0 in the south-west, and D3 and D7 in the south-middle, beside the CM stages.
+- The CM stages lie along the south edge, C2, C1, C3, C4, C5 and C7 from west to east, with C0 above C2 and C6
+  above C4 and C5.
 
-Between 38 and 69% of the cells of a dispatcher lie in its own slice, and 0 to 98% of a CM stage's (C0 lies in
-slice 2). The config builder's crossbar-select registers stand along the south edge above the cfg pins, and its grant
+Between 12 and 62% of the cells of a dispatcher lie in its own slice, and 0 to 97% of a CM stage's (C0 and C1 lie in
+slice 2 and C6 across slices 4 and 5; scripts/slice_shares.py). The config builder's crossbar-select
+registers stand along the south edge above the cfg pins, and its grant
 registers along the north edge below the grant pins.
 
 The exchange between the IMs and the CMs needs 104 wires per IM (32 request wires, 8 grant wires and the 64 A bits),

@@ -7,8 +7,8 @@ too, with STARVE_LIMIT at 2. That made the listed starvation limits worse than t
 review row B8): on the pointer study's 300 sparse-link loads 19 had a pair waiting 190 cell times or more (release
 1.4: 5), and cases (a) and (f) waited 7 and 11 cell times against 5 and 9. The starting utilization was still
 50.01% against 47% (row B7). This run mends the pointer rule in the RTL, adds the starvation checks to the bench,
-moves the core out to the die edges with a supply grid of its own for the SRAMs, and builds the three
-configurations again from one clean checkout.
+moves the core out to the die edges with a supply grid of its own for the SRAMs, and builds the configurations
+again. The product and its kit-update ECO reach SIGNOFF PASS; the 1 GHz grade is not laid out yet.
 
 The pointer rule
 ================
@@ -107,6 +107,9 @@ start inside it.
 The layout
 ==========
 
+First build
+-----------
+
 Both configurations were built from one clean checkout of commit c258cf9 (build folder of its own). Neither
 reached a final database:
 
@@ -138,11 +141,125 @@ y 129.97 to 130.64, under the north pins (M7, y 130.44 to 130.68). A pin's route
 supply stack or drop onto the strap. In run 028, 0.54 um higher, the pattern's last pair had stood at y 125.25, so
 the top 5 um carried no M6 supply. Commit 14c76b7 counts the M6 pairs from the die's south edge at that old phase,
 and its floorplan shows no M6 shape within 0.8 um of the north pins (the M7 stacks end at y 129.56). The supply
-analysis of the grid above was made with M6 at that phase. That build has not been routed yet.
+analysis of the grid above was made with M6 at that phase.
 
-Not run, because no final database exists: the recorded and release sign-off runs of the three configurations,
-the kit-update ECO, our own checks on the final databases, and the metal-only ECO test. The released layout of
-release 1.5 stays the one signed off.
+Second build: the 900 MHz product
+---------------------------------
+
+The product was built again in the same build folder, from a checkout of 14c76b7 that was brought forward commit by
+commit as the faults below were mended. The stamps follow content, so each stage was built again only when its own
+inputs changed, and every stage's inputs are those of commit 4f99cc8:
+
+================================  ===========================================  ======================
+stage                             result                                       built at
+================================  ===========================================  ======================
+start utilization                 47.91%                                       14c76b7
+placed                            +147.4 ps, 50.04% with spares                14c76b7
+clock tree and repair             +38.7 / +4.8 ps                              14c76b7
+global route and repair           overflow 0, +29.6 / +3.8 ps                  14c76b7
+detailed route                    0 router violations                          14c76b7
+routed repair                     28 cells, 53 nets rerouted, 0 violations     14c76b7
+route fix                         nothing to reroute                           14c76b7
+hold fix                          1 endpoint, 1 cell, 2 nets, 0 violations     41f7084
+final (extracted)                 +49.5 / +1.6 ps, 54.98%                      4f99cc8
+spare distance placed / final     23.5 / 24.6 um                               14c76b7 / 4f99cc8
+hold cells                        2,810 (884 port, 1,475 scan, 451 functional) 4f99cc8
+kit-update ECO                    11 cells added (0.01%), 19 nets rerouted     4f99cc8
+================================  ===========================================  ======================
+
+Setup and hold are at SS and FF in ps; the ECO's own timing with the scaled rules gives +42.9 ps and +2.1 ps.
+Three faults showed on the way, each mended by a commit of its own.
+
+Hold after extraction (41f7084). The finish stage's extraction gave -0.57 ps of hold at FF on one scan input, from
+u_cfg/g_slice[2].om_q[12] QN to g_slice[2].u_intake/pending_valid[2] SI, which the routed repair had reported at
++5.0 ps. Its timer read that QN net at 7.8 fF on a placement estimate, where the extraction gives 5.4 fF. The new
+hold fix stage extracts the routed database in a session of its own, times it as the finish stage does, and puts
+one hold cell in front of each endpoint under 1 ps at any corner: here one HB1xp67 (24.8 ps of hold estimated,
+856.6 ps of setup), 2 nets rerouted with no violation.
+
+The first row's VSS rail (b7394a3). The recorded run of that database failed lvs and grid and could not run ir::
+
+   FAIL  lvs    fail opens: 1 of 88830 nets open: VSS (u_cfg/_2360_/VSS on M1 at 107.055 0.000 um does not reach port VSS)
+   FAIL  grid   fail connected/VSS: 1002 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_756/VSS, FILLER_0_2/VSS, ...
+   ERROR ir     error drop/VSS: VSS is not in one piece; see the check grid
+
+With the core on the die's south edge, the first row's VSS followpin rail (M1 and M2, y -0.009 to 0.009 um) lies
+half below the die, and pdngen placed none of its vias: the floorplan database has no via on it, while the rail on
+the north edge keeps its stacks. The finish stage now copies the vias of the next VSS rail (y 0.54 um) onto it.
+
+The copied stacks beside the south pins' routes (4f99cc8). The next recorded run passed lvs, grid and ir, and failed
+routing::
+
+   FAIL  routing   fail rules/Metal_Spacing/M3: 2 in routing/violations.txt: VSS and cfg_im_port[28] at 32.913 0.022 um, ...
+
+That south pin's M3 route ends about 45 nm above the die's edge beside the copied VIA23 pad. The finish stage now
+leaves out a strap's whole stack where a routed signal wire on M2 to M4 has a point within 0.1 um of the edge and
+comes within 0.06 um of the stack's width, as read from a DEF of the routed database. 12 of the 37 stacks are
+copied, with the M1-M2 array along the whole rail.
+
+Sign-off of the product and the ECO (``signoff run signoff/NAME.toml --record -j 8``, from the build's checkout at
+4f99cc8, both runs side by side):
+
+==========================  =====================  =====================
+figure                      frozen design          ECO
+==========================  =====================  =====================
+verdict                     PASS, 29               PASS, 30
+setup WNS at SS             +48.9 ps               +42.9 ps
+hold WNS at FF              +2.0 ps                +2.1 ps
+clock pin slew at TT        30.3 ps                31.8 ps
+IR drop VDD / VSS           2.04 / 1.89%           2.04 / 1.89%
+power at TT (workload)      76.1 mW                76.4 mW
+port registers, func at SS  43.1 ps                43.5 ps
+cells changed by the ECO                           11 added (0.01%)
+bench latency               37 edges               37 edges
+uniform / rotating          62.415 / 62.794        62.415 / 62.794
+==========================  =====================  =====================
+
+The worst setup path of both runs from notice_class[47] to a count register of slice 2's intake. The hold path at
+FF is bp_link[34] into slice 4's CM in the frozen design and a macro input of slice 4's SRAM after the ECO.
+
+The release runs of both are reported below once they end.
+
+Second build: the 1 GHz grade
+-----------------------------
+
+The grade was built again on the same core from a checkout of 41f7084. Its global route stage did not end. After
+the stage's hold repair (878 buffers), 630 new cells found their fence full and were placed beyond its edge, and the
+incremental route spent over an hour in its rip-up loop (GRT getCongestionNets, seen in a stack trace) before we
+stopped it. A full global route in its place, tried outside the flow, could not clear the overflow in 30 iterations.
+The fences showed the cause: after the tree's hold repair the west pass-through column, which holds the pt_in bits
+and their hold buffers, was 77% full (460 of 597 um2) against the legalizer's 80%, and every other fence 61% or
+less. At global route the register tree's south-west branch read about 20 ps later than on the tree stage's
+estimates (the clock at g_slice[0].u_cm/bp_q[2] went from 221.7 to 241.9 ps at FF), which is where those bits and
+their hold paths lie (hold after global route -33.9 ps, TNS -9,490 ps, 1,640 endpoints in the repair; the first
+build had -13.7 ps, TNS -256.7 ps).
+
+The grade's columns were then sized for more room, in checkouts and build folders of their own, side by side:
+
+====================  ==============================================================================================
+column fill           result
+====================  ==============================================================================================
+30% (746 um2)         global placement diverged (GPL-0323, reverted to an iterate with 0.19 overflow) just after
+                      the east column's region converged; the spare step then found no register in slice 0
+30%, target 0.64      the same divergence
+33% (680 um2)         placed +79.2 ps; tree +35.0 / +1.4 ps, west column 69% full (467 um2); global route 0
+                      overflowing gcells, no cell outside a fence (83 hold buffers), +15.4 / -9.5 ps; detailed route
+                      0 violations; routed repair 295 cells, 589 nets, 0 violations (routed +30.3 / -2.0 ps before it)
+====================  ==============================================================================================
+
+Commit aa283ca carries the 33% setting as that build used it, and f692407 corrects only its comment. The build
+stopped in the hold fix stage: the extraction put 88 endpoints under 1 ps of hold (worst -6.3 ps, TNS -180.2 ps),
+and the stage refuses more than 20, since so many mean that the routed repair missed, not a single estimate::
+
+   Error: hold_fix.tcl, 60 hold fix: 88 endpoints under the margin, which is the routed repair's work, not this stage's
+
+The repair's own report and the extraction disagree: before it the routed database had -2.0 ps of hold (TNS
+-8.7 ps), the repair added 290 buffers and reported +6.0 ps (its margin), and after its reroute of 589 nets the
+extraction gives -6.3 ps at 88 endpoints, 87 of them D pins, the worst ones notice inputs into the intakes of
+slices 4 to 7 (drop_events and the notice buffers' entry and count registers). So the grade has no final database,
+no sign-off run and no hold cell count in this release, and release 1.5's grade stays the one signed off.
+
+Not run on release 1.6: the grade's own checks and sign-off, and the metal-only ECO test on the ECO database.
 
 The function check on this RTL and bench passes (``signoff run signoff/clos_sch.toml --only
 lock,design,bench,coverage,mutants -j 3``: lock, design, bench 16 of 16, coverage 100% of lines and 98.9% of

@@ -1,23 +1,23 @@
 name,figure,value
 clos_sch,bench_backlog_grants_per_cell_time,64
 clos_sch,bench_match_interval_cycles,16
-clos_sch,bench_peak_grants,63
-clos_sch,bench_rotating_grants_per_cell_time,63.686
+clos_sch,bench_peak_grants,64
+clos_sch,bench_rotating_grants_per_cell_time,62.794
 clos_sch,bench_uncontended_latency_cycles,37
-clos_sch,bench_uniform_grants_per_cell_time,62.805
-clos_sch,cell_area_um2,12124.3
-clos_sch,core_area_um2,24223.2
+clos_sch,bench_uniform_grants_per_cell_time,62.415
+clos_sch,cell_area_um2,12178.8
+clos_sch,core_area_um2,25559.4
 clos_sch,die_area_um2,25615.9
 clos_sch,excepted_endpoints,744
 clos_sch,exceptions,15
-clos_sch,hold_slack_ns,0.002011
+clos_sch,hold_slack_ns,0.001978
 clos_sch,max_delays_ns,15.666
 clos_sch,period_ns,1.111
-clos_sch,power_mw,75.8071
-clos_sch,setup_slack_ns,0.030363
-clos_sch,synth_cells,75200
+clos_sch,power_mw,76.0845
+clos_sch,setup_slack_ns,0.048909
+clos_sch,synth_cells,76386
 clos_sch,timed_endpoints,48790
-clos_sch,wire_length_um,671172
+clos_sch,wire_length_um,695379
 clos_sch_1ghz,bench_backlog_grants_per_cell_time,64
 clos_sch_1ghz,bench_match_interval_cycles,16
 clos_sch_1ghz,bench_peak_grants,63
@@ -39,21 +39,21 @@ clos_sch_1ghz,timed_endpoints,48790
 clos_sch_1ghz,wire_length_um,676142
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
-clos_sch_eco,bench_peak_grants,63
-clos_sch_eco,bench_rotating_grants_per_cell_time,63.686
+clos_sch_eco,bench_peak_grants,64
+clos_sch_eco,bench_rotating_grants_per_cell_time,62.794
 clos_sch_eco,bench_uncontended_latency_cycles,37
-clos_sch_eco,bench_uniform_grants_per_cell_time,62.805
-clos_sch_eco,cell_area_um2,12125.9
-clos_sch_eco,core_area_um2,24223.2
+clos_sch_eco,bench_uniform_grants_per_cell_time,62.415
+clos_sch_eco,cell_area_um2,12180.2
+clos_sch_eco,core_area_um2,25559.4
 clos_sch_eco,die_area_um2,25615.9
-clos_sch_eco,eco_changed_pct,0.0101626
+clos_sch_eco,eco_changed_pct,0.0123637
 clos_sch_eco,excepted_endpoints,744
 clos_sch_eco,exceptions,15
-clos_sch_eco,hold_slack_ns,0.001976
+clos_sch_eco,hold_slack_ns,0.002139
 clos_sch_eco,max_delays_ns,15.666
 clos_sch_eco,period_ns,1.111
-clos_sch_eco,power_mw,76.0818
-clos_sch_eco,setup_slack_ns,0.023317
-clos_sch_eco,synth_cells,75200
+clos_sch_eco,power_mw,76.3765
+clos_sch_eco,setup_slack_ns,0.042852
+clos_sch_eco,synth_cells,76386
 clos_sch_eco,timed_endpoints,48790
-clos_sch_eco,wire_length_um,671151
+clos_sch_eco,wire_length_um,695385

@@ -18,15 +18,24 @@ Pointers). The intake takes a waiting arrival ahead of the decrements in phases 
 die's north and south edges and leaves 0.216 um on the west and east, and the SRAMs have a supply grid of their own.
 The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans (runs/029).
 
-Release 1.6 is not laid out yet. Its RTL passes the bench, coverage and mutants (runs/029), and on the reference
-model its pointer rule gives cases (a), (f) and (g) of the pointer study 5, 9 and 8 cell times, 6 of 300 sparse-link
-loads with a pair waiting 190 cell times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on
-the uniform and rotating loads from empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL. The
-new core starts at 47.91%, and the floorplan check passes. The first build of both grades on it (commit c258cf9)
-stopped in the route fix stage with four router violations at north pins, where an M6 supply pair lay under the pins.
-Commit 14c76b7 keeps that pair away from the north edge, and its build is not routed yet. So none of release 1.6's
-configurations has a sign-off run, a kit-update ECO or a metal-only ECO test. The design on main is therefore not
-signed off, and the last layout that is signed off is release 1.5's below.
+Release 1.6's RTL passes the bench, coverage and mutants, and on the reference model its pointer rule gives cases
+(a), (f) and (g) of the pointer study 5, 9 and 8 cell times, 6 of 300 sparse-link loads with a pair waiting 190 cell
+times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on the uniform and rotating loads from
+empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL (runs/029). The new core starts at 47.91%.
+
+Release 1.6's 900 MHz product and its kit-update ECO are laid out in one build folder, from a checkout brought
+forward from commit 14c76b7 to commit 4f99cc8 as the faults of the layout were mended; the stamps follow content,
+so every stage's inputs are those of 4f99cc8 (runs/029):
+
+- the frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 11
+  cells added (0.01%) and no banned cell.
+
+The 1 GHz grade of release 1.6 is not laid out: its build on the new core
+stopped first in global route, with the west pass-through column full of hold buffers, and then, with the grade's
+columns sized for 33% fill, in the hold fix stage, where the extraction left 88 endpoints under 1 ps of hold (worst
+-6.3 ps, TNS -180.2 ps), more than the stage takes (runs/029). The metal-only ECO test was not run on release 1.6's
+ECO database. So release 1.6 is not signed off as a whole, and the grade that is signed off is release 1.5's below.
 
 Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027), with the sign-off
 runs made from a checkout of commit 6b6f483 on that build (the same RTL, with the final bench):
@@ -48,7 +57,7 @@ product with its supplies hidden.
 <img src="runs/units.png" alt="routed cells by unit" width="460">
 
 The second picture colours the routed cells by unit (specification, section Floorplan): the eight SRAMs along the
-north edge, the intakes around them, the dispatchers in two rows across the middle, the CM stages along the south
+north edge, the intakes around them, the dispatchers across the middle, the CM stages along the south
 edge, the two pass-through columns at the west and east edges and the ring node's fence in the south-east. Each
 diamond marks a spare-cell module (specification, section Spare cells).
 
@@ -61,6 +70,7 @@ pin takes no hold buffer, and the grade's routed repair aims 6 ps above zero for
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
+The pictures above and the figures below are release 1.5's, since release 1.6's grade is not laid out (runs/029).
 Release 1.5's figures come from the grade's recorded sign-off run of runs/027 (`signoff run
 signoff/clos_sch_1ghz.toml --record -j 8`, SIGNOFF PASS, 30 checks) and, for the hold cells and the spare distance,
 from `make GRADE=1ghz hold-cells spare-distance spare-distance-final` on the same build. Release 1.4's figures are
@@ -95,34 +105,33 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.5's figures come from the recorded sign-off runs of runs/027: the frozen design (SIGNOFF PASS, 29 checks)
+Release 1.6's figures come from the recorded sign-off runs of runs/029: the frozen design (SIGNOFF PASS, 29 checks)
 and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
-Release 1.4's figures, in brackets, are runs/026's. Stage reports give the figures that
-sign-off does not.
+Release 1.5's figures, in brackets, are runs/027's. Stage reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0304 ns at SS, +0.185 ns at TT, +0.266 ns at FF; shift +4.90 ns; TNS 0 [+0.0494, +0.200, +0.283; shift +5.05] | +0.0233 ns at SS, +0.180 ns at TT, +0.262 ns at FF; shift +4.88 ns [+0.0381 at SS] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0082 ns at TT, +0.0148 ns at SS [+0.0021 at FF] | func and shift +0.0020 ns at FF, +0.0081 ns at TT, +0.0145 ns at SS [+0.0020 at FF] |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64 (permutation run), 37 (full notice rate, phase 9), 64.0; uniform 62.805 and rotating 63.686 from empty [16, 64, 32, 64.0, full notice rate not measured] | the same RTL |
-| cells | ceiling 100,000 | 75,208 at synthesis, 88,560 placed (962 spares, 3,561 hold cells) [75,644, 88,528] | 9 added [8 added] |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.0 um placed, 23.3 um final [24.7, 24.8] | 23.3 um [24.8] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0489 ns at SS, +0.204 ns at TT, +0.289 ns at FF; shift +5.08 ns; TNS 0 [+0.0304, +0.185, +0.266; shift +4.90] | +0.0429 ns at SS, +0.201 ns at TT, +0.286 ns at FF; shift +5.06 ns [+0.0233 at SS] |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0079 ns at TT, +0.0159 ns at SS [+0.0020 at FF] | func and shift +0.0021 ns at FF, +0.0075 ns at TT, +0.0161 ns at SS [+0.0020 at FF] |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty [16, 64, 37, 64.0; 62.805 and 63.686] | the same RTL |
+| cells | ceiling 100,000 | 76,386 at synthesis, 88,970 placed (962 spares, 2,810 hold cells) [75,208, 88,560] | 11 added [9 added] |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.5 um placed, 24.6 um final [23.0, 23.3] | 24.6 um [23.3] |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 9 added, none resized, moved or removed; 16 nets rerouted [8 added; 15 nets] |
-| starting utilization | 47% | **50.01%, missed** (before spares); 57.79% final [50.17%, 57.78%]; release 1.6's core starts at 47.91% (runs/029) | 57.79% |
-| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 191.70 x 126.36 um | unchanged |
-| static IR drop | at most 3% per rail | VDD 2.58%, VSS 2.37% [2.59%, 2.37%] | VDD 2.58%, VSS 2.37% |
-| power | (reported) | 75.8 mW at TT on the workload [75.9] | 76.1 mW [76.2] |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 37.8 ps at SS in func; 54.9 ps in shift [35.5 func, 64.2 shift] | 39.7 ps at SS in func; 54.9 ps in shift [36.2, 65.2] |
-| clock pin slew | 60 ps at TT | 37.6 ps [24.4] | 40.3 ps [25.9] |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.300 ns at SS | no pin over |
-| routing, DRC, LVS | clean | 0 router violations; drc and lvs passed | drc and lvs passed |
+| cells changed by the ECO | at most 5% | | 0.01%: 11 added, none resized, moved or removed; 19 nets rerouted [9 added; 16 nets] |
+| starting utilization | 47% | 47.91% (before spares); 55.35% final [50.01%, missed; 57.79%] | 55.36% |
+| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 195.59 x 130.68 um [core 191.70 x 126.36 um] | unchanged |
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% [2.58%, 2.37%] | VDD 2.04%, VSS 1.89% |
+| power | (reported) | 76.1 mW at TT on the workload [75.8] | 76.4 mW [76.1] |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 43.1 ps at SS in func; 63.8 ps in shift [37.8 func, 54.9 shift] | 43.5 ps at SS in func; 64.5 ps in shift [39.7, 54.9] |
+| clock pin slew | 60 ps at TT | 30.3 ps [37.6] | 31.8 ps [40.3] |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | no pin over; worst slew 0.288 ns at SS |
+| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The worst setup path at SS of the frozen design is the core_rst_n input to the first stage of the reset
-synchronizer (+30.4 ps, in its max_delay group), and the worst core_clk path a notice input to an entry clock gate of
-slice 1's intake (+55.0 ps in the stage report). Paths through an SRAM rest on its typical-only timing model, so
-their SS and FF figures are estimates.
+The worst setup path at SS of both is a notice input, notice_class[47], into a count register of slice 2's intake
+(+48.9 ps frozen, +42.9 ps after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
+and FF figures are estimates. The first row's VSS rail, on the die's south edge, reaches the straps through 12 of the
+37 via stacks that the finish stage copies from the next rail; the others stand beside south pins' routes (runs/029).
 
 ## Planned size
 
@@ -132,7 +141,8 @@ in the inverters behind the QN-only flops. We neither pad nor cut, so the 68,080
 plan (specification, section Planned size). Port buffers, the clock trees and repair bring the routed design to
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
 about 800 to each dispatcher (75,644 at synthesis). Release 1.5 has 75,208 at synthesis, and its routed product has
-88,560 cells with the spares and the hold cells. Release 1.6 has 75,932 at synthesis.
+88,560 cells with the spares and the hold cells. Release 1.6 has 76,386 standard cells at synthesis (the kit
+report's count), and its routed product 88,970.
 
 ## Status
 
@@ -199,13 +209,24 @@ Release 1.6 (runs/029): the pointer rule of the specification's Pointers section
 before the RTL, with the pointer study's loads holding their closed LOs from the first match and release 1.5's rules
 beside the ones in use, and the design review row B8; the starvation run's cases (a), (f) and (g) and four
 sparse-link loads, each played after a core reset and seen to fail on release 1.5; the core out to the die's north
-and south edges and 0.216 um from the west and east, and the SRAMs' own supply grid.
+and south edges and 0.216 um from the west and east, and the SRAMs' own supply grid; the hold fix stage on the
+extracted routed database, the finish stage's vias on the first row's VSS rail, and the grade's pass-through columns
+at 33% fill.
 
 Open:
-- Release 1.6's layout. Its first build stopped in the route fix stage (four router violations at north pins over
-  an M6 supply pair, runs/029). The grid is corrected in 14c76b7, and the product, the grade, the kit-update ECO,
-  our own checks on the final databases, the recorded and release sign-off runs and the metal-only ECO test all
-  still have to be run on it.
+- The 1 GHz grade of release 1.6 is not laid out, so it has no sign-off run, and release 1.6 is not signed off as a
+  whole. Its build at 33% column fill stopped in the hold fix stage. Before the routed repair the extracted hold was
+  -2.0 ps (TNS -8.7 ps); the repair added 290 buffers and reported +6.0 ps, its margin; after its reroute of 589 nets
+  the extraction put 88 endpoints under 1 ps (worst -6.3 ps, TNS -180.2 ps), 87 of them D pins, the worst ones notice
+  inputs into the intakes of slices 4 to 7. The next step is to find what the reroute changed on those paths before
+  the hold fix stage takes more endpoints (runs/029). The grade's columns at 30% made the global placer diverge
+  twice.
+- The metal-only ECO test has not run on release 1.6's ECO database; it passed on release 1.5's.
+- The product and the ECO were built in one build folder whose checkout was brought forward from 14c76b7 to
+  4f99cc8 during the build, not from one clean checkout of 4f99cc8; every stage's stamp matches 4f99cc8's content.
+- The first row's VSS rail on the die's south edge reaches the straps through 12 via stacks that the finish stage
+  adds after routing; 25 straps get none, since south pins' routes pass beside them. pdngen itself places none
+  there, so the floorplan's grid is incomplete until the finish stage.
 - On sparse open links no rule set serves every (port, OM) pair. In the pointer study's 300 such loads a pair waits
   190 cell times or more in 6 with this release's rules (5 with release 1.4's, 19 with release 1.5's). In loads 72,
   204 and 277 a pair waits 171 to 200 cell times, load 72's never served, because its port is matched for another
