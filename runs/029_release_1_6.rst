@@ -259,6 +259,15 @@ extraction gives -6.3 ps at 88 endpoints, 87 of them D pins, the worst ones noti
 slices 4 to 7 (drop_events and the notice buffers' entry and count registers). So the grade has no final database,
 no sign-off run and no hold cell count in this release, and release 1.5's grade stays the one signed off.
 
+The gap is in what the routed repair times, not in its reroute. The repair reads the constraints before the
+extracted SPEF, and the port budgets take their reference pin (at_mean_arrival) from the clock arrivals at that
+moment, which are placement estimates. Read again after the SPEF, as the hold fix and finish stages read them, the
+routed database before the repair already had -13.6 ps of hold (TNS -271.8 ps) where the repair saw -2.0 ps, and
+the worst path, notice_valid[50] to g_slice[6].u_intake/drop_events[2] D, was -6.3 ps before the repair and after
+it: its input delay is referred to u_cm/lo_ptr[9] of slice 4, clocked at 199.2 ps, against 280.6 ps at the capturing
+register. Reading the constraints again after the SPEF in the routed repair would answer it; that changes the
+repair stage of both configurations and is left for the next build.
+
 Not run on release 1.6: the grade's own checks and sign-off, and the metal-only ECO test on the ECO database.
 
 The function check on this RTL and bench passes (``signoff run signoff/clos_sch.toml --only

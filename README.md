@@ -218,9 +218,13 @@ Open:
   whole. Its build at 33% column fill stopped in the hold fix stage. Before the routed repair the extracted hold was
   -2.0 ps (TNS -8.7 ps); the repair added 290 buffers and reported +6.0 ps, its margin; after its reroute of 589 nets
   the extraction put 88 endpoints under 1 ps (worst -6.3 ps, TNS -180.2 ps), 87 of them D pins, the worst ones notice
-  inputs into the intakes of slices 4 to 7. The next step is to find what the reroute changed on those paths before
-  the hold fix stage takes more endpoints (runs/029). The grade's columns at 30% made the global placer diverge
-  twice.
+  inputs into the intakes of slices 4 to 7. The cause lies in the routed repair, not its reroute: it reads the
+  constraints before the extracted SPEF, and the port budgets take their reference pin (at_mean_arrival) from the
+  clock arrivals at that moment, on placement estimates. With the constraints read again after the SPEF, as the hold
+  fix and finish stages do, the grade's routed database had -13.6 ps of hold (TNS -271.8 ps) before the repair, and
+  the notice path above -6.3 ps both before and after it (runs/029). The repair should read them again after the
+  SPEF; that changes its stage for both configurations and is not done. The grade's columns at 30% made the global
+  placer diverge twice.
 - The metal-only ECO test has not run on release 1.6's ECO database; it passed on release 1.5's.
 - The product and the ECO were built in one build folder whose checkout was brought forward from 14c76b7 to
   4f99cc8 during the build, not from one clean checkout of 4f99cc8; every stage's stamp matches 4f99cc8's content.
