@@ -218,7 +218,8 @@ uniform / rotating          62.415 / 62.794        62.415 / 62.794
 The worst setup path of both runs from notice_class[47] to a count register of slice 2's intake. The hold path at
 FF is bp_link[34] into slice 4's CM in the frozen design and a macro input of slice 4's SRAM after the ECO.
 
-The release runs of both are reported below once they end.
+The release runs (``signoff run signoff/NAME.toml --release -j 8``, on the same build from the same checkout, each
+comparing its record) give SIGNOFF PASS for both: the frozen design 30 passed and the ECO 31 passed.
 
 Second build: the 1 GHz grade
 -----------------------------

@@ -63,8 +63,8 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 029i,10f0bc0,IR of the SRAM grid on run 028's routed grade database (grid regenerated; same instance powers),,,,,,,VDD/VSS drop: released grid 3.26/2.92%; M5 at half pitch 3.19/2.26%; plus SRAM M7 stacks 2.73/2.09%; plus three M8 straps in four VDD 2.55/2.41%; centred SRAM grid (in use) 2.29/2.11%
 029,c258cf9,route fix (product; core flush north and south and 0.216 um west and east),0.0423,0,0.0050,0,4,12184,start utilization 47.91%; placed +145.3 tree +53.1/+4.3 global route overflow 0 +42.3/+5.0 (figures after global-route repair); detailed route 4 violations; routed repair 42 cells 81 nets; route fix failed with 4 violations left (M6 shorts and M7 spacing at north pins grant_class[5] grant_class[51] notice_class[101] grant_om[182]); sign-off not run
 029g,c258cf9,route fix (grade on the same core),0.0197,0,0.0000,0,4,12336,placed +17.7 tree +17.6/+4.6 global route overflow 0 +19.7/0.0 (after global-route repair); detailed route 4 violations; routed repair 248 cells 490 nets; route fix failed with the same 4 violations; sign-off not run
-029p,4f99cc8,sign-off recorded (product; checkout brought forward from 14c76b7; hold fix stage; south rail vias),0.0489,0,0.0020,0,0,12179,placed +147.4 tree +38.7/+4.8 global route overflow 0 +29.6/+3.8 detailed route 0 violations routed repair 28 cells 53 nets hold fix 1 cell (-0.57 ps before) final +49.5/+1.6; spare distance 23.5/24.6 um; 2810 hold cells; 12 of 37 south rail stacks copied; SIGNOFF PASS (29 passed); earlier recorded runs on the same build failed lvs grid ir (south rail without vias) and then routing (M3 spacing at cfg_im_port[28])
-029e,4f99cc8,sign-off recorded (kit-update ECO on 029p),0.0429,0,0.0021,,0,12180,11 cells added (0.01%) 19 nets rerouted 0 router violations; no banned cell; SIGNOFF PASS (30 passed); IR VDD 2.04% VSS 1.89%; clock pin slew 31.8 ps
+029p,4f99cc8,sign-off recorded (product; checkout brought forward from 14c76b7; hold fix stage; south rail vias),0.0489,0,0.0020,0,0,12179,placed +147.4 tree +38.7/+4.8 global route overflow 0 +29.6/+3.8 detailed route 0 violations routed repair 28 cells 53 nets hold fix 1 cell (-0.57 ps before) final +49.5/+1.6; spare distance 23.5/24.6 um; 2810 hold cells; 12 of 37 south rail stacks copied; SIGNOFF PASS (29 passed) and release run SIGNOFF PASS (30 passed); earlier recorded runs on the same build failed lvs grid ir (south rail without vias) and then routing (M3 spacing at cfg_im_port[28])
+029e,4f99cc8,sign-off recorded (kit-update ECO on 029p),0.0429,0,0.0021,,0,12180,11 cells added (0.01%) 19 nets rerouted 0 router violations; no banned cell; SIGNOFF PASS (30 passed) and release run SIGNOFF PASS (31 passed); IR VDD 2.04% VSS 1.89%; clock pin slew 31.8 ps
 029g2,41f7084,global route (grade on the release 1.6 core; pass-through columns at 37.5%),-0.0449,-0.678,-0.0339,,,,after global route -44.9/-33.9 ps; hold repair 878 buffers; 630 new cells found the west column full; incremental global route still in its rip-up loop after an hour and stopped; a full global route in its place left overflow after 30 iterations
 029g3,894b76c,placement (grade; columns at 30%; place density 0.62 and in a second build 0.64),,,,,,,global placement diverged (GPL-0323) in both builds and the spare step failed (no register in slice 0)
 029g4,aa283ca,hold fix (grade; columns at 33%),0.0299,0,-0.0063,0,0,,placed +79.2 tree +35.0/+1.4 global route overflow 0 +15.4/-9.5 (83 hold buffers; no cell outside a fence) detailed route 0 violations routed repair 295 cells 589 nets (hold -2.0 before; reported +6.0 after) extracted hold -6.3 ps TNS -180.2 ps with 88 endpoints under 1 ps; hold fix stage stopped (limit 20)

@@ -31,7 +31,8 @@ so every stage's inputs are those of 4f99cc8 (runs/029):
 - the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 11
   cells added (0.01%) and no banned cell.
 
-The 1 GHz grade of release 1.6 is not laid out: its build on the new core
+Their release runs (`signoff run signoff/NAME.toml --release -j 8`, comparing the record) give SIGNOFF PASS too: the
+frozen design 30 checks and the ECO 31. The 1 GHz grade of release 1.6 is not laid out: its build on the new core
 stopped first in global route, with the west pass-through column full of hold buffers, and then, with the grade's
 columns sized for 33% fill, in the hold fix stage, where the extraction left 88 endpoints under 1 ps of hold (worst
 -6.3 ps, TNS -180.2 ps), more than the stage takes (runs/029). The metal-only ECO test was not run on release 1.6's
