@@ -16,9 +16,13 @@ set block [ord::get_db_block]
 
 # Parasitics
 # The placement estimate goes in first and the extracted SPEF over it, so that the timer sees the
-# extracted nets and the resizer estimates only the nets that it changes.
+# extracted nets and the resizer estimates only the nets that it changes. The constraints are read
+# again after the SPEF: the port budgets take their reference from the registers' clock arrival at
+# the time the file is read, and the repair must time the ports as the hold fix and finish stages
+# and the sign-off do, from the extracted arrivals.
 estimate_parasitics -placement
 read_corner_spef $build_dir/5_route.spef
+read_built_sdc
 set routed_slack [slack_line]
 set routed_electrical [electrical_line]
 puts "routed: $routed_slack, $routed_electrical"
