@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # Hold cells
 # repair_timing -hold names its buffers hold<N>, but those inside a module that the netlist keeps
 # carry the module's path first (g_slice[3].u_intake/hold15413). So the last part of the name is
-# matched: full names that start with hold miss 982 of the grade's 7,563 hold cells in release 1.1.
+# matched, since full names that start with hold miss about one hold cell in eight.
 set hold_cells {}
 set top_level 0
 set placed 0

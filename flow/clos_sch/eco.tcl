@@ -128,7 +128,7 @@ foreach inst $banned_found {
 puts "banned: [llength $banned_found] instances, $swapped swapped"
 
 # A swap outside the resizer leaves the estimator's view of the changed pins stale, and the repair
-# below then stops with EST-0104 (seen on a database with 645 planted cells, runs/018). The estimate
+# below then stops with EST-0104 (on a database with hundreds of swapped cells). The estimate
 # and the frozen SPEF are read again over the swapped cells first.
 if {$swapped > 0} {
     estimate_parasitics -placement

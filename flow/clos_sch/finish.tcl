@@ -12,13 +12,13 @@ set block [ord::get_db_block]
 
 # Supply vias of the rail on the die's south edge
 # The core meets the die's south edge, so the first row's VSS followpin rail (M1 and M2) lies half
-# below the die, and pdngen leaves out its vias there (the rail on the north edge keeps them). That
-# rail then reached no strap: in release 1.6's first build sign-off's LVS found VSS open at the
-# cells of the first row. The rail gets a copy of the vias of the next VSS rail, 0.54 um above it:
+# below the die, and pdngen leaves out its vias there (the rail on the north edge keeps them).
+# Without them that rail reaches no strap, and LVS finds VSS open at the cells of the first row.
+# The rail gets a copy of the vias of the next VSS rail, 0.54 um above it:
 # the M1-M2 array along the rail and the stack up to each M5 strap. The stacks' pads reach 14, 17
 # and 23 nm above the die's edge (VIA23, VIA34, VIA45), and the south pins' routes come down to about
-# 45 nm on M3, where a pad beside a wire's end broke the M3 spacing in sign-off (cfg_im_port[28] at
-# x 32.91 um). So a strap's stack is left out wherever a routed signal wire on M2 to M4 has a point
+# 45 nm on M3, where a pad beside a wire's end breaks the M3 spacing (cfg_im_port[28] at
+# x 32.91 um, say). So a strap's stack is left out wherever a routed signal wire on M2 to M4 has a point
 # within 0.1 um of the edge and comes within 0.06 um of the stack's width, about twice those layers'
 # spacing; the routes are read from a DEF of the routed database.
 proc edge_route_spans {def_file} {

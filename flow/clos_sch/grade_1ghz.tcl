@@ -7,14 +7,12 @@
 # For the second stage this launches the reset tree early. For the first stage it serves the
 # core_rst_n pin: its bound of 555 ps ignores the capture clock's latency, so the earlier clock
 # costs that path nothing, while its shift-mode hold at FF gains the levels' delay. With the first
-# stage at its leaf the repairs put five hold buffers on the pin and the bound missed by 22.4 ps
-# (runs/019); one level up still took four, and the bound stood at +3.1 ps after the global-route
-# repair (runs/020). Releases 1.0 and 1.1 took four levels up. With the spares of release 1.2 that
-# net's driver stood 88 um from the two stages, and their clock pins had 60.5 ps of slew at TT,
-# over the 60 ps limit; the net one level higher has its driver 55 um away (runs/024). The first
-# stage is no port register in the sign-off's sense, since the pin is an asynchronous input under
-# set_max_delay (run 019's sign-off does not list it among the functional mode's port registers),
-# so the 50 ps bound on port registers' clock arrival does not apply to it.
+# stage at its leaf or one level up, the repairs need four or five hold buffers on the pin and the
+# bound is missed or left with a few ps. Four levels up, the net's driver stands about 88 um from
+# the two stages among the spare cells, and their clock pins' slew at TT crosses the 60 ps limit.
+# Five levels up it stands about 55 um away. The first stage is no port register in the sign-off's
+# sense, since the pin is an asynchronous input under set_max_delay, so the 50 ps bound on port
+# registers' clock arrival does not apply to it.
 set early_clock_registers {
     u_core_reset.first_stage* 5
     u_core_reset.second_stage* 5
@@ -22,8 +20,8 @@ set early_clock_registers {
 
 # The notice entry gates, whose enables come from the notice pins, drive their eight registers
 # without a tree of their own, as ICGx3, and take their clock one level above the nearest register
-# leaf. Hung on the leaf itself, their registers stood up to 63 ps after the mean arrival, over the
-# 50 ps allowed to port registers.
+# leaf. Hung on the leaf itself, their registers stand up to about 63 ps after the mean arrival,
+# over the 50 ps allowed to port registers.
 set leaf_gates [list {g_slice\[*\].u_intake.g_buffer\[*\].u_entry_gate.u_icg}]
 set leaf_gate_master ICGx3_ASAP7_75t_L
 set leaf_gate_levels 1
@@ -32,20 +30,19 @@ set leaf_gate_levels 1
 set sram_clock_levels 1
 
 # Repair
-# The tree and global-route repairs aim 15 ps above zero, since the product lost 17 ps between the
-# tree and the routed database, and the routed repair 5 ps above.
+# The tree and global-route repairs aim 15 ps above zero, since about 17 ps of setup are lost
+# between the tree and the routed database, and the routed repair 5 ps above.
 set setup_margin 15
 set routed_setup_margin 5
 
-# The routed repair aims 6 ps above zero for hold, against the product's 2 ps. In run 020 one FF
-# hold path (u_cfg/g_slice[7].om_q[15] to the scan input of g_slice[7].u_intake/s1_valid) lost
-# 2.9 ps between the repair's estimate and the rerouted, extracted database and ended at -0.87 ps.
+# The routed repair aims 6 ps above zero for hold, against the product's 2 ps, because an FF hold
+# path into an intake's scan input (from u_cfg/g_slice[7].om_q[15], say) can lose about 3 ps between
+# the repair's estimate and the rerouted, extracted database.
 set routed_hold_margin 6
 
 # Hold cells are plain buffers here, and none may take setup below the margin. The HB4xp67 delay
-# cells that the product uses cost about 3.2 times their FF delay at SS, against 2.4 for a BUFx2,
-# and at global route three of them (332 ps at SS) stood on one notice path that had 73 ps of hold to
-# spare at FF (runs/019).
+# cells that the product uses cost about 3.2 times their FF delay at SS, against 2.4 for a BUFx2.
+# Three of them on one notice path take 332 ps at SS, which the 1 GHz period can't spare.
 set hold_cells {}
 
 # Scan flops are kept at their mapped size in the product. Here a flop that drives a wide fanout on
@@ -59,12 +56,10 @@ set resizable_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
 set reset_pin_step 1
 
 # Pass-through columns
-# The plain-buffer hold repair puts about five buffers on each pt_in bit, in the west column. With the
-# core 0.54 um from the die edge, that column overflowed global route (356 gcells in M2, M4 and M6) where
-# the 2.16 um margin had left the pin wires a free strip. The column takes back that width. With the core
-# 0.216 um from the west edge (release 1.6) the column was 77% full after the tree's hold repair (the
-# legalizer fills a fence to 80%), and global route's hold repair, 1,089 buffers, left 567 cells outside
-# it, beyond its east edge, where global route could not clear the overflow in 30 iterations. At 0.33 the
-# column holds 680 um2. At 0.30 (746 um2) the global placer diverged twice (GPL-0323, at a target density
-# of 0.62 and of 0.64), just after the east column's region converged.
+# The plain-buffer hold repair puts about five buffers on each pt_in bit, in the west column, and the
+# core stands 0.216 um from the west edge, so the pin wires have no free strip beside the column. The
+# column's cells are spread thinner than elsewhere to leave room for those buffers. The legalizer fills a
+# fence to 80%, and the global-route hold repair adds about 1,100 buffers. Where the column is full they
+# go beyond its east edge, and global route can't clear the overflow there. At 0.33 the column holds
+# 680 um2. At 0.30 (746 um2) the global placer diverges (GPL-0323) just after the east column converges.
 set pass_column_density 0.33

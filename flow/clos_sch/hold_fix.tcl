@@ -21,9 +21,9 @@ exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr
 unset ::env(HOLD_EXTRACT)
 
 # The routed repair times the nets that it changes on placement estimates over the extracted SPEF,
-# and a net that it touches and leaves as it was can keep its estimate. In release 1.6's product the
-# repair read one flop's QN net at 7.8 fF where the extraction gives 5.4, so the scan input that the
-# net feeds read +5.0 ps of hold in the repair and -0.57 ps once extracted. Here every endpoint
+# and a net that it touches and leaves as it was can keep its estimate. On a short net the two can
+# differ by a third (7.8 fF estimated against 5.4 fF extracted on one flop's QN net), which is about
+# 6 ps of hold at the scan input that the net feeds. Here every endpoint
 # that the extracted database puts under the margin at any corner gets one hold cell in front of
 # it, placed at the endpoint. The margin is in ps. The cell is the smallest of the configuration's
 # hold cells, or a plain RVT buffer where it has none (the grade's hold cells are plain buffers).

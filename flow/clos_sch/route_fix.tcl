@@ -57,8 +57,8 @@ proc macro_neighbours {block names} {
 # Guides beside a macro's pin edge
 # The global route can send a macro pin's net up to M5 in the gcell column over the macro's edge,
 # where the only free M5 tracks lie beyond the pin row. The router then runs a wrong-way M4 jog
-# along the pins and breaks their end-of-line keep-outs (the grade's slice 7 SRAM in release
-# 1.3). For a marker net with such a pin, the guides on the layer above the pin that overlap the
+# along the pins and breaks their end-of-line keep-outs (seen at the grade's slice 7 SRAM). For a
+# marker net with such a pin, the guides on the layer above the pin that overlap the
 # pin's gcell move one gcell away from the macro, and the pin's own guide is stretched to meet
 # them, so the wire leaves the pin the right way on M4 before it turns.
 proc guides_off_macro_edge {net} {

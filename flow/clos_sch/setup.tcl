@@ -98,10 +98,10 @@ set cell_padding 1
 set resizable_flops {}
 # The core reset synchronizer's first stage takes its clock two tree levels above its leaf (see
 # Early clock in cts.tcl). Its D input is the raw core_rst_n pin, whose shift-mode hold at FF and
-# 555 ps bound at SS pull against each other. With the stage on its leaf the pin needed a delay
-# buffer for hold, which left the bound 9 ps, less than the kit update takes there (runs/022). Two
-# levels up, the net's driver stands 62 um from the stage with two other loads; one level up its
-# slew at the stage was higher, as that net drives 17 loads.
+# 555 ps bound at SS pull against each other. With the stage on its leaf the pin needs a delay
+# buffer for hold, which leaves the bound about 9 ps, less than the kit update takes there. Two
+# levels up, the net's driver stands 62 um from the stage with two other loads. One level up the
+# slew at the stage is higher, as that net drives 17 loads.
 set early_clock_registers {u_core_reset.first_stage* 2}
 set leaf_gates {}
 set leaf_gate_master ICGx1_ASAP7_75t_L
