@@ -238,6 +238,16 @@ detailed_placement
 place_spares_again
 detailed_placement
 optimize_mirroring
+
+# Spare cells stay where they are
+# The later stages legalize around their new buffers, and in the pass-through columns the hold buffers
+# can push a module's cells several um along the fence. Each spare cell is made FIRM, so that no later
+# legalization moves it and a module keeps the place chosen here.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 check_placement -verbose
 
 # Reports

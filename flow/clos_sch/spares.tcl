@@ -19,6 +19,7 @@ set spare_contents {
 set spare_bands 4
 set spare_rounds 20
 set spare_search_steps 400
+set spare_search_floor 20.0
 
 set spare_block [ord::get_db_block]
 
@@ -232,9 +233,22 @@ proc spare_targets {} {
 
 # Local search on the largest distance
 # The rounds settle where each module is at the centre of its own registers, which can leave one
-# region's farthest register further out than a neighbour's move would. Each step takes the
-# register farthest from its module and moves one of the three free modules nearest to it 0.5 um
-# towards it, along x, y or both, clear of the obstacles, if that lowers the largest distance.
+# region's farthest register further out than a neighbour's move would. Each step takes one of the
+# registers farthest from their modules and moves one of the four free modules nearest to it 0.5 or
+# 1 um towards it, along x, y or both, clear of the obstacles. A move is kept if it lowers the
+# largest distance, or keeps it and lowers the sum of squares of the distances beyond
+# spare_search_floor. The second rule lets a module take over a register from a neighbour that is
+# held in place by two registers on opposite sides.
+proc spread_cost {distances} {
+    set cost 0.0
+    foreach distance $distances {
+        if {$distance > $::spare_search_floor} {
+            set cost [expr {$cost + ($distance - $::spare_search_floor) ** 2}]
+        }
+    }
+    return $cost
+}
+
 proc widen_reach {modules registers fixed ring_box} {
     set names [dict keys $modules]
     set xs {}
@@ -261,78 +275,87 @@ proc widen_reach {modules registers fixed ring_box} {
         lappend nearest $best
         lappend distances $best_distance
     }
+    set largest [tcl::mathfunc::max {*}$distances]
+    set cost [spread_cost $distances]
 
     for {set step 0} {$step < $::spare_search_steps} {incr step} {
-        set worst [lindex [lsort -real -decreasing -indices $distances] 0]
-        set largest [lindex $distances $worst]
-        lassign [lindex $registers $worst] wx wy
-        set order [lsort -real -indices [lmap mx $xs my $ys {expr {abs($wx - $mx) + abs($wy - $my)}}]]
-        set tried 0
         set moved 0
-        foreach index $order {
-            set name [lindex $names $index]
-            if {$name in $fixed} continue
-            if {[incr tried] > 3} break
-            set mx [lindex $xs $index]
-            set my [lindex $ys $index]
-            set sx [expr {$wx > $mx ? 0.5 : -0.5}]
-            set sy [expr {$wy > $my ? 0.5 : -0.5}]
-            foreach move [list [list $sx 0] [list 0 $sy] [list $sx $sy]] {
-                set nx [expr {$mx + [lindex $move 0]}]
-                set ny [expr {$my + [lindex $move 1]}]
-                if {$name eq "ring"} {
-                    lassign $ring_box lx ly ux uy
-                    set nx [expr {min(max($nx, $lx + 2.0), $ux - 2.0)}]
-                    set ny [expr {min(max($ny, $ly + 1.0), $uy - 1.0)}]
-                } else {
-                    lassign [clear_footprint $name $nx $ny $::spare_row_width $::footprint_height] nx ny
-                }
-                set trial_x [lreplace $xs $index $index $nx]
-                set trial_y [lreplace $ys $index $index $ny]
-                set trial_nearest {}
-                set trial_distances {}
-                set trial_largest 0.0
-                foreach point $registers old $nearest distance $distances {
-                    lassign $point x y
-                    set here [expr {abs($x - $nx) + abs($y - $ny)}]
-                    if {$old == $index} {
-                        set best $index
-                        set distance $here
-                        for {set other 0} {$other < $count} {incr other} {
-                            set candidate [expr {abs($x - [lindex $trial_x $other]) + abs($y - [lindex $trial_y $other])}]
-                            if {$candidate < $distance} {
-                                set best $other
-                                set distance $candidate
+        foreach worst [lrange [lsort -real -decreasing -indices $distances] 0 4] {
+            lassign [lindex $registers $worst] wx wy
+            set order [lsort -real -indices [lmap mx $xs my $ys {expr {abs($wx - $mx) + abs($wy - $my)}}]]
+            set tried 0
+            foreach index $order {
+                set name [lindex $names $index]
+                if {$name in $fixed} continue
+                if {[incr tried] > 4} break
+                set mx [lindex $xs $index]
+                set my [lindex $ys $index]
+                foreach size {0.5 1.0} {
+                    set sx [expr {$wx > $mx ? $size : -$size}]
+                    set sy [expr {$wy > $my ? $size : -$size}]
+                    foreach move [list [list $sx 0] [list 0 $sy] [list $sx $sy]] {
+                        set nx [expr {$mx + [lindex $move 0]}]
+                        set ny [expr {$my + [lindex $move 1]}]
+                        if {$name eq "ring"} {
+                            lassign $ring_box lx ly ux uy
+                            set nx [expr {min(max($nx, $lx + 2.0), $ux - 2.0)}]
+                            set ny [expr {min(max($ny, $ly + 1.0), $uy - 1.0)}]
+                        } else {
+                            lassign [clear_footprint $name $nx $ny $::spare_row_width $::footprint_height] nx ny
+                        }
+                        set trial_x [lreplace $xs $index $index $nx]
+                        set trial_y [lreplace $ys $index $index $ny]
+                        set trial_nearest {}
+                        set trial_distances {}
+                        set trial_largest 0.0
+                        foreach point $registers old $nearest distance $distances {
+                            lassign $point x y
+                            set here [expr {abs($x - $nx) + abs($y - $ny)}]
+                            if {$old == $index} {
+                                set best $index
+                                set distance $here
+                                for {set other 0} {$other < $count} {incr other} {
+                                    set candidate [expr {abs($x - [lindex $trial_x $other]) + abs($y - [lindex $trial_y $other])}]
+                                    if {$candidate < $distance} {
+                                        set best $other
+                                        set distance $candidate
+                                    }
+                                }
+                            } elseif {$here < $distance} {
+                                set best $index
+                                set distance $here
+                            } else {
+                                set best $old
+                            }
+                            lappend trial_nearest $best
+                            lappend trial_distances $distance
+                            if {$distance > $trial_largest} {
+                                set trial_largest $distance
+                                if {$trial_largest > $largest + 1e-6} break
                             }
                         }
-                    } elseif {$here < $distance} {
-                        set best $index
-                        set distance $here
-                    } else {
-                        set best $old
+                        if {$trial_largest > $largest + 1e-6} continue
+                        set trial_cost [spread_cost $trial_distances]
+                        if {$trial_largest < $largest - 1e-6 || $trial_cost < $cost - 1e-6} {
+                            set xs $trial_x
+                            set ys $trial_y
+                            set nearest $trial_nearest
+                            set distances $trial_distances
+                            set largest $trial_largest
+                            set cost $trial_cost
+                            set moved 1
+                            break
+                        }
                     }
-                    lappend trial_nearest $best
-                    lappend trial_distances $distance
-                    if {$distance > $trial_largest} {
-                        set trial_largest $distance
-                        if {$trial_largest >= $largest} break
-                    }
+                    if {$moved} break
                 }
-                if {$trial_largest < $largest - 1e-6} {
-                    set xs $trial_x
-                    set ys $trial_y
-                    set nearest $trial_nearest
-                    set distances $trial_distances
-                    set moved 1
-                    break
-                }
+                if {$moved} break
             }
             if {$moved} break
         }
         if {!$moved} break
     }
-    puts [format "spare places: largest register distance %.2f um after %d search steps" \
-        [tcl::mathfunc::max {*}$distances] $step]
+    puts [format "spare places: largest register distance %.2f um after %d search steps" $largest $step]
 
     foreach name $names x $xs y $ys {
         dict set modules $name [list $x $y]
