@@ -288,7 +288,9 @@ entries name a flow stage or the reference model.
        east, so the start is 47.91%. The SRAMs get a supply grid of their own, because with the old grid the 1 GHz
        grade's VDD drop on such a core reached 3.26% (runs 028 and 029). The first row's VSS rail, half below the
        die, gets the vias that pdngen leaves out, in the finish stage, and the grade's pass-through columns are
-       sized for 33% fill to hold their inputs' hold buffers (run 029).
+       sized for 33% fill to hold their inputs' hold buffers (run 029). The spare search also keeps a move that
+       holds the largest distance and lowers the distances beyond 20 um, and the spare cells are FIRM from the end
+       of placement, so the grade's largest distance is 24.0 um on the placed and the final database (run 030).
      - floorplan check, spare-distance check, static IR in each configuration's sign-off
    * - B8
      - Release 1.5 moved the grant and accept pointers on every first-iteration accept, a home pair and a refused

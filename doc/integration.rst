@@ -245,7 +245,8 @@ A module holds four INVx2, one BUFx2, one BUFx4, four NAND2x1, four NOR2x1, two 
 one OAI22x1, one XOR2x1, one XNOR2x1, two SDFHx1 scan flops and one tie-high and one tie-low cell, all LVT. Each slice
 has four modules spread over its registers from the CM band to the intake pocket, each pass-through column two inside
 its fence and the ring node one inside its fence. Every register of the block lies within 25 um (Manhattan) of a
-module. ``make spare-distance`` reports each module's place and every register's distance on the placed database, and
+module. The spare cells are FIRM in every delivered database, so a chip-level legalization must not move them.
+``make spare-distance`` reports each module's place and every register's distance on the placed database, and
 ``make spare-distance-final`` on the final one.
 
 A functional fix after tape-out is written as a change of the RTL, a patch, and applied by the metal-only ECO stage to

@@ -520,7 +520,7 @@ die from its south to its north edge and leaves 0.216 um free on the west and ea
 so a south margin is a whole number of rows. The mirrored macros' pins must land on M4 tracks, so a north margin is a
 multiple of 2.16 um, and 2.16 um there would leave the start at 48.2% even with no other margin. The west edge stays
 on the 0.108 um step at which the sites meet the M1 and M3 tracks. The core is 195.59 x 130.68 um (25,559 um2, 484
-rows) and starts at 47.70%. Each of the eight slices is 24.45 um wide.
+rows) and starts at 47.91%. Each of the eight slices is 24.45 um wide.
 By the first plan's rule of about 0.08 um2 for each cell that is not a flop, its 62,000 cells would have needed a
 core of about 22,800 um2 (185 x 123 um).
 
@@ -755,9 +755,9 @@ raw reset pins                      The core reset synchronizer's first stage ta
                                     product's ECO did.
 pass-through inputs' hold           The pass-through columns are sized for 33% fill, against the product's 45%.
                                     The plain-buffer hold repair puts several buffers on each pt_in bit, inside the
-                                    west column, and at 37.5% that column was 77% full after the tree, so global
-                                    route's hold repair left 567 cells outside it and the route could not clear
-                                    their overflow (run 029).
+                                    west column. At 37.5% that column is 77% full after the tree, and global
+                                    route's hold repair then leaves about 570 cells outside it, whose overflow the
+                                    route can't clear (run 029).
 ==================================  ===============================================================================
 
 No other guide or fence was added for the grade. The exchange, the pass-through and the register bus kept 80 ps or more at
@@ -848,17 +848,19 @@ the spares take free sites between the taps and before the fill.
 Since units drift across the slice edges, the slice modules then follow the registers for 20 rounds. In each round
 every register goes to its nearest module, and each slice module moves to the centre of the registers it holds (the
 ring module too, within its fence). The centre is taken in Manhattan distance: the middle of the registers' spread
-along both diagonals, which is the point whose farthest register is nearest. A short local search follows, which
-moves one of the three modules nearest to the farthest register 0.5 um towards it while that lowers the largest
-distance. A module's cells stand in rows of about 3 um around its point, moved clear of the macros and of every fence
-but its own, because cells left in a hold strip join that fence at legalization and are spread along it. Legalization
-moves registers by a few um, so the modules are placed once more from the legal register places and legalized
-again.
+along both diagonals, which is the point whose farthest register is nearest. A short local search follows. Each
+step takes one of the five registers farthest from their modules and moves one of the four free modules nearest to it
+0.5 or 1 um towards it. The move is kept if it lowers the largest distance, or keeps it and lowers the sum of squares
+of the distances beyond 20 um. The second rule matters where a module sits midway between two registers on opposite
+sides: no small move of it helps, but a neighbour can come closer and take one of them over. A module's cells stand in
+rows of about 3 um around its point, moved clear of the macros and of every fence but its own, because cells left in
+a hold strip join that fence at legalization and are spread along it. Legalization moves registers by a few um, so the
+modules are placed once more from the legal register places and legalized again. From then on every spare cell is
+FIRM. The later stages legalize around their new buffers, and in the pass-through columns the hold buffers would
+otherwise push a module's cells several um along the fence.
 
-Each of these steps answered a miss of the distance check on this release's own placements. With the modules placed
-once, at the points of the first rounds, one module was split by 9 um along a hold strip (26.4 um). With that fixed,
-legalization took the product to 25.6 um. With the second placement, the grade's ring module stood at 25.0 um from a
-CM register south of its fence, which the local search brought to 23.1 um (runs/022).
+In runs/030 the search ends at 23.49 um in the product and 23.59 um in the grade, and the distance check gives
+23.3 um and 24.0 um, the same on the placed and on the final database.
 
 The distance check (scripts/spare_distance.tcl) gives every register's Manhattan distance to the nearest module,
 whose place is the mean of its cells, and fails above 25 um. It runs on the placed database in CI and on every final
@@ -869,9 +871,8 @@ and report the count apart (74). A functional flop off its chain still fails: th
 in the database from its scan_in pin to its scan_out pin and fails on a copy with one flop of chain 7 taken off, and
 the scan flush fails on a copy with chain 7's scan input cut.
 
-The starting utilization is measured on the floorplan, before spares and placement. It was 47.12% at RTL freeze
-and 47.33% in release 1.3, and the dispatchers of releases 1.4 and 1.5 raise it to 50.17% and 50.01% (see Registers
-and area).
+The starting utilization is measured on the floorplan, before spares and placement. It is 47.91% (runs/030, see
+Registers and area).
 
 
 
