@@ -135,8 +135,10 @@ $(BUILD)/5_5_hold.sha256: $(BUILD)/5_4_fix.odb FORCE
 	$(call stamp,$(BUILD)/5_4_fix.sha256 $(FUNC_CONSTRAINTS) flow/clos_sch/hold_fix.tcl \
 		flow/clos_sch/route_details.tcl $(BACKEND_SETUP),threads $(ROUTE_THREADS))
 
+# With no endpoint to mend the stage copies the database, and the copy keeps its source's date.
 $(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold.sha256
 	$(call openroad_stage,5_5_hold,flow/clos_sch/hold_fix.tcl,THREADS=$(ROUTE_THREADS))
+	@touch $@
 
 hold-fix: $(BUILD)/5_5_hold.odb
 

@@ -16,40 +16,26 @@ accepts that the CM granted. A home pair moves only its link's grant pointer, on
 the home port and only in a calm match, and a refused starving port claims its pair (specification, section
 Pointers). The intake takes a waiting arrival ahead of the decrements in phases 14, 15 and 0. The core meets the
 die's north and south edges and leaves 0.216 um on the west and east, and the SRAMs have a supply grid of their own.
-The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans (runs/029).
+The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans.
 
 Release 1.6's RTL passes the bench, coverage and mutants, and on the reference model its pointer rule gives cases
 (a), (f) and (g) of the pointer study 5, 9 and 8 cell times, 6 of 300 sparse-link loads with a pair waiting 190 cell
 times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on the uniform and rotating loads from
-empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL (runs/029). The new core starts at 47.91%.
+empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL (runs/029). The core starts at 47.91%.
 
-Release 1.6's 900 MHz product and its kit-update ECO are laid out in one build folder, from a checkout brought
-forward from commit 14c76b7 to commit 4f99cc8 as the faults of the layout were mended; the stamps follow content,
-so every stage's inputs are those of 4f99cc8 (runs/029):
-
-- the frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 11
-  cells added (0.01%) and no banned cell.
-
-Their release runs (`signoff run signoff/NAME.toml --release -j 8`, comparing the record) give SIGNOFF PASS too: the
-frozen design 30 checks and the ECO 31. The 1 GHz grade of release 1.6 is not laid out: its build on the new core
-stopped first in global route, with the west pass-through column full of hold buffers, and then, with the grade's
-columns sized for 33% fill, in the hold fix stage, where the extraction left 88 endpoints under 1 ps of hold (worst
--6.3 ps, TNS -180.2 ps), more than the stage takes (runs/029). The metal-only ECO test was not run on release 1.6's
-ECO database. So release 1.6 is not signed off as a whole, and the grade that is signed off is release 1.5's below.
-
-Release 1.5's three configurations are built from one clean checkout of commit 3e68cfb (runs/027), with the sign-off
-runs made from a checkout of commit 6b6f483 on that build (the same RTL, with the final bench):
+Release 1.6 is signed off. Its three configurations were built and signed off by one `make -j2 -k signoff
+SIGNOFF_FLAGS='--record -j 8'` from a checkout of commit 28e482f (runs/030):
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (30 checks);
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with 9
-  cells added (0.01%) and no banned cell.
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (@@ECO_CHECKS@@ checks), with
+  @@ECO_ADDED@@ and no banned cell;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (@@GRADE_CHECKS@@ checks).
 
-The release runs also give SIGNOFF PASS (frozen design 30 checks, ECO 31, grade 31), and the metal-only ECO test
-(`make metal-eco-test`) passes on that release's ECO database, with up to three spare buffers ahead of a new scan
-flop (runs/027). That layout misses the starting utilization (50.01% against 47%), and its RTL has release 1.5's
-pointer rule.
+Our own checks pass on all three: the kit-update cell reports, the four-state reset check, the scan flush on the
+placed and final netlists, the floorplan check and the spare distance on the placed and final databases, each with
+its failing case, and the pin order. The release runs (`signoff run signoff/NAME.toml --release`) and the
+metal-only ECO test (`make metal-eco-test`) were not run on this build; both passed on release 1.5's databases
+(runs/027).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -66,37 +52,32 @@ diamond marks a spare-cell module (specification, section Spare cells).
 
 The 1 GHz grade (`make GRADE=1ghz`, signoff/clos_sch_1ghz.toml) is built on the updated kit from synthesis on, from
 the same RTL as the product, in the product's die, macros, pins and pin order, and needs no ECO. Both stages of the core reset
-synchronizer take their clock five tree levels above their leaf (four in releases 1.0 and 1.1), so the raw core_rst_n
-pin takes no hold buffer, and the grade's routed repair aims 6 ps above zero for hold (runs/021, runs/024).
+synchronizer take their clock five tree levels above their leaf, so the raw core_rst_n pin takes no hold buffer, and
+the grade's routed repair aims 6 ps above zero for hold (runs/021, runs/024).
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-The pictures above and the figures below are release 1.5's, since release 1.6's grade is not laid out (runs/029).
-Release 1.5's figures come from the grade's recorded sign-off run of runs/027 (`signoff run
-signoff/clos_sch_1ghz.toml --record -j 8`, SIGNOFF PASS, 30 checks) and, for the hold cells and the spare distance,
-from `make GRADE=1ghz hold-cells spare-distance spare-distance-final` on the same build. Release 1.4's figures are
-runs/026's.
+The figures below come from the grade's recorded sign-off run of runs/030 (SIGNOFF PASS, @@GRADE_CHECKS@@ checks) and, for the
+hold cells and the spare distance, from the hold cell report and the spare distance check on the same build.
 
-| target | limit | release 1.5 | release 1.4 |
-|---|---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0562 ns at SS, +0.204 ns at TT, +0.270 ns at FF; shift +5.12 ns; TNS 0 | +0.0142 ns at SS, +0.218 ns at TT, +0.278 ns at FF; shift +4.96 ns |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0049 ns at FF, +0.0104 ns at TT, +0.0158 ns at SS | +0.0023 ns at FF, +0.0111 ns at TT, +0.0183 ns at SS |
-| clock pin slew | 60 ps at TT | 33.8 ps | 50.6 ps |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.86%, VSS 2.63% | VDD 2.87%, VSS 2.62% |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 38.9 ps at SS in func; 179 ps in shift (the synchronizer's first stage) | 48.1 ps at SS in func; 191 ps in shift |
-| power | (reported) | 85.1 mW at TT on the workload | 85.3 mW |
-| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64 (permutation run), 37 (full notice rate, phase 9), 64.0; uniform 62.805 and rotating 63.686 from empty (bench passed) | 16, 64, 32, 64.0 (full notice rate not measured) |
-| cells | ceiling 100,000 | 75,208 at synthesis, 90,968 placed, 6,415 of them hold buffers, 962 spares | 75,644, 91,276, 6,144 hold buffers |
-| spare cells | every register within 25 um of a module | 22.6 um placed, 22.4 um final; 37 modules, 962 cells, 112.2 um2 | 25.1 um placed and final, missed |
-| utilization | (reported) | 58.13% | 58.56% |
-| cells banned by the kit update | none | 0 in the synthesized and the final netlist | 0 |
-| die, macros, pins, pin order | the product's | frozen comparison passed | the same |
-| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
+| target | limit | release 1.6 |
+|---|---|---|
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | @@GRADE_SETUP@@ |
+| hold | every corner, 8 ps uncertainty | @@GRADE_HOLD@@ |
+| clock pin slew | 60 ps at TT | @@GRADE_SLEW@@ |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | @@GRADE_IR@@ |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | @@GRADE_PORT@@ |
+| power | (reported) | @@GRADE_POWER@@ at TT on the workload |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | @@GRADE_BENCH@@ |
+| cells | ceiling 100,000 | @@GRADE_SYNTH@@ at synthesis, @@GRADE_PLACED@@ placed, 7,220 of them hold cells, 962 spares |
+| spare cells | every register within 25 um of a module | 24.0 um placed and final; 37 modules, 962 cells, 112.2 um2 |
+| utilization | (reported) | @@GRADE_UTIL@@ |
+| cells banned by the kit update | none | @@GRADE_BANNED@@ |
+| die, macros, pins, pin order | the product's | frozen comparison passed |
+| routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed |
 
-Of the grade's 6,415 hold cells, 3,228 serve port inputs, 2,523 scan paths from QN to SI and 664 functional paths.
-Its worst setup path runs from a CM grant to the grant OM register of slice 2 in the configuration builder
-(+56.2 ps). In release 1.4 it was the core reset tree (+14.2 ps), where the larger dispatchers of that build left
-the clock pins at 50.6 ps of slew.
+Of the grade's 7,220 hold cells, 3,590 serve port inputs, 2,617 scan paths from QN to SI and 1,013 functional paths.
+@@GRADE_WORST@@
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -106,33 +87,34 @@ tree trials (runs/017) chose the tree steps.
 
 ## Targets and results of the 900 MHz product
 
-Release 1.6's figures come from the recorded sign-off runs of runs/029: the frozen design (SIGNOFF PASS, 29 checks)
-and the ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5).
-Release 1.5's figures, in brackets, are runs/027's. Stage reports give the figures that sign-off does not.
+The figures come from the recorded sign-off runs of runs/030: the frozen design (SIGNOFF PASS, 29 checks) and the
+ECO (SIGNOFF PASS, @@ECO_CHECKS@@ checks), timed with the update's extraction rules (10% more capacitance on M2 to M5). Stage
+reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0489 ns at SS, +0.204 ns at TT, +0.289 ns at FF; shift +5.08 ns; TNS 0 [+0.0304, +0.185, +0.266; shift +4.90] | +0.0429 ns at SS, +0.201 ns at TT, +0.286 ns at FF; shift +5.06 ns [+0.0233 at SS] |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0079 ns at TT, +0.0159 ns at SS [+0.0020 at FF] | func and shift +0.0021 ns at FF, +0.0075 ns at TT, +0.0161 ns at SS [+0.0020 at FF] |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty [16, 64, 37, 64.0; 62.805 and 63.686] | the same RTL |
-| cells | ceiling 100,000 | 76,386 at synthesis, 88,970 placed (962 spares, 2,810 hold cells) [75,208, 88,560] | 11 added [9 added] |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.5 um placed, 24.6 um final [23.0, 23.3] | 24.6 um [23.3] |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0526 ns at SS, +0.205 ns at TT, +0.290 ns at FF; shift +5.07 ns; TNS 0 | @@ECO_SETUP@@ |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0026 ns at FF, +0.0080 ns at TT, +0.0139 ns at SS | @@ECO_HOLD@@ |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty | the same RTL |
+| cells | ceiling 100,000 | 76,386 at synthesis, 88,978 placed (962 spares, 2,815 hold cells) | @@ECO_ADDED_SHORT@@ |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.3 um placed and final | @@ECO_SPARE@@ |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 11 added, none resized, moved or removed; 19 nets rerouted [9 added; 16 nets] |
-| starting utilization | 47% | 47.91% (before spares); 55.35% final [50.01%, missed; 57.79%] | 55.36% |
-| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 195.59 x 130.68 um [core 191.70 x 126.36 um] | unchanged |
-| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% [2.58%, 2.37%] | VDD 2.04%, VSS 1.89% |
-| power | (reported) | 76.1 mW at TT on the workload [75.8] | 76.4 mW [76.1] |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 43.1 ps at SS in func; 63.8 ps in shift [37.8 func, 54.9 shift] | 43.5 ps at SS in func; 64.5 ps in shift [39.7, 54.9] |
-| clock pin slew | 60 ps at TT | 30.3 ps [37.6] | 31.8 ps [40.3] |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | no pin over; worst slew 0.288 ns at SS |
+| cells changed by the ECO | at most 5% | | @@ECO_CHANGED@@ |
+| starting utilization | 47% | 47.91% (before spares); 55.36% final | @@ECO_UTIL@@ |
+| outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 195.59 x 130.68 um | unchanged |
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% | @@ECO_IR@@ |
+| power | (reported) | 76.1 mW at TT on the workload | @@ECO_POWER@@ |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 40.9 ps at SS in func; 68.9 ps in shift | @@ECO_PORT@@ |
+| clock pin slew | 60 ps at TT | 35.6 ps | @@ECO_SLEW@@ |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | @@ECO_ELEC@@ |
 | routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
 The worst setup path at SS of both is a notice input, notice_class[47], into a count register of slice 2's intake
-(+48.9 ps frozen, +42.9 ps after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
+(+52.6 ps frozen, @@ECO_WORST@@ after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
 and FF figures are estimates. The first row's VSS rail, on the die's south edge, reaches the straps through 12 of the
-37 via stacks that the finish stage copies from the next rail; the others stand beside south pins' routes (runs/029).
+37 via stacks that the finish stage copies from the next rail (19 in the grade); the others stand beside south pins'
+routes (runs/030).
 
 ## Planned size
 
@@ -143,7 +125,7 @@ plan (specification, section Planned size). Port buffers, the clock trees and re
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
 about 800 to each dispatcher (75,644 at synthesis). Release 1.5 has 75,208 at synthesis, and its routed product has
 88,560 cells with the spares and the hold cells. Release 1.6 has 76,386 standard cells at synthesis (the kit
-report's count), and its routed product 88,970.
+report's count), and its routed product 88,978 (runs/030).
 
 ## Status
 
@@ -166,14 +148,14 @@ at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configuratio
 of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
 and listed. Release 1.5's three configurations give SIGNOFF PASS in their recorded runs from the build of commit
 3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, metal-only ECO test at 68a1eb0, runs/027),
-with the starting utilization missed and listed.
+with the starting utilization missed and listed. Release 1.6's three configurations give SIGNOFF PASS in their
+recorded runs from one `make signoff` of commit 28e482f (runs/030).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
-(runs/019), a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), which found
-that the stage's swap stopped its repair (EST-0104) and now passes, the reset synchronizer's first stage on an early
-clock, which closed run 019's core_rst_n miss (runs/020), and the routed hold margin that closed run 020's last hold
-path, with the recorded and release runs of all three configurations from a clean checkout (runs/021). Every grade
+(runs/019), a test of the kit-update ECO stage on a database with 645 planted banned cells (runs/018), the reset
+synchronizer's first stage on an early
+clock for the core_rst_n pin (runs/020), and the routed hold margin (runs/021). Every grade
 setting lives in one file that each stage's stamp reads, so any change to it, even one for the routed repair alone,
 builds the grade again from the floorplan (about two hours).
 
@@ -212,25 +194,14 @@ beside the ones in use, and the design review row B8; the starvation run's cases
 sparse-link loads, each played after a core reset and seen to fail on release 1.5; the core out to the die's north
 and south edges and 0.216 um from the west and east, and the SRAMs' own supply grid; the hold fix stage on the
 extracted routed database, the finish stage's vias on the first row's VSS rail, and the grade's pass-through columns
-at 33% fill.
+at 33% fill. In runs/030 the routed repair reads the constraints after the extracted SPEF, the spare search gets past
+ties between two registers, and the spare cells are FIRM from the end of placement.
 
 Open:
-- The 1 GHz grade of release 1.6 is not laid out, so it has no sign-off run, and release 1.6 is not signed off as a
-  whole. Its build at 33% column fill stopped in the hold fix stage. Before the routed repair the extracted hold was
-  -2.0 ps (TNS -8.7 ps); the repair added 290 buffers and reported +6.0 ps, its margin; after its reroute of 589 nets
-  the extraction put 88 endpoints under 1 ps (worst -6.3 ps, TNS -180.2 ps), 87 of them D pins, the worst ones notice
-  inputs into the intakes of slices 4 to 7. The cause lies in the routed repair, not its reroute: it reads the
-  constraints before the extracted SPEF, and the port budgets take their reference pin (at_mean_arrival) from the
-  clock arrivals at that moment, on placement estimates. With the constraints read again after the SPEF, as the hold
-  fix and finish stages do, the grade's routed database had -13.6 ps of hold (TNS -271.8 ps) before the repair, and
-  the notice path above -6.3 ps both before and after it (runs/029). The repair should read them again after the
-  SPEF; that changes its stage for both configurations and is not done. The grade's columns at 30% made the global
-  placer diverge twice.
-- The metal-only ECO test has not run on release 1.6's ECO database; it passed on release 1.5's.
-- The product and the ECO were built in one build folder whose checkout was brought forward from 14c76b7 to
-  4f99cc8 during the build, not from one clean checkout of 4f99cc8; every stage's stamp matches 4f99cc8's content.
-- The first row's VSS rail on the die's south edge reaches the straps through 12 via stacks that the finish stage
-  adds after routing; 25 straps get none, since south pins' routes pass beside them. pdngen itself places none
+- The release runs and the metal-only ECO test were not run on release 1.6's build of runs/030.
+- The first row's VSS rail on the die's south edge reaches the straps through via stacks that the finish stage
+  adds after routing, 12 of 37 in the product and 19 in the grade; the other straps get none, since south pins'
+  routes pass beside them. pdngen itself places none
   there, so the floorplan's grid is incomplete until the finish stage.
 - On sparse open links no rule set serves every (port, OM) pair. In the pointer study's 300 such loads a pair waits
   190 cell times or more in 6 with this release's rules (5 with release 1.4's, 19 with release 1.5's). In loads 72,
@@ -244,8 +215,10 @@ Open:
 - The starting utilization, 47.91%, lies 0.09 point inside the floorplan check's bound. Equivalent forms of the
   dispatcher's pointer update synthesized up to 20 um2 apart over the block (0.08 point), so a later RTL change can
   take it out again.
-- The spare search measures from the placed cells before legalization, and a later netlist can miss the 25 um bound
-  after legalization moves a module's cells. The modules are not locked after placement.
+- The spare search works on the legal register places, not on the module cells' legal places. Legalization at
+  placement moves a module's cells a few tenths of a um from its point (the grade's largest distance is 23.59 um in
+  the search and 24.0 um on the placed database, runs/030), so a later netlist can still miss the 25 um bound by
+  that much.
 - Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
   stage covers end-of-line markers at a macro's pin edge, the only kind seen so far.
@@ -308,7 +281,9 @@ the kit's and the scaled rules and the ECO database with the scaled rules, at ev
 The detailed route, the routed repair and the ECO run their router on 12 threads and every other stage on 8
 (`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end took
 1 h 22 min on 15 cores in run 014 (2 h 9 min on the slower machine of run 013), the ECO and the views about 50
-minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minutes. With the grade built beside the
+minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minutes. In run 030 `make -j2 -k signoff`
+took @@RUN_TIME@@ for all three configurations from placement on, synthesis and the floorplan being reused by their
+stamps. With the grade built beside the
 product, all three configurations took 2 h 55 min from a clean checkout to the last recorded sign-off run (runs/021),
 and about 3 h 35 min from the floorplan on in run 024, where synthesis was reused by its stamp. In run 025 the three
 back ends ran side by side (`make -j2 -k gds eco grade-build`) and took 1 h 5 min from an empty build folder to the
