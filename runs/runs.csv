@@ -68,3 +68,8 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 029g2,41f7084,global route (grade on the release 1.6 core; pass-through columns at 37.5%),-0.0449,-0.678,-0.0339,,,,after global route -44.9/-33.9 ps; hold repair 878 buffers; 630 new cells found the west column full; incremental global route still in its rip-up loop after an hour and stopped; a full global route in its place left overflow after 30 iterations
 029g3,894b76c,placement (grade; columns at 30%; place density 0.62 and in a second build 0.64),,,,,,,global placement diverged (GPL-0323) in both builds and the spare step failed (no register in slice 0)
 029g4,aa283ca,hold fix (grade; columns at 33%),0.0299,0,-0.0063,0,0,,placed +79.2 tree +35.0/+1.4 global route overflow 0 +15.4/-9.5 (83 hold buffers; no cell outside a fence) detailed route 0 violations routed repair 295 cells 589 nets (hold -2.0 before; reported +6.0 after) extracted hold -6.3 ps TNS -180.2 ps with 88 endpoints under 1 ps; hold fix stage stopped (limit 20)
+030a,f09147f,final (product; routed repair reads the constraints after the SPEF),0.0495,0,0.0023,0,0,12179,routed +49.5/-1.1 (TNS -1.9) before repair; repair 30 cells 57 nets; hold fix 1 cell (-0.6 ps); spare distance 23.5 um placed and 24.6 um final; sign-off not run
+030b,f09147f,final (grade; same build),0.0290,0,0.0056,0,0,12457,routed +29.5/-13.5 (TNS -264.6) before repair as the repair now times it (run 029's repair saw -2.0); repair 464 cells 928 nets; hold fix none; spare distance FAIL 25.4 um placed (2 registers) and 28.7 um final (20 registers); signoff run --only clocks FAIL port skew 86.2 ps at SS (206 of 2755 port registers over 50 ps)
+030p,28e482f,sign-off recorded (product; make -j2 -k signoff; spare search with the tie rule and FIRM spares),0.0526,0,0.0026,0,0,12181,placed +147.4 tree +36.7/+4.8 global route overflow 0 +30.0/+4.8 detailed route 0 violations routed +54.2/-3.4 repair 34 cells 64 nets hold fix none final +54.4/+2.6; spare distance 23.3/23.3 um; 2815 hold cells; SIGNOFF PASS (29 passed); IR VDD 2.04% VSS 1.89%; clock pin slew 35.6 ps; port registers 40.9 ps at SS
+030e,28e482f,sign-off recorded (kit-update ECO on 030p),0.0470,0,0.0022,,0,12183,5 cells added (0.01%) 10 nets rerouted 0 router violations; no banned cell; spare distance 23.3 um; SIGNOFF PASS (30 passed); IR VDD 2.04% VSS 1.89%; clock pin slew 37.4 ps
+030g,28e482f,sign-off recorded (grade; same make),0.0330,0,0.0052,0,0,12408,placed +79.2 tree +35.0/+1.3 global route overflow 0 +20.7/-8.9 detailed route 0 violations routed +33.2/-6.9 (TNS -54.6) repair 329 cells 656 nets hold fix none final +33.0/+5.2; spare distance 24.0/24.0 um; 7220 hold cells; SIGNOFF FAIL (29 passed; clocks: port registers 52.6 ps after the mean at SS against 50 ps; 52 of 2755); listed in signoff/pending: the repeated run gives SIGNOFF OPEN (29 passed; clocks open)

@@ -5,55 +5,55 @@ clos_sch,bench_peak_grants,64
 clos_sch,bench_rotating_grants_per_cell_time,62.794
 clos_sch,bench_uncontended_latency_cycles,37
 clos_sch,bench_uniform_grants_per_cell_time,62.415
-clos_sch,cell_area_um2,12178.8
+clos_sch,cell_area_um2,12181.5
 clos_sch,core_area_um2,25559.4
 clos_sch,die_area_um2,25615.9
 clos_sch,excepted_endpoints,744
 clos_sch,exceptions,15
-clos_sch,hold_slack_ns,0.001978
+clos_sch,hold_slack_ns,0.002583
 clos_sch,max_delays_ns,15.666
 clos_sch,period_ns,1.111
-clos_sch,power_mw,76.0845
-clos_sch,setup_slack_ns,0.048909
+clos_sch,power_mw,76.0775
+clos_sch,setup_slack_ns,0.052615
 clos_sch,synth_cells,76386
 clos_sch,timed_endpoints,48790
-clos_sch,wire_length_um,695379
+clos_sch,wire_length_um,695049
 clos_sch_1ghz,bench_backlog_grants_per_cell_time,64
 clos_sch_1ghz,bench_match_interval_cycles,16
-clos_sch_1ghz,bench_peak_grants,63
-clos_sch_1ghz,bench_rotating_grants_per_cell_time,63.686
+clos_sch_1ghz,bench_peak_grants,64
+clos_sch_1ghz,bench_rotating_grants_per_cell_time,62.794
 clos_sch_1ghz,bench_uncontended_latency_cycles,37
-clos_sch_1ghz,bench_uniform_grants_per_cell_time,62.805
-clos_sch_1ghz,cell_area_um2,12209.3
-clos_sch_1ghz,core_area_um2,24223.2
+clos_sch_1ghz,bench_uniform_grants_per_cell_time,62.415
+clos_sch_1ghz,cell_area_um2,12408.5
+clos_sch_1ghz,core_area_um2,25559.4
 clos_sch_1ghz,die_area_um2,25615.9
 clos_sch_1ghz,excepted_endpoints,744
 clos_sch_1ghz,exceptions,15
-clos_sch_1ghz,hold_slack_ns,0.004917
+clos_sch_1ghz,hold_slack_ns,0.005192
 clos_sch_1ghz,max_delays_ns,15.555
 clos_sch_1ghz,period_ns,1
-clos_sch_1ghz,power_mw,85.0509
-clos_sch_1ghz,setup_slack_ns,0.056186
-clos_sch_1ghz,synth_cells,75200
+clos_sch_1ghz,power_mw,85.6782
+clos_sch_1ghz,setup_slack_ns,0.033007
+clos_sch_1ghz,synth_cells,76386
 clos_sch_1ghz,timed_endpoints,48790
-clos_sch_1ghz,wire_length_um,676142
+clos_sch_1ghz,wire_length_um,716052
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
 clos_sch_eco,bench_peak_grants,64
 clos_sch_eco,bench_rotating_grants_per_cell_time,62.794
 clos_sch_eco,bench_uncontended_latency_cycles,37
 clos_sch_eco,bench_uniform_grants_per_cell_time,62.415
-clos_sch_eco,cell_area_um2,12180.2
+clos_sch_eco,cell_area_um2,12182.8
 clos_sch_eco,core_area_um2,25559.4
 clos_sch_eco,die_area_um2,25615.9
-clos_sch_eco,eco_changed_pct,0.0123637
+clos_sch_eco,eco_changed_pct,0.00561937
 clos_sch_eco,excepted_endpoints,744
 clos_sch_eco,exceptions,15
-clos_sch_eco,hold_slack_ns,0.002139
+clos_sch_eco,hold_slack_ns,0.002171
 clos_sch_eco,max_delays_ns,15.666
 clos_sch_eco,period_ns,1.111
-clos_sch_eco,power_mw,76.3765
-clos_sch_eco,setup_slack_ns,0.042852
+clos_sch_eco,power_mw,76.3715
+clos_sch_eco,setup_slack_ns,0.047001
 clos_sch_eco,synth_cells,76386
 clos_sch_eco,timed_endpoints,48790
-clos_sch_eco,wire_length_um,695385
+clos_sch_eco,wire_length_um,695011

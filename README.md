@@ -23,13 +23,19 @@ Release 1.6's RTL passes the bench, coverage and mutants, and on the reference m
 times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on the uniform and rotating loads from
 empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL (runs/029). The core starts at 47.91%.
 
-Release 1.6 is signed off. Its three configurations were built and signed off by one `make -j2 -k signoff
-SIGNOFF_FLAGS='--record -j 8'` from a checkout of commit 28e482f (runs/030):
+Release 1.6's 900 MHz product and its kit-update ECO are signed off, and its 1 GHz grade is not. All three were
+built and run by one `make -j2 -k signoff SIGNOFF_FLAGS='--record -j 8'` from a checkout of commit 28e482f
+(runs/030):
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
-- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (@@ECO_CHECKS@@ checks), with
-  @@ECO_ADDED@@ and no banned cell;
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (@@GRADE_CHECKS@@ checks).
+- the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with
+  5 cells added (0.01%) and no banned cell;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) passes 29 checks and fails one item of the clocks check: 52 of its
+  2,755 port registers stand up to 52.6 ps after the mean clock arrival at SS, against 50 ps.
+
+That make ended with exit 2 on the grade's SIGNOFF FAIL. The miss is now listed in signoff/pending, and the grade's
+recorded run repeated on the same build from commit 143390a (`make GRADE=1ghz signoff-grade`) gives **SIGNOFF
+OPEN** (29 checks passed, clocks open) and exit 0. SIGNOFF OPEN is not a sign-off.
 
 Our own checks pass on all three: the kit-update cell reports, the four-state reset check, the scan flush on the
 placed and final netlists, the floorplan check and the spare distance on the placed and final databases, each with
@@ -57,27 +63,29 @@ the grade's routed repair aims 6 ps above zero for hold (runs/021, runs/024).
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-The figures below come from the grade's recorded sign-off run of runs/030 (SIGNOFF PASS, @@GRADE_CHECKS@@ checks) and, for the
-hold cells and the spare distance, from the hold cell report and the spare distance check on the same build.
+The figures below come from the grade's recorded sign-off run of runs/030 (29 checks passed, clocks failed on the
+port registers' arrival at SS) and, for the hold cells and the spare distance, from the hold cell report and the spare
+distance check on the same build.
 
 | target | limit | release 1.6 |
 |---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | @@GRADE_SETUP@@ |
-| hold | every corner, 8 ps uncertainty | @@GRADE_HOLD@@ |
-| clock pin slew | 60 ps at TT | @@GRADE_SLEW@@ |
-| static IR drop | at most 3% per rail, 2.22 mW per SRAM | @@GRADE_IR@@ |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | @@GRADE_PORT@@ |
-| power | (reported) | @@GRADE_POWER@@ at TT on the workload |
-| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | @@GRADE_BENCH@@ |
-| cells | ceiling 100,000 | @@GRADE_SYNTH@@ at synthesis, @@GRADE_PLACED@@ placed, 7,220 of them hold cells, 962 spares |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0330 ns at SS, +0.212 ns at TT, +0.281 ns at FF; shift +4.96 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0052 ns at FF, +0.0110 ns at TT, +0.0179 ns at SS |
+| clock pin slew | 60 ps at TT | 30.1 ps |
+| static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.28%, VSS 2.10% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | **52.6 ps at SS in func, missed** (52 of 2,755 port registers over; 39.8 ps at TT, 33.7 ps at FF); 175 ps in shift (the synchronizer's first stage) |
+| power | (reported) | 85.7 mW at TT on the workload |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty (bench passed) |
+| cells | ceiling 100,000 | 76,386 at synthesis, 92,985 placed, 7,220 of them hold cells, 962 spares |
 | spare cells | every register within 25 um of a module | 24.0 um placed and final; 37 modules, 962 cells, 112.2 um2 |
-| utilization | (reported) | @@GRADE_UTIL@@ |
-| cells banned by the kit update | none | @@GRADE_BANNED@@ |
+| utilization | (reported) | 56.25% |
+| cells banned by the kit update | none | 0 in the synthesized and the final netlist |
 | die, macros, pins, pin order | the product's | frozen comparison passed |
 | routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed |
 
 Of the grade's 7,220 hold cells, 3,590 serve port inputs, 2,617 scan paths from QN to SI and 1,013 functional paths.
-@@GRADE_WORST@@
+Its worst setup path runs from a CM grant, g_slice[6].u_cm/central_grant[0], to an OM register of slice 0 in the
+configuration builder (+33.0 ps).
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
@@ -88,30 +96,30 @@ tree trials (runs/017) chose the tree steps.
 ## Targets and results of the 900 MHz product
 
 The figures come from the recorded sign-off runs of runs/030: the frozen design (SIGNOFF PASS, 29 checks) and the
-ECO (SIGNOFF PASS, @@ECO_CHECKS@@ checks), timed with the update's extraction rules (10% more capacitance on M2 to M5). Stage
+ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5). Stage
 reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0526 ns at SS, +0.205 ns at TT, +0.290 ns at FF; shift +5.07 ns; TNS 0 | @@ECO_SETUP@@ |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0026 ns at FF, +0.0080 ns at TT, +0.0139 ns at SS | @@ECO_HOLD@@ |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0526 ns at SS, +0.205 ns at TT, +0.290 ns at FF; shift +5.07 ns; TNS 0 | +0.0470 ns at SS, +0.203 ns at TT, +0.286 ns at FF; shift +5.05 ns |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0026 ns at FF, +0.0080 ns at TT, +0.0139 ns at SS | func and shift +0.0022 ns at FF, +0.0081 ns at TT, +0.0136 ns at SS |
 | match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty | the same RTL |
-| cells | ceiling 100,000 | 76,386 at synthesis, 88,978 placed (962 spares, 2,815 hold cells) | @@ECO_ADDED_SHORT@@ |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.3 um placed and final | @@ECO_SPARE@@ |
+| cells | ceiling 100,000 | 76,386 at synthesis, 88,978 placed (962 spares, 2,815 hold cells) | 5 added |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.3 um placed and final | 23.3 um |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | @@ECO_CHANGED@@ |
-| starting utilization | 47% | 47.91% (before spares); 55.36% final | @@ECO_UTIL@@ |
+| cells changed by the ECO | at most 5% | | 0.01%: 5 added, none resized, moved or removed; 10 nets rerouted |
+| starting utilization | 47% | 47.91% (before spares); 55.36% final | 55.37% |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 195.59 x 130.68 um | unchanged |
-| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% | @@ECO_IR@@ |
-| power | (reported) | 76.1 mW at TT on the workload | @@ECO_POWER@@ |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 40.9 ps at SS in func; 68.9 ps in shift | @@ECO_PORT@@ |
-| clock pin slew | 60 ps at TT | 35.6 ps | @@ECO_SLEW@@ |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | @@ECO_ELEC@@ |
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% | VDD 2.04%, VSS 1.89% |
+| power | (reported) | 76.1 mW at TT on the workload | 76.4 mW |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 40.9 ps at SS in func; 68.9 ps in shift | 41.9 ps at SS in func; 69.6 ps in shift |
+| clock pin slew | 60 ps at TT | 35.6 ps | 37.4 ps |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | no pin over; worst slew 0.287 ns at SS |
 | routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
 The worst setup path at SS of both is a notice input, notice_class[47], into a count register of slice 2's intake
-(+52.6 ps frozen, @@ECO_WORST@@ after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
+(+52.6 ps frozen, +47.0 ps after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
 and FF figures are estimates. The first row's VSS rail, on the die's south edge, reaches the straps through 12 of the
 37 via stacks that the finish stage copies from the next rail (19 in the grade); the others stand beside south pins'
 routes (runs/030).
@@ -148,8 +156,8 @@ at 1542021, release runs at 0d14e3b, runs/025). Release 1.4's three configuratio
 of commit 32bca96 (recorded runs at 32bca96, release runs at 1442157, runs/026), with two of our own checks missed
 and listed. Release 1.5's three configurations give SIGNOFF PASS in their recorded runs from the build of commit
 3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, metal-only ECO test at 68a1eb0, runs/027),
-with the starting utilization missed and listed. Release 1.6's three configurations give SIGNOFF PASS in their
-recorded runs from one `make signoff` of commit 28e482f (runs/030).
+with the starting utilization missed and listed. Release 1.6's product and ECO give SIGNOFF PASS in their recorded
+runs from one `make signoff` of commit 28e482f, and its grade misses the port registers' arrival bound (runs/030).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -198,6 +206,12 @@ at 33% fill. In runs/030 the routed repair reads the constraints after the extra
 ties between two registers, and the spare cells are FIRM from the end of placement.
 
 Open:
+- The 1 GHz grade of release 1.6 is not signed off. At SS in the func mode 52 of its 2,755 port registers stand up to
+  52.6 ps after the mean clock arrival, against 50 ps (39.8 ps at TT, 33.7 ps at FF). The latest is
+  g_slice[5].u_intake/g_buffer[6].count[0] at 0.404 ns against a mean of 0.3515 ns, and the others lie in the
+  intakes of slices 5 and 6 and among the configuration builder's grant_valid[47] to grant_valid[55]. The grade's
+  tree steps have not been tuned on release 1.6's core, and the fix needs the grade's tree built again. The row
+  stands in signoff/pending (runs/030).
 - The release runs and the metal-only ECO test were not run on release 1.6's build of runs/030.
 - The first row's VSS rail on the die's south edge reaches the straps through via stacks that the finish stage
   adds after routing, 12 of 37 in the product and 19 in the grade; the other straps get none, since south pins'
@@ -282,7 +296,7 @@ The detailed route, the routed repair and the ECO run their router on 12 threads
 (`THREADS`), and a stage is rebuilt when the content of its inputs changes. From a clean checkout the back end took
 1 h 22 min on 15 cores in run 014 (2 h 9 min on the slower machine of run 013), the ECO and the views about 50
 minutes beside the frozen design's sign-off, and each sign-off run 40 to 60 minutes. In run 030 `make -j2 -k signoff`
-took @@RUN_TIME@@ for all three configurations from placement on, synthesis and the floorplan being reused by their
+took 3 h 22 min for all three configurations from placement on, synthesis and the floorplan being reused by their
 stamps. With the grade built beside the
 product, all three configurations took 2 h 55 min from a clean checkout to the last recorded sign-off run (runs/021),
 and about 3 h 35 min from the floorplan on in run 024, where synthesis was reused by its stamp. In run 025 the three
