@@ -21,17 +21,18 @@ the intakes of slices 4 to 7. The repair now reads the constraints again after t
 
 A build of f09147f (the fix, with comments only changed after it) gave:
 
-========================  ===============================  ===============================
-                          product                          grade
-========================  ===============================  ===============================
-routed, as repaired       +49.5 ps setup, -1.1 ps hold     +29.5 ps setup, -13.5 ps hold
-                          (TNS -1.9 ps)                    (TNS -264.6 ps)
-routed repair             30 cells, 57 nets rerouted       464 cells, 928 nets rerouted
-hold fix stage            1 cell (one endpoint at -0.6 ps) none (extracted +5.6 ps)
-final                     +49.5 / +2.3 ps                  +29.0 / +5.6 ps
-========================  ===============================  ===============================
+========================  =================================  =================================
+                          product                            grade
+========================  =================================  =================================
+routed, as repaired       +49.5 ps setup, -1.1 ps hold       +29.5 ps setup, -13.5 ps hold
+                          (TNS -1.9 ps)                      (TNS -264.6 ps)
+routed repair             30 cells, 57 nets rerouted         464 cells, 928 nets rerouted
+hold fix stage            1 cell (one endpoint at -0.6 ps)   none (extracted +5.6 ps)
+final                     +49.5 / +2.3 ps                    +29.0 / +5.6 ps
+========================  =================================  =================================
 
-The grade's repair now sees the -13.5 ps that run 029 had measured by hand (-13.6 ps there), and the hold fix stage
+The grade's repair now sees the -13.5 ps that a separate timing session had found on run 029's database
+(-13.6 ps there), and the hold fix stage
 finds nothing left.
 
 Spare modules
@@ -96,18 +97,18 @@ Sign-off
 
 The make's recorded runs (``signoff run signoff/NAME.toml --record -j 8``) gave:
 
-==========================  =======================  =======================  ===============================
-figure                      frozen design            ECO                      1 GHz grade
-==========================  =======================  =======================  ===============================
-verdict                     SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks          29 passed, clocks failed
-setup WNS at SS, TT, FF     +52.6, +205.4, +289.6    +47.0, +202.7, +286.4         +33.0, +212.1, +280.9 ps
-hold WNS at FF, TT, SS      +2.6, +8.0, +13.9 ps     +2.2, +8.1, +13.6 ps          +5.2, +11.0, +17.9 ps
-port registers, func at SS  40.9 ps (limit 55.6)     41.9 ps (limit 55.6)          52.6 ps (limit 50), missed
-clock pin slew at TT        35.6 ps                  37.4 ps          30.1 ps
-IR drop VDD, VSS            2.04%, 1.89%             2.04%, 1.89%           2.28%, 2.10%
-power at TT                 76.1 mW                  76.4 mW         85.7 mW
-placed cells                88,978                   88,983 (5 added)            92,985
-==========================  =======================  =======================  ===============================
+==========================  ========================  ========================  ==========================
+figure                      frozen design             ECO                       1 GHz grade
+==========================  ========================  ========================  ==========================
+verdict                     SIGNOFF PASS, 29 checks   SIGNOFF PASS, 30 checks   29 passed, clocks failed
+setup WNS at SS, TT, FF     +52.6, +205.4, +289.6 ps  +47.0, +202.7, +286.4 ps  +33.0, +212.1, +280.9 ps
+hold WNS at FF, TT, SS      +2.6, +8.0, +13.9 ps      +2.2, +8.1, +13.6 ps      +5.2, +11.0, +17.9 ps
+port registers, func at SS  40.9 ps (limit 55.6)      41.9 ps (limit 55.6)      52.6 ps (limit 50), missed
+clock pin slew at TT        35.6 ps                   37.4 ps                   30.1 ps
+IR drop VDD, VSS            2.04%, 1.89%              2.04%, 1.89%              2.28%, 2.10%
+power at TT                 76.1 mW                   76.4 mW                   85.7 mW
+placed cells                88,978                    88,983 (5 added)          92,985
+==========================  ========================  ========================  ==========================
 
 The grade's one miss is ``clocks`` item ``port_skew/func/SS/core_clk``::
 
