@@ -154,6 +154,64 @@ class SparseLinks(Load):
         self.start_cells = [(p, j, 0, 2000) for p, j in self.watched]
 
 
+# Ports that share one open LO. bp_link holds every LO but LO(0, 0), and each port keeps two class-0 cells for
+# OM 0 waiting: in phase 7 of a cell time, a port with fewer sends one notice. Grants are counted per port over
+# SHARE_CELLS cell times from cell time SHARE_START on. The k ports of an IM must get equal shares of their IM's
+# grants, within 2, and no port may go longer than max(k + 1, 8) x m cell times between grants, where m is the
+# number of IMs with ports in the load.
+
+SHARE_LOADS = {
+    "five ports of IM 0": [0, 1, 2, 3, 4],
+    "the same and port 0 of IMs 1 to 7": [0, 1, 2, 3, 4] + [8 * i for i in range(1, 8)],
+    "all 64 ports": list(range(64)),
+}
+SHARE_START = 40
+SHARE_CELLS = 2000
+
+
+def share_limit(ports):
+    """Longest gap allowed between grants of a port of the load, in cell times."""
+    sharing = {}
+    for p in ports:
+        sharing[p // 8] = sharing.get(p // 8, 0) + 1
+    return {p: max(sharing[p // 8] + 1, 8) * len(sharing) for p in ports}
+
+
+def link_shares(rules, ports, cells=SHARE_CELLS, start=SHARE_START):
+    """Grants of each port and its longest gap between grants, in cell times, with the check of both."""
+    bp = closed_except([(0, 0)])
+    model = ClosSch(4, rules, bp_before=bp)
+    waiting = dict.fromkeys(ports, 0)
+    grants = dict.fromkeys(ports, 0)
+    last = dict.fromkeys(ports, start)
+    gap = dict.fromkeys(ports, 0)
+    cell = 0
+    while cell < start + cells:
+        notices = [(p, 0, 0) for p in ports if waiting[p] < 2] if model.timer.phase == 7 else []
+        for p, j, c in notices:
+            waiting[p] += 1
+        model.edge(Stimulus(notices, bp))
+        if model.timer.phase != 15:
+            continue
+        for p in ports:
+            if model.config.grant[p] is not None:
+                waiting[p] -= 1
+                if cell >= start:
+                    grants[p] += 1
+                    gap[p] = max(gap[p], cell - last[p])
+                    last[p] = cell
+        cell += 1
+    for p in ports:
+        gap[p] = max(gap[p], start + cells - last[p])
+    limit = share_limit(ports)
+    spread = {}
+    for p in ports:
+        counts = [grants[q] for q in ports if q // 8 == p // 8]
+        spread[p // 8] = max(counts) - min(counts)
+    passed = max(spread.values()) <= 2 and all(gap[p] <= limit[p] for p in ports)
+    return {"grants": grants, "gap": gap, "spread": spread, "limit": limit, "passed": passed}
+
+
 def permutation_loads():
     loads = {
         "port h to OM h": lambda p: p % 8,
