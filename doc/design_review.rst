@@ -11,7 +11,7 @@ the plan for spare cells and the metal-only ECO stage, made against the released
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
 failing case and mended in release 1.3, row B4 is such a fault found after release 1.3 and mended in release 1.4, and
 rows B5 to B7 are faults found after release 1.4, B5 and B6 mended in release 1.5, and row B8 is a fault found after
-release 1.5. B7 and B8 are mended in release 1.6.
+release 1.5. B7 and B8 are mended in release 1.6, and row B9, found after release 1.6, in release 1.7.
 Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
 the home pairs of the specification's Pointers section, and rows E1 to E5 from a second review of the home pairs. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
@@ -308,6 +308,21 @@ entries name a flow stage or the reference model.
        62.79 grants per cell time at least on the uniform and rotating loads from empty. Loads 72, 204 and 277
        still hold a pair 171 to 200 cell times.
      - starvation (cases (a), (f) and (g) and sparse-link loads), pointer study
+   * - B9
+     - Ports of one IM that share a link were not served in turn. With every LO but LO(0, 0) held off and ports 0 to
+       4 of IM 0 each keeping two cells for OM 0, ports 0, 1 and 2 got 500 grants in 2,000 cell times and ports 3 and
+       4 got 250, because the home pairs took five matches of eight and the grant pointer, which a home pair moves
+       only when it names the home port, stood at port 3 through the home turns of ports 0, 1 and 2. With port 0 of
+       every other IM added, IM 0's ports got 31 to 63 grants and waited up to 96 cell times, and with all 64 ports
+       on the LO a port waited up to 112.
+     - serious
+     - A port with V that ends a match unmatched while a link of its IM served another port counts towards
+       starvation, STARVE_LIMIT is 3, and the home pairs count only while no port of the IM is starving, so the IM
+       falls back to round robin on a shared link. The three loads give 400 grants each with gaps of 5, 50 each with
+       gaps of 40, and gaps of 64, against max(k + 1, 8) x m cell times. Latency (32 and 37 edges) and the uniform
+       and rotating loads (62.45 and 62.85 at least) hold, random permutations fall to 54.2 to 54.4, and sparse-link
+       loads 39, 107 and 172 hold a pair of a port that is matched for another OM 183 to 200 cell times (row E4).
+     - starvation (three loads on one open LO), pointer study (ports sharing one open LO)
    * - D1
      - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
        of IM 0 on each, link 0 moved the rotation between two values at which link 5's pointer always named port 2.
@@ -368,8 +383,8 @@ entries name a flow stage or the reference model.
      - minor
      - None in the RTL. Cells waiting in the IM are contention, and release 1.3's rules give 41 edges too. The
        specification states the conditions of the 32-edge bound (every named LO open, no other cell waiting in the
-       IM). With the rules in use the case gives 35 edges.
-     - pointer study, contended groups (held link 41 and claims 35 edges)
+       IM). With the rules in use the case gives 36 edges.
+     - pointer study, contended groups (held link 41 and claims 36 edges)
    * - E2
      - With LO(0, 0) held off, port 0 of a group sent port h to OM h takes no link in the first iteration, and only
        link 0 is left for the later ones. It waits 41 edges, as under release 1.3's rules.
@@ -384,7 +399,8 @@ entries name a flow stage or the reference model.
      - serious
      - A home pair never moves its port's accept pointer and moves its link's grant pointer only when that pointer
        already names it, in a calm match, one with no starving port and no refused first-iteration accept in the IM
-       (row B8). Port 2 is then served within 9 cell times. Sparse open links stay an open limit.
+       (row B8). Port 2 is then served within 9 cell times, and within 5 since starving ports turn the home pairs
+       off (row B9). Sparse open links stay an open limit.
      - pointer study case (f), starvation (five ports on one link), and the sparse-open-links table
    * - E4
      - The starvation guard counts per port and a match to any OM clears it. With only LO(5, 2) and LO(7, 5) open,

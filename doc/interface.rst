@@ -213,14 +213,13 @@ either outcome is correct and the testbench must accept both.
 =====================================================  ===========================================================================
 case                                                   outcome
 =====================================================  ===========================================================================
-several ports of an IM request one LI(i, r)            the link grants its home port (R + r) mod 8, where R is the IM's rotation,
-                                                       if it requests, unless a starving port named by the grant pointer
-                                                       requests too. Otherwise it grants the first requesting port at or
-                                                       after its grant pointer
-several links grant one port                           the port accepts its home link (h - R) mod 8 if it grants, unless the
-                                                       port is starving and the link named by its accept pointer grants too.
-                                                       Otherwise it accepts the first at or after its accept pointer. The
-                                                       other links stay free for the next iteration
+several ports of an IM request one LI(i, r)            while no port of the IM is starving, the link grants its home port
+                                                       (R + r) mod 8, where R is the IM's rotation, if it requests. Otherwise
+                                                       it grants the first requesting port at or after its grant pointer, so
+                                                       ports that share a link take turns
+several links grant one port                           while no port of the IM is starving, the port accepts its home link
+                                                       (h - R) mod 8 if it grants. Otherwise it accepts the first at or after
+                                                       its accept pointer. The other links stay free for the next iteration
 two or more IMs ask for one LO(r, j)                   the CM grants the first IM at or after the LO's pointer. The others' ports
                                                        and links stay unmatched, and their next iteration sees A(r, j) = 0
 a decrement and an arrival wait in one IM              the decrement goes first (lowest port first among decrements), except in

@@ -236,12 +236,14 @@ Pointers
 
 Each link LI(i, r) has a grant pointer and each port h an accept pointer, as in round-robin request-grant-accept.
 Each IM also has a rotation R, which pairs link r with the home port (R + r) mod 8, so the home link of port h is
-(h - R) mod 8. A home pair comes before the pointers:
+(h - R) mod 8. While no port of the IM is starving (see Starvation guard), a home pair comes before the pointers:
 
-- GNT: link r grants its home port if that port requests it, unless the port that the grant pointer names is
-  starving and requests the link. Otherwise it grants the first requesting port at or after its grant pointer.
-- ACC: port h accepts its home link if that link grants it, unless the port is starving and the link that its
-  accept pointer names grants it too. Otherwise it accepts the first granting link at or after its accept pointer.
+- GNT: link r grants its home port if that port requests it. Otherwise it grants the first requesting port at or
+  after its grant pointer.
+- ACC: port h accepts its home link if that link grants it. Otherwise it accepts the first granting link at or after
+  its accept pointer.
+
+While a port of the IM is starving, no pair is a home pair, and every link and port picks from its pointer alone.
 
 All pointers are flops. "One past x" means (x + 1) mod 8.
 
@@ -283,15 +285,23 @@ load the CMs refuse some first-iteration accepts, and the extra step moves the I
 CMs, which keeps the eight IMs from repeating the same conflict, but R can then skip values, and a port can miss its
 home turns on a link for a long time. The starvation guard covers such a port (see Starvation guard).
 
+Ports that share a link take turns. When more ports of an IM request a link than it can serve, the ports that it
+leaves out start to starve, the home pairs step aside, and the link grants its requesting ports in round-robin order
+from its grant pointer, which moves one past each port that the CM grants. So the k ports of an IM that share one
+open LO get equal shares of their IM's grants, and their counts differ by at most 2 over 400 or more cell times. A
+port waits at most max(k + 1, 8) x m cell times between grants, where m is the number of IMs with ports on the LO.
+That allows one turn of slack, or one turn of all eight ports while the home pairs still count. For example, five
+ports of IM 0 alone on LO(0, 0) get one grant each in five cell times, and with port 0 of each other IM added, one
+grant each in 40 cell times (see Pointer study).
+
 Only pairs that the CM granted move the grant and accept pointers, so a port that the CM refused keeps its place and
 is the link's first round-robin choice again whenever the home port does not request. A pair off the rotation moves
 both pointers one past itself, as round-robin matching does. After a home pair the link's grant pointer names the
 port that the next rotation makes its home port, which spreads the round-robin picks of the IM's links across the
 ports under load and is worth about half a grant per cell time on the uniform and rotating loads. A move from
 further back would pass over ports that may wait for the link, so a home pair moves the pointer only when it already
-names the home port, and only in a calm match. On sparse open links, where refusals and starving ports are the rule,
-the pointers then stand still behind the home pairs. A home pair never moves its port's accept pointer (see Pointer
-study for both).
+names the home port, and only in a calm match. On sparse open links ports starve, so the home pairs step aside and
+the pointers move round robin. A home pair never moves its port's accept pointer (see Pointer study for both).
 
 The OM pointer rule lets a grant in a later iteration count, so that a port matched only in iterations 1 and 2 still
 moves on to its other OMs. It follows a first-iteration accept that named the same OM, so no pointer moves without
@@ -300,12 +310,13 @@ one.
 Starvation guard
 ----------------
 
-Each port has a saturating counter of cell times in which its first-iteration accept was refused by the CM and the
-port ended the cell time unmatched. At the edge ending phase 13 it counts up in such a cell time, clears if the port
-is matched, and holds otherwise. A port is starving while its counter is at least STARVE_LIMIT. When a starving
-port's first-iteration accept is refused, its link's grant pointer is set to the port and the port's accept pointer
-to the link. The two then choose each other ahead of any home pair until the CM serves the port. While a port of the
-IM is starving no home pair moves a pointer, so the claim stays in place.
+Each port has a saturating counter of cell times that it ended unmatched while left out. A port is left out when the
+CM refused its first-iteration accept, or when it had V for some OM while a link of its IM served another port. A
+port that only bp_link holds, while no link of its IM is matched, is not left out. At the edge ending phase 13 the
+counter counts up in such a cell time, clears if the port is matched, and holds otherwise. A port is starving while
+its counter is at least STARVE_LIMIT, and while any port of the IM is starving the home pairs do not count (see
+Pointers). When a starving port's first-iteration accept is refused, its link's grant pointer is set to the port and
+the port's accept pointer to the link, so the two choose each other again until the CM serves the port.
 
 The guard counts per port, and a match to any OM clears it, so it cannot hold a place for one (port, OM) pair while
 the port is matched for another OM. Case (g) of the pointer study is such a load.
@@ -330,7 +341,7 @@ pointer study below.
    * - cm_ptr_reset(r, j)
      - 0
    * - STARVE_LIMIT
-     - 2
+     - 3
 
 Class select and outputs
 ------------------------
@@ -995,40 +1006,42 @@ Study results
 
 The study is ``model/study.py``, and its full output is ``model/study.txt``. Every load ran 1200 cell times from reset
 and was measured over the last 600. The LOs that a load closes are closed from the first match on, as when bp_link
-held them while the load's cells arrived. The study compares the rules in use with those of release 1.5 (every
-first-iteration accept moves both pointers, a home pair too), release 1.4 (a home pair leaves the pointers,
-decrements always ahead of arrivals, STARVE_LIMIT = 1) and release 1.3 (no home pairs, OM pointers reset to h).
+held them while the load's cells arrived. The study compares the rules in use with two other forms that were tried
+for them, and with those of release 1.6 (home pairs in every match unless a starving port holds the pointer, only
+refused ports starve, STARVE_LIMIT = 2), release 1.5 (every first-iteration accept moves both pointers, a home pair
+too), release 1.4 (a home pair leaves the pointers, decrements always ahead of arrivals, STARVE_LIMIT = 1) and
+release 1.3 (no home pairs, OM pointers reset to h).
 
-We first screened 60 sets of reset functions (rotation, OM and CM pointers) with STARVE_LIMIT = 2. A set had to
+We first screened 60 sets of reset functions (rotation, OM and CM pointers) with STARVE_LIMIT = 3. A set had to
 grant eight notices of one IM arriving together within 32 edges, from reset and after other traffic, and give at
 least 62 grants per cell time under full backlog. Every set passes the latency test, because the bound comes from
-the home pairs and not from the reset values. The set in use (all zero) gives 62.48 grants per cell time on its
-weakest load, and 16 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
+the home pairs and not from the reset values. The set in use (all zero) gives 62.55 grants per cell time on its
+weakest load, and 25 sets give 64.00 on a 200-cell-time window (rotation i or 3i, for example). We kept the set in
 use, with which the RTL was built, because the screen's loads run from reset and its advantage does not show on the
 loads below.
 
-With those reset values and STARVE_LIMIT = 2, next to the rules of releases 1.5, 1.4 and 1.3 (mean grants per cell
-time for the loads, longest wait for the cases):
+With those reset values and STARVE_LIMIT = 3, next to the rules of releases 1.6, 1.5, 1.4 and 1.3 (mean grants per
+cell time for the loads, longest wait for the cases):
 
-==================================  ============  ===================  ===========  ============  ============  ============
-load                                mean grants   backlog growth (1)   longest      release 1.5   release 1.4   release 1.3
+==================================  ============  ===================  ===========  ============  ============  ============  ============
+load                                mean grants   backlog growth (1)   longest      release 1.6   release 1.5   release 1.4   release 1.3
                                                                        wait
-==================================  ============  ===================  ===========  ============  ============  ============
-full backlog                        64.00         0                    13           64.00         64.00         64.00
-rotating                            62.78         731                  20           63.11         62.09         62.33
-uniform 90%                         57.58         10                   19           57.65         57.58         57.58
-uniform 100%                        62.25         1,051                18           62.62         61.69         62.27
-port h to OM h in every IM          64.00         0                    5            64.00         64.00         62.00
-IM i to OM i                        64.00         0                    1            64.00         64.00         64.00
-port h of IM i to OM (h + i)        64.00         0                    1            64.00         64.00         64.00
-port h of IM i to OM (h + 3i)       64.00         0                    1            64.00         64.00         64.00
-port h of IM i to OM (7 - h)        64.00         0                    5            64.00         64.00         62.00
-three random permutations           55.4 to 56.0  4,800 to 5,200       5            55.7 to 57.1  54.2 to 54.5  54.3 to 54.5
-cases (b) to (e)                    1 to 3        (2)                  at most 7    at most 7     at most 7     at most 7
-case (a)                            1.00          (2)                  5            7             5             5
-case (f)                            1.50          (3)                  9            11            9             8
-case (g)                            2.00          (3)                  8            7             11            5
-==================================  ============  ===================  ===========  ============  ============  ============
+==================================  ============  ===================  ===========  ============  ============  ============  ============
+full backlog                        64.00         0                    13           64.00         64.00         64.00         64.00
+rotating                            62.74         754                  21           62.78         63.11         62.09         62.33
+uniform 90%                         57.59         3                    17           57.58         57.65         57.58         57.58
+uniform 100%                        62.39         967                  20           62.25         62.62         61.69         62.27
+port h to OM h in every IM          64.00         0                    4            64.00         64.00         64.00         62.00
+IM i to OM i                        64.00         0                    1            64.00         64.00         64.00         64.00
+port h of IM i to OM (h + i)        64.00         0                    1            64.00         64.00         64.00         64.00
+port h of IM i to OM (h + 3i)       64.00         0                    1            64.00         64.00         64.00         64.00
+port h of IM i to OM (7 - h)        64.00         0                    4            64.00         64.00         64.00         62.00
+three random permutations           54.2 to 54.4  5,736 to 5,870       9            55.4 to 56.0  55.7 to 57.1  54.2 to 54.5  54.3 to 54.5
+cases (b) to (e)                    1 to 3        (2)                  at most 7    at most 7     at most 7     at most 7     at most 7
+case (a)                            1.00          (2)                  5            5             7             5             5
+case (f)                            1.50          (3)                  5            9             11            9             8
+case (g)                            2.00          (3)                  8            8             7             11            5
+==================================  ============  ===================  ===========  ============  ============  ============  ============
 
 (1) Cells added to the counters over the 600 measured cell times. The uniform 90% load offers 57.6 cells per cell
 time, so its mean is the offered load. (2) The cases offer more cells than their open links carry, so their counters
@@ -1036,10 +1049,10 @@ grow, but every port is served. (3) Cases (f) and (g) start with 2,000 cells per
 
 The loads above start every port in the phase of a fixed pattern. The study also runs the uniform load at 100% and
 the rotating load from empty with every port in a random phase of its own, for eight sets of phases, measured over
-2,400 cell times after 600. The rules in use give 62.38 to 62.49 (mean 62.45) and 62.79 to 63.48 (mean 62.91)
-grants per cell time, release 1.5's 62.82 to 62.88 and 63.32 to 64.00, release 1.4's 61.84 to 61.99 and 62.09 to
-62.23, and release 1.3's 62.12 to 62.80 and 62.51 to 63.48. The floors are 62.01 and 62.70, and the bench's backlog
-run measures one such set of phases on the RTL.
+2,400 cell times after 600. The rules in use give 62.45 to 62.56 (mean 62.49) and 62.85 to 63.50 (mean 62.95)
+grants per cell time, release 1.6's 62.38 to 62.49 and 62.79 to 63.48, release 1.5's 62.82 to 62.88 and 63.32 to
+64.00, release 1.4's 61.84 to 61.99 and 62.09 to 62.23, and release 1.3's 62.12 to 62.80 and 62.51 to 63.48. The
+floors are 62.01 and 62.70, and the bench's backlog run measures one such set of phases on the RTL.
 
 Eight notices of one IM arriving together take at most 32 edges from reset and after traffic with the home pairs of
 any of the rule sets. Under release 1.3's rules the same traffic gives 52 edges, and 13 of 56 groups exceed 37. In
@@ -1047,36 +1060,54 @@ any of the rule sets. Under release 1.3's rules the same traffic gives 52 edges,
 waited longer than a lone notice of its phase, against 61 of 2,033 under release 1.3's rules. When every port of IM 0
 sends one notice per cell time in one phase, the worst wait over the 16 phases is 37 edges, 40 with decrements always
 first (release 1.4's rules) and 62 under release 1.3's. Under contention a group waits 41 edges with LO(0, 0) held off
-under all four rule sets, and the claims of starving ports cost 35 edges with the rules in use (see Pointers), 32, 38
-and 41 with those of releases 1.5, 1.4 and 1.3.
+under every rule set, and the claims of starving ports cost 36 edges with the rules in use (see Pointers), 35, 32, 38
+and 41 with those of releases 1.6, 1.5, 1.4 and 1.3.
+
+Ports that share one open LO are the loads that set the rules in use. With every LO but LO(0, 0) held off, each port
+of the load keeps two class-0 cells for OM 0 waiting. Over 2,000 cell times from cell time 40 the rules in use give:
+
+=====================================  ==============================  ===========  =============  ===================
+ports on LO(0, 0)                      grants of IM 0's ports          longest gap  allowed gap    release 1.6
+=====================================  ==============================  ===========  =============  ===================
+ports 0 to 4 of IM 0                   400 each                        5            8              500, 500, 500,
+                                                                                                   250, 250; gap 8
+the same, and port 0 of IMs 1 to 7     50 each                         40           64             31 to 63; gap 96
+all 64 ports                           31 or 32                        64           72             gap 112
+=====================================  ==============================  ===========  =============  ===================
+
+Release 1.6's home pairs went ahead of the pointers in every match. Alone on the LO, every match of IM 0 is calm, so
+R steps once per match and link 0's home port runs through ports 0 to 7. The link grants its home port in five
+matches of eight and round robin in the other three, and since a home pair moves the grant pointer only when it
+names the home port, the pointer waits at port 3 through the home turns of ports 0, 1 and 2, and the three
+round-robin picks always fall on those ports. Under contention at the CM a port reached the link only through its
+claim or through the home turns that R's double steps handed out unevenly. The rules in use count a port as left out
+when it had V while another port of its IM was served, and let the home pairs count only while no port of the IM is
+starving, so ports that lose a link start to starve after three cell times and the IM falls back to round robin
+until they are served. Two other forms give the same shares. Home pairs only after a match that left no port with V
+unmatched fall back to round robin in most matches under load, and give 56.5 to 57.0 grants per cell time on the
+uniform and rotating loads from empty. The rules in use with STARVE_LIMIT = 2 give 62.29 and 62.62 at least, below
+the rotating floor. STARVE_LIMIT = 1 costs five grants per cell time on those loads, 4 changes little and 8 leaves
+case (f) at 9, and with the guard switched off the random permutations leave pairs never served, so the limit is 3.
 
 Home pairs that never move the pointers (release 1.4) cost about half a grant per cell time on the rotating and the
 uniform loads. Moving both pointers on every first-iteration accept, a refused one or a home pair too (release 1.5),
 gives that back and more, but it passes over ports that the CM has just refused, so case (a) waits 7 cell times and
 case (f) 11, and home pairs move pointers away from waiting ports on sparse open links (below). The rules in use keep
-most of the throughput. Three parts of them were each needed on this study. Without the claim of a refused starving
-port a pair of each random permutation was never served. A home pair that moved the grant pointer in every calm
-match, from wherever it stood, left case (f) waiting 15 cell times. A register of whether the first GNT's
-round-robin pick was the home port, in place of the test that the pointer names it, served cases (a) and (f) in 3
-and 6 cell times but cost the area that the starting utilization could not spare. With the guard switched off the
-random permutations leave pairs never served, STARVE_LIMIT = 1 costs about half a grant per cell time on the
-rotating and the uniform loads and leaves case (f) at 11, and limits of 3 to 8 change cases (a), (f) and (g) little
-(5, 9 to 11, 8), so the limit stays at 2. Case (b) did not starve with the OM-pointer rule on or off, so the rule is
-kept as the plan's second review asked but its benefit is not shown.
+release 1.6's pointer moves, so a refused starving port claims its pair, and a home pair moves the grant pointer only
+when it names the home port and only in a calm match. Case (b) did not starve with the OM-pointer rule on or off, so
+the rule is kept as the plan's second review asked but its benefit is not shown. The random permutations fall from
+55.4 to 56.0 grants per cell time under release 1.6's rules to 54.2 to 54.4, the level of releases 1.3 and 1.4.
 
 On sparse open links no rule set serves every pair. In 300 random loads with 1 to 11 open LOs and preloaded pairs,
-run 200 cell times, some pair waited 190 cell times or more in 6 loads with the rules in use, 19 with release 1.5's,
-5 with release 1.4's and 33 with release 1.3's (11, 24, 17 and 38 loads over 40 cell times). The starvation guard
-counts per port and cannot hold a place for one pair, and this is listed as an open limit. Of the loads that release
-1.5's rules leave with a pair never served, the rules in use serve loads 10, 55, 92 and 227 within 26 cell times,
-but in loads 72, 204 and 277 a pair still waits 171 cell times or more (200 in load 72, where it is never
-served), because its port is matched for another OM and its counter never reaches the limit.
+run 200 cell times, some pair waited 190 cell times or more in 2 loads with the rules in use, 6 with release 1.6's,
+19 with release 1.5's, 5 with release 1.4's and 33 with release 1.3's (3, 11, 24, 17 and 38 loads over 40 cell
+times). The starvation guard counts per port and cannot hold a place for one pair, and this is listed as an open
+limit.
 
-The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (55.4 to
-56.0, with the backlog growing about 8 cells per cell time). The uniform load at 100% reaches 62.3 and the rotating
-load 62.8 with every port in a fixed phase pattern, with their backlogs still growing by about 1.8 and 1.2 cells per
+The loads that stay below 62 grants per cell time are the known limits of the scheme: random permutations (54.2 to
+54.4, with the backlog growing about 10 cells per cell time). The uniform load at 100% reaches 62.4 and the rotating
+load 62.7 with every port in a fixed phase pattern, with their backlogs still growing by about 1.6 and 1.3 cells per
 cell time.
-
 
 RTL freeze
 ==========
@@ -1104,6 +1135,11 @@ Release 1.6 changes the dispatcher's pointer update (commits 89749c4, 51da817 an
 accept that the CM granted moves the pointers, a home pair only its grant pointer and only in a calm match, and a
 refused starving port claims its pair, so that the listed starvation limits are no worse than before release 1.5.
 Every configuration is built again from this RTL.
+
+Release 1.7 changes the dispatcher's starvation guard and home pairs: a port with V that ends a match unmatched while
+a link of its IM served another port counts towards starvation, STARVE_LIMIT is 3, and the home pairs count only
+while no port of the IM is starving, so that ports that share a link take turns (design review row B9). Every
+configuration is built again from this RTL.
 
 
 References

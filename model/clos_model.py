@@ -25,14 +25,15 @@ def cm_ptr_reset(r, j):
     return 0
 
 
-STARVE_LIMIT = 2
+STARVE_LIMIT = 3
 
 
 class Rules:
     """Pointer reset functions and rule switches; the defaults are the specification's."""
 
     def __init__(self, rotation_reset=rotation_reset, om_reset=om_ptr_reset, cm_reset=cm_ptr_reset,
-                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True, pointer_rule="granted", arrival_first=True):
+                 starve_limit=STARVE_LIMIT, om_rule=True, rotation=True, pointer_rule="granted", arrival_first=True,
+                 home_rule="no starving", starve_count="left out"):
         self.rotation_reset = rotation_reset
         self.om_reset = om_reset
         self.cm_reset = cm_reset
@@ -51,6 +52,15 @@ class Rules:
         self.pointer_rule = pointer_rule
         # False: a pending decrement always goes ahead of an arrival (releases up to 1.4)
         self.arrival_first = arrival_first
+        # When a home pair goes ahead of the pointers:
+        # "no starving": only while no port of the IM is starving
+        # "after calm": only in a match after one that left no port with V unmatched
+        # "always": unless a starving port holds the pointer (releases 1.4 to 1.6)
+        self.home_rule = home_rule
+        # Which ports count towards starvation at the end of a match without a grant:
+        # "left out": a refused port, and a port with V while a link of the IM served another
+        # "refused": a port whose first-iteration accept the CM refused (releases 1.5 and 1.6)
+        self.starve_count = starve_count
 
 
 # Round-robin pick: first set bit of an 8-bit mask at or after a pointer
@@ -334,6 +344,7 @@ class ImDispatcher:
         self.accept_ptr = [(h - self.rotation) % 8 for h in range(PORTS)]
         self.om_ptr = [rules.om_reset(im, h) for h in range(PORTS)]
         self.starve = [0] * PORTS
+        self.calm_before = True
         self.clear_match()
         self.request = [[None] * PORTS for h in range(PORTS)]
         self.link_grant = [None] * PORTS
@@ -352,6 +363,13 @@ class ImDispatcher:
     def starving(self, h):
         limit = self.rules.starve_limit
         return limit is not None and self.starve[h] >= limit
+
+    def homes(self):
+        """Whether the home pairs go ahead of the pointers in this match."""
+        rule = self.rules.home_rule
+        if rule == "no starving":
+            return self.rules.rotation and not any(self.starving(h) for h in range(PORTS))
+        return self.rules.rotation and (self.calm_before or rule == "always")
 
     def advance_rotation(self):
         """At the load that starts a match: the rotation moves on once per match with a first-iteration accept."""
@@ -382,11 +400,11 @@ class ImDispatcher:
                 self.link_grant[r] = None
                 self.link_agrees[r] = False
                 continue
-            # the home port first, unless a starving port holds the link's pointer
+            # the home port first, while the home pairs count and no starving port holds the link's pointer
             home = (self.rotation + r) % 8
             pointer = self.grant_ptr[r]
             claimed = mask >> pointer & 1 and self.starving(pointer)
-            if self.rules.rotation and mask >> home & 1 and not claimed:
+            if self.homes() and mask >> home & 1 and not claimed:
                 self.link_grant[r] = home
             else:
                 self.link_grant[r] = first_at(mask, pointer)
@@ -401,11 +419,11 @@ class ImDispatcher:
                 if self.link_grant[r] == h:
                     mask |= 1 << r
             if mask:
-                # the home link first, unless the port is starving and its own link offers
+                # the home link first, while the home pairs count, unless the port is starving and its own link offers
                 home = (h - self.rotation) % 8
                 pointer = self.accept_ptr[h]
                 kept = mask >> pointer & 1 and self.starving(h)
-                if self.rules.rotation and mask >> home & 1 and not kept:
+                if self.homes() and mask >> home & 1 and not kept:
                     r = home
                 else:
                     r = first_at(mask, pointer)
@@ -413,7 +431,7 @@ class ImDispatcher:
                 self.to_cm[r] = (h, j)
                 if first_iteration:
                     self.first_accept[h] = (r, j)
-                    self.first_home[h] = self.rules.rotation and r == home
+                    self.first_home[h] = self.homes() and r == home
                     self.first_agrees[h] = self.link_agrees[r]
 
     def cen(self, granted_links, first_iteration):
@@ -468,10 +486,13 @@ class ImDispatcher:
 
     def update_starvation(self):
         limit = self.rules.starve_limit
+        self.calm_before = not any(self.v[h] and self.port_link[h] is None for h in range(PORTS))
+        served = any(port is not None for port in self.link_port)
         for h in range(PORTS):
             if self.port_link[h] is not None:
                 self.starve[h] = 0
-            elif self.first_accept[h] is not None and not self.first_granted[h]:
+            elif (self.first_accept[h] is not None and not self.first_granted[h]) or \
+                    (self.rules.starve_count == "left out" and self.v[h] and served):
                 if limit is not None:
                     self.starve[h] = min(self.starve[h] + 1, limit)
 

@@ -534,23 +534,35 @@ def screen_job(args):
     return args, {"min": min(means), "mean": sum(means) / len(means), "backlog": backlog, "latency": latency}
 
 
-# Rule sets compared: the one in use, release 1.5's (every first-iteration accept moves the pointers), release
-# 1.4's (home pairs leave the pointers, decrements always first, STARVE_LIMIT 1) and release 1.3's (no home pairs,
-# OM pointers reset to h)
-RULE_SETS = ("in use", "release 1.5", "release 1.4", "release 1.3")
-RULE_NAMES = {"in use": "in use", "release 1.5": "release 1.5 rules", "release 1.4": "release 1.4 rules",
-              "release 1.3": "release 1.3 rules"}
-RULE_LIMITS = {"in use": clos_model.STARVE_LIMIT, "release 1.5": 2, "release 1.4": 1, "release 1.3": 1}
+# Rule sets compared: the one in use; two others that were tried for it, home pairs only after a match that left no
+# port with V unmatched, and the rule in use with STARVE_LIMIT 2; release 1.6's (home pairs unless a starving port
+# holds the pointer, only refused ports starve, STARVE_LIMIT 2), release 1.5's (every first-iteration accept moves
+# the pointers), release 1.4's (home pairs leave the pointers, decrements always first, STARVE_LIMIT 1) and release
+# 1.3's (no home pairs, OM pointers reset to h)
+RULE_SETS = ("in use", "after calm", "limit 2", "release 1.6", "release 1.5", "release 1.4", "release 1.3")
+RULE_NAMES = {"in use": "in use", "after calm": "home pairs after a calm match", "limit 2": "in use, STARVE_LIMIT = 2",
+              "release 1.6": "release 1.6 rules", "release 1.5": "release 1.5 rules",
+              "release 1.4": "release 1.4 rules", "release 1.3": "release 1.3 rules"}
+RULE_LIMITS = {"in use": clos_model.STARVE_LIMIT, "after calm": clos_model.STARVE_LIMIT, "limit 2": 2,
+               "release 1.6": 2, "release 1.5": 2, "release 1.4": 1, "release 1.3": 1}
 
 
 def release_rules(rule_set, **settings):
     if rule_set == "release 1.5":
-        settings = dict(dict(pointer_rule="every accept", starve_limit=2), **settings)
+        settings = dict(dict(pointer_rule="every accept", starve_limit=2, home_rule="always",
+                             starve_count="refused"), **settings)
     elif rule_set == "release 1.4":
-        settings = dict(dict(pointer_rule="off home", arrival_first=False, starve_limit=1), **settings)
+        settings = dict(dict(pointer_rule="off home", arrival_first=False, starve_limit=1, home_rule="always",
+                             starve_count="refused"), **settings)
+    elif rule_set == "release 1.6":
+        settings = dict(dict(home_rule="always", starve_count="refused", starve_limit=2), **settings)
     elif rule_set == "release 1.3":
         settings = dict(dict(om_reset=lambda i, h: h, rotation=False, pointer_rule="every accept",
-                             arrival_first=False, starve_limit=1), **settings)
+                             arrival_first=False, starve_limit=1, starve_count="refused"), **settings)
+    elif rule_set == "after calm":
+        settings = dict(dict(home_rule="after calm"), **settings)
+    elif rule_set == "limit 2":
+        settings = dict(dict(starve_limit=2), **settings)
     return Rules(**settings)
 
 
@@ -592,6 +604,11 @@ def throughput_job(args):
             model.edge(Stimulus([notice for notice in notices if phase_of[notice[0]] == phase], 0))
     grants = model.cell_grants[THROUGHPUT_WARM:]
     return args, sum(grants) / len(grants)
+
+
+def share_job(args):
+    name, rule_set = args
+    return args, link_shares(release_rules(rule_set), SHARE_LOADS[name])
 
 
 def latency_job(rule_set):
@@ -719,7 +736,7 @@ def main():
     loads = list(load_table()) + list(STARVATION_LOADS)
     jobs = [(load, lim, True, "in use", args.cells, args.cells // 2) for lim in limits for load in loads]
     jobs += [(load, limit, False, "in use", args.cells, args.cells // 2) for load in loads]
-    jobs += [(load, "own", True, old, args.cells, args.cells // 2) for old in RULE_SETS[1:] for load in loads]
+    jobs += [(load, "own", True, other, args.cells, args.cells // 2) for other in RULE_SETS[1:] for load in loads]
     final = {}
     for (load, lim, om_rule, rule_set, *rest), result in pool.imap_unordered(full_job, jobs):
         final[lim, om_rule, rule_set, load] = result
@@ -733,12 +750,14 @@ def main():
     say("each notice with probability 0.9); full backlog starts with 64 cells in every counter.")
     say()
     for lim in limits + ["own"]:
-        for om_rule, rule_set in ((True, "in use"), (False, "in use"), (True, "release 1.5"), (True, "release 1.4"),
-                                  (True, "release 1.3")):
+        for om_rule, rule_set in [(True, "in use"), (False, "in use")] + [(True, other) for other in RULE_SETS[1:]]:
             if (lim, om_rule, rule_set, loads[0]) not in final:
                 continue
             if lim == "own":
-                say(f"{RULE_NAMES[rule_set].capitalize()}, STARVE_LIMIT = {RULE_LIMITS[rule_set]}")
+                name = RULE_NAMES[rule_set]
+                if "STARVE_LIMIT" not in name:
+                    name += f", STARVE_LIMIT = {RULE_LIMITS[rule_set]}"
+                say(f"{name[0].upper()}{name[1:]}")
             else:
                 rule = "OM pointer as specified" if om_rule else "OM pointer only on a first-iteration CM grant"
                 say(f"STARVE_LIMIT = {lim if lim is not None else 'off'}, {rule}")
@@ -771,6 +790,29 @@ def main():
         values = waits[rule_set]
         say(f"  {name:38} {sum(w > 40 for w in values):7d} {sum(w >= 190 for w in values):11d} "
             f"{sum(values) / len(values):6.1f}")
+
+    # ports sharing one open LO
+    jobs = [(name, rule_set) for name in SHARE_LOADS for rule_set in RULE_SETS]
+    shares = dict(pool.map(share_job, jobs))
+    say()
+    say("Ports sharing one open LO")
+    say()
+    say("bp_link holds every LO but LO(0, 0), and each port of the load keeps two class-0 cells for OM 0 waiting (it")
+    say("sends a notice in phase 7 when it has fewer). Columns: grants of IM 0's ports over 2,000 cell times from cell")
+    say("time 40, the largest difference between the counts of one IM's ports, and the longest gap between a port's")
+    say("grants against max(k + 1, 8) x m cell times, for k ports of its IM and m IMs in the load.")
+    for name in SHARE_LOADS:
+        say()
+        say(f"  {name}")
+        say(f"  {'pointers':38} {'grants of IM 0 ports':32} {'spread':>6} {'gap':>4} {'limit':>5} {'':4}")
+        for rule_set in RULE_SETS:
+            res = shares[name, rule_set]
+            ports = SHARE_LOADS[name]
+            counts = ", ".join(str(res["grants"][p]) for p in ports if p < 8)
+            gap = max(res["gap"].values())
+            limit = min(res["limit"].values())
+            say(f"  {RULE_NAMES[rule_set]:38} {counts:32} {max(res['spread'].values()):6d} {gap:4d} {limit:5d} "
+                f"{'pass' if res['passed'] else 'fail':>4}")
 
     with open(args.out, "w") as f:
         f.write("\n".join(lines) + "\n")

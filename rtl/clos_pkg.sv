@@ -15,7 +15,7 @@ package clos_pkg;
   endfunction
 
   // starvation guard
-  parameter int STARVE_LIMIT = 2;
+  parameter int STARVE_LIMIT = 3;
   parameter int STARVE_BITS = bits_for(STARVE_LIMIT);
 
   // one-hot to index

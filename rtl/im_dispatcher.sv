@@ -1,10 +1,8 @@
 // Input-module dispatcher: request, grant and accept between the eight ports and the eight links of one IM.
-// Each iteration runs REQ, GNT and ACC here in three registered cycles, and the accepted pair goes to its CM with
-// the OM that the port names. The rotation pairs each link with a home port for a whole match, and a home pair
-// wins over the round-robin pointers, so an uncontended port is matched in the first iteration that sees it.
-// We pick the OM in the ACC cycle, for the one port each link offers to, because V, A and the OM pointers of
-// unmatched ports do not change inside an iteration. The CM grant arrives registered and is folded into the
-// match state one edge after the CEN edge, before any GNT or pointer reads it.
+// Each iteration runs REQ, GNT and ACC here in three registered cycles and sends the accepted pairs to their CMs.
+// The rotation pairs each link with a home port for a whole match. While no port of the IM is starving, a home pair
+// goes ahead of the round-robin pointers, so an uncontended port is matched in the first iteration that sees it,
+// and once a port starves every link and port picks from its pointer, so ports that share a link take turns.
 module im_dispatcher #(
   parameter int IM = 0
 ) (
@@ -80,14 +78,16 @@ module im_dispatcher #(
   // starvation guard
   logic [STARVE_BITS*8-1:0] starve_count;
   logic [7:0]               starving;
+  logic                     home_first;
 
   always_comb begin
     for (int h = 0; h < 8; h++)
       starving[h] = starve_count[STARVE_BITS*h +: STARVE_BITS] >= STARVE_BITS'(STARVE_LIMIT);
   end
 
+  assign home_first = ~|starving;
+
   // GNT
-  // The home port wins unless a starving port that the link's pointer names is requesting.
   logic [63:0] offer;
   logic [63:0] offer_q;
 
@@ -101,7 +101,7 @@ module im_dispatcher #(
     assign candidates = request_q[8*r +: 8] & ~port_matched & {8{~link_matched[r]}};
     assign home = rotation + 3'(r);
     assign pointer = grant_ptr[3*r +: 3];
-    assign home_wins = candidates[home] & ~(candidates[pointer] & starving[pointer]);
+    assign home_wins = home_first & candidates[home];
 
     rr_arbiter u_grant (
       .request(candidates),
@@ -119,7 +119,6 @@ module im_dispatcher #(
   // ACC
   logic [63:0] accept_onehot;
 
-  // The home link wins unless the port is starving and the link its pointer names offers too.
   for (genvar h = 0; h < 8; h++) begin : g_port
     logic [7:0] offers;
     logic [7:0] round_robin;
@@ -133,7 +132,7 @@ module im_dispatcher #(
 
     assign home = 3'(h) - rotation;
     assign pointer = accept_ptr[3*h +: 3];
-    assign home_wins = offers[home] & ~(offers[pointer] & starving[h]);
+    assign home_wins = home_first & offers[home];
 
     rr_arbiter u_accept (
       .request(offers),
@@ -145,6 +144,8 @@ module im_dispatcher #(
   end
 
   // OM named by each offered pair
+  // We pick it in the ACC cycle, for the one port each link offers to, because V, A and the OM pointers of
+  // unmatched ports do not change inside an iteration.
   logic [63:0] om_onehot;
 
   for (genvar r = 0; r < 8; r++) begin : g_om
@@ -212,6 +213,8 @@ module im_dispatcher #(
   assign request_om = accept_link_om;
 
   // CM grant of each accepted pair
+  // It arrives registered and is folded into the match state one edge after the CEN edge, before any GNT or
+  // pointer reads it.
   logic [7:0]  port_granted;
   logic [7:0]  link_granted;
   logic [23:0] accept_port_om;
@@ -269,11 +272,11 @@ module im_dispatcher #(
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      link_home[r] = accept_link_port[3*r +: 3] == rotation + 3'(r);
+      link_home[r] = home_first & (accept_link_port[3*r +: 3] == rotation + 3'(r));
       link_keeps[r] = accept_link_valid[r] & ~link_granted[r] & starving[accept_link_port[3*r +: 3]];
     end
     for (int h = 0; h < 8; h++) begin
-      port_home[h] = accept_port_link[3*h +: 3] == 3'(h) - rotation;
+      port_home[h] = home_first & (accept_port_link[3*h +: 3] == 3'(h) - rotation);
       port_keeps[h] = accept_port_valid[h] & ~port_granted[h] & starving[h];
     end
   end
@@ -365,7 +368,19 @@ module im_dispatcher #(
   end
 
   // starvation counters, at the end of the match
-  logic starve_clk;
+  // An unmatched port counts when the CM refused its first-iteration accept, or when it had V while a link of
+  // the IM served another port. A port held only by bp_link while the whole IM idles does not count.
+  logic       starve_clk;
+  logic       link_served;
+  logic [7:0] left_out;
+
+  assign link_served = |(link_matched | link_granted);
+
+  always_comb begin
+    for (int h = 0; h < 8; h++)
+      left_out[h] = first_valid[h] | (link_served & (|v_q[8*h +: 8]));
+  end
+
 
   clock_gate u_starve_gate (
     .clk        (clk),
@@ -378,7 +393,7 @@ module im_dispatcher #(
     for (int h = 0; h < 8; h++) begin
       if (rst || match_valid[h])
         starve_count[STARVE_BITS*h +: STARVE_BITS] <= '0;
-      else if (first_valid[h] && !starving[h])
+      else if (left_out[h] && !starving[h])
         starve_count[STARVE_BITS*h +: STARVE_BITS] <= starve_count[STARVE_BITS*h +: STARVE_BITS] + 1'b1;
     end
   end
