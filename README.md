@@ -11,17 +11,19 @@ block, from the same RTL and in the same outline and pin order.
 
 ![routed clos_sch](runs/layout.png)
 
-Main holds release 1.6 of the block. Its dispatchers move the grant and accept pointers only on first-iteration
-accepts that the CM granted. A home pair moves only its link's grant pointer, only when that pointer already names
-the home port and only in a calm match, and a refused starving port claims its pair (specification, section
+Main holds release 1.7's RTL. Its dispatchers pair each link with a home port, and the home pairs go ahead of the
+round-robin pointers only while no port of the IM is starving. A port that ends a match unmatched while another port
+of its IM was served counts towards starvation, so ports that share a link take turns (specification, section
 Pointers). The intake takes a waiting arrival ahead of the decrements in phases 14, 15 and 0. The core meets the
 die's north and south edges and leaves 0.216 um on the west and east, and the SRAMs have a supply grid of their own.
 The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans.
 
-Release 1.6's RTL passes the bench, coverage and mutants, and on the reference model its pointer rule gives cases
-(a), (f) and (g) of the pointer study 5, 9 and 8 cell times, 6 of 300 sparse-link loads with a pair waiting 190 cell
-times or more (11 over 40), and 62.38 and 62.79 grants per cell time at least on the uniform and rotating loads from
-empty, where the bench's backlog run measures 62.415 and 62.794 on the RTL (runs/029). The core starts at 47.91%.
+Release 1.7's RTL passes the bench (signoff run --only bench, 16 of 16 items), and on the reference model ports
+that share one open LO get equal shares, cases (a), (f) and (g) of the pointer study wait 5, 5 and 8 cell times, 2
+of 300 sparse-link loads hold a pair 190 cell times or more (3 over 40), and the uniform and rotating loads from
+empty give 62.45 and 62.85 grants per cell time at least, where the bench's backlog run measures 62.495 and 63.007 on
+the RTL. Its synthesized netlist starts at 47.75%. Release 1.7 has not yet been laid out or signed off; the figures
+below are release 1.6's.
 
 Release 1.6's 900 MHz product and its kit-update ECO are signed off, and its 1 GHz grade is not. All three were
 built and run by one `make -j2 -k signoff SIGNOFF_FLAGS='--record -j 8'` from a checkout of commit 28e482f
