@@ -7,7 +7,8 @@ import random
 import sys
 
 from clos_model import MODULES, PORTS, ClosSch, Stimulus
-from study import LoneCentralLink, PairBehindOther, SharedLink, SparseLinks
+from study import (SHARE_LOADS, SHARE_START, LoneCentralLink, PairBehindOther, SharedLink, SparseLinks, closed_except,
+                   share_limit)
 
 ALL_LINKS = (1 << 64) - 1
 QUIET_CYCLES = 64
@@ -476,6 +477,89 @@ def study_load(make_load, window):
     return builder
 
 
+# Ports that share LO(0, 0), each load in a vector set of its own from a core reset. bp_link holds every other LO
+# from the first line, and in phase 7 each port of the load with fewer than two cells waiting sends one notice.
+# The bench counts grants over SHARE_MATCHES cell times from cell time SHARE_START.
+SHARE_MATCHES = 500
+SHARE_BP = closed_except([(0, 0)])
+SHARE_NOTICE_PHASE = 7
+SHARE_CASES = (
+    ("starvation_share_five", SHARE_LOADS["five ports of IM 0"]),
+    ("starvation_share_twelve", SHARE_LOADS["the same and port 0 of IMs 1 to 7"]),
+    ("starvation_share_all", SHARE_LOADS["all 64 ports"]),
+)
+
+
+def share_load(ports):
+    def builder(model, rng, classes):
+        waiting = dict.fromkeys(ports, 0)
+        yield from idle(16, SHARE_BP)
+
+        # The notices of a cell time follow the grants of the one before, so the vectors come from the model.
+        for cell in range(1, SHARE_START + SHARE_MATCHES):
+            for phase in range(16):
+                notices = []
+                if phase == SHARE_NOTICE_PHASE:
+                    notices = [(p, 0, 0) for p in ports if waiting[p] < 2]
+                for p, j, c in notices:
+                    waiting[p] += 1
+                yield Stimulus(notices, SHARE_BP)
+            for p in ports:
+                if model.config.grant[p] is not None:
+                    waiting[p] -= 1
+
+        yield from idle(15, SHARE_BP)
+        yield Stimulus((), ALL_LINKS)
+    return builder
+
+
+def share_figures(run, ports):
+    """Grants of each port over the bench's window and its longest gap between grants, counted from the window's
+    start and to its end."""
+    end = SHARE_START + SHARE_MATCHES
+    grants = dict.fromkeys(ports, 0)
+    gap = dict.fromkeys(ports, 0)
+    last = dict.fromkeys(ports, SHARE_START)
+    for m in range(SHARE_START, end):
+        for p in ports:
+            if run.expect[m][0] >> p & 1:
+                grants[p] += 1
+                gap[p] = max(gap[p], m - last[p])
+                last[p] = m
+    for p in ports:
+        gap[p] = max(gap[p], end - last[p])
+    return grants, gap
+
+
+def share_report(run, ports):
+    """The figures as the bench prints them. They are not held to the limits here, so that vectors of a model that
+    misses them still reach the bench."""
+    grants, gap = share_figures(run, ports)
+    limit = share_limit(ports)
+    lines = []
+    for i in sorted({p // 8 for p in ports}):
+        own = [p for p in ports if p // 8 == i]
+        counts = [grants[p] for p in own]
+        worst = max(own, key=lambda p: gap[p])
+        lines.append(f"IM {i} ports {', '.join(str(p) for p in own)}: grants {' '.join(str(n) for n in counts)}, "
+                     f"spread {max(counts) - min(counts)} (limit 2), longest gap {gap[worst]} at port {worst} "
+                     f"(limit {limit[worst]})")
+    return lines
+
+
+def check_share(run):
+    ports = run.share_ports
+    if any(intake.drops for intake in run.model.intakes):
+        raise AssertionError(f"{run.name}: notices dropped")
+    for m in range(2, SHARE_START + SHARE_MATCHES):
+        for p in ports:
+            if not run.held[m][p] & 1:
+                raise AssertionError(f"{run.name}: port {p} has no cell waiting for OM 0 in cell time {m}")
+        stray = run.expect[m][0] & ~sum(1 << p for p in ports)
+        if stray:
+            raise AssertionError(f"{run.name}: grants {stray:016x} in cell time {m} to ports outside the load")
+
+
 def study_waits(run):
     """Longest wait of each pair of a study load over the matches after its LOs open, as the bench counts it."""
     first = next(m for m in range(len(run.expect)) if run.stim[16 * m + 15].bp != ALL_LINKS) + 1
@@ -680,11 +764,13 @@ CASES = [
     ("saturation", saturation, 106),
     ("hazard", hazard, 107),
     ("starvation", starvation, 108),
-] + [(name, study_load(make_load, window), 300 + k) for k, (name, make_load, window) in enumerate(STUDY_LOADS)]
+] + [(name, study_load(make_load, window), 300 + k) for k, (name, make_load, window) in enumerate(STUDY_LOADS)] + [
+    (name, share_load(ports), 400 + k) for k, (name, ports) in enumerate(SHARE_CASES)]
 
 CHECKS = {"latency": check_latency, "backlog_loads": check_backlog_loads, "saturation": check_saturation,
           "hazard": check_hazard, "starvation": check_starvation}
 CHECKS.update((name, check_study_load) for name, make_load, window in STUDY_LOADS)
+CHECKS.update((name, check_share) for name, ports in SHARE_CASES)
 
 
 # Running a case on the model
@@ -723,8 +809,9 @@ class CaseRun:
         self.counters = self.counter_list(random.Random(seed + 1000))
 
         # The study loads read back only their pairs' counters and the grant counter. Each ring read costs about
-        # 60 core cycles, and the starvation run plays eight vector sets.
-        if any(name == load_name for load_name, make_load, window in STUDY_LOADS):
+        # 60 core cycles, and the starvation run plays eleven vector sets.
+        self.share_ports = dict(SHARE_CASES).get(name)
+        if any(name == load_name for load_name, make_load, window in STUDY_LOADS) or self.share_ports:
             self.counters = [(address, value) for address, value in self.counters
                              if address >= 0x4000 and value or address == 0x0020]
 
@@ -830,6 +917,7 @@ class CaseRun:
             "backlog_grants_per_cell_time": sum(tail) / len(tail),
             "uncontended_latency_cycles": max(waits) if waits and self.name == "latency" else None,
             "longest_wait_cells": (self.longest_wait() if self.name == "starvation" else
+                                   max(share_figures(self, self.share_ports)[1].values()) if self.share_ports else
                                    max(study_waits(self).values()) if self.name.startswith("starvation_") else None),
             "stim_lines": len(self.stim),
             "counter_lines": len(self.counters),
@@ -908,6 +996,9 @@ def main():
                 grants, cells = run.load_grants(kind)
                 print(f"{'':{width}} {kind} load: {grants / cells:.3f} grants per cell time over {cells} cell times, "
                       f"floor {floor / 100:.2f}")
+        if run.share_ports:
+            for line in share_report(run, run.share_ports):
+                print(f"{'':{width}} {line}")
         sys.stdout.flush()
 
     for message in failed:
