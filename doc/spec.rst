@@ -963,7 +963,8 @@ saturation     a counter driven to 16383, third notices dropped, drop and satura
 hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
 starvation     three ports on one open LO(0, 0), a second OM's cell behind a backlog, and five ports on one link;
                after a core reset each, cases (a), (f) and (g) and four sparse-open-link loads of the pointer study,
-               longest wait of a (port, OM) pair
+               longest wait of a (port, OM) pair, and three loads of ports that share LO(0, 0), their grant counts
+               and longest gaps between grants
 ring           each register of the map, error responses, one response per request, occupancy reads at the full
                notice rate (no drop, error flag only on words without traffic)
 core_reset     core reset alone in mid-traffic, the pass-through, a ring read cut by the reset, fenced enables kept,
@@ -986,6 +987,17 @@ throughout. The bench counts a pair's wait in matches without a grant from the f
 fails when a pair of case (a), (f) or (g) waits more than 5, 9 or 15 cell times, or a pair of a sparse load more than
 40. The study's loads start with their cells already counted rather than sent, so the bench's figures can differ
 from the study's.
+
+The run ends with three loads of ports that share LO(0, 0), each from a core reset: ports 0 to 4 of IM 0, the same
+five with port 0 of IMs 1 to 7, and all 64 ports. bp_link holds every other LO from the first line. From cell time 1
+on, each port of the load that has fewer than two cells waiting sends one class-0 notice for OM 0 in phase 7, and a
+cell waits from its notice to its grant, so the vectors follow the model's grants. The bench checks that rule
+against the grants it sees, then counts each port's grants over cell times 40 to 539 and its longest gap between
+grants, the first gap counted from cell time 40 and the last to cell time 540. The run fails when the k ports of one
+IM differ by more than 2 grants, or when a port goes more than max(k + 1, 8) x m cell times between grants, where m
+is the number of IMs in the load. The limits are 8 cell times for the first load, 64 for the second and 72 for the
+third. The loads are those of the pointer study's share check, started one cell time later, because the vectors keep
+cell time 0 free of notices.
 
 
 Pointer study
