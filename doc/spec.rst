@@ -993,11 +993,10 @@ five with port 0 of IMs 1 to 7, and all 64 ports. bp_link holds every other LO f
 on, each port of the load that has fewer than two cells waiting sends one class-0 notice for OM 0 in phase 7, and a
 cell waits from its notice to its grant, so the vectors follow the model's grants. The bench checks that rule
 against the grants it sees, then counts each port's grants over cell times 40 to 539 and its longest gap between
-grants, the first gap counted from cell time 40 and the last to cell time 540. The run fails when the k ports of one
-IM differ by more than 2 grants, or when a port goes more than max(k + 1, 8) x m cell times between grants, where m
-is the number of IMs in the load. The limits are 8 cell times for the first load, 64 for the second and 72 for the
-third. The loads are those of the pointer study's share check, started one cell time later, because the vectors keep
-cell time 0 free of notices.
+grants, the first gap counted from cell time 40 and the last to cell time 540. The run fails when a load breaks the
+share or the longest wait that the Pointers section gives, 8 cell times for the first load, 64 for the second and 72
+for the third. The loads are those of the pointer study's share check, started one cell time later, because the
+vectors keep cell time 0 free of notices.
 
 
 Pointer study

@@ -225,10 +225,6 @@ Open:
   OM and the per-port starvation guard never counts (row E4). Load 72 is not among the bench's sparse loads for
   that reason.
 - Cases (a) and (f) meet their limits of 5 and 9 cell times with no margin.
-- The starvation run's three loads of ports that share LO(0, 0) fail on release 1.6. Over cell times 40 to 539,
-  ports 0 to 4 of IM 0 get 125, 126, 125, 62 and 62 grants (limit: within 2 of each other). With port 0 of IMs 1 to
-  7 added, IM 0's ports get 16, 12, 7, 12 and 16 and port 1 waits 96 cell times between grants (limit 64). With all
-  64 ports, port 44 waits 112 cell times (limit 72) and 46 ports exceed the limit.
 - The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
   for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
   E2).
