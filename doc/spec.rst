@@ -746,10 +746,16 @@ endpoints, bitmap gate enables)     inputs are the first stage and the scan chai
                                     that net's driver stood 88 um from the stages and their clock pins had 60.5 ps
                                     of slew at TT, over the 60 ps limit (runs/022, runs/024).
 notice port to entry-gate enable    The 64 notice entry gates lose the buffers under them and drive their eight
-                                    registers themselves as ICGx3. Each takes its clock from the net one level
-                                    above the register leaves whose buffer stands nearest, so the gate sees the edge
-                                    about one leaf buffer before the registers, and its own registers see it with
-                                    them, inside the 50 ps that port registers may stand from the mean.
+                                    registers themselves as ICGx3. Each is clocked at the level of the net one
+                                    level above the register leaves whose buffer stands nearest, so the gate sees
+                                    the edge about one leaf buffer before the registers, and its own registers see
+                                    it with them. The gates on each such net take a twin of the net's driver,
+                                    because their clock pins (2.1 fF each) would load the net far beyond what the
+                                    tree builder balanced.
+port registers                      After the tree, a port register more than 40 ps after the mean arrival at SS
+                                    has the two tree buffers above its leaf swapped for BUFx24, and one more than
+                                    40 ps before it gets a delay buffer ahead of its leaf buffer. This keeps the
+                                    port registers inside the 50 ps allowed, with 10 ps left to routing.
 counter read-modify-write           Each SRAM's clock buffer is fed one tree level higher, so the macro sees the edge
                                     about 40 ps earlier than in the product, about with its registers. Its inputs
                                     need less hold delay, and its read data gets more time.

@@ -169,6 +169,7 @@ if {$leaf_gates ne {}} {
     }
     set moved_gates 0
     set removed_buffers 0
+    set gates_by_net {}
     set gates {}
     foreach pattern $leaf_gates {
         lappend gates {*}[insts_under $pattern]
@@ -220,18 +221,151 @@ if {$leaf_gates ne {}} {
                 set best_net $net
             }
         }
-        set clock_pin [$gate findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $best_net
+        dict lappend gates_by_net $best_net $gate
         $gate swapMaster [[ord::get_db] findMaster $leaf_gate_master]
         incr moved_gates
     }
-    puts "leaf gates: $moved_gates clock gates moved to register leaves, $removed_buffers buffers under them removed"
+
+    # Drivers for the gates
+    # A gate's clock pin loads a net as much as two or three leaf buffers (2.1 fF against 0.8 fF),
+    # and the tree builder balanced the nets above the leaves without them. Eleven gates of slices 5
+    # and 6 on one such net take its slew at SS to 80 ps and its registers to 56 ps after the mean
+    # arrival. The gates of each net therefore take a twin of its driver, fed from the same net above
+    # and placed among them, so that they keep their level and the net keeps the load it was built for.
+    set twins 0
+    dict for {net net_gates} $gates_by_net {
+        set driver [[$net getFirstOutput] getInst]
+        set x_sum 0
+        set y_sum 0
+        foreach gate $net_gates {
+            lassign [[$gate findITerm CLK] getAvgXY] found x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_gates_$twins]
+        $twin setLocation [expr {$x_sum / [llength $net_gates]}] [expr {$y_sum / [llength $net_gates]}]
+        $twin setPlacementStatus PLACED
+        set twin_net [odb::dbNet_create $block clknet_gates_$twins]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        foreach gate $net_gates {
+            set clock_pin [$gate findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $twin_net
+        }
+        incr twins
+    }
+    puts "leaf gates: $moved_gates clock gates moved to register leaves, $removed_buffers buffers under them removed, $twins drivers added"
 }
 
 legalize
 estimate_parasitics -placement
 read_built_sdc
+
+# Port registers
+# Registers on port paths must stand within 5% of the period of the mean arrival at every corner.
+# They are counted as sign-off counts them, as the registers that the paths from an input end at
+# or the paths to an output start from. The raw resets reach their first stages under a bound
+# alone, so those stages are left out.
+proc port_registers {} {
+    set found {}
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match *_rst_n [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set found [get_full_name [$pin instance]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {[$pin instance] ne "NULL"} {
+            dict set found [get_full_name [$pin instance]] 1
+        }
+    }
+    return $found
+}
+
+# Port registers off the mean
+# The 1 GHz grade measures its port registers at SS once the tree is built. The nets above the
+# leaves carry the loads that the grade adds to the tree (leaf gates and SRAM buffers), so where a
+# port register stands more than the margin after the mean arrival, the two buffers above its leaf
+# are swapped for BUFx24. Where one stands more than the margin before it (slice 0's grant
+# registers, by about 49 ps), its leaf buffer gets a twin ahead of it as a delay. The margin leaves
+# 10 ps of the 50 ps limit to routing. The product's port registers stand inside its own limit
+# without this step.
+set port_margin [dict get {900mhz {} 1ghz 40} $grade]
+if {$port_margin ne {}} {
+    set port_regs [port_registers]
+    set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set resized 0
+    set delayed 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        # The estimate above ran while the clocks were ideal and left the clock nets without
+        # parasitics, so it is repeated before the arrivals are read.
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure core_clk] name pins means
+        set mean [dict get $means SS]
+        set late {}
+        set early {}
+        dict for {pin corners} $pins {
+            if {![dict exists $port_regs [get_full_name [$pin instance]]]} continue
+            set offset [expr {([dict get $corners SS] - $mean) * 1e12}]
+            set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+            if {$offset > $port_margin} {
+                dict set late $leaf 1
+            } elseif {$offset < -$port_margin} {
+                dict set early $leaf 1
+            }
+        }
+        set changes 0
+        foreach leaf [dict keys $late] {
+            set driver $leaf
+            for {set level 0} {$level < 2} {incr level} {
+                set input [$driver findITerm A]
+                if {$input eq "NULL"} {
+                    set input [$driver findITerm CLK]
+                }
+                set driver [[[$input getNet] getFirstOutput] getInst]
+                if {[[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+                    $driver swapMaster $strong_master
+                    incr resized
+                    incr changes
+                }
+            }
+        }
+        foreach leaf [dict keys $early] {
+            set input [$leaf findITerm A]
+            if {$input eq "NULL"} {
+                set input [$leaf findITerm CLK]
+            }
+            set master [$leaf getMaster]
+            if {![string match BUF* [$master getName]]} {
+                set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+            }
+            set buffer [odb::dbInst_create $block $master clkbuf_delay_$delayed]
+            lassign [$leaf getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clknet_delay_$delayed]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$input getNet]
+            [$buffer findITerm Y] connect $net
+            $input disconnect
+            $input connect $net
+            incr delayed
+            incr changes
+        }
+        puts [format "port registers, pass %d: mean %.1f ps at SS, %d leaves late, %d early" \
+            $pass [expr {$mean * 1e12}] [dict size $late] [dict size $early]]
+        if {$changes == 0} break
+    }
+    puts "port registers: $resized tree buffers resized, $delayed delay buffers added"
+    legalize
+    estimate_parasitics -placement
+}
+
 set before_repair [slack_line]
 puts "after the tree: $before_repair"
 
@@ -259,35 +393,6 @@ puts "after repair: $after_repair"
 write_db $build_dir/4_cts.odb
 
 # Clock report
-# Registers on port paths must stay within 30 ps of the mean arrival at every corner.
-# Registers are found within three cells of each port, forward from inputs and back from outputs.
-proc port_registers {} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set name [$bterm getName]
-        if {![regexp {^(notice_|bp_link|pt_|ring_in_|ring_out_|grant_|cfg_)} $name]} continue
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        set pending [list [list [$bterm getNet] 0]]
-        while {$pending ne {}} {
-            lassign [lindex $pending end] net depth
-            set pending [lrange $pending 0 end-1]
-            foreach iterm [$net getITerms] {
-                if {$forward != [$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {[string match SDFH* [[$inst getMaster] getName]]} {
-                    dict set found [string map {\\ {}} [$inst getName]] 1
-                } elseif {$depth < 3 && ![[$inst getMaster] isBlock]} {
-                    foreach next [$inst getITerms] {
-                        if {[$next getNet] ne "NULL" && [$next isOutputSignal] == $forward && [$next getSigType] eq "SIGNAL"} {
-                            lappend pending [list [$next getNet] [expr {$depth + 1}]]
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return $found
-}
 set port_regs [port_registers]
 
 set report [open $build_dir/4_cts.rpt w]
