@@ -288,15 +288,11 @@ proc port_registers {} {
 }
 
 # Port registers off the mean
-# The 1 GHz grade measures its port registers at SS once the tree is built. The nets above the
-# leaves carry the loads that the grade adds to the tree (leaf gates and SRAM buffers), so where a
-# port register stands more than the margin after the mean arrival, the two buffers above its leaf
-# are swapped for BUFx24. Where one stands more than the margin before it (slice 0's grant
-# registers, by about 49 ps), its leaf buffer gets a twin ahead of it as a delay. The margin leaves
-# 10 ps of the 50 ps limit to routing. The product's port registers stand inside its own limit
-# without this step.
-set port_margin [dict get {900mhz {} 1ghz 40} $grade]
-if {$port_margin ne {}} {
+# A grade with a port register margin measures its port registers at SS once the tree is built.
+# Where one stands more than the margin after the mean arrival, the two buffers above its leaf are
+# swapped for BUFx24. Where one stands more than the margin before it, its leaf buffer gets a twin
+# ahead of it as a delay.
+if {$port_register_margin ne {}} {
     set port_regs [port_registers]
     set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
     set resized 0
@@ -313,9 +309,9 @@ if {$port_margin ne {}} {
             if {![dict exists $port_regs [get_full_name [$pin instance]]]} continue
             set offset [expr {([dict get $corners SS] - $mean) * 1e12}]
             set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-            if {$offset > $port_margin} {
+            if {$offset > $port_register_margin} {
                 dict set late $leaf 1
-            } elseif {$offset < -$port_margin} {
+            } elseif {$offset < -$port_register_margin} {
                 dict set early $leaf 1
             }
         }

@@ -29,6 +29,12 @@ set leaf_gate_levels 1
 # The SRAM clock buffers take their input one tree level further up than the product's.
 set sram_clock_levels 1
 
+# The nets above the leaves carry the loads that the grade adds to the tree (leaf gates and SRAM
+# buffers), and the port registers under them stood up to 56 ps from the mean arrival at SS after
+# the tree. The tree stage holds them to 40 ps (see Port registers off the mean in cts.tcl), which
+# leaves 10 ps of the 50 ps limit to routing. Slice 0's grant registers stood about 49 ps early.
+set port_register_margin 40
+
 # Repair
 # The tree and global-route repairs aim 15 ps above zero, since about 17 ps of setup are lost
 # between the tree and the routed database, and the routed repair 5 ps above.

@@ -107,6 +107,7 @@ set leaf_gates {}
 set leaf_gate_master ICGx1_ASAP7_75t_L
 set leaf_gate_levels 0
 set sram_clock_levels 0
+set port_register_margin {}
 set reset_pin_step 0
 set setup_margin 0
 set routed_setup_margin 0
