@@ -11,7 +11,7 @@ the plan for spare cells and the metal-only ECO stage, made against the released
 own help. Rows B1 to B3 are faults found in the released block after release 1.2, each shown with its
 failing case and mended in release 1.3, row B4 is such a fault found after release 1.3 and mended in release 1.4, and
 rows B5 to B7 are faults found after release 1.4, B5 and B6 mended in release 1.5, and row B8 is a fault found after
-release 1.5. B7 and B8 are mended in release 1.6, and row B9, found after release 1.6, in release 1.7.
+release 1.5. B7 and B8 are mended in release 1.6, and rows B9 and B10, found after release 1.6, in release 1.7.
 Rows D1 to D8 come from the review of release 1.4's plan for B4, a bare rotation of the IM pointers, which led to
 the home pairs of the specification's Pointers section, and rows E1 to E5 from a second review of the home pairs. A test named in the last column is a run of the top-level testbench. Other
 entries name a flow stage or the reference model.
@@ -323,6 +323,17 @@ entries name a flow stage or the reference model.
        and rotating loads (62.45 and 62.85 at least) hold, random permutations fall to 54.2 to 54.4, and sparse-link
        loads 39, 107 and 172 hold a pair of a port that is matched for another OM 183 to 200 cell times (row E4).
      - starvation (three loads on one open LO), pointer study (ports sharing one open LO)
+   * - B10
+     - The 1 GHz grade's port registers stood up to 52.6 ps after the mean clock arrival at SS, against 50 ps. The
+       tree stage hung eleven notice entry gates of slices 5 and 6 (2.1 fF per clock pin) on one net above the
+       register leaves, which already drove 21 leaf buffers. Its slew at SS reached 80.5 ps, and every register
+       below it arrived 48 to 56 ps after the mean at the tree stage. Slice 0's grant registers stood 49 ps early.
+     - serious
+     - The entry gates on each net take their own copy of the net's driver, and in the grade the tree stage
+       measures the port registers at SS, strengthens the two buffers above the leaf of any that stands more than
+       40 ps after the mean and puts a delay buffer ahead of the leaf of any that stands more than 40 ps before it.
+       On release 1.6's placement the farthest port register came to 39.3 ps at the tree stage.
+     - the grade's tree stage report and the clocks check of its sign-off run
    * - D1
      - With the grant and accept pointers set by the rotation alone, and only LO(0, 0) and LO(5, 1) open with two ports
        of IM 0 on each, link 0 moved the rotation between two values at which link 5's pointer always named port 2.
