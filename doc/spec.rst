@@ -968,7 +968,8 @@ priority_bp    strict class priority, bp_link changing in the middle of a match
 saturation     a counter driven to 16383, third notices dropped, drop and saturation counters
 hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
 starvation     three ports on one open LO(0, 0), a second OM's cell behind a backlog, and five ports on one link;
-               after a core reset each, cases (a), (f) and (g) and four sparse-open-link loads of the pointer study,
+               after a core reset each, cases (a), (f) and (g) and five sparse-open-link loads of the pointer study
+               (load 55 a second time with its pairs moved six IMs on, so that IM 6's guard starves),
                longest wait of a (port, OM) pair, and three loads of ports that share LO(0, 0), their grant counts
                and longest gaps between grants
 ring           each register of the map, error responses, one response per request, occupancy reads at the full
@@ -986,10 +987,10 @@ and the latency run fails when any of its notices waits more than 37 edges. The 
 README once the runs exist.
 
 The starvation run plays cases (a), (f) and (g) of the pointer study for 60 matches each and the sparse-open-link
-loads of seeds 10, 55, 92 and 227 for 100 matches each, every load from a core reset. Each (port, OM) pair of a
-load gets four class-0 cells while bp_link holds every LO off, so nothing requests and no pointer moves, then only the
-load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two cells or more
-throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and
+loads of seeds 10, 55, 92 and 227 and load 55 moved to IM 6 for 100 matches each, every load from a core reset. Each
+(port, OM) pair of a load gets four class-0 cells while bp_link holds every LO off, so nothing requests and no pointer
+moves, then only the load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two
+cells or more throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and
 fails when a pair of case (a), (f) or (g) waits more than 5, 9 or 15 cell times, or a pair of a sparse load more than
 40. The study's loads start with their cells already counted rather than sent, so the bench's figures can differ
 from the study's.

@@ -7,8 +7,8 @@ import random
 import sys
 
 from clos_model import MODULES, PORTS, ClosSch, Stimulus
-from study import (SHARE_LOADS, SHARE_START, LoneCentralLink, PairBehindOther, SharedLink, SparseLinks, closed_except,
-                   share_limit)
+from study import (SHARE_LOADS, SHARE_START, LoneCentralLink, MovedSparseLinks, PairBehindOther, SharedLink,
+                   SparseLinks, closed_except, share_limit)
 
 ALL_LINKS = (1 << 64) - 1
 QUIET_CYCLES = 64
@@ -423,7 +423,9 @@ STUDY_LOADS = (
     ("starvation_case_f", SharedLink, CASE_MATCHES),
     ("starvation_case_g", PairBehindOther, CASE_MATCHES),
 ) + tuple((f"starvation_sparse_{seed}", (lambda seed: lambda: SparseLinks(seed))(seed), SPARSE_MATCHES)
-          for seed in SPARSE_SEEDS)
+          for seed in SPARSE_SEEDS) + (
+    ("starvation_sparse_55_im6", lambda: MovedSparseLinks(55, 6), SPARSE_MATCHES),
+)
 
 
 def study_open_links(load):
@@ -809,7 +811,7 @@ class CaseRun:
         self.counters = self.counter_list(random.Random(seed + 1000))
 
         # The study loads read back only their pairs' counters and the grant counter. Each ring read costs about
-        # 60 core cycles, and the starvation run plays eleven vector sets.
+        # 60 core cycles, and the starvation run plays twelve vector sets.
         self.share_ports = dict(SHARE_CASES).get(name)
         if any(name == load_name for load_name, make_load, window in STUDY_LOADS) or self.share_ports:
             self.counters = [(address, value) for address, value in self.counters

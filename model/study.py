@@ -154,6 +154,14 @@ class SparseLinks(Load):
         self.start_cells = [(p, j, 0, 2000) for p, j in self.watched]
 
 
+class MovedSparseLinks(SparseLinks):
+    """A sparse-link load with its pairs moved by a number of IMs, so that its busiest IM is another than IM 0."""
+    def __init__(self, seed, modules):
+        super().__init__(seed)
+        self.watched = sorted(((p + 8 * modules) % 64, j) for p, j in self.watched)
+        self.start_cells = [(p, j, 0, 2000) for p, j in self.watched]
+
+
 # Ports that share one open LO. bp_link holds every LO but LO(0, 0), and each port keeps two class-0 cells for
 # OM 0 waiting: in phase 7 of a cell time, a port with fewer sends one notice. Grants are counted per port over
 # SHARE_CELLS cell times from cell time SHARE_START on. The k ports of an IM must get equal shares of their IM's
