@@ -285,7 +285,7 @@ entries name a flow stage or the reference model.
        legalization, left one register 25.1 um from its module.
      - minor
      - The die stays as locked. The core meets its north and south edges and leaves 0.216 um free on the west and
-       east, so the start is 47.91%. The SRAMs get a supply grid of their own, because with the old grid the 1 GHz
+       east, so the start is 47.91% (47.75% with release 1.7's RTL). The SRAMs get a supply grid of their own, because with the old grid the 1 GHz
        grade's VDD drop on such a core reached 3.26% (runs 028 and 029). The first row's VSS rail, half below the
        die, gets the vias that pdngen leaves out, in the finish stage, and the grade's pass-through columns are
        sized for 33% fill to hold their inputs' hold buffers (run 029). The spare search also keeps a move that

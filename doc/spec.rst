@@ -75,7 +75,7 @@ synthesized size is now the plan. The ceiling of 100,000 cells is unchanged and 
 for the port buffers, clock trees and repair buffers of the back end (79,061 cells after routing in runs/009).
 
 The home pairs (see Pointers) add about 800 cells to each dispatcher. With the release 1.3 changes to the intakes
-and the ring node and release 1.6's pointer rule, the synthesized netlist has 76,386 standard cells (runs/029).
+and the ring node and release 1.7's pointer rule, the synthesized netlist has 74,883 standard cells (runs/031).
 
 
 Notice intake and occupancy counters
@@ -526,12 +526,12 @@ and the other 57,270 cells added 5,602 um2 (about 0.098 um2 each), for 9,542 um2
 core with a 2.16 um margin. The outline was fixed at RTL freeze, because the bump map and the pin order are built
 around it, and the die lies within 84 um2 of the 25,700 um2 limit.
 
-The netlist now takes 10,320 um2 at scan size, which that core would start at 50.4%. The core therefore fills the
+The netlist took 10,320 um2 at scan size when the core was sized, which that core would start at 50.4%. The core therefore fills the
 die from its south to its north edge and leaves 0.216 um free on the west and east. The rows must stay on the M2 grid,
 so a south margin is a whole number of rows. The mirrored macros' pins must land on M4 tracks, so a north margin is a
 multiple of 2.16 um, and 2.16 um there would leave the start at 48.2% even with no other margin. The west edge stays
 on the 0.108 um step at which the sites meet the M1 and M3 tracks. The core is 195.59 x 130.68 um (25,559 um2, 484
-rows) and starts at 47.91%. Each of the eight slices is 24.45 um wide.
+rows) and starts at 47.75% with 10,331 um2 of cells at scan size. Each of the eight slices is 24.45 um wide.
 By the first plan's rule of about 0.08 um2 for each cell that is not a flop, its 62,000 cells would have needed a
 core of about 22,800 um2 (185 x 123 um).
 
@@ -876,8 +876,8 @@ modules are placed once more from the legal register places and legalized again.
 FIRM. The later stages legalize around their new buffers, and in the pass-through columns the hold buffers would
 otherwise push a module's cells several um along the fence.
 
-In runs/030 the search ends at 23.49 um in the product and 23.59 um in the grade, and the distance check gives
-23.3 um and 24.0 um, the same on the placed and on the final database.
+In runs/031 the distance check gives 23.5 um in the product and 23.6 um in the grade, the same on the placed and on
+the final database.
 
 The distance check (scripts/spare_distance.tcl) gives every register's Manhattan distance to the nearest module,
 whose place is the mean of its cells, and fails above 25 um. It runs on the placed database in CI and on every final
@@ -888,7 +888,7 @@ and report the count apart (74). A functional flop off its chain still fails: th
 in the database from its scan_in pin to its scan_out pin and fails on a copy with one flop of chain 7 taken off, and
 the scan flush fails on a copy with chain 7's scan input cut.
 
-The starting utilization is measured on the floorplan, before spares and placement. It is 47.91% (runs/030, see
+The starting utilization is measured on the floorplan, before spares and placement. It is 47.75% (runs/031, see
 Registers and area).
 
 
@@ -969,7 +969,7 @@ saturation     a counter driven to 16383, third notices dropped, drop and satura
 hazard         events on one counter word 1, 2 and 3 cycles apart, arrival and decrement meeting in the pipeline
 starvation     three ports on one open LO(0, 0), a second OM's cell behind a backlog, and five ports on one link;
                after a core reset each, cases (a), (f) and (g) and five sparse-open-link loads of the pointer study
-               (load 55 a second time with its pairs moved six IMs on, so that IM 6's guard starves),
+               (load 51 with its pairs moved six IMs on, so that IM 6's guard starves),
                longest wait of a (port, OM) pair, and three loads of ports that share LO(0, 0), their grant counts
                and longest gaps between grants
 ring           each register of the map, error responses, one response per request, occupancy reads at the full
@@ -987,7 +987,7 @@ and the latency run fails when any of its notices waits more than 37 edges. The 
 README once the runs exist.
 
 The starvation run plays cases (a), (f) and (g) of the pointer study for 60 matches each and the sparse-open-link
-loads of seeds 10, 55, 92 and 227 and load 55 moved to IM 6 for 100 matches each, every load from a core reset. Each
+loads of seeds 10, 55, 92 and 227 and load 51 moved to IM 6 for 100 matches each, every load from a core reset. Each
 (port, OM) pair of a load gets four class-0 cells while bp_link holds every LO off, so nothing requests and no pointer
 moves, then only the load's LOs open, and a granted cell comes back in the next cell time, so every pair holds two
 cells or more throughout. The bench counts a pair's wait in matches without a grant from the first match after the LOs open, and

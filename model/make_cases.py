@@ -424,7 +424,7 @@ STUDY_LOADS = (
     ("starvation_case_g", PairBehindOther, CASE_MATCHES),
 ) + tuple((f"starvation_sparse_{seed}", (lambda seed: lambda: SparseLinks(seed))(seed), SPARSE_MATCHES)
           for seed in SPARSE_SEEDS) + (
-    ("starvation_sparse_55_im6", lambda: MovedSparseLinks(55, 6), SPARSE_MATCHES),
+    ("starvation_sparse_51_im6", lambda: MovedSparseLinks(51, 6), SPARSE_MATCHES),
 )
 
 
