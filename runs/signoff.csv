@@ -39,21 +39,21 @@ clos_sch_1ghz,timed_endpoints,48790
 clos_sch_1ghz,wire_length_um,681296
 clos_sch_eco,bench_backlog_grants_per_cell_time,64
 clos_sch_eco,bench_match_interval_cycles,16
-clos_sch_eco,bench_peak_grants,64
-clos_sch_eco,bench_rotating_grants_per_cell_time,62.794
+clos_sch_eco,bench_peak_grants,62
+clos_sch_eco,bench_rotating_grants_per_cell_time,63.007
 clos_sch_eco,bench_uncontended_latency_cycles,37
-clos_sch_eco,bench_uniform_grants_per_cell_time,62.415
-clos_sch_eco,cell_area_um2,12182.8
+clos_sch_eco,bench_uniform_grants_per_cell_time,62.495
+clos_sch_eco,cell_area_um2,12122
 clos_sch_eco,core_area_um2,25559.4
 clos_sch_eco,die_area_um2,25615.9
-clos_sch_eco,eco_changed_pct,0.00561937
+clos_sch_eco,eco_changed_pct,0.0205105
 clos_sch_eco,excepted_endpoints,744
 clos_sch_eco,exceptions,15
-clos_sch_eco,hold_slack_ns,0.002171
+clos_sch_eco,hold_slack_ns,0.002059
 clos_sch_eco,max_delays_ns,15.666
 clos_sch_eco,period_ns,1.111
-clos_sch_eco,power_mw,76.3715
-clos_sch_eco,setup_slack_ns,0.047001
-clos_sch_eco,synth_cells,76386
+clos_sch_eco,power_mw,75.9082
+clos_sch_eco,setup_slack_ns,0.032824
+clos_sch_eco,synth_cells,74883
 clos_sch_eco,timed_endpoints,48790
-clos_sch_eco,wire_length_um,695011
+clos_sch_eco,wire_length_um,680628
