@@ -18,32 +18,29 @@ Pointers). The intake takes a waiting arrival ahead of the decrements in phases 
 die's north and south edges and leaves 0.216 um on the west and east, and the SRAMs have a supply grid of their own.
 The limits, the die, the bumps and the pin order are release 1.2's, and the pins keep their edges and spans.
 
-Release 1.7's RTL passes the bench (signoff run --only bench, 16 of 16 items), and on the reference model ports
-that share one open LO get equal shares, cases (a), (f) and (g) of the pointer study wait 5, 5 and 8 cell times, 2
-of 300 sparse-link loads hold a pair 190 cell times or more (3 over 40), and the uniform and rotating loads from
-empty give 62.45 and 62.85 grants per cell time at least, where the bench's backlog run measures 62.495 and 63.007 on
-the RTL. Its synthesized netlist starts at 47.75%. Release 1.7 has not yet been laid out or signed off; the figures
-below are release 1.6's.
+Release 1.7's RTL passes the bench, coverage and mutants. On the reference model ports that share one open LO get
+equal shares, cases (a), (f) and (g) of the pointer study wait 5, 5 and 8 cell times, 2 of 300 sparse-link loads
+hold a pair 190 cell times or more (3 over 40), and the uniform and rotating loads from empty give 62.45 and 62.85
+grants per cell time at least, where the bench's backlog run measures 62.495 and 63.007 on the RTL (runs/031). The
+core starts at 47.75%.
 
-Release 1.6's 900 MHz product and its kit-update ECO are signed off, and its 1 GHz grade is not. All three were
-built and run by one `make -j2 -k signoff SIGNOFF_FLAGS='--record -j 8'` from a checkout of commit 28e482f
-(runs/030):
+All three configurations of release 1.7 were built and run by one `make -j2 -k signoff THREADS=8
+SIGNOFF_FLAGS='--record -j 8'` from a clean checkout of commit ca2726d with an empty build folder (runs/031):
 
 - the 900 MHz frozen design (signoff/clos_sch.toml) gives **SIGNOFF PASS** in its recorded run (29 checks);
 - the kit-update ECO (signoff/clos_sch_eco.toml) gives **SIGNOFF PASS** in its recorded run (30 checks), with
-  5 cells added (0.01%) and no banned cell;
-- the 1 GHz grade (signoff/clos_sch_1ghz.toml) passes 29 checks and fails one item of the clocks check: 52 of its
-  2,755 port registers stand up to 52.6 ps after the mean clock arrival at SS, against 50 ps.
+  18 cells added (0.02%) and no banned cell;
+- the 1 GHz grade (signoff/clos_sch_1ghz.toml) gives **SIGNOFF PASS** in its recorded run (30 checks). Its port
+  registers stand at most 44.2 ps from the mean clock arrival at SS, against 50 ps.
 
-That make ended with exit 2 on the grade's SIGNOFF FAIL. The miss is now listed in signoff/pending, and the grade's
-recorded run repeated on the same build from commit 143390a (`make GRADE=1ghz signoff-grade`) gives **SIGNOFF
-OPEN** (29 checks passed, clocks open) and exit 0. SIGNOFF OPEN is not a sign-off.
+That make exited 0 after 202 minutes, with nothing listed in signoff/pending.
 
 Our own checks pass on all three: the kit-update cell reports, the four-state reset check, the scan flush on the
 placed and final netlists, the floorplan check and the spare distance on the placed and final databases, each with
-its failing case, and the pin order. The release runs (`signoff run signoff/NAME.toml --release`) and the
-metal-only ECO test (`make metal-eco-test`) were not run on this build; both passed on release 1.5's databases
-(runs/027).
+its failing case, and the pin order. The frozen design's release run (`signoff run signoff/clos_sch.toml
+--release`, at commit 0ab2a33, which adds the recorded figures) gives **SIGNOFF PASS** (30 checks). The ECO's and
+the grade's release runs and the metal-only ECO test (`make metal-eco-test`) were started on the same build at
+commit 8d71540, and their results are not recorded yet.
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -65,66 +62,68 @@ the grade's routed repair aims 6 ps above zero for hold (runs/021, runs/024).
 
 <img src="runs/layout_1ghz.png" alt="routed 1 GHz grade" width="460"> <img src="runs/units_1ghz.png" alt="routed cells of the 1 GHz grade by unit" width="460">
 
-The figures below come from the grade's recorded sign-off run of runs/030 (29 checks passed, clocks failed on the
-port registers' arrival at SS) and, for the hold cells and the spare distance, from the hold cell report and the spare
-distance check on the same build.
+The figures below come from the grade's recorded sign-off run of runs/031 (SIGNOFF PASS, 30 checks) and, for the
+hold cells and the spare distance, from the hold cell report and the spare distance check on the same build.
 
-| target | limit | release 1.6 |
+| target | limit | release 1.7 |
 |---|---|---|
-| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0330 ns at SS, +0.212 ns at TT, +0.281 ns at FF; shift +4.96 ns; TNS 0 |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0052 ns at FF, +0.0110 ns at TT, +0.0179 ns at SS |
-| clock pin slew | 60 ps at TT | 30.1 ps |
+| core clock | 1 GHz (1.000 ns) at SS, 5% OCV, 33 ps setup uncertainty, updated kit's extraction | setup WNS +0.0328 ns at SS, +0.222 ns at TT, +0.275 ns at FF; shift +5.00 ns; TNS 0 |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0047 ns at FF, +0.0105 ns at TT, +0.0149 ns at SS |
+| clock pin slew | 60 ps at TT | 44.3 ps |
 | static IR drop | at most 3% per rail, 2.22 mW per SRAM | VDD 2.28%, VSS 2.10% |
-| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | **52.6 ps at SS in func, missed** (52 of 2,755 port registers over; 39.8 ps at TT, 33.7 ps at FF); 175 ps in shift (the synchronizer's first stage) |
-| power | (reported) | 85.7 mW at TT on the workload |
-| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty (bench passed) |
-| cells | ceiling 100,000 | 76,386 at synthesis, 92,985 placed, 7,220 of them hold cells, 962 spares |
-| spare cells | every register within 25 um of a module | 24.0 um placed and final; 37 modules, 962 cells, 112.2 um2 |
-| utilization | (reported) | 56.25% |
+| port registers near the mean clock arrival | 50 ps in func, 500 ps in shift | 44.2 ps at SS in func (33.4 ps at TT, 27.3 ps at FF); 175 ps in shift (the synchronizer's first stage) |
+| power | (reported) | 85.1 mW at TT on the workload |
+| bench at 1.0 ns | 16 cycles, 64 grants, at most 37 edges, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.495 and rotating 63.007 from empty (bench passed) |
+| cells | ceiling 100,000 | 74,883 at synthesis, 91,003 placed, 6,781 of them hold cells, 962 spares |
+| spare cells | every register within 25 um of a module | 23.6 um placed and final; 37 modules, 962 cells, 112.2 um2 |
+| utilization | (reported) | 55.64% |
 | cells banned by the kit update | none | 0 in the synthesized and the final netlist |
 | die, macros, pins, pin order | the product's | frozen comparison passed |
 | routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed |
 
-Of the grade's 7,220 hold cells, 3,590 serve port inputs, 2,617 scan paths from QN to SI and 1,013 functional paths.
-Its worst setup path runs from a CM grant, g_slice[6].u_cm/central_grant[0], to an OM register of slice 0 in the
-configuration builder (+33.0 ps).
+Of the grade's 6,781 hold cells, 3,471 serve port inputs, 2,324 scan paths from QN to SI and 986 functional paths.
+Its worst setup path runs from the rotation of slice 0's dispatcher, g_slice[0].u_disp/rotation[0], to a port field
+of its accepted pairs, accept_link_port[12] (+32.8 ps).
 
 The grade's steps, each answering a path class of the product timed at 1.000 ns (runs/015), are in the
 specification, section Speed grade at 1 GHz: both stages of the reset synchronizer on an early clock, the notice
-entry gates on the register leaves, the SRAM clocks one tree level up, plain-buffer hold repair that keeps a setup
-margin, stronger scan flops, the product ECO's reset-pin step, and a 6 ps hold margin in the routed repair. Seven
-tree trials (runs/017) chose the tree steps.
+entry gates on the register leaves with drivers of their own, the port registers held to 40 ps of the mean arrival
+at the tree stage, the SRAM clocks one tree level up, plain-buffer hold repair that keeps a setup margin, stronger
+scan flops, the product ECO's reset-pin step, and a 6 ps hold margin in the routed repair. Seven tree trials
+(runs/017) chose the first tree steps, and runs/031 records the drivers and the port register step.
 
 ## Targets and results of the 900 MHz product
 
-The figures come from the recorded sign-off runs of runs/030: the frozen design (SIGNOFF PASS, 29 checks) and the
-ECO (SIGNOFF PASS, 30 checks), timed with the update's extraction rules (10% more capacitance on M2 to M5). Stage
-reports give the figures that sign-off does not.
+The figures come from the recorded sign-off runs of runs/031: the frozen design (SIGNOFF PASS, 29 checks) and the
+ECO (SIGNOFF PASS, 30 checks), the ECO timed with the update's extraction rules (10% more capacitance on M2 to M5).
+Stage reports give the figures that sign-off does not.
 
 | target | limit | frozen | ECO |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0526 ns at SS, +0.205 ns at TT, +0.290 ns at FF; shift +5.07 ns; TNS 0 | +0.0470 ns at SS, +0.203 ns at TT, +0.286 ns at FF; shift +5.05 ns |
-| hold | every corner, 8 ps uncertainty | func and shift +0.0026 ns at FF, +0.0080 ns at TT, +0.0139 ns at SS | func and shift +0.0022 ns at FF, +0.0081 ns at TT, +0.0136 ns at SS |
-| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.415 and rotating 62.794 from empty | the same RTL |
-| cells | ceiling 100,000 | 76,386 at synthesis, 88,978 placed (962 spares, 2,815 hold cells) | 5 added |
-| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.3 um placed and final | 23.3 um |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS +0.0603 ns at SS, +0.213 ns at TT, +0.293 ns at FF; shift +5.02 ns; TNS 0 | +0.0328 ns at SS, +0.210 ns at TT, +0.291 ns at FF; shift +4.99 ns |
+| hold | every corner, 8 ps uncertainty | func and shift +0.0020 ns at FF, +0.0050 ns at TT, +0.0116 ns at SS | func and shift +0.0021 ns at FF, +0.0061 ns at TT, +0.0104 ns at SS |
+| match interval, grants, latency, backlog | 16, 64, at most 37, at least 62 | 16, 64, 37 (full notice rate), 64.0; uniform 62.495 and rotating 63.007 from empty | the same RTL |
+| cells | ceiling 100,000 | 74,883 at synthesis, 87,760 placed (962 spares, 2,950 hold cells) | 18 added |
+| spare cells | every register within 25 um of a module | 37 modules, 962 cells, 112.2 um2; 23.5 um placed and final | 23.5 um |
 | cells banned by the kit update | 0 after the ECO | 0 | 0 |
-| cells changed by the ECO | at most 5% | | 0.01%: 5 added, none resized, moved or removed; 10 nets rerouted |
-| starting utilization | 47% | 47.91% (before spares); 55.36% final | 55.37% |
+| cells changed by the ECO | at most 5% | | 0.02%: 18 added, none resized, moved or removed; 34 nets rerouted |
+| starting utilization | 47% | 47.75% (before spares); 55.12% final | 55.13% |
 | outline | 3:2, die at most 25,700 um2 | die 196.02 x 130.68 um, core 195.59 x 130.68 um | unchanged |
-| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.89% | VDD 2.04%, VSS 1.89% |
-| power | (reported) | 76.1 mW at TT on the workload | 76.4 mW |
-| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 40.9 ps at SS in func; 68.9 ps in shift | 41.9 ps at SS in func; 69.6 ps in shift |
-| clock pin slew | 60 ps at TT | 35.6 ps | 37.4 ps |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.287 ns at SS | no pin over; worst slew 0.287 ns at SS |
+| static IR drop | at most 3% per rail | VDD 2.04%, VSS 1.90% | VDD 2.04%, VSS 1.90% |
+| power | (reported) | 75.6 mW at TT on the workload | 75.9 mW |
+| port registers near the mean clock arrival | 55.6 ps in func, 500 ps in shift | 43.4 ps at SS in func; 64.2 ps in shift | 44.0 ps at SS in func; 65.3 ps in shift |
+| clock pin slew | 60 ps at TT | 32.8 ps | 35.3 ps |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 0.284 ns at SS | no pin over; worst slew 0.288 ns at SS |
 | routing, DRC, LVS | clean | 0 router violations; drc, lvs and routing passed | the same |
 | function on the final netlist | bench, equiv, rtl, gatesim | all pass | all pass |
 
-The worst setup path at SS of both is a notice input, notice_class[47], into a count register of slice 2's intake
-(+52.6 ps frozen, +47.0 ps after the ECO). Paths through an SRAM rest on its typical-only timing model, so their SS
-and FF figures are estimates. The first row's VSS rail, on the die's south edge, reaches the straps through 12 of the
-37 via stacks that the finish stage copies from the next rail (19 in the grade); the others stand beside south pins'
-routes (runs/030).
+The worst setup path at SS of the frozen design runs from the core reset synchronizer's second stage to the enable
+of a clock gate in slice 5's dispatcher, g_slice[5].u_disp/u_om_gate (+60.3 ps). After the ECO the worst runs from the same stage to the register bus gate's enable in the ring
+node, u_ring/u_core.u_bus_gate (+32.8 ps). The ECO stage times the frozen database with the update's RC at the same
++32.8 ps before it changes anything, so the update's capacitance costs that path about 27 ps. Paths through an SRAM rest
+on its typical-only timing model, so their SS and FF figures are estimates. The first row's VSS rail, on the die's
+south edge, reaches the straps through 9 of the 37 via stacks that the finish stage copies from the next rail (10 in
+the grade); the others stand beside south pins' routes (runs/031).
 
 ## Planned size
 
@@ -135,19 +134,20 @@ plan (specification, section Planned size). Port buffers, the clock trees and re
 80,270 cells. Release 1.3's RTL changes added 791 cells at synthesis (68,871), and release 1.4's home pairs add
 about 800 to each dispatcher (75,644 at synthesis). Release 1.5 has 75,208 at synthesis, and its routed product has
 88,560 cells with the spares and the hold cells. Release 1.6 has 76,386 standard cells at synthesis (the kit
-report's count), and its routed product 88,978 (runs/030).
+report's count), and its routed product 88,978 (runs/030). Release 1.7 has 74,883 at synthesis, and its routed
+product 87,760 (runs/031).
 
 ## Status
 
 The RTL is frozen at commit 78178fd (specification, section RTL freeze). A later change to rtl/ gives its reason, a
 report, a review finding or a failing test, in its commit message. Release 1.3 changed the intake's event selection
 (57d6c35) and the ring side's enable writes (ca615ae), release 1.4 the dispatcher's pointers (1b53cb3, 0e0a6e8), and
-release 1.5 the intake's event selection and the pointer update (3e68cfb), and release 1.6 the pointer update
-(89749c4, 51da817, 7074b84 and c258cf9).
+release 1.5 the intake's event selection and the pointer update (3e68cfb), release 1.6 the pointer update
+(89749c4, 51da817, 7074b84 and c258cf9), and release 1.7 the starvation guard and the home pairs (f986556).
 
 Closed: the specification and its review table, the reference model and its pointer study, the full-size RTL, the
 self-checking testbench (twelve runs, coverage 100% of lines and 98.9% of branches, 93% of all and 95% of control
-mutants caught on release 1.6's RTL, three known survivors, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
+mutants caught on release 1.7's RTL, runs/bench_mutants.rst), synthesis, scan insertion with 16 chains and its flush simulation, the four-state
 reset check, the floorplan, pins, power grid, placement, the clock trees, routing, the repair stage on the routed
 database, the GDS, the kit update and its ECO with its own sign-off configuration, the hand-off views and the
 published pin order (doc/pin_order.rst), release 1.0, the 1 GHz grade, release 1.1, whose three configurations
@@ -160,6 +160,8 @@ and listed. Release 1.5's three configurations give SIGNOFF PASS in their record
 3e68cfb (recorded runs at 6b6f483, release runs at 66f19fa and 08af464, metal-only ECO test at 68a1eb0, runs/027),
 with the starting utilization missed and listed. Release 1.6's product and ECO give SIGNOFF PASS in their recorded
 runs from one `make signoff` of commit 28e482f, and its grade misses the port registers' arrival bound (runs/030).
+Release 1.7's three configurations give SIGNOFF PASS in their recorded runs from one `make signoff` of a clean
+checkout of ca2726d, the release runs and the metal-only ECO test as given at the top (runs/031).
 
 The 1 GHz grade: its configuration, constraints and flow, the budget of the product by path class at 1 GHz
 (runs/015), the IR analysis at 1 GHz (runs/016), the tree trials (runs/017), its first build and sign-off run
@@ -207,35 +209,34 @@ extracted routed database, the finish stage's vias on the first row's VSS rail, 
 at 33% fill. In runs/030 the routed repair reads the constraints after the extracted SPEF, the spare search gets past
 ties between two registers, and the spare cells are FIRM from the end of placement.
 
+Release 1.7 (runs/031): the starvation guard counts a port that other ports of its IM leave out, STARVE_LIMIT is 3,
+and the home pairs count only while no port of the IM is starving, screened on the reference model with the pointer
+study's loads of ports that share one open LO, and the design review rows B9 and B10; the starvation run's three
+share loads, each seen to fail on release 1.6, and a sparse-link load moved to IM 6 for a mutant that survived the
+first run; in the grade's tree stage, drivers of their own for the notice entry gates and the port registers held to
+40 ps of the mean arrival at SS, with the stage report counting port registers as sign-off does.
+
 Open:
-- The 1 GHz grade of release 1.6 is not signed off. At SS in the func mode 52 of its 2,755 port registers stand up to
-  52.6 ps after the mean clock arrival, against 50 ps (39.8 ps at TT, 33.7 ps at FF). The latest is
-  g_slice[5].u_intake/g_buffer[6].count[0] at 0.404 ns against a mean of 0.3515 ns, and the others lie in the
-  intakes of slices 5 and 6 and among the configuration builder's grant_valid[47] to grant_valid[55]. The grade's
-  tree steps have not been tuned on release 1.6's core, and the fix needs the grade's tree built again. The row
-  stands in signoff/pending (runs/030).
-- The release runs and the metal-only ECO test were not run on release 1.6's build of runs/030.
+- The ECO's and the grade's release runs and the metal-only ECO test on release 1.7's build are not recorded yet.
 - The first row's VSS rail on the die's south edge reaches the straps through via stacks that the finish stage
-  adds after routing, 12 of 37 in the product and 19 in the grade; the other straps get none, since south pins'
-  routes pass beside them. pdngen itself places none
-  there, so the floorplan's grid is incomplete until the finish stage.
+  adds after routing, 9 of 37 in the product and 10 in the grade; the other straps get none, since south pins'
+  routes pass beside them. pdngen itself places none there, so the floorplan's grid is incomplete until the finish
+  stage.
 - On sparse open links no rule set serves every (port, OM) pair. In the pointer study's 300 such loads a pair waits
-  190 cell times or more in 6 with this release's rules (5 with release 1.4's, 19 with release 1.5's). In loads 72,
-  204 and 277 a pair waits 171 to 200 cell times, load 72's never served, because its port is matched for another
-  OM and the per-port starvation guard never counts (row E4). Load 72 is not among the bench's sparse loads for
-  that reason.
-- Cases (a) and (f) meet their limits of 5 and 9 cell times with no margin.
+  190 cell times or more in 2 with this release's rules (6 with release 1.6's). In loads 39, 107 and 172 a pair
+  waits 183 to 200 cell times, those of loads 39 and 107 never served, because its port is matched for another OM
+  almost every cell time and the per-port starvation guard never counts (row E4).
+- Case (a) meets its limit of 5 cell times with no margin.
 - The 37-edge latency holds for an uncontended IM, and at the full notice rate of one IM with no margin (37 edges
   for a notice sampled in phase 9). A held-off LO delays a group to 41 edges, as under the earlier rules (rows E1 and
-  E2).
-- The starting utilization, 47.91%, lies 0.09 point inside the floorplan check's bound. Equivalent forms of the
-  dispatcher's pointer update synthesized up to 20 um2 apart over the block (0.08 point), so a later RTL change can
-  take it out again.
+  E2), and the claims of starving ports to 36 edges.
+- The random permutations give 54.2 to 54.4 grants per cell time on the model, against 55.4 to 56.0 with release
+  1.6's rules, the level of releases 1.3 and 1.4.
 - The spare search works on the legal register places, not on the module cells' legal places. Legalization at
-  placement moves a module's cells a few tenths of a um from its point (the grade's largest distance is 23.59 um in
-  the search and 24.0 um on the placed database, runs/030), so a later netlist can still miss the 25 um bound by
-  that much.
-- Three mutants still survive the bench (runs/bench_mutants.rst). Hold margins stay thin at FF.
+  placement moves a module's cells a few tenths of a um from its point, so a later netlist can still miss the 25 um
+  bound by that much (23.5 um in the product and 23.6 um in the grade in runs/031).
+- Three mutants of the release 1.7 draw survive the bench, the refresh start, the dispatcher's part-select and the
+  ring reset copy (runs/bench_mutants.rst). Hold margins stay thin at FF (+2.0 ps in the product).
 - The routed repair and the ECO can still meet a pin without access points in the router (DRT-1231). The route fix
   stage covers end-of-line markers at a macro's pin edge, the only kind seen so far.
 
