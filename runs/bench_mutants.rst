@@ -97,3 +97,24 @@ mutants (95%) caught. The same groups on the commit that adds part (c), and on 3
 a gated clock, gave the same figures. The survivors are the
 three known ones, numbered 7, 20 and 101 in this release's draw: the refresh start, the dispatcher's part-select
 and the ring reset copy.
+
+
+Release 1.7
+===========
+
+The starvation guard's new rule (commit f986556) changes most exact-comparison vectors, which were regenerated
+from the model. The starvation run got the three loads of ports that share LO(0, 0) (commit bb1840b), which fail on
+release 1.6's RTL::
+
+    starvation_share_five: IM 0 ports' grants differ by 64 (port 1 126, port 3 62), limit 2
+    starvation_share_all: port 44 goes 112 cell times without a grant, limit 72 (46 of 64 ports over)
+
+The mutant run in the frozen design's recorded sign-off (runs/031) caught 28 of 30 and 18 of 20, with a new
+survivor, 110 (control): ``'!starving[h]' stuck at 1`` in ``g_slice[6].u_disp.starve_count``. The mutated netlist
+shows that it acts on port 0 of IM 6 alone, whose counter then wraps from 3 to 0. Every starvation load of the bench
+had its busy ports in IM 0, and a sparse-link load moved to IM 6 with no pair at port 48 (load 55, commit 74df74c)
+did not reach it either. On the model with that counter wrapping, sparse-link load 51 moved six IMs on differs from
+the fault-free model at cell time 10, and the starvation run now plays it (commit be41a93). ``signoff run
+signoff/clos_sch.toml --only lock,design,bench,mutants -j 3`` on be41a93 passed with 16 of 16 bench items and 28 of
+30 and 19 of 20 mutants caught, mutant 110 by the starvation run. The survivors are the three known ones, 7, 21 and
+101 in this draw: the refresh start, the dispatcher's part-select and the ring reset copy.
