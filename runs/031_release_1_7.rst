@@ -178,8 +178,28 @@ checkout of 0ab2a33 with the build linked, gave::
 
     SIGNOFF PASS clos_sch: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The ECO's and the grade's release runs and ``make metal-eco-test`` were started on the same build from checkouts of
-8d71540; their results are not recorded yet.
+The ECO's and the grade's release runs were made on the same build from clean checkouts of 8d71540, which adds
+the ECO's recorded figures::
+
+    SIGNOFF PASS clos_sch_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS clos_sch_1ghz: 31 passed; not applicable: antenna, levels, faults
+
+Each compared its figures with runs/signoff.csv and gave the recorded slacks (ECO +32.8 ps setup and +2.1 ps hold,
+grade +32.8 ps and +4.7 ps). A first grade release run at 0ab2a33 was stopped before its end, because that checkout
+was updated to 8d71540 while it ran.
+
+``make metal-eco-test`` on the ECO database of this build (checkout of 8d71540) has no result. Its first change
+(the enable's reset value) was mapped as before::
+
+    changed cones:    1
+      reg u_ring.u_core.global_en$_SDFF_PP1_ D
+    spare gates:      1 nor2
+    metal eco: g0 nor2 on spare_ring_nor2_0 at (168.86, 17.95) um
+
+but both times the stage's reroute of the changed nets was killed by the kernel's out-of-memory killer in the
+router's first passes (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:14039996kB``), reported by
+the stage as ``Error: metal_eco.tcl, 617 detailed route failed in round 1``. The two release runs and a mutant run
+were using the rest of the machine's 47 GB. The test has to run again alone on this database.
 
 Open
 ====

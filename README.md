@@ -37,10 +37,11 @@ That make exited 0 after 202 minutes, with nothing listed in signoff/pending.
 
 Our own checks pass on all three: the kit-update cell reports, the four-state reset check, the scan flush on the
 placed and final netlists, the floorplan check and the spare distance on the placed and final databases, each with
-its failing case, and the pin order. The frozen design's release run (`signoff run signoff/clos_sch.toml
---release`, at commit 0ab2a33, which adds the recorded figures) gives **SIGNOFF PASS** (30 checks). The ECO's and
-the grade's release runs and the metal-only ECO test (`make metal-eco-test`) were started on the same build at
-commit 8d71540, and their results are not recorded yet.
+its failing case, and the pin order. All three release runs (`signoff run signoff/NAME.toml --release`) give
+**SIGNOFF PASS** on this build: the frozen design (30 checks) at commit 0ab2a33, which adds the recorded figures, and
+the ECO and the grade (31 checks each) at commit 8d71540, which adds the ECO's. The metal-only ECO test (`make metal-eco-test`) has no result on this build: it mapped its first change onto a spare
+gate, and the reroute that followed was killed twice by the kernel's out-of-memory killer while two release runs
+shared the machine (runs/031).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -217,7 +218,8 @@ first run; in the grade's tree stage, drivers of their own for the notice entry 
 40 ps of the mean arrival at SS, with the stage report counting port registers as sign-off does.
 
 Open:
-- The ECO's and the grade's release runs and the metal-only ECO test on release 1.7's build are not recorded yet.
+- The metal-only ECO test has not run to an end on release 1.7's ECO database (runs/031); it passed on release
+  1.5's (runs/027).
 - The first row's VSS rail on the die's south edge reaches the straps through via stacks that the finish stage
   adds after routing, 9 of 37 in the product and 10 in the grade; the other straps get none, since south pins'
   routes pass beside them. pdngen itself places none there, so the floorplan's grid is incomplete until the finish
