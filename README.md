@@ -39,7 +39,10 @@ Our own checks pass on all three: the kit-update cell reports, the four-state re
 placed and final netlists, the floorplan check and the spare distance on the placed and final databases, each with
 its failing case, and the pin order. All three release runs (`signoff run signoff/NAME.toml --release`) give
 **SIGNOFF PASS** on this build: the frozen design (30 checks) at commit 0ab2a33, which adds the recorded figures, and
-the ECO and the grade (31 checks each) at commit 8d71540, which adds the ECO's. The metal-only ECO test (`make metal-eco-test`) has no result on this build: it mapped its first change onto a spare
+the ECO and the grade (31 checks each) at commit 8d71540, which adds the ECO's. The bench's starvation run gained
+one vector set after ca2726d, a sparse-link load moved to IM 6 for a mutant that had survived. Lock, design, bench
+and mutants pass with it (runs/bench_mutants.rst), and the release runs of the ECO and the grade ran it. The
+metal-only ECO test (`make metal-eco-test`) has no result on this build: it mapped its first change onto a spare
 gate, and the reroute that followed was killed twice by the kernel's out-of-memory killer while two release runs
 shared the machine (runs/031).
 
