@@ -188,8 +188,8 @@ Each compared its figures with runs/signoff.csv and gave the recorded slacks (EC
 grade +32.8 ps and +4.7 ps). A first grade release run at 0ab2a33 was stopped before its end, because that checkout
 was updated to 8d71540 while it ran.
 
-``make metal-eco-test`` on the ECO database of this build (checkout of 8d71540) has no result. Its first change
-(the enable's reset value) was mapped as before::
+``make metal-eco-test`` on the ECO database of this build (checkout of 8d71540) did not run to its end. Its first
+change (the enable's reset value) was mapped as before::
 
     changed cones:    1
       reg u_ring.u_core.global_en$_SDFF_PP1_ D
@@ -199,7 +199,13 @@ was updated to 8d71540 while it ran.
 but both times the stage's reroute of the changed nets was killed by the kernel's out-of-memory killer in the
 router's first passes (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:14039996kB``), reported by
 the stage as ``Error: metal_eco.tcl, 617 detailed route failed in round 1``. The two release runs and a mutant run
-were using the rest of the machine's 47 GB. The test has to run again alone on this database.
+were using the rest of the machine's 47 GB. Run alone, the stage rerouted 5 nets with no router violation and the
+change passed its sign-off groups::
+
+    SIGNOFF PARTIAL clos_sch_metal (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+The second change (the register change, which takes a spare flop) and the third (spares out of reach) were still
+running when the session ended, so the test as a whole has no result on this database.
 
 Open
 ====

@@ -76,4 +76,4 @@ ci1,fb9f0bf,placement,0.198,0,,,,9747,make ci in a clean clone with 8 threads; r
 031p,ca2726d,sign-off recorded (release 1.7 frozen design; make -j2 -k signoff on a clean checkout with an empty build folder),0.0603,0,0.0020,0,0,12120,start utilization 47.75%; placed +185.8 tree +66.9/+5.0 global route overflow 0 +28.9/+4.1 detailed route 0 violations routed +60.3/-3.7 repair 43 cells 85 nets hold fix none final +60.3/+2.0; spare distance 23.5/23.5 um; 2950 hold cells; SIGNOFF PASS (29 passed); IR VDD 2.04% VSS 1.90%; clock pin slew 32.8 ps; port registers 43.4 ps at SS
 031e,ca2726d,sign-off recorded (kit-update ECO on 031p; same make),0.0328,0,0.0021,,0,12122,18 cells added (0.02%) 34 nets rerouted 0 router violations; no banned cell; frozen database with the update's RC +32.8/+1.1 before the ECO; SIGNOFF PASS (30 passed); IR VDD 2.04% VSS 1.90%; clock pin slew 35.3 ps; port registers 44.0 ps at SS
 031g,ca2726d,sign-off recorded (grade; same make; entry gates with their own drivers and port registers held to 40 ps at the tree stage),0.0328,0,0.0047,0,0,12252,placed +81.1 tree +16.9/+4.7 (port registers 37.2 ps at SS; 9 gate drivers 12 delay buffers) global route overflow 0 +22.9/+4.7 detailed route 0 violations routed +32.9/-1.3 repair 311 cells 619 nets hold fix none final +32.8/+4.7; spare distance 23.6/23.6 um; 6781 hold cells; SIGNOFF PASS (30 passed); port registers 44.2 ps at SS (limit 50); IR VDD 2.28% VSS 2.10%; clock pin slew 44.3 ps
-031r,8d71540,sign-off release runs (release 1.7: frozen design at 0ab2a33; ECO and grade at 8d71540; build of ca2726d),0.0328,0,0.0020,0,0,12120,--release: SIGNOFF PASS 30 / 31 / 31 passed (frozen design / ECO / grade) with the recorded slacks; metal-only ECO test: first change mapped onto one spare nor2 and its reroute killed twice by the out-of-memory killer beside two release runs; no result
+031r,8d71540,sign-off release runs (release 1.7: frozen design at 0ab2a33; ECO and grade at 8d71540; build of ca2726d),0.0328,0,0.0020,0,0,12120,--release: SIGNOFF PASS 30 / 31 / 31 passed (frozen design / ECO / grade) with the recorded slacks; metal-only ECO test: first change onto one spare nor2 (reroute killed twice by the out-of-memory killer beside two release runs; alone: 5 nets 0 violations and 22 sign-off checks passed); second and third changes not finished

@@ -42,9 +42,11 @@ its failing case, and the pin order. All three release runs (`signoff run signof
 the ECO and the grade (31 checks each) at commit 8d71540, which adds the ECO's. The bench's starvation run gained
 one vector set after ca2726d, a sparse-link load moved to IM 6 for a mutant that had survived. Lock, design, bench
 and mutants pass with it (runs/bench_mutants.rst), and the release runs of the ECO and the grade ran it. The
-metal-only ECO test (`make metal-eco-test`) has no result on this build: it mapped its first change onto a spare
-gate, and the reroute that followed was killed twice by the kernel's out-of-memory killer while two release runs
-shared the machine (runs/031).
+metal-only ECO test (`make metal-eco-test`) has not run to its end on this build. Its first change (the enable's
+reset value) took one spare nor2, rerouted 5 nets with no router violation and passed its sign-off groups (logic,
+timing, layout and decks, 22 checks), after two earlier tries were killed by the kernel's out-of-memory killer
+beside two release runs. The second change (a spare flop) and the third (spares out of reach) had not finished when
+this session ended (runs/031).
 
 At 900 MHz the chip uses the ECO database, and `make views` builds its hand-off views; at 1 GHz it uses the grade's
 own database, and `make GRADE=1ghz views` builds them (doc/integration.rst). The first picture shows the routed
@@ -221,8 +223,8 @@ first run; in the grade's tree stage, drivers of their own for the notice entry 
 40 ps of the mean arrival at SS, with the stage report counting port registers as sign-off does.
 
 Open:
-- The metal-only ECO test has not run to an end on release 1.7's ECO database (runs/031); it passed on release
-  1.5's (runs/027).
+- The metal-only ECO test has not run to its end on release 1.7's ECO database: its first change passes, and the
+  second and third were not finished (runs/031). The whole test passed on release 1.5's (runs/027).
 - The first row's VSS rail on the die's south edge reaches the straps through via stacks that the finish stage
   adds after routing, 9 of 37 in the product and 10 in the grade; the other straps get none, since south pins'
   routes pass beside them. pdngen itself places none there, so the floorplan's grid is incomplete until the finish
